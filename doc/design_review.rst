@@ -1,0 +1,202 @@
+Design review
+=============
+
+The specification was reviewed before design work by reviewers who had no
+part in it and who worked concrete cases through it. Rows DR-1 to DR-13 are the first
+round's findings, and rows R2-1 to R2-6 the cases of a second round on the
+changed design. Every fix below is part of the specification. Runs named
+``+test=...`` are runs of the top-level testbench. None of them has been run
+yet, so every row's coverage is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Port budgets count from the mean clock arrival at the top's own
+       registers. With ``smp*`` captured inside the lane (about 560 ps) and
+       only the mux flops at the top (about 130 ps), hold misses by about
+       240 ps at FF on all 148 sample bits, and the port register rule fails.
+     - serious
+     - ``smp*`` are registered at the top in a west strip on each lane's
+       gated clock, balanced to the lane's internal latency, so they set the
+       mean.
+     - sign-off items for hold and port budgets of ``smp*`` in ``mode_a``
+       and ``mode_b`` at SS and FF, flat timing script, runs table (planned)
+   * - DR-2
+     - With the set chosen by AxC mod 3, AxC a of all four lanes shares one
+       set. The same signal on every lane closes them together, the framer
+       holds that set for 32 cycles or more, and each lane FIFO backs up by
+       about 30 entries.
+     - serious
+     - Set (a + L) mod 3, row 16 x (4 x L + a div 3) + 8 x h. FIFO depth
+       derived from the new worst wait.
+     - ``+test=review``, same signal on all lanes at about 21 bits per
+       sample, peak FIFO fill and drops per lane printed (planned)
+   * - DR-3
+     - 31 AxCs at about 10 bits per sample close together and one AxC at 45
+       bits per sample closes a chunk every 358 ns. Served in ready order, the
+       fast AxC's half-buffer is freed after about 441 ns, and its chunk after
+       next is dropped at an average of 11 bits per sample.
+     - serious
+     - The framer serves first the chunk whose AxC's open half-buffer is
+       fullest. The specification states the per-AxC limit that remains.
+     - ``+test=review``, framer order case with no drops. A mutant that
+       frames in ready order must be killed by it (planned)
+   * - DR-4
+     - A step write lands in mid-chunk, so the chunk mixes two steps under
+       one header field and a waiting chunk goes out with the new step. A
+       table written entry by entry is mixed for 170 ns and need not be a
+       prefix code.
+     - serious
+     - Step and coefficients are taken at chunk start. The code table is
+       double-buffered with a commit. The closing entry and the application
+       header carry step and table index.
+     - ``+test=ring``, step, coefficient and whole-table writes at random
+       times in traffic, every message decoded by the model from its header
+       (planned)
+   * - DR-5
+     - After the last AxC is disabled the gate closes with about 16 samples
+       in the pipeline and 8 open chunks frozen, which later go out mixed with
+       new samples. A single disabled AxC never sends its last chunk.
+     - serious
+     - A disable closes the AxC's chunk in its next empty slot. An enable
+       starts a new chunk from cleared history. Gates close only after the
+       pipeline, packer and FIFO drain (``smp_active``).
+     - ``+test=review``, disable all and then one AxC at random points, step
+       change, re-enable, every earlier sample delivered. ``+test=workload``,
+       idle window after the drain (planned)
+   * - DR-6
+     - A rate switch or ``rst_smp_n`` alone resets the FIFO write pointer
+       while the read side keeps its own. The synchronized Gray pointer jumps
+       and stale entries reach the banks, and open chunks at the top never
+       close. ``rst_eth_n`` alone restarts the egress mid-message.
+     - serious
+     - A reset of either side empties both together through a synchronized
+       handshake. A switch drains the FIFO and never resets it. Open chunks
+       are aborted, freed and counted. The egress restarts at a message
+       boundary.
+     - ``+test=resets``, each reset alone at 100 ns over every cycle offset
+       of a pointer update and of a message, RTL and netlist, assertion that
+       a synchronized pointer moves at most one bit a cycle (planned)
+   * - DR-7
+     - A rate switch wipes the sample-side configuration copies, a ring write
+       inside the reset window is lost, and ``rst_ring_n`` alone returns
+       ``clk_sel_b`` to A while the lane runs at B.
+     - serious
+     - The sample side reloads every register after a sample reset. A write
+       during the reset is kept for the reload. ``clk_sel_b`` changes only
+       inside the switch sequence. A ring reset alone disables every AxC
+       through the disable and switch sequences.
+     - ``+test=switch``, non-default settings across a one-write switch.
+       ``+test=resets``, a ring write in every cycle of the reset window,
+       ``rst_ring_n`` alone with lanes at B, four-state simulation after each
+       reset (planned)
+   * - DR-8
+     - A chunk closed only when full takes 2.6 us at 12 bits per sample at
+       B, and 15.7 us for a nearly silent carrier, before any framing. The
+       rate switch misses 2 us.
+     - serious
+     - A chunk also closes at 192 (A) or 96 (B) samples, and the first chunk
+       after an enable, switch or reset at 32. The 2 us is measured from the
+       ring write to each AxC's first message at ``eth_tdata``.
+     - ``+test=switch``, both ways, low-level signal on the switched lane and
+       the workload on the others, RTL and netlist, time printed (planned)
+   * - DR-9
+     - The lanes are one netlist without an identity input, so a write to
+       lane 2 reaches all lanes or none.
+     - serious
+     - Hop-count addressing. A node acts on a word whose count is zero and
+       decrements the count of every word it passes on.
+     - ``+test=ring``, a different value in one register of each lane, read
+       back. ``+test=switch`` checks the untouched lanes (planned)
+   * - DR-10
+     - Delivered samples per lane cycle can never exceed 1.0, and open chunks
+       at the end of a run hold about 380 samples per lane, so a correct design
+       reads 0.99 against a goal of 1.0.
+     - serious
+     - The figure counts samples offered in a fixed window and delivered
+       after the bench disables every AxC and drains. It is exactly 1.0 when
+       nothing is lost. The goal is unchanged.
+     - ``+test=workload``, figure printed for two window lengths (planned)
+   * - DR-11
+     - One lane at about 60 bits per sample fills its FIFO in mid-chunk, a
+       word is lost and a short chunk goes out as intact.
+     - minor
+     - An entry that finds the FIFO full marks the open chunk bad, and the
+       top drops and counts it at its close.
+     - ``+test=overflow``, no short message, drop counters equal to the
+       chunks lost (planned)
+   * - DR-12
+     - With ``scan_en`` = 1 by case analysis, static timing passes no edge
+       through an ASAP7 gate with its test enable high, so the flow repairs
+       no shift hold behind gates.
+     - minor
+     - The flow's shift SDC leaves ``scan_en`` free. Only sign-off's
+       ``shift`` mode sets it.
+     - ``check_setup -unclocked`` in the flow's shift mode lists no gated
+       register. Sign-off shift hold at FF after routing, runs table
+       (planned)
+   * - DR-13
+     - The locked cell limits are twice the estimates, and the size check
+       allows 1.5 times that.
+     - minor
+     - None. The locked figure is a ceiling that synthesis settings alone can
+       move by half. The planned size is held by counting cells at the first
+       synthesis and by ``ORDER``, and the outline is fixed at RTL freeze
+       from synthesized areas.
+     - cell counts of the first synthesis in the runs table (planned)
+   * - R2-1
+     - An entry lost to a full FIFO can be a closing entry. The next chunk's
+       words then merge into the old chunk, which goes out as one.
+     - serious
+     - Entries carry a 2-bit chunk sequence and a word index. The top drops
+       a chunk whose successor's sequence arrives before its close, places
+       words by index, and keeps a chunk only if it is not bad and exactly
+       index plus words words arrived.
+     - ``+test=overflow``, FIFO full on a closing entry, no merged message,
+       counters checked (planned)
+   * - R2-2
+     - A write to the next code table after a commit corrupts chunks that
+       are still coded with the old table, which is now the staging table.
+     - serious
+     - ``TABLE_BUSY`` from a commit until every chunk that started with the
+       old table has closed. ``TABLE`` writes and ``COMMIT`` are refused
+       meanwhile (done clear).
+     - ``+test=ring``, table writes and commits right after a commit, during
+       traffic (planned)
+   * - R2-3
+     - ``rst_core_n`` never reaches the FIFO write side of a lane whose
+       sample clock is gated off, so the two sides restart apart.
+     - serious
+     - A reset of either side keeps both clocks running until both sides
+       have restarted. Every gate opens while its own reset is asserted.
+     - ``+test=resets``, each reset alone with every AxC of a lane disabled
+       and its gate closed (planned)
+   * - R2-4
+     - A rate switch misses 2 us, because the switched lane's first chunks
+       find no free half-buffer while the other lanes are busy.
+     - serious
+     - Chunks closed by a disable or switch, and the first chunks after an
+       enable, switch or reset, are urgent and framed first.
+     - ``+test=switch``, switch with the other lanes at the envelope
+       (planned)
+   * - R2-5
+     - The receiver cannot tell which coefficients a chunk used.
+     - serious
+     - A 3-bit coefficient set index, written with the coefficients in
+       ``COEF_HI``, latched at chunk start and sent in the application header.
+     - ``+test=ring``, coefficient changes during traffic, decoded by the
+       model from the header (planned)
+   * - R2-6
+     - After a dropped chunk the receiver cannot place later samples in time.
+     - serious
+     - The application header carries the chunk's first sample number, a
+       16-bit count of the AxC's accepted samples.
+     - ``+test=overflow``, samples placed by first sample number after drops
+       (planned)

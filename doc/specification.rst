@@ -1,0 +1,1027 @@
+Cottonwood-IQC specification
+============================
+
+Cottonwood-IQC compresses the uplink IQ stream of one 100GbE fronthaul
+port. Four lanes each take one AxC-interleaved sample stream from the
+digital front end. A lane predicts every sample from the same AxC's past,
+quantizes the residual, codes it with a Huffman category and raw bits, and
+packs the bits into 64-bit words. The top collects the words of every AxC in
+chunk buffers, frames each chunk of 256 bytes as an eCPRI IQ-data message and
+streams it to the MAC. The chip holds two engines, one per port.
+
+The block is built in ASAP7 at 1.0 GHz and signed off at two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+   * - partition
+     - ``iqc_lane``
+     - ``u_lane0`` to ``u_lane3``, lane 0 at the north
+     - 26,000
+     - none
+   * - top
+     - ``iqc_top``
+     - 1
+     - 15,000 of its own
+     - 12 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
+
+``iqc_lane`` is hardened once and placed four times. Its predictor order is
+the parameter ``ORDER`` (planned 2, accepted 1 to 3). It is set in the lane's
+own source and never overridden at the instance, because the four instances
+share one layout. Throughput does not depend on it.
+
+Everything seen at the ports and registers (port lists, coding, code tables,
+chunks, FIFO entries, bank map, framer order, message format, ring and
+registers) is defined in the document Interface. This specification refers
+to it by section and gives the reasons, sequences and budgets behind it.
+
+Nothing below has been run yet. The figures are derived here, and those
+marked as first estimates will change with the first synthesis.
+
+Clocks and modes
+----------------
+
+All clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (port and SDC name)
+     - frequency
+     - period
+     - setup / hold uncertainty
+     - drives
+   * - ``clk_core``
+     - 1000 MHz
+     - 1.000 ns
+     - 30 / 8 ps
+     - top logic, lane FIFO read sides
+   * - ``clk_sa``
+     - 983.04 MHz
+     - 1.017 ns
+     - 30 / 8 ps
+     - lane sample logic at rate A
+   * - ``clk_sb``
+     - 737.28 MHz
+     - 1.356 ns
+     - 40 / 8 ps
+     - lane sample logic at rate B
+   * - ``clk_eth``
+     - 390.625 MHz
+     - 2.560 ns
+     - 80 / 8 ps
+     - egress queue read side, AXI4-Stream to the MAC
+   * - ``clk_ring``
+     - 100 MHz
+     - 10.0 ns
+     - 300 / 8 ps
+     - configuration ring
+   * - ``clk_scan``
+     - 100 MHz
+     - 10.0 ns
+     - 300 / 8 ps
+     - every register in shift
+
+A lane at rate A takes 8 AxC at 122.88 Msps each, 983.04 M samples/s, and at
+rate B 12 AxC at 61.44 Msps, 737.28 M samples/s. Either way a fully loaded
+lane takes one sample per lane cycle. Each lane selects its rate on its own.
+
+At the lane the clock ports are ``clk_smp`` (the lane's selected and gated
+sample clock), ``clk_core`` and ``clk_ring``. In shift the lane's SDC defines
+``clk_scan`` on all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks defined
+   * - ``mode_a``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, every lane mux on A
+     - all but ``clk_scan``
+   * - ``mode_b``
+     - as ``mode_a``, every lane mux on B
+     - all but ``clk_scan``
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1 (sign-off only)
+     - ``clk_scan`` only
+
+Lanes share no sample-domain path, so a mix of lanes at A and at B is covered
+by the two functional modes. Every mode is closed on one layout at SS (0.63 V,
+100 C) and at FF. Power is taken at TT.
+
+The flow's own shift SDC leaves ``scan_en`` free. With ``scan_en`` tied high
+by case analysis, static timing passes no clock edge through an ASAP7 clock
+gate, and shift hold would go unrepaired behind every gate (Design review,
+DR-12). Only sign-off's ``shift`` mode sets it.
+
+Clock structure
+---------------
+
+The whole clock structure sits at the top, so the lane's timing views do not
+depend on the mode. All muxes, gates and synchronizers are wrappers
+(``iqc_clk_mux``, ``iqc_clk_gate``, ``iqc_sync``) around ASAP7 cells.
+
+- Every clock port first enters a scan mux, which selects ``clk_scan`` while
+  ``scan_mode`` is high.
+- Each lane has a lane clock unit (``iqc_clk_unit``) in the west strip, next
+  to the lane's ``clk_smp`` pin. It holds the glitch-free mux of ``clk_sa``
+  and ``clk_sb`` and, right behind it, the lane's sample clock gate. The mux
+  select comes from the lane's ``clk_sel_b`` output.
+- The sample gate opens while the lane's ``smp_active`` is high and while the
+  lane's sample reset is asserted.
+- ``clk_core`` feeds one gate per lane, opened by the lane's ``core_active``,
+  and gates by function at the top (crossbar, framer, counters).
+- ``clk_eth`` is gated at the read side of the egress queue.
+- ``clk_ring`` is never gated.
+- In ``scan_mode`` each mux is held on its A leg and ``scan_en`` opens every
+  gate, so shift passes through the same muxes and gates as functional clocks.
+
+``smp_active`` and ``core_active`` are ORs of flop outputs from several
+domains. The clock unit synchronizes each one with two flops on the ungated
+clock before it reaches the gate's enable. The OR can glitch only where one
+term falls while another rises, which at worst delays the rising term's work
+by a cycle.
+
+``smp_active`` is high while an AxC is enabled, while data is left in the
+pipeline, packer or FIFO write side, while a configuration transfer from the
+ring side is pending, and while either side of the lane FIFO is in reset or
+restarting. ``core_active`` is high while the FIFO holds an entry and while
+either side of the FIFO is in reset or restarting. Every gate also opens while
+its own reset is asserted (see Resets). With every AxC disabled and the
+pipelines drained, the sample gates, the lane core gates, the function gates
+and the egress gate are all closed. Only the trunks up to the gates, the
+synchronizers in front of them and the ring domain still toggle. This is how
+we plan to hold idle power within 15% of mode A full load.
+
+The glitch-free mux changes its select inside a low phase of each leg, so its
+output never has a phase shorter than the faster source's (508 ps, half of
+``clk_sa``). It needs both legs running to complete a change.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from a top clock port to any register is at most 590 ps
+at SS, muxes and gates included. We split it as follows.
+
+=====================================================================  ======
+part                                                                   budget
+=====================================================================  ======
+top: port, scan mux, glitch-free mux, gate, trunk to the lane pin      300 ps
+lane: from the lane's clock pin to its registers                       260 ps
+reserve                                                                 30 ps
+total                                                                  590 ps
+=====================================================================  ======
+
+The top's trees are balanced to the latency that the lane's timing views give,
+so the top's own registers in a domain see the clock at the same time as the
+lanes' registers. Skew is at most 80 ps per domain within a level and 100 ps
+for ``clk_core`` across levels, measured on the flat design. The glitch-free
+mux's own flops are few and cannot be delayed, because they must change the
+select inside a low phase. They are the only early registers of the sample
+domains.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget outside the block
+   * - ``smpL_*``
+     - west, in lane order
+     - input delay 407 ps (mode A), 542 ps (mode B), minimum 0
+   * - ``eth_*``
+     - east
+     - output delay 1,280 ps, ``eth_tready`` input delay 1,280 ps
+   * - ``ring_*``
+     - north
+     - 4.5 ns in and out
+
+Port budgets are counted from the mean clock arrival at the top's own
+registers of the domain, and registers inside a hardened lane are left out of
+that mean. For this reason the sample inputs are registered at the top, not
+inside the lane. A strip of rows along the west edge holds the 148 input
+registers (37 a lane), each clocked by its lane's gated sample clock, and that
+branch of the tree is balanced to the lane's internal latency. These
+registers then set the mean at about the lanes' arrival (about 560 ps), and
+the mux flops alone would have put it near 130 ps (Design review, DR-1).
+
+The egress output registers stand at the east edge. ``eth_tready`` goes
+through a single level of logic into the read side's registers, because only
+1.2 ns of the 2.56 ns period is left after its input delay and uncertainty.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - ``iqc_lane_in``
+     - registers the sample from the top's strip, applies the drop rules of
+       Interface, Samples, and counts drops
+   * - ``iqc_pred``
+     - per-AxC history of ``ORDER`` reconstructed I and Q samples and the
+       AxC's coefficient set, all in flops, and the prediction loop
+   * - ``iqc_huff``
+     - category of each quantized residual, its code from the table in use,
+       raw bits
+   * - ``iqc_pack``
+     - per-AxC partial word, chunk word and sample counts, 128-bit funnel
+       shift, close decisions
+   * - ``iqc_fifo``
+     - two-clock FIFO to the top, 8 entries of two words, Gray pointers, read
+       side on ``clk_core``
+   * - ``iqc_lane_ring``
+     - the lane's ring node and registers, the crossing of configuration to
+       ``clk_smp``, the disable and switch sequences
+   * - ``iqc_lane_reset``
+     - reset synchronizers of the lane's three domains
+
+The arithmetic of prediction, quantization, reconstruction and coding is
+defined in Interface, Coding.
+
+Prediction loop
+~~~~~~~~~~~~~~~
+
+Each AxC's reconstruction must reach its history before that AxC's next
+sample, which arrives 8 lane cycles later at rate A. The loop from history
+read to history write therefore takes at most 8 cycles, with none spare at
+rate A. The first cut is below. The RTL may move stage boundaries, never the
+loop length.
+
+=====  ==================================================================
+cycle  work
+=====  ==================================================================
+0      history and coefficient read by AxC
+1, 2   products (two-stage multipliers)
+3      prediction sum and saturation
+4      residual
+5      quantize: round, shift by the AxC's step, saturate to 16 bits
+6      reconstruct: shift back, add the prediction, saturate
+7      history write, seen by the read in cycle 0 of the AxC's next sample
+=====  ==================================================================
+
+Coding and packing follow the loop and are not part of it. A sample yields at
+most 62 bits (two codes of at most 15 bits and two raw fields of at most 16),
+so the packer completes at most one 64-bit word per lane cycle while a chunk
+is open.
+
+Chunks
+~~~~~~
+
+Every chunk decodes alone. It starts from a cleared history, and its step,
+coefficient set and index, code table and first sample number are taken at
+its first sample and stay fixed to its close. The rules are in Interface,
+Chunks. The reasons are these.
+
+- *Fewer than 124 bits left after a sample.* The packer knows a sample's
+  length only after the AxC's next sample has entered the loop and read the
+  chunk's history. That next sample must still fit, so the threshold is two
+  worst-case samples (2 x 62 bits) and the next sample is the last. The packer
+  decides within 16 lane cycles of the sample's entry, so the history clear
+  reaches the read of the AxC's sample after next, which enters 16 cycles
+  later at A and 24 at B.
+- *192 samples at A, 96 at B.* Both take 1.5625 us of one AxC, which bounds
+  the latency. They also bound the message rate from a quiet signal to
+  32 / 1.5625 us = 20.5 M/s (A) and 48 / 1.5625 us = 30.7 M/s (B), below the
+  line rate, so padding alone never overflows the egress.
+- *32 samples in the first chunk after an enable, a switch or a reset of the
+  sample side.* At B this takes 32 x 12 / 737.28 MHz = 0.52 us, which fits the
+  2 us of a rate switch. A chunk that closes only when full would take 2.6 us
+  at 12 bits per sample (Design review, DR-8).
+- *A disable closes the chunk without a sample.* Otherwise a disabled AxC's
+  last chunk would never be sent (DR-5). The close uses the AxC's first empty
+  pipeline slot after the disable reaches the sample side.
+
+Closing a chunk can complete the overflow word and the padded partial word in
+one cycle, which is why a FIFO entry holds two words. The closing entry
+carries the chunk's header fields. The top pads the chunk to 32 words.
+
+A chunk closed by a disable or a switch, and the first chunk after an enable,
+a switch or a reset, are urgent (``fifo_urgent``) and framed before all
+others. Without this, a switched lane's first chunks can find no free
+half-buffer while the other lanes are busy, and the switch misses 2 us
+(review case R2-4).
+
+Each entry carries a 2-bit chunk sequence and the index of its first word. A
+lost closing entry would otherwise merge the next chunk into the old one. The
+top drops a chunk whose successor's sequence arrives before its close, places
+words by index, and keeps a chunk only if it is not bad and exactly index plus
+words words arrived (R2-1).
+
+The application header carries the coefficient set index, written with the
+coefficients in ``COEF_HI`` and latched at chunk start, so the receiver knows
+which coefficients a chunk used (R2-5). It also carries the chunk's first
+sample number, a 16-bit count of the AxC's accepted samples, so the receiver
+can place later samples in time after a dropped chunk (R2-6).
+
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Step and coefficient writes take effect at the AxC's next chunk. A write in
+mid-chunk would otherwise mix two steps under one header field (DR-4).
+
+The code table is double-buffered. ``COMMIT`` makes the staging table
+current for chunks that start after it. ``STATUS.TABLE_BUSY`` is set from a
+commit until every chunk that started with the old table has closed. Writes
+to ``TABLE[e]`` and ``COMMIT`` are refused meanwhile (done clear), because the
+old current table is now the staging table, and writing it would corrupt the
+chunks still coded with it (R2-2). Software polls ``STATUS`` or retries
+refused writes.
+
+Configuration reaches ``clk_smp`` as held data behind a synchronized update
+toggle. The sample side keeps its own copy of every configuration register.
+A flip of the toggle tells it to copy the ring side's registers, and its
+acknowledge returns through a synchronizer to the ring side. A write that
+lands while the sample side is in reset is kept on the ring side and reaches
+the sample side with the reload after the reset.
+
+Disable and rate switch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane is disabled, or switched between rates, in this order.
+
+1. The input unit stops accepting samples, all of them for a switch, or the
+   disabled AxC's for a disable. Refused samples are counted in
+   ``DROP_INPUT``.
+2. Open chunks close (urgent), and the pipeline, packer and FIFO drain.
+3. For a switch, the ring side moves ``clk_sel_b``, the lane clock unit moves
+   the glitch-free mux, the sample state is cleared and the configuration is
+   reloaded. The FIFO is not reset, and its pointers keep their values.
+4. After a switch, and after an enable for that AxC, each enabled AxC starts
+   afresh with sample number 0, a cleared history and a first chunk of 32
+   samples.
+5. The sample gate closes only when no AxC is enabled, nothing is left to
+   drain and no transfer is pending.
+
+``clk_sel_b`` is the running rate, not the requested one. It changes only in
+step 3, so the lane's sample logic never runs at one rate on the other rate's
+clock. A ring reset alone therefore reaches the mux through this sequence too
+(DR-7). ``STATUS.SWITCH_BUSY`` is set from the accepted ``CTRL`` write to the
+end of step 3, and a further change of ``CTRL.RATE_B`` is refused meanwhile.
+Writes to other registers are accepted and reach the sample side with the
+reload.
+
+The rate-switch requirement is 2 us from the ring write of ``CTRL.RATE_B`` to
+the first message of each enabled AxC of that lane at ``eth_tdata``. The
+other lanes run clean throughout, and no mux output phase is shorter than the
+faster source's. We budget it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - budget
+     - estimate
+   * - ring word to lane 3's node (5 ring cycles), stop, close, drain of
+       pipeline, packer and FIFO, report to the ring side, mux, clear, reload
+     - 0.30 us
+     - about 0.20 us
+   * - first chunk of 32 samples
+     - 0.52 us
+     - 0.52 us at B, 0.26 us at A
+   * - framer and queue
+     - 0.60 us
+     - up to 0.64 us
+   * - total
+     - 2.00 us
+     - 1.36 us
+
+The first step adds up roughly as 50 ns on the ring, 16 ns to close every
+open chunk (one interleave turn at B), 27 ns to drain the pipeline and
+packer, 20 ns for the FIFO, 30 ns to report the drain to the ring side, 15 ns
+for the mux to pass through its two synchronizers, and 35 ns for the reload
+handshake.
+
+The framer and queue estimate is the worst case of one switched lane at B. A
+full egress queue holds 14 messages, which leave in 14 x 24.48 ns = 343 ns at
+line rate. The lane's 12 urgent first chunks follow at 24.48 ns each, 294 ns,
+so the last AxC's message leaves 0.64 us after its chunk closes. This is
+40 ns over its share, and the total still leaves 0.64 us of margin. When all
+four lanes switch at once, 48 urgent chunks share the egress, and the last
+first message can take about 2.3 us. The 2 us holds for one lane switched
+while the others run.
+
+Drops and counters
+~~~~~~~~~~~~~~~~~~
+
+Lanes never stall, so every loss is a drop that is counted. The rules are in
+Interface, Samples, Chunks, Lane to top and the register tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - where counted
+     - cause
+     - reason for dropping
+   * - ``DROP_INPUT``
+     - lane sample side
+     - sample of a disabled or out-of-range AxC, an AxC repeated too soon, or
+       during a switch or reload
+     - the loop can take an AxC only once per interleave turn, and samples
+       during a switch belong to no rate
+   * - ``CHUNK_BAD``
+     - lane sample side
+     - chunk that lost an entry to a full FIFO
+     - a short chunk must never go out as intact (DR-11)
+   * - ``DROP_BAD[L]``
+     - top, ``clk_core``
+     - chunk that is bad, unclosed, short, or open at a FIFO restart
+     - the receiver must get whole chunks only
+   * - ``DROP_NOBUF[L]``
+     - top, ``clk_core``
+     - chunk that opens while the AxC's other half-buffer still waits for
+       the framer
+     - the AxC has no room. It retries the same half-buffer with its next
+       chunk
+   * - ``DROP_QUEUE``
+     - top, queue write side
+     - message discarded by an egress queue restart
+     - a restart empties both sides together
+   * - ``MSG_COUNT``
+     - top, ``clk_eth``
+     - message sent
+     -
+
+Each counter is cleared by the reset of the domain that counts it. The ring
+side reads a copy that is at most 8 ring cycles old, so a ring reset alone
+clears no counter. A lane whose sample gate is closed (every AxC disabled and
+drained) does not see its sample port at all, and its samples are not
+counted. Samples offered while the sample side is in reset are not counted
+either.
+
+The SEQ_ID of an AxC advances for every chunk that the top opens, so any drop
+after the lane leaves a gap that the receiver sees.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - ``iqc_clk_unit`` (4)
+     - lane clock units
+   * - ``iqc_xbar``
+     - pops one entry a cycle from each lane FIFO and writes its words to
+       the banks
+   * - ``iqc_bank`` (12)
+     - wrapper of ``fakeram_256x64``, three sets of four banks
+   * - ``iqc_chunk_ctl``
+     - state of the 96 half-buffers, open chunks per lane and AxC, ready
+       chunks, SEQ_ID per AxC, drop counters
+   * - ``iqc_framer``
+     - picks a ready chunk, reads its eight 256-bit rows from one set and
+       writes a 9-row message to the queue
+   * - ``iqc_egress_q``
+     - four ``fakeregfile_128x64`` side by side, a 128 x 256-bit two-clock
+       queue of whole messages
+   * - ``iqc_egress``
+     - AXI4-Stream master on ``clk_eth``
+   * - ``iqc_top_ring``
+     - the top's ring node and registers
+
+Each AxC owns 512 bytes, two half-buffers of 256 bytes used in turn. The bank
+map is in Interface, Lane to top. It puts AxC a of lane L in set
+(a + L) mod 3, which spreads the same AxC of the four lanes over all three
+sets. With the same signal on every lane those chunks close together, and an
+earlier map that put them all in one set made the framer hold that set for 32
+cycles or more (DR-2).
+
+Bank access follows Interface, Bank access. A bank does one access a cycle,
+a framer read wins over every lane write, and the lanes that want one bank
+are served round robin. The round robin moves past a lane only when its entry
+is written, so a two-word entry keeps its turn on the bank it has won.
+
+The framer starts a bank read at most once every 23 ``clk_core`` cycles.
+Nine beats of ``clk_eth`` take 23.04 ns, so the egress can never use a faster
+pace, and the pacing keeps any one set closed to the lanes for at most 8
+cycles in 23. The framer reads the chunk's 8 rows in 8 consecutive cycles.
+The chunk's half-buffer is freed when its last row has been read. The
+chunk sits at a fixed 26-byte offset in the message's 9 rows, so the framer
+needs no barrel shifter.
+
+The egress queue holds 128 rows, 14 whole messages. It accepts a message only
+when 9 rows are free, and its read side starts a message only when all of it
+is present, so ``eth_tvalid`` never falls inside a message.
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+The crossbar pops one entry per ``clk_core`` cycle from each lane while the
+entry's banks are granted. A lane writes at most one entry per lane cycle, and
+one word each, except at a close. The head entry waits longest when the
+framer has just started reading the head's set and the three other lanes
+then want the head's bank.
+
+- framer read of the set: 8 cycles
+- three other lanes served first on the bank: 3 cycles
+- worst wait: 11 ``clk_core`` cycles, 11 ns
+
+The pacing above leaves at least 12 free cycles before the framer's next read
+of any set, so waits do not stack. The FIFO must hold the head entry and the
+words that arrive in 11 ns. At b coded bits per sample these are
+11 ns x f_lane x b / 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - words in 11 ns
+     - entries held
+   * - rate A at the envelope, 21.3 bits per sample
+     - 11 x 0.983 x 21.3 / 64 = 3.6
+     - 4.6
+   * - rate B at the envelope, 28.4 bits per sample
+     - 11 x 0.737 x 28.4 / 64 = 3.6
+     - 4.6
+   * - rate A, every AxC at 41 bits per sample
+     - 7.0
+     - 8.0
+   * - rate B, every AxC at 55 bits per sample
+     - 7.0
+     - 8.0
+   * - rate A, every AxC at worst-case coding (62 bits)
+     - 10.5
+     - 11.5
+
+Eight entries cover the worst wait with 3.4 entries to spare in the envelope,
+and up to about twice the envelope's rate (41 bits per sample at A, 55 at B)
+taken over the 11 ns of the wait. At the envelope's rate the backlog of 4.6
+entries drains in 4.6 / (1 - 0.33) = 7 cycles, inside the 12 free cycles.
+
+Beyond that, no depth would help for long. A lane coding every AxC at 62 bits
+per sample writes 0.95 words per ns, while the banks can guarantee only 12
+free cycles in 23, 0.52 entries per ns. An entry that finds the FIFO full is
+lost, the AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD``
+at the lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost
+closing entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of
+flops, about 1,400 flops a lane, and doubling it would buy nothing above the
+envelope.
+
+Framer order and the per-AxC limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order is in Interface, Framer order: urgent chunks first, then the chunk
+whose AxC's open half-buffer holds the most words. Ready order would starve a
+fast AxC behind a burst of slow ones. In the case of 31 AxCs at about 10 bits
+per sample closing together and one AxC at 45 bits per sample, ready order
+drops the fast AxC's chunk after next at an average of 11 bits per sample,
+well inside the envelope (DR-3).
+
+The order still leaves a limit per AxC. Chunk k of an AxC in one half-buffer
+must be framed before chunk k+2 opens, that is, before the AxC has filled its
+other half-buffer with chunk k+1. At b bits per sample (padding included) and
+f_s samples per second the fill takes
+
+    T = 2,048 bits / (b x f_s).
+
+The framer frames a message in at most 24.48 ns when the egress runs at line
+rate and the queue is full. A ready chunk can be passed only by urgent chunks
+and by chunks of AxCs whose open half-buffer is fuller. A slower AxC passes it
+at most once, because once its ready chunk is framed its next one appears only
+when it closes its open half-buffer and starts an empty one. While no AxC
+passes it twice, the worst service time, with every other AxC of the block
+passing once, is
+
+    S = 32 x 24.48 ns = 783 ns (A), 48 x 24.48 ns = 1,175 ns (B).
+
+T is at least S for b up to 2,048 / (783 ns x 122.88 Msps) = 21.3 bits per
+sample at A and 2,048 / (1,175 ns x 61.44 Msps) = 28.4 at B. When every AxC
+of the block codes at or below these rates, none is dropped for want of a
+half-buffer. These match the envelope below,
+because a round of one message per AxC at line rate takes exactly as long as
+an AxC at the envelope's rate takes to fill a chunk.
+
+A faster AxC is safe while fewer than T / 24.48 ns - 1 chunks can pass it.
+
+=======================  ========  ================
+AxC rate                 T         chunks that may
+                                   pass it
+=======================  ========  ================
+45 bits per sample, A    370 ns    14
+62 bits per sample, A    269 ns    9
+62 bits per sample, B    538 ns    20
+=======================  ========  ================
+
+A fast AxC's open half-buffer fills fastest, so only AxCs at a similar or
+higher rate, or chunks that have waited long, can pass it. In the DR-3 case
+about two chunks pass the fast AxC. The limit is stated for a period without
+switches, enables or resets on other lanes. Each of those adds up to 12
+urgent chunks for a lane.
+
+Bandwidth envelope
+~~~~~~~~~~~~~~~~~~
+
+A message of 282 bytes takes 306 byte times on the line with FCS (4),
+preamble (8) and gap (12). At 100 Gb/s this is 24.48 ns, so at most 40.8 M
+messages leave per second, which is 40.8 M x 2,048 bits = 83.7 Gb/s of
+chunks.
+
+Mode A at full load offers 4 x 8 x 122.88 Msps = 3.93 G samples/s. The coded
+stream, padding and restarts included, must therefore average at most
+83.7 / 3.93 = 21.3 bits per sample. Mode B offers 4 x 12 x 61.44 Msps =
+2.95 G samples/s and allows 28.4 bits per sample. Above that the framer falls
+behind, half-buffers stay full, and chunks are dropped and counted in
+``DROP_NOBUF[L]``. The sustained workload uses a signal and steps inside this
+envelope.
+
+Configuration ring
+------------------
+
+The ring runs on ``clk_ring`` from ``ring_in_*`` through the top's node, then
+lanes 0 to 3, and through a register to ``ring_out_*``. The four lanes are one
+netlist with no identity input, so a node cannot compare an address of its
+own (DR-9). It acts on a word whose hop count is zero and decrements the count
+of every word that it passes on. The word format, access rules and registers
+are in Interface, Configuration ring.
+
+``clk_sel_b`` comes from the lane's ring side, so a rate switch is one ring
+write. The top's MAC addresses and ``PCID_BASE`` reach the framer as held data
+within 8 ring cycles, and the counters reach the ring side as copies at most
+8 ring cycles old.
+
+Resets
+------
+
+``rst_core_n``, ``rst_smp_n``, ``rst_eth_n`` and ``rst_ring_n`` are
+asynchronous and active low. Each is synchronized by two flops inside every
+level and domain that it resets, and registers use a synchronous reset from
+their synchronizer, because ASAP7's scan flops have no asynchronous reset.
+No port accepts a transfer while the logic behind it is in reset.
+
+Two-clock structures
+~~~~~~~~~~~~~~~~~~~~
+
+The lane FIFO (``clk_smp`` to ``clk_core``) and the egress queue
+(``clk_core`` to ``clk_eth``) restart by a four-phase handshake. A reset of
+either side is carried to the other side through a synchronizer, and both
+sides restart empty together. Pointers never jump on one side alone (DR-6).
+
+1. The side in reset raises its restart request and holds it past the end of
+   its reset.
+2. The other side sees the request, stops, clears its pointer and its
+   synchronized copy of the far pointer, and raises its acknowledge.
+3. The requesting side, out of reset and seeing the acknowledge, clears its
+   own pointer and copies and drops the request.
+4. The other side sees the request fall and drops the acknowledge. Both sides
+   resume empty. The lane FIFO's read side pulses ``fifo_restart``.
+
+A reset of either side of a lane FIFO holds both its clocks running, through
+``smp_active`` and ``core_active``, until both sides have restarted empty.
+Without this a core reset never reaches the FIFO write side of a lane whose
+sample clock is gated off (R2-3). For the same reason every clock gate opens
+while its own reset is asserted, which the clock unit sees through its own
+synchronizer on the ungated clock.
+
+A lane FIFO restart aborts every chunk that is open at any time during the
+restart. The lane writes no further entry for an aborted chunk and starts the
+AxC's next chunk from a cleared history with the next sequence number. At
+``fifo_restart`` the top drops every open chunk of the lane, frees its
+half-buffer and counts it in ``DROP_BAD[L]``.
+
+The egress queue restarts only at a message boundary, so no frame starts with
+payload. A read side that is sending a message when the write side is reset
+finishes that message first, because all of it is in the queue. The write
+side drops the message that the framer is writing. Messages discarded by the
+restart are counted in ``DROP_QUEUE``.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what follows
+   * - ``rst_smp_n``
+     - every lane's sample side (input unit, loop, coder, packer, FIFO write
+       side, sample copies of the configuration), the top's west-strip input
+       registers
+     - The FIFOs restart with their read sides and the top drops each lane's
+       open chunks. The lane's ring side clears ``clk_sel_b`` and the update
+       toggle through its own synchronizer of ``rst_smp_n``, so the mux moves
+       to A during the reset, while the sample side is held. After the reset the ring side reloads
+       every configuration register into the sample side, and where
+       ``CTRL.RATE_B`` is set it first runs a switch to B. Samples are refused
+       and counted until the reload is done. Every enabled AxC then starts
+       afresh with a first chunk of 32 samples (urgent) and sample number 0.
+   * - ``rst_core_n``
+     - the top's core domain (crossbar, chunk state, half-buffers, SEQ_ID
+       counts, framer, drop counters, queue write side) and every lane FIFO
+       read side
+     - Each lane FIFO restarts and each lane aborts its open chunks. The egress
+       queue restarts after the message being sent. The sample sides keep
+       running and keep their configuration. SEQ_ID counts restart at 0.
+   * - ``rst_eth_n``
+     - the queue read side and the AXI4-Stream master, ``MSG_COUNT``
+     - ``eth_tvalid`` is low during the reset, even inside a message, so the
+       MAC client must be reset with it. The queue restarts empty and the
+       write side counts the messages it held in ``DROP_QUEUE``. Chunks wait in
+       their half-buffers meanwhile, and a long reset causes ``DROP_NOBUF``.
+   * - ``rst_ring_n``
+     - every ring node and register at the top and in the lanes, the ring
+       copies of the counters
+     - Ring words in flight are lost and ``ring_out_valid`` is low. The MAC
+       addresses and ``PCID_BASE`` return to 0 at the framer within 8 ring
+       cycles. Each lane's ring side publishes its reset configuration (rate
+       A, every AxC disabled, default tables) with one flip of the update
+       toggle, and the sample side takes it through the disable sequence, and
+       through the switch sequence if it runs at B. Chunks open at the time
+       close with their own configuration.
+
+The flop behind ``clk_sel_b`` and the update toggle have no ring reset. If
+they had, a ring reset would move the mux at once while the lane still runs
+at B (DR-7), and the two sides of the toggle handshake could fall out of step
+and miss the reset configuration.
+
+All resets together
+~~~~~~~~~~~~~~~~~~~
+
+At power-up all four are asserted together. Every gate opens, every domain is
+held, and each mux moves to A. They may be released in any order. Each
+two-clock structure restarts empty once both of its sides are out of reset.
+The lanes come up at rate A, with every AxC disabled and both code tables at
+the default. After the reload handshake the sample gates, lane core gates
+and the egress gate close, because nothing is enabled or pending.
+
+The first access after a reset ends is handled normally. A ring word in the
+first ring cycle after ``rst_ring_n`` is acted on. A sample in the first lane
+cycle after ``rst_smp_n`` is refused and counted, because the reload is still
+pending. ``eth_tvalid`` rises only when a whole message is in the queue.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Every reset must be asserted for at least 100 ns while the clocks run. It
+must be seen by every synchronizer that it feeds, and every two-clock restart
+handshake that it starts must have been raised. A two-flop synchronizer
+captures an asynchronous edge within 3 cycles of its clock (one edge that may
+miss it, then two flops). Where the domain is gated, the gate's reset
+synchronizer on the ungated clock has four stages, so that the gate stays
+open until the domain's own synchronizer has released. That synchronizer,
+the gate's latch and the domain's own synchronizer take at most
+5 + 1 + 3 = 9 cycles. A restart request reaches a gated far side through the
+two-stage synchronizer of ``smp_active`` or ``core_active``, the latch and the
+request's synchronizer, 3 + 1 + 3 = 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - longest chain
+     - time
+   * - ``rst_ring_n``
+     - ring synchronizer, 3 x 10 ns
+     - 30 ns
+   * - ``rst_smp_n``
+     - the lane's ring side, which clears ``clk_sel_b``, 3 x 10 ns (the
+       sample side takes 9 x 1.356 = 12.2 ns, and the request to the FIFO
+       read side then 7 x 1.0 = 7 ns)
+     - 30 ns
+   * - ``rst_core_n``
+     - core side 9 x 1.0 ns, then the egress queue's read side
+       7 x 2.56 ns
+     - 27 ns
+   * - ``rst_eth_n``
+     - read side 9 x 2.56 ns, then the queue's write side 7 x 1.0 ns
+     - 30 ns
+
+The slowest clock, the 100 MHz ring clock, needs 30 ns to see a reset, and
+no handshake takes longer to start. 100 ns leaves more than three times
+that. The 100 ns in cycles of each clock:
+
+==============  =========  =================
+clock           period     cycles in 100 ns
+==============  =========  =================
+``clk_ring``    10.0 ns    10
+``clk_sb``      1.356 ns   73.7
+``clk_sa``      1.017 ns   98.3
+``clk_core``    1.000 ns   100
+``clk_eth``     2.560 ns   39.1
+==============  =========  =================
+
+The testbench applies each reset alone and all together at this length, from
+a random start state, in mid-traffic and in each cycle of a transfer between
+clocks, followed by an access in the first cycle after the reset.
+
+Floorplan
+---------
+
+The figures below are first estimates from the cell counts above. The outline
+is fixed at RTL freeze from synthesized areas, which has not happened yet.
+
+Lane outline
+~~~~~~~~~~~~
+
+A lane is about 4,200 um2 of cells. At 56% utilization it needs 7,500 um2,
+and at 2:1 this is 122 x 61 um (sqrt(7,500 / 2) = 61.2 um). Pins are
+placed by data flow.
+
+=========  ==================================================================
+edge       pins
+=========  ==================================================================
+west       ``smp_*`` (37), ``clk_smp``, ``clk_sel_b``, ``smp_active``
+east       ``fifo_*`` (179), ``clk_core``, ``core_active``
+north      ``ring_in_*`` (46), ``clk_ring``
+south      ``ring_out_*`` (46), resets, ``scan_en``, ``scan_in``, ``scan_out``
+=========  ==================================================================
+
+The east edge is the densest. 181 pins at four M4 tracks apart (0.192 um)
+take 35 um of its 61 um.
+
+Top outline
+~~~~~~~~~~~
+
+The top holds about 2,400 um2 of its own cells, 8,400 um2 of banks
+(12 x 16.72 x 42.0 um), 1,100 um2 of queue (4 x 8.36 x 33.6 um) and 30,000 um2
+of lanes (4 x 7,500). At 52% and 1:1.3 this is 80,600 um2, about 250 um wide
+and 325 um tall.
+
+- A strip of top rows along the west edge, at most 10 um wide, holds the
+  sample input registers and the four lane clock units. Its cells need only
+  about 2 um of width, and at 10 um each register stays within 10 um of both
+  its port and its lane pin. The strip's rows are shorter than 14 um beside a
+  macro, where the flow's tap insertion skips a row, so the floorplan script
+  places the strip's taps itself.
+- The lanes form a column just east of the strip, lane 0 at the north, with
+  channels of 8 um (at most 10 um). The column is 4 x 61 + 3 x 8 = 268 um
+  tall, which leaves 57 um for the top's ring node at the north-west corner,
+  above lane 0, and the reset and test logic to the south.
+- The channel between the lanes and the banks holds each lane's core clock
+  gate next to the lane's ``clk_core`` pin.
+- The channels between lanes are placement blockages. They carry the ring hop
+  from each lane's south edge to the next lane's north edge, straight across,
+  and each lane's scan and reset nets, about 50, against about 160 M4
+  tracks.
+- East of the lanes the banks stand in two columns of six, which face each
+  other across the crossbar and framer channel. The west column is mirrored
+  so that its pins face east. Set 0 is the north 2 x 2 block, set 2 the south
+  one. A column is 6 x 42.0 = 252 um tall.
+- East of the banks the four queue memories form a column of 134 um, mirrored
+  so that their pins face the egress logic and the east edge.
+
+The top's ports follow the data flow.
+
+=========  ===============================================================
+edge       ports
+=========  ===============================================================
+west       ``smp0_*`` at the north to ``smp3_*`` at the south, each beside
+           its lane, and ``clk_sa``, ``clk_sb`` at mid-height
+east       ``eth_*``, ``clk_eth``
+north      ``ring_in_*``, ``ring_out_*`` and ``clk_ring`` at the ring node,
+           ``clk_core`` above the crossbar and framer channel
+south      ``rst_*_n``, ``scan_mode``, ``scan_en``, ``scan_in``,
+           ``scan_out``, ``clk_scan``
+=========  ===============================================================
+
+From west to east, as a first estimate:
+
+==============================================  ======
+area                                            width
+==============================================  ======
+west strip                                      10 um
+lane column                                     122 um
+channel to the banks                            12 um
+west bank column                                17 um
+crossbar and framer channel                     30 um
+east bank column                                17 um
+gap to the queue                                12 um
+queue column                                    8 um
+egress logic and east pins                      20 um
+core margins                                    4 um
+total                                           252 um
+==============================================  ======
+
+The memories keep a 2 um halo. The rows of the crossbar channel and of the
+egress logic are wider than 14 um and get their taps from the flow. Every
+narrower gap with cells gets them from the floorplan script, and the others
+are blocked.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Lanes route on M1 to M6, the top on M1 to M7. The memories use M1 to M4, so
+the top routes over them on M5 to M7, and over the lanes on M7 only. The
+top's M7 power grid lands on the lanes' M6 straps.
+
+Static IR drop is at most 3% per rail, split as 1% inside a lane and 2%
+at the top, because the drops add along the path from the top's grid to a
+lane's cells. The top carries the memories, 12 x 3 mW + 4 x 2 mW = 44 mW
+(63 mA at 0.7 V), on top of the lanes' and its own cells' current. Its 2%
+is 14 mV at 0.7 V.
+
+Scan
+----
+
+Scan ports are declared in the RTL, and the lanes' ``scan_out`` are tied low
+there. Flops are swapped to ``SDFH`` cells after the floorplan and stitched
+by location after global placement. There is one chain group per clock
+domain and level, and a chain has at most about 400 flops. ASAP7's scan flops
+have only a QN output, so every chain inverts at each flop, and the shift
+simulation expects that parity.
+
+A lane has 24 chains (room for about 9,600 flops) and the top 8 (about
+3,200). The top's ``scan_in`` and ``scan_out`` carry 104 chains, lane L's on
+24 x L to 24 x L + 23 and the top's on 96 to 103. The split of a level's
+chains between its domains is set from the flop counts of the first
+synthesis.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bar
+     - judged by
+   * - setup, hold, slew, capacitance, port budgets
+     - every mode at SS and FF
+     - sign-off
+   * - insertion delay
+     - 590 ps (300 top, 260 lane, 30 reserve)
+     - project script
+   * - skew
+     - 80 ps per domain within a level, 100 ps for ``clk_core`` across
+       levels
+     - project script, flat
+   * - utilization at RTL freeze
+     - lane 56% at 2:1, top 52% at 1:1.3
+     - project script
+   * - channels, strip
+     - at most 10 um
+     - project script
+   * - SLVT share
+     - at most 35% of cells
+     - project script
+   * - static IR drop
+     - 1% in a lane, 2% at the top
+     - sign-off
+   * - throughput
+     - ``lane_samples_per_cycle`` at least 1.0 (sign-off reads it as
+       ``bench_lane_samples_per_cycle``)
+     - sign-off goal from the mode A workload
+   * - idle power
+     - at most 15% of mode A full load, TT
+     - project script from the bench's idle and sustained windows
+   * - rate switch
+     - 2 us, other lanes clean, no mux phase shorter than the faster
+       source's
+     - testbench on RTL and netlists
+
+The throughput figure counts the samples offered in a fixed window at one per
+lane cycle and later delivered intact, over 4 x the window's lane cycles. The
+bench disables every AxC after the window and drains, so the figure is exactly
+1.0 when nothing is lost (DR-10). The idle window starts after that drain.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification
+and Interface by someone other than the RTL's author, against a reference
+model of the coding and framing. None of its runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``+test=workload``
+     - mode A sustained workload inside the envelope, throughput figure,
+       activity for power, idle window after the drain
+   * - ``+test=mode_b``
+     - the same at rate B
+   * - ``+test=switch``
+     - rate switches both ways on one lane with the others busy, 2 us,
+       mux phase monitor on each ``clk_smp``
+   * - ``+test=resets``
+     - each reset alone and all together at 100 ns, random start state,
+       every cycle offset of a crossing, access right after
+   * - ``+test=ring``
+     - accesses to each lane and the top, refused writes, configuration
+       during traffic
+   * - ``+test=overflow``
+     - back-pressure from the MAC, full lane FIFOs, interleave errors
+   * - ``+test=review``
+     - the framer order case, the same signal on all lanes, disable and
+       re-enable
+
+The project's own scripts add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy, and the targets above that sign-off does not
+measure. Each finding of the design review and the test that covers it are
+listed in Design review.
