@@ -1,0 +1,87 @@
+# Shared by mode_a and mode_b of the top. The mode file sets rate_b first.
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_sa -period 1017 [get_ports clk_sa]
+create_clock -name clk_sb -period 1356 [get_ports clk_sb]
+create_clock -name clk_eth -period 2560 [get_ports clk_eth]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_sa}]
+set_clock_uncertainty -setup 40 [get_clocks clk_sb]
+set_clock_uncertainty -setup 80 [get_clocks clk_eth]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_sa clk_sb clk_eth clk_ring}]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# TEST INPUTS
+# Functional modes select the functional leg of every scan clock mux.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional modes hold the shift enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# LANE CLOCK MUXES
+# Each lane's glitch-free mux is held on the leg that the mode names: the
+# other leg's gate is closed and the mux select is fixed.
+foreach lane {0 1 2 3} {
+  if {$rate_b} {
+    set_case_analysis 0 [get_pins u_clk_unit$lane/u_leg_a/u_icg/ENA]
+    set_case_analysis 1 [get_pins u_clk_unit$lane/u_mux/u_select_inv/A]
+  } else {
+    set_case_analysis 0 [get_pins u_clk_unit$lane/u_leg_b/u_icg/ENA]
+    set_case_analysis 0 [get_pins u_clk_unit$lane/u_mux/u_select_inv/A]
+  }
+}
+set smp_clock [expr {$rate_b ? "clk_sb" : "clk_sa"}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# SAMPLE INPUTS
+set smp_inputs [get_ports {smp*_tdata* smp*_tuser* smp*_tvalid}]
+set smp_outside [at_mean_arrival $smp_clock]
+set_input_delay {*}$smp_outside -max [expr {$rate_b ? 542 : 407}] $smp_inputs
+set_input_delay {*}$smp_outside -min 0 $smp_inputs
+
+# ETHERNET
+set eth_outside [at_mean_arrival clk_eth]
+set_output_delay {*}$eth_outside -max 1280 [get_ports {eth_tdata* eth_tkeep* eth_tlast eth_tvalid}]
+set_output_delay {*}$eth_outside -min 0 [get_ports {eth_tdata* eth_tkeep* eth_tlast eth_tvalid}]
+set_input_delay {*}$eth_outside -max 1280 [get_ports eth_tready]
+set_input_delay {*}$eth_outside -min 0 [get_ports eth_tready]
+
+# RING
+set ring_outside [at_mean_arrival clk_ring]
+set_input_delay {*}$ring_outside -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# RESETS
+# Raw resets enter two-flop synchronizers in every domain and level.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# Every crossing passes through a synchronizer (Gray pointers, toggles with
+# held data, gate requests). Each is bounded by the faster clock's period so
+# that what a synchronizer samples is never older than one of its cycles.
+set clock_names {clk_core clk_sa clk_sb clk_eth clk_ring}
+foreach from $clock_names {
+  foreach to $clock_names {
+    if {$from eq $to} continue
+    set from_period [get_property [get_clocks $from] period]
+    set to_period [get_property [get_clocks $to] period]
+    set bound [expr {min($from_period, $to_period)}]
+    # Asynchronous pair, bounded by the faster period as above.
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    # No hold relation exists between asynchronous clocks.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}

@@ -1,0 +1,2 @@
+set rate_b 0
+source constraints/iqc_top_func.sdc

@@ -1,0 +1,42 @@
+include = "signoff/iqc_top.limits.toml"
+design = "designs/iqc_top.json"
+patience = 3
+
+[files]
+synth = "build/iqc_top/1_synth.v"
+def = "build/iqc_top/final.def"
+gds = "build/iqc_top/final.gds"
+
+# MODES
+[[mode]]
+name = "mode_a"
+sdc = ["constraints/iqc_top_mode_a.sdc"]
+
+[[mode]]
+name = "mode_b"
+sdc = ["constraints/iqc_top_mode_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "iqc_lane"
+lef = "build/iqc_lane/iqc_lane.lef"
+gds = "build/iqc_lane/final.gds"
+lib = { slow = "build/iqc_lane/iqc_lane_slow.lib", fast = "build/iqc_lane/iqc_lane_fast.lib", typical = "build/iqc_lane/iqc_lane_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
