@@ -234,6 +234,8 @@ appear once in 12 cycles. A sample is dropped and counted in
 - its AxC is disabled,
 - its AxC number is out of range for the rate,
 - the same AxC was accepted fewer than 8 (A) or 12 (B) cycles before,
+- the AxC's chunk close is still pending, or was issued fewer than 8 (A) or
+  12 (B) cycles before (a re-enable right after a disable),
 - the lane is in a switch, a reset or a reload.
 
 The order of AxCs is free. An AxC's accepted samples are numbered from 0

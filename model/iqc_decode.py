@@ -47,6 +47,7 @@ class BitReader:
 def code_lookup(table):
     lookup = {}
     for size, (length, code) in enumerate(table):
+        code &= (1 << length) - 1
         if (length, code) in lookup:
             raise DecodeError(f"categories {lookup[(length, code)]} and {size} share a code")
         lookup[(length, code)] = size

@@ -184,7 +184,7 @@ def code_sample(sample, history, coefficients, step, table):
         rebuilt = reconstruct(prediction, level, step)
         size = category(level)
         length, code = table[size]
-        fields.append((code, length))
+        fields.append((code & ((1 << length) - 1), length))
         fields.append((raw_bits(level, size), size))
         reconstructed.append(rebuilt)
         past.insert(0, rebuilt)
@@ -355,7 +355,6 @@ class Lane:
     def restart_axc(self, axc):
         self.sample_number[axc] = 0
         self.first_pending[axc] = True
-        self.last_cycle[axc] = None
 
     def switch(self, rate):
         for axc in range(AXC_MAX):
@@ -363,6 +362,7 @@ class Lane:
         self.rate = rate
         for axc in range(AXC_MAX):
             self.restart_axc(axc)
+            self.last_cycle[axc] = None
 
     def sample_reset(self):
         """Reset of the sample side: open chunks are aborted without a close."""
@@ -371,6 +371,7 @@ class Lane:
                 self.open[axc].closed_by = "abort"
                 self.open[axc] = None
             self.restart_axc(axc)
+            self.last_cycle[axc] = None
 
     def lose_last_entry(self):
         """Models a full FIFO at the latest entry: the entry is lost and its

@@ -90,11 +90,16 @@ module iqc_huff (
   end
 
   // STAGE 2: FIELD
+  // Both segments are left-aligned before the merge, so code bits above an entry's length drop
+  // out instead of reaching the fields in front of them.
   logic [5:0]  length2;
+  logic [61:0] left2_i, left2_q;
   logic [61:0] field2;
 
   assign length2 = 6'(seglen2_i) + 6'(seglen2_q);
-  assign field2 = ({seg2_i, 31'd0} << (5'd31 - seglen2_i)) | (62'(seg2_q) << (6'd62 - length2));
+  assign left2_i = {seg2_i, 31'd0} << (5'd31 - seglen2_i);
+  assign left2_q = {seg2_q, 31'd0} << (5'd31 - seglen2_q);
+  assign field2 = left2_i | (left2_q >> seglen2_i);
 
   always_ff @(posedge clk) begin
     out_field <= field2;
