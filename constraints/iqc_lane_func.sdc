@@ -17,12 +17,21 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST INPUTS
-# Functional modes hold the shift enable low, so scan_in reaches no capture path.
+# Functional modes hold the shift enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# SCAN PORTS IN FUNCTIONAL MODES
+# With the enable low the chains carry no data, but their ends stay timed,
+# against the slow ring clock, so that no port goes unconstrained.
+set scan_outside [at_mean_arrival clk_ring]
+set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # SAMPLE INTERFACE
 # The top's strip registers launch on the same gated clock, balanced to the

@@ -43,6 +43,15 @@ set smp_clock [expr {$rate_b ? "clk_sb" : "clk_sa"}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SCAN PORTS IN FUNCTIONAL MODES
+# With the enable low the chains carry no data, but their ends stay timed,
+# against the slow ring clock, so that no port goes unconstrained.
+set scan_outside [at_mean_arrival clk_ring]
+set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
 # SAMPLE INPUTS
 set smp_inputs [get_ports {smp*_tdata* smp*_tuser* smp*_tvalid}]
 set smp_outside [at_mean_arrival $smp_clock]
