@@ -31,7 +31,9 @@ The block is built in ASAP7 at 1.0 GHz and signed off at two levels.
      - 12 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
 
 ``iqc_lane`` is hardened once and placed four times. Its predictor order is
-the parameter ``ORDER`` (planned 2, accepted 1 to 3). It is set in the lane's
+the parameter ``ORDER`` (accepted 1 to 3). It is 1, the order whose first
+synthesis came nearest the planned 26,000 cells (26,271 cells against
+31,604 at order 2 and 35,487 at order 3). It is set in the lane's
 own source and never overridden at the instance, because the four instances
 share one layout. Throughput does not depend on it.
 

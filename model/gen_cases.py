@@ -80,26 +80,34 @@ def resonance(c1, c2, noise):
     return Signal(coefficient(c1), coefficient(c2), noise)
 
 
+def matched(a1, a2):
+    """Predictor coefficients for a resonance at the lane's order: the
+    resonance itself from order 2 on, else the best single tap a1 / (1 - a2)."""
+    if iqc_model.ORDER_DEFAULT >= 2:
+        return coefficient(a1), coefficient(a2)
+    return coefficient(a1 / (1.0 - a2)), coefficient(a2)
+
+
 def quiet(noise):
     return Signal(coefficient(0.5), 0, noise)
 
 
 WORKLOAD = [
-    AxcSetup(resonance(1.75, -0.8, 700), 3, coefficient(1.75), coefficient(-0.8)),
-    AxcSetup(resonance(1.5, -0.6, 1900), 5, coefficient(1.5), coefficient(-0.6)),
+    AxcSetup(resonance(1.75, -0.8, 700), 3, *matched(1.75, -0.8)),
+    AxcSetup(resonance(1.5, -0.6, 1900), 5, *matched(1.5, -0.6)),
     AxcSetup(quiet(2), 2, coefficient(0.5), 0),
-    AxcSetup(resonance(1.9, -0.95, 2200), 5, coefficient(1.9), coefficient(-0.95)),
-    AxcSetup(resonance(1.2, -0.4, 55), 0, coefficient(1.2), coefficient(-0.4)),
+    AxcSetup(resonance(1.9, -0.95, 2200), 5, *matched(1.9, -0.95)),
+    AxcSetup(resonance(1.2, -0.4, 55), 0, *matched(1.2, -0.4)),
     AxcSetup(resonance(0.95, 0.0, 180), 1, coefficient(1.0), 0),
     AxcSetup(quiet(12), 6, 0, 0),
-    AxcSetup(resonance(1.8, -0.9, 450), 4, coefficient(1.75), coefficient(-0.8)),
+    AxcSetup(resonance(1.8, -0.9, 450), 4, *matched(1.75, -0.8)),
 ]
 
 WORKLOAD_B_EXTRA = [
-    AxcSetup(resonance(1.6, -0.7, 500), 3, coefficient(1.6), coefficient(-0.7)),
+    AxcSetup(resonance(1.6, -0.7, 500), 3, *matched(1.6, -0.7)),
     AxcSetup(quiet(1), 1, coefficient(0.5), 0),
-    AxcSetup(resonance(1.0, -0.3, 900), 5, coefficient(1.0), coefficient(-0.3)),
-    AxcSetup(resonance(1.85, -0.9, 260), 4, coefficient(1.85), coefficient(-0.9)),
+    AxcSetup(resonance(1.0, -0.3, 900), 5, *matched(1.0, -0.3)),
+    AxcSetup(resonance(1.85, -0.9, 260), 4, *matched(1.85, -0.9)),
 ]
 
 

@@ -1,6 +1,6 @@
 // One compression lane: sample datapath, lane FIFO, ring node and reset synchronizers.
 module iqc_lane #(
-  parameter int ORDER = 2                // predictor order, 1 to 3
+  parameter int ORDER = 1                // predictor order, 1 to 3
 ) (
   input  logic        clk_smp,
   input  logic        clk_core,
