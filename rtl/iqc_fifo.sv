@@ -245,8 +245,14 @@ module iqc_fifo #(
     end
   end
 
+  // The flags are cleared by the reset so that they are never unknown at the
+  // port, even before the first entry; the rest of the entry needs no reset.
   always_ff @(posedge clk_core) begin
-    if (rd_load) begin
+    if (core_rst) begin
+      fifo_entry.close  <= 1'b0;
+      fifo_entry.bad    <= 1'b0;
+      fifo_entry.urgent <= 1'b0;
+    end else if (rd_load) begin
       fifo_entry <= storage[rd_binary[ADDRESS_BITS-1:0]];
     end
   end
