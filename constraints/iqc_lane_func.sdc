@@ -60,12 +60,18 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_* clk_sel_b}]
 # smp_active and core_active are ORs of flops from all three domains and are
 # synchronized by the top's clock units, so they are bounded, not timed.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {smp_active core_active}]
+# No hold relation at an asynchronous request.
 set_false_path -hold -to [get_ports {smp_active core_active}]
 
 # RESETS
-# Raw resets enter two-flop synchronizers in every domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_core_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_smp_n rst_core_n rst_ring_n}]
+# Each raw reset is given an arrival on the slow ring clock only so that the
+# bound below has a start.
+set reset_ports [get_ports {rst_smp_n rst_core_n rst_ring_n}]
+set_input_delay 0 -clock clk_ring $reset_ports
+# Raw resets enter two-flop synchronizers and are bounded, not timed.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# No hold relation at an asynchronous reset.
+set_false_path -hold -from $reset_ports
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers, toggles with held data and status bits between the three

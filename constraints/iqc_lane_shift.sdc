@@ -39,9 +39,17 @@ set functional_inputs [get_ports {smp_* fifo_pop ring_in_*}]
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay {*}$scan_outside -min 20 $functional_inputs
 
-# CLOCK GATE REQUESTS AND RESETS
-# As in the functional modes, these are bounded and not timed.
+# CLOCK GATE REQUESTS
+# As in the functional modes, these are synchronized at the top and only
+# bounded.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {smp_active core_active}]
+# No hold relation at an asynchronous request.
 set_false_path -hold -to [get_ports {smp_active core_active}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_core_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_smp_n rst_core_n rst_ring_n}]
+
+# RESETS
+set reset_ports [get_ports {rst_smp_n rst_core_n rst_ring_n}]
+set_input_delay 0 -clock clk_scan $reset_ports
+# Raw resets enter two-flop synchronizers and are bounded, not timed.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# No hold relation at an asynchronous reset.
+set_false_path -hold -from $reset_ports

@@ -30,11 +30,11 @@ set_case_analysis 0 [get_ports scan_en]
 # other leg's gate is closed and the mux select is fixed.
 foreach lane {0 1 2 3} {
   if {$rate_b} {
-    set_case_analysis 0 [get_pins u_clk_unit$lane/u_leg_a/u_icg/ENA]
-    set_case_analysis 1 [get_pins u_clk_unit$lane/u_mux/u_select_inv/A]
+    set_case_analysis 0 [get_pins u_clk_unit$lane.u_leg_a.u_icg/ENA]
+    set_case_analysis 1 [get_pins u_clk_unit$lane.u_mux.u_select_inv/A]
   } else {
-    set_case_analysis 0 [get_pins u_clk_unit$lane/u_leg_b/u_icg/ENA]
-    set_case_analysis 0 [get_pins u_clk_unit$lane/u_mux/u_select_inv/A]
+    set_case_analysis 0 [get_pins u_clk_unit$lane.u_leg_b.u_icg/ENA]
+    set_case_analysis 0 [get_pins u_clk_unit$lane.u_mux.u_select_inv/A]
   }
 }
 set smp_clock [expr {$rate_b ? "clk_sb" : "clk_sa"}]
@@ -73,9 +73,14 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # RESETS
-# Raw resets enter two-flop synchronizers in every domain and level.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+# Each raw reset is given an arrival on the slow ring clock only so that the
+# bound below has a start.
+set reset_ports [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+set_input_delay 0 -clock clk_ring $reset_ports
+# Raw resets enter two-flop synchronizers and are bounded, not timed.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# No hold relation at an asynchronous reset.
+set_false_path -hold -from $reset_ports
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing passes through a synchronizer (Gray pointers, toggles with

@@ -42,6 +42,9 @@ set_input_delay {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 
 # RESETS
+set reset_ports [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+set_input_delay 0 -clock clk_scan $reset_ports
 # Raw resets enter two-flop synchronizers and are bounded, not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# No hold relation at an asynchronous reset.
+set_false_path -hold -from $reset_ports
