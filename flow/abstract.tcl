@@ -1,0 +1,26 @@
+source flow/common.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set kit_corners {slow SS typical TT fast FF}
+if {$corner ne "lef"} {
+  set ::env(LIB_FILES) $::env(LIB_FILES_[dict get $kit_corners $corner])
+}
+load_stage 7_stitch
+
+# Layers that the block uses are closed over its whole area, so the top
+# routes over it on M7 alone and reaches its pins at the edges.
+if {$corner eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+  exit
+}
+
+# One corner per session, from constraints without a driving cell, so that
+# no port's arcs carry the slow library's driver. The driving cells are
+# dropped where the mode file or the files it sources set them.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib

@@ -1,0 +1,47 @@
+DESIGN_NAME      = iqc_lane
+
+# CONSTRAINTS
+# Mode A has the shorter sample period, so it drives synthesis and placement.
+SDC_FILE         = constraints/iqc_lane_mode_a.sdc
+SDC_REPORT_FILES = constraints/iqc_lane_mode_a.sdc constraints/iqc_lane_mode_b.sdc
+CHECK_SDC_FILES  = constraints/iqc_lane_mode_a.sdc constraints/iqc_lane_mode_b.sdc \
+                   constraints/iqc_lane_shift_flow.sdc
+
+# SYNTHESIS
+SYNTH_EFFORT     = medium
+
+# FLOORPLAN
+# The core is sized from the synthesized area with the scan flops already
+# counted, so utilization holds after the swap.
+CORE_UTILIZATION = 56
+CORE_ASPECT      = 0.5
+CORE_MARGIN      = 1.08
+PINS_WEST        = clk_smp smp_t* clk_sel_b smp_active
+PINS_EAST        = clk_core fifo_* core_active
+PINS_NORTH       = clk_ring ring_in_*
+PINS_SOUTH       = rst_*_n ring_out_* scan_en scan_in* scan_out*
+PIN_LAYER_HORIZONTAL = M4
+PIN_LAYER_VERTICAL   = M5
+
+# POWER GRID
+# Rails on M1 and M2 and straps on M5 and M6. The M6 straps are the block's
+# supply pins, on which the top's M7 grid lands.
+PDN_PIN_LAYER    = M6
+PDN_M5_PITCH     = 5.4
+PDN_M6_PITCH     = 5.4
+
+# SCAN
+SCAN_ENABLE      = scan_en
+SCAN_IN          = scan_in
+SCAN_OUT         = scan_out
+SCAN_CHAINS      = 24
+SCAN_CHAIN_FIRST = 0
+SCAN_MAX_LENGTH  = 400
+SCAN_CLOCKS      = clk_smp clk_core clk_ring
+SCAN_TEST_CLOCK  = clk_scan
+SYNC_FIRST_STAGE = *.stage[0]*
+
+# PLACEMENT
+PLACE_DENSITY    = 0.65
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6

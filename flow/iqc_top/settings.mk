@@ -1,0 +1,60 @@
+DESIGN_NAME      = iqc_top
+
+# CONSTRAINTS
+SDC_FILE         = constraints/iqc_top_mode_a.sdc
+SDC_REPORT_FILES = constraints/iqc_top_mode_a.sdc constraints/iqc_top_mode_b.sdc
+CHECK_SDC_FILES  = constraints/iqc_top_mode_a.sdc constraints/iqc_top_mode_b.sdc \
+                   constraints/iqc_top_shift_flow.sdc
+
+# SYNTHESIS
+SYNTH_EFFORT     = medium
+
+# FLOORPLAN
+# Utilization counts the lanes and memories with the cells.
+CORE_UTILIZATION = 52
+CORE_ASPECT      = 1.3
+CORE_MARGIN      = 2.16
+LANE_MASTER      = iqc_lane
+BANK_MASTER      = fakeram_256x64
+QUEUE_MASTER     = fakeregfile_128x64
+LANE_PORTS       = smp%d_*
+STRIP_WIDTH      = 10
+LANE_CHANNEL     = 8
+MACRO_HALO       = 2
+BANK_OFFSET      = 12
+BANK_CHANNEL     = 30
+BANK_GAP         = 4
+QUEUE_OFFSET     = 12
+EGRESS_WIDTH     = 20
+PINS_WEST        = clk_sa clk_sb
+PINS_EAST        = eth_* clk_eth
+PINS_NORTH       = ring_in_* ring_out_* clk_ring clk_core
+PINS_SOUTH       = rst_*_n scan_mode scan_en scan_in* scan_out* clk_scan
+PIN_LAYER_HORIZONTAL = M4
+PIN_LAYER_VERTICAL   = M5
+
+# POWER GRID
+PDN_PIN_LAYER    = M7
+PDN_M5_PITCH     = 5.4
+PDN_M6_PITCH     = 5.4
+PDN_M7_PITCH     = 10.8
+
+# SCAN
+SCAN_ENABLE      = scan_en
+SCAN_IN          = scan_in
+SCAN_OUT         = scan_out
+SCAN_CHAINS      = 8
+SCAN_CHAIN_FIRST = 96
+SCAN_MAX_LENGTH  = 400
+SCAN_CLOCKS      = clk_core clk_sa clk_sb clk_eth clk_ring
+SCAN_TEST_CLOCK  = clk_scan
+SYNC_FIRST_STAGE = *.stage[0]*
+
+# PLACEMENT
+# Cells by instance name that keep to the west strip and to the north-west
+# corner above lane 0.
+STRIP_CELLS      = u_smp_reg* u_clk_unit*
+NORTH_WEST_CELLS = u_ring.*
+PLACE_DENSITY    = 0.65
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
