@@ -32,10 +32,10 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS DURING SHIFT
 # Functional outputs toggle while the chains shift, so they keep a budget.
-set functional_outputs [get_ports {fifo_* ring_out_* clk_sel_b}]
+set functional_outputs [get_ports {fifo_valid fifo_axc* fifo_seq* fifo_index* fifo_words* fifo_word0* fifo_word1* fifo_close fifo_bad fifo_urgent fifo_samples* fifo_step* fifo_table fifo_coef_id* fifo_first* fifo_restart ring_out_* clk_sel_b}]
 set_output_delay {*}$scan_outside -max 3000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
-set functional_inputs [get_ports {smp_* fifo_pop ring_in_*}]
+set functional_inputs [get_ports {smp_tdata* smp_tuser* smp_tvalid fifo_pop ring_in_*}]
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay {*}$scan_outside -min 20 $functional_inputs
 

@@ -19,6 +19,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_sa clk_sb clk_eth clk_ri
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The memories have a typical view only, so their cells take a 10% derate
+# each way instead of 5%.
+set memory_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $memory_cells
+set_timing_derate -cell_delay -late 1.10 $memory_cells
+
 # TEST INPUTS
 # Functional modes select the functional leg of every scan clock mux.
 set_case_analysis 0 [get_ports scan_mode]

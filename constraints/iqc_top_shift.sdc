@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The memories have a typical view only, so their cells take a 10% derate
+# each way instead of 5%.
+set memory_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $memory_cells
+set_timing_derate -cell_delay -late 1.10 $memory_cells
+
 # TEST INPUTS
 # Shift selects clk_scan at every scan clock mux and holds each lane's
 # glitch-free mux on its A leg.

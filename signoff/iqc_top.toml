@@ -34,6 +34,17 @@ lef = "build/iqc_lane/iqc_lane.lef"
 gds = "build/iqc_lane/final.gds"
 lib = { slow = "build/iqc_lane/iqc_lane_slow.lib", fast = "build/iqc_lane/iqc_lane_fast.lib", typical = "build/iqc_lane/iqc_lane_typical.lib" }
 
+# PORTS
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
