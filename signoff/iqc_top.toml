@@ -37,12 +37,17 @@ lib = { slow = "build/iqc_lane/iqc_lane_slow.lib", fast = "build/iqc_lane/iqc_la
 # PORTS
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "scan_out*"
+output_ns = [0.0, 3.0]
+
+# Functional ports keep a budget while the chains shift.
+[[timing.port]]
+name = "*"
 modes = ["shift"]
+input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # SCAN
