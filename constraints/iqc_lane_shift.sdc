@@ -26,7 +26,7 @@ set_load 5 [all_outputs]
 # SCAN PORTS
 set scan_outside [at_mean_arrival clk_scan]
 set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan_outside -min 20 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
