@@ -34,7 +34,7 @@ LANE_DIR ?= build/$(LANE)
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: run synth floorplan pdn scan taps place stitch report picture abstract checks \
-        ci-place equivalence early clean-level FORCE
+        ci ci-place equivalence early clean-level FORCE
 
 # SOURCES AND VIEWS
 # The top reads the lane and the memories as macros: their views come from
@@ -214,6 +214,19 @@ early:
 	$(call SIGNOFF_EARLY,signoff/$(LANE).toml,$(LANE_DIR)/7_stitch.def) || status=1; \
 	$(call SIGNOFF_EARLY,signoff/$(TOP).toml,build/$(TOP)/7_stitch.def) || status=1; \
 	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The sign-off command runs its own checks of the sources and the bench; the
+# flow then places the lane, proves it equal to the RTL, and holds both
+# levels' constraints to their limits before routing.
+ci:
+	python3 -m unittest discover model
+	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out build/signoff/ci_$(LANE)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory xcheck
 
 clean-level:
 	rm -rf $(BUILD)
