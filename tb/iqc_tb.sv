@@ -1,0 +1,2197 @@
+// Self-checking top-level testbench of the compression engine.
+`timescale 1ns/1ps
+module iqc_tb;
+
+  localparam int LANES = 4;
+  localparam int AXCS = 12;
+  localparam int LOG = 4096;                // samples kept per AxC
+  localparam int EPOCHS = 24;               // sample numbering restarts kept per AxC
+  localparam int HISTORY = 48;              // configuration changes kept per AxC or lane
+  localparam int TAGS = 4096;
+  localparam longint FOREVER_PS = 64'h7fff_ffff_ffff_ffff;
+  localparam longint CONFIG_BEFORE_PS = 200_000;  // a write acts on chunks that start this long after it
+  localparam longint CONFIG_AFTER_PS = 20_000;
+  localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
+  localparam realtime WATCHDOG_NS = 40_000.0;
+
+  // LANE REGISTERS
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] ENABLE = 8'h01;
+  localparam logic [7:0] COMMIT = 8'h02;
+  localparam logic [7:0] STATUS = 8'h03;
+  localparam logic [7:0] DROP_INPUT = 8'h04;
+  localparam logic [7:0] CHUNK_BAD = 8'h05;
+  localparam logic [7:0] STEP = 8'h10;
+  localparam logic [7:0] COEF_LO = 8'h20;
+  localparam logic [7:0] COEF_HI = 8'h30;
+  localparam logic [7:0] TABLE = 8'h40;
+
+  // TOP REGISTERS
+  localparam logic [7:0] MAC_DST_HI = 8'h00;
+  localparam logic [7:0] MAC_DST_LO = 8'h01;
+  localparam logic [7:0] MAC_SRC_HI = 8'h02;
+  localparam logic [7:0] MAC_SRC_LO = 8'h03;
+  localparam logic [7:0] PCID_BASE = 8'h04;
+  localparam logic [7:0] MSG_COUNT = 8'h08;
+  localparam logic [7:0] DROP_QUEUE = 8'h09;
+  localparam logic [7:0] DROP_NOBUF = 8'h10;
+  localparam logic [7:0] DROP_BAD = 8'h14;
+
+  // CLOCKS
+  logic clk_core = 0;
+  logic clk_sa = 0;
+  logic clk_sb = 0;
+  logic clk_eth = 0;
+  logic clk_ring = 0;
+  logic clk_scan = 0;
+  realtime core_half = 0.5;
+  realtime sa_half = 0.5086;                // 983.04 MHz
+  realtime sb_half = 0.6782;                // 737.28 MHz
+  realtime eth_half = 1.28;
+  realtime ring_half = 5.0;
+
+  // RESETS AND TEST INPUTS
+  logic rst_core_n = 0;
+  logic rst_smp_n = 0;
+  logic rst_eth_n = 0;
+  logic rst_ring_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [103:0] scan_in = '0;
+  logic [103:0] scan_out;
+
+  // SAMPLE PORTS
+  logic [31:0] smp_tdata[LANES];
+  logic [3:0]  smp_tuser[LANES];
+  logic        smp_tvalid[LANES];
+
+  // MAC PORTS
+  logic [255:0] eth_tdata;
+  logic [31:0]  eth_tkeep;
+  logic         eth_tlast;
+  logic         eth_tvalid;
+  logic         eth_tready;
+
+  // RING PORTS
+  logic        ring_in_valid;
+  logic        ring_in_write;
+  logic [2:0]  ring_in_hop;
+  logic [7:0]  ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic        ring_in_done;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic [2:0]  ring_out_hop;
+  logic [7:0]  ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic        ring_out_done;
+
+  // DESIGN
+  iqc_top dut (
+    .clk_core(clk_core),
+    .clk_sa(clk_sa),
+    .clk_sb(clk_sb),
+    .clk_eth(clk_eth),
+    .clk_ring(clk_ring),
+    .clk_scan(clk_scan),
+    .rst_core_n(rst_core_n),
+    .rst_smp_n(rst_smp_n),
+    .rst_eth_n(rst_eth_n),
+    .rst_ring_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .smp0_tdata(smp_tdata[0]),
+    .smp0_tuser(smp_tuser[0]),
+    .smp0_tvalid(smp_tvalid[0]),
+    .smp1_tdata(smp_tdata[1]),
+    .smp1_tuser(smp_tuser[1]),
+    .smp1_tvalid(smp_tvalid[1]),
+    .smp2_tdata(smp_tdata[2]),
+    .smp2_tuser(smp_tuser[2]),
+    .smp2_tvalid(smp_tvalid[2]),
+    .smp3_tdata(smp_tdata[3]),
+    .smp3_tuser(smp_tuser[3]),
+    .smp3_tvalid(smp_tvalid[3]),
+    .eth_tdata(eth_tdata),
+    .eth_tkeep(eth_tkeep),
+    .eth_tlast(eth_tlast),
+    .eth_tvalid(eth_tvalid),
+    .eth_tready(eth_tready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_in_done(ring_in_done),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .ring_out_done(ring_out_done)
+  );
+
+  // BENCH UNITS
+  iqc_tb_ring u_ring (
+    .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
+    .in_valid(ring_in_valid),
+    .in_write(ring_in_write),
+    .in_hop(ring_in_hop),
+    .in_addr(ring_in_addr),
+    .in_data(ring_in_data),
+    .in_done(ring_in_done),
+    .out_valid(ring_out_valid),
+    .out_write(ring_out_write),
+    .out_hop(ring_out_hop),
+    .out_addr(ring_out_addr),
+    .out_data(ring_out_data),
+    .out_done(ring_out_done)
+  );
+
+  iqc_tb_eth u_eth (
+    .clk_eth(clk_eth),
+    .rst_eth_n(rst_eth_n),
+    .tdata(eth_tdata),
+    .tkeep(eth_tkeep),
+    .tlast(eth_tlast),
+    .tvalid(eth_tvalid),
+    .tready(eth_tready)
+  );
+
+  iqc_tb_decoder u_decoder ();
+
+  // RUN STATE
+  string  test_name = "workload";
+  bit     started = 0;
+  bit     done = 0;
+  int     seed = 1;
+  int     errors = 0;
+  bit     finished = 0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    #(0.137);
+    forever #(core_half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(0.291);
+    forever #(sa_half) clk_sa = ~clk_sa;
+  end
+
+  initial begin
+    #(0.413);
+    forever #(sb_half) clk_sb = ~clk_sb;
+  end
+
+  initial begin
+    #(0.777);
+    forever #(eth_half) clk_eth = ~clk_eth;
+  end
+
+  initial begin
+    #(1.5);
+    forever #(ring_half) clk_ring = ~clk_ring;
+  end
+
+  // ---------------------------------------------------------------------
+  // REGISTER MIRRORS
+  // ---------------------------------------------------------------------
+
+  // Table versions: content, physical index and the time it was current.
+  logic [3:0]  phys_length[LANES][2][17];
+  logic [14:0] phys_code[LANES][2][17];
+  bit          table_current[LANES];
+  logic [3:0]  version_length[LANES][HISTORY][17];
+  logic [14:0] version_code[LANES][HISTORY][17];
+  bit          version_phys[LANES][HISTORY];
+  longint      version_from[LANES][HISTORY];
+  longint      version_to[LANES][HISTORY];
+  int          version_count[LANES];
+
+  // Step and coefficient set history of every AxC.
+  longint      step_time[LANES][AXCS][HISTORY];
+  int          step_value[LANES][AXCS][HISTORY];
+  int          step_count[LANES][AXCS];
+  logic [31:0] coef_staged[LANES][AXCS];
+  longint      coef_time[LANES][AXCS][HISTORY];
+  int          coef_id[LANES][AXCS][HISTORY];
+  int          coef_value[LANES][AXCS][HISTORY][3];
+  int          coef_count[LANES][AXCS];
+
+  logic        rate_mirror[LANES];
+  logic [11:0] enable_mirror[LANES];
+  logic [47:0] mac_dst;
+  logic [47:0] mac_src;
+  logic [9:0]  pcid_base;
+
+  function automatic void default_entry(input int category, output logic [3:0] length, output logic [14:0] code);
+    case (category)
+      0: begin length = 2; code = 15'h0; end
+      1: begin length = 2; code = 15'h1; end
+      2: begin length = 3; code = 15'h4; end
+      3: begin length = 3; code = 15'h5; end
+      4: begin length = 3; code = 15'h6; end
+      5: begin length = 4; code = 15'he; end
+      6: begin length = 5; code = 15'h1e; end
+      7: begin length = 6; code = 15'h3e; end
+      8: begin length = 7; code = 15'h7e; end
+      15: begin length = 14; code = 15'h3ffe; end
+      16: begin length = 14; code = 15'h3fff; end
+      default: begin
+        length = 4'(category - 1);
+        code = 15'((1 << (category - 1)) - 2);
+      end
+    endcase
+  endfunction
+
+  // Canonical prefix code for a list of lengths.
+  function automatic void canonical_table(input int lengths[17], output logic [3:0] length[17], output logic [14:0] code[17]);
+    int next_code;
+    next_code = 0;
+    for (int bits = 1; bits <= 15; bits++) begin
+      for (int entry = 0; entry < 17; entry++) begin
+        if (lengths[entry] == bits) begin
+          length[entry] = 4'(bits);
+          code[entry] = 15'(next_code);
+          next_code++;
+        end
+      end
+      next_code = next_code << 1;
+    end
+  endfunction
+
+  function automatic void open_version(input int lane, input longint from_ps);
+    int v;
+    v = version_count[lane];
+    if (v >= HISTORY) begin
+      error("bench: too many table versions");
+      return;
+    end
+    version_length[lane][v] = phys_length[lane][table_current[lane]];
+    version_code[lane][v] = phys_code[lane][table_current[lane]];
+    version_phys[lane][v] = table_current[lane];
+    version_from[lane][v] = from_ps;
+    version_to[lane][v] = FOREVER_PS;
+    version_count[lane]++;
+  endfunction
+
+  function automatic void close_version(input int lane, input longint at_ps);
+    if (version_count[lane] > 0) begin
+      version_to[lane][version_count[lane] - 1] = at_ps;
+    end
+  endfunction
+
+  function automatic void push_step(input int lane, input int axc, input longint at_ps, input int value);
+    int i;
+    i = step_count[lane][axc];
+    if (i >= HISTORY) begin
+      error("bench: too many step changes");
+      return;
+    end
+    step_time[lane][axc][i] = at_ps;
+    step_value[lane][axc][i] = value;
+    step_count[lane][axc]++;
+  endfunction
+
+  function automatic void push_coef(input int lane, input int axc, input longint at_ps, input int id, input int c1, input int c2, input int c3);
+    int i;
+    i = coef_count[lane][axc];
+    if (i >= HISTORY) begin
+      error("bench: too many coefficient changes");
+      return;
+    end
+    coef_time[lane][axc][i] = at_ps;
+    coef_id[lane][axc][i] = id;
+    coef_value[lane][axc][i] = '{c1, c2, c3};
+    coef_count[lane][axc]++;
+  endfunction
+
+  // Reset values of the ring side, as left by a ring reset at the given time.
+  function automatic void mirror_ring_reset(input longint at_ps, input bit first);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < 17; entry++) begin
+        default_entry(entry, phys_length[lane][0][entry], phys_code[lane][0][entry]);
+        default_entry(entry, phys_length[lane][1][entry], phys_code[lane][1][entry]);
+      end
+      rate_mirror[lane] = 0;
+      enable_mirror[lane] = '0;
+      close_version(lane, at_ps);
+      if (first) begin
+        version_count[lane] = 0;
+      end
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (first) begin
+          step_count[lane][axc] = 0;
+          coef_count[lane][axc] = 0;
+        end
+        coef_staged[lane][axc] = '0;
+        push_step(lane, axc, at_ps, 0);
+        push_coef(lane, axc, at_ps, 0, 0, 0, 0);
+      end
+    end
+    u_eth.mac_dst[1] = u_eth.mac_dst[0];
+    u_eth.mac_src[1] = u_eth.mac_src[0];
+    u_eth.pcid_base[1] = u_eth.pcid_base[0];
+    mac_dst = '0;
+    mac_src = '0;
+    pcid_base = '0;
+    u_eth.mac_dst[0] = '0;
+    u_eth.mac_src[0] = '0;
+    u_eth.pcid_base[0] = '0;
+  endfunction
+
+  function automatic void mirror_write(input int hop, input logic [7:0] addr, input logic [31:0] data, input longint at_ps);
+    int lane;
+    int axc;
+    if (hop == 0) begin
+      case (addr)
+        MAC_DST_HI: mac_dst[47:32] = data[15:0];
+        MAC_DST_LO: mac_dst[31:0] = data;
+        MAC_SRC_HI: mac_src[47:32] = data[15:0];
+        MAC_SRC_LO: mac_src[31:0] = data;
+        PCID_BASE: pcid_base = data[15:6];
+        default: ;
+      endcase
+      u_eth.mac_dst[0] = mac_dst;
+      u_eth.mac_src[0] = mac_src;
+      u_eth.pcid_base[0] = pcid_base;
+      return;
+    end
+    if (hop > LANES) begin
+      return;
+    end
+    lane = hop - 1;
+    axc = int'(addr[3:0]);
+    if (addr == CTRL) begin
+      rate_mirror[lane] = data[0];
+    end else if (addr == ENABLE) begin
+      enable_mirror[lane] = data[11:0];
+    end else if (addr == COMMIT) begin
+      close_version(lane, at_ps);
+      table_current[lane] = !table_current[lane];
+      open_version(lane, at_ps);
+    end else if (addr[7:4] == 4'h1 && axc < AXCS) begin
+      push_step(lane, axc, at_ps, int'(data[3:0]));
+    end else if (addr[7:4] == 4'h2 && axc < AXCS) begin
+      coef_staged[lane][axc] = data;
+    end else if (addr[7:4] == 4'h3 && axc < AXCS) begin
+      push_coef(lane, axc, at_ps, int'(data[18:16]),
+                int'($signed(coef_staged[lane][axc][15:0])),
+                int'($signed(coef_staged[lane][axc][31:16])),
+                int'($signed(data[15:0])));
+    end else if (addr >= TABLE && addr < TABLE + 17) begin
+      phys_length[lane][!table_current[lane]][addr - TABLE] = data[19:16];
+      phys_code[lane][!table_current[lane]][addr - TABLE] = data[14:0];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // RING ACCESS
+  // ---------------------------------------------------------------------
+
+  byte ring_expect[TAGS];                   // 1 done, 0 refused, 2 either
+  int  ring_applied = 0;
+
+  function automatic void apply_word(input int tag);
+    logic [43:0] word;
+    word = u_ring.word[tag % TAGS];
+    if (u_ring.state[tag % TAGS] != 2 || !word[43]) begin
+      return;
+    end
+    if (ring_expect[tag % TAGS] == 1 && !u_ring.result_done[tag % TAGS]) begin
+      error($sformatf("write to hop %0d addr %02x data %08x refused", word[42:40], word[39:32], word[31:0]));
+    end
+    if (ring_expect[tag % TAGS] == 0 && u_ring.result_done[tag % TAGS]) begin
+      error($sformatf("write to hop %0d addr %02x data %08x taken while it must be refused", word[42:40], word[39:32], word[31:0]));
+    end
+    if (u_ring.result_done[tag % TAGS]) begin
+      mirror_write(int'(word[42:40]), word[39:32], word[31:0], longint'(u_ring.issue_time[tag % TAGS] * 1000.0));
+    end
+  endfunction
+
+  function automatic void apply_resolved();
+    while (ring_applied < u_ring.resolved) begin
+      apply_word(ring_applied);
+      ring_applied++;
+    end
+  endfunction
+
+  always @(negedge clk_ring) begin
+    apply_resolved();
+  end
+
+  function automatic int ring_write(input int hop, input logic [7:0] addr, input logic [31:0] data, input int expect_done = 1);
+    int tag;
+    tag = u_ring.post(1, hop, int'(addr), data);
+    ring_expect[tag % TAGS] = byte'(expect_done);
+    return tag;
+  endfunction
+
+  function automatic int lane_write(input int lane, input logic [7:0] addr, input logic [31:0] data, input int expect_done = 1);
+    return ring_write(lane + 1, addr, data, expect_done);
+  endfunction
+
+  task automatic ring_sync();
+    u_ring.wait_all();
+    apply_resolved();
+  endtask
+
+  task automatic ring_read(input int hop, input logic [7:0] addr, output logic [31:0] data);
+    int tag;
+    tag = u_ring.post(0, hop, int'(addr), '0);
+    ring_expect[tag % TAGS] = 1;
+    u_ring.wait_tag(tag);
+    apply_resolved();
+    data = u_ring.result_data[tag % TAGS];
+    if (u_ring.state[tag % TAGS] != 2) begin
+      error($sformatf("read of hop %0d addr %02x lost", hop, addr));
+      data = 'x;
+    end else if (!u_ring.result_done[tag % TAGS]) begin
+      error($sformatf("read of hop %0d addr %02x returned with done clear", hop, addr));
+    end
+  endtask
+
+  task automatic expect_read(input int hop, input logic [7:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ring_read(hop, addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      error($sformatf("hop %0d addr %02x reads %08x, expected %08x", hop, addr, data & mask, value & mask));
+    end
+  endtask
+
+  task automatic write_header(input logic [47:0] dst, input logic [47:0] src, input logic [15:0] base);
+    void'(ring_write(0, MAC_DST_HI, {16'h0, dst[47:32]}));
+    void'(ring_write(0, MAC_DST_LO, dst[31:0]));
+    void'(ring_write(0, MAC_SRC_HI, {16'h0, src[47:32]}));
+    void'(ring_write(0, MAC_SRC_LO, src[31:0]));
+    void'(ring_write(0, PCID_BASE, {16'h0, base}));
+    ring_sync();
+    #(100);
+  endtask
+
+  task automatic write_coef(input int lane, input int axc, input int id, input int c1, input int c2, input int c3);
+    void'(lane_write(lane, COEF_LO + 8'(axc), {c2[15:0], c1[15:0]}));
+    void'(lane_write(lane, COEF_HI + 8'(axc), {13'h0, id[2:0], c3[15:0]}));
+  endtask
+
+  task automatic write_table(input int lane, input logic [3:0] length[17], input logic [14:0] code[17], input int expect_done = 1);
+    for (int entry = 0; entry < 17; entry++) begin
+      void'(lane_write(lane, TABLE + 8'(entry), {12'h0, length[entry], 1'b0, code[entry]}, expect_done));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // SAMPLE SOURCES
+  // ---------------------------------------------------------------------
+
+  // Every sample sent is logged with its time. An epoch starts where the
+  // engine restarts its sample numbers; its first few samples may have been
+  // dropped (up to dmax), and the offset is fixed by the first message.
+  logic [31:0] log_data[LANES][AXCS][LOG];
+  longint      log_time[LANES][AXCS][LOG];
+  byte         log_hits[LANES][AXCS][LOG];
+  int          log_count[LANES][AXCS];
+  int          epoch_count[LANES][AXCS];
+  int          epoch_first[LANES][AXCS][EPOCHS];
+  int          epoch_dmax[LANES][AXCS][EPOCHS];
+  int          epoch_offset[LANES][AXCS][EPOCHS];
+  bit          epoch_complete[LANES][AXCS][EPOCHS];
+  longint      epoch_event[LANES][AXCS][EPOCHS];
+  longint      epoch_message[LANES][AXCS][EPOCHS];
+
+  bit          rate_b[LANES];
+  bit          send_on[LANES];
+  logic [11:0] send_mask[LANES];
+  int          send_limit[LANES];
+  longint      lane_cycle[LANES];
+  longint      last_sent[LANES][AXCS];
+
+  // Generator of every AxC: 0 case file, 1 tone and noise.
+  int          gen_kind[LANES][AXCS];
+  int          gen_noise[LANES][AXCS];
+  int          gen_tone[LANES][AXCS];
+  real         gen_freq[LANES][AXCS];
+  int          gen_key[LANES][AXCS];
+
+  // Interleave errors: 1 repeated AxC, 2 AxC out of range, 3 disabled AxC.
+  int          inject_kind[LANES];
+  int          inject_axc[LANES];
+  int          injected[LANES];
+
+  logic [31:0] case_samples[LANES * AXCS * 1024];
+
+  function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c);
+    int unsigned x;
+    x = a * 32'h9e37_79b1 ^ b * 32'h85eb_ca77 ^ c * 32'hc2b2_ae3d;
+    x = x ^ (x >> 15);
+    x = x * 32'h2c1b_3c6d;
+    x = x ^ (x >> 12);
+    x = x * 32'h297a_2d39;
+    x = x ^ (x >> 15);
+    return x;
+  endfunction
+
+  function automatic int clip16(input real value);
+    if (value > 32767.0) begin
+      return 32767;
+    end
+    if (value < -32768.0) begin
+      return -32768;
+    end
+    return int'(value);
+  endfunction
+
+  function automatic logic [31:0] make_sample(input int lane, input int axc, input int index);
+    int i;
+    int q;
+    real angle;
+    int unsigned span;
+    if (gen_kind[lane][axc] == 0) begin
+      return case_samples[(lane * AXCS + axc) * 1024 + index % 1024];
+    end
+    angle = 6.283185307 * gen_freq[lane][axc] * index + 0.7 * axc;
+    span = 2 * gen_noise[lane][axc] + 1;
+    i = clip16(gen_tone[lane][axc] * $sin(angle) + real'(int'(mix(gen_key[lane][axc], index, 1) % span) - gen_noise[lane][axc]));
+    q = clip16(gen_tone[lane][axc] * $cos(angle) + real'(int'(mix(gen_key[lane][axc], index, 2) % span) - gen_noise[lane][axc]));
+    return {i[15:0], q[15:0]};
+  endfunction
+
+  function automatic void new_epoch(input int lane, input int axc, input int dmax, input bit complete, input longint at_ps);
+    int e;
+    e = epoch_count[lane][axc];
+    if (e >= EPOCHS) begin
+      error("bench: too many epochs");
+      return;
+    end
+    epoch_first[lane][axc][e] = log_count[lane][axc];
+    epoch_dmax[lane][axc][e] = dmax;
+    epoch_offset[lane][axc][e] = dmax == 0 ? 0 : -1;
+    epoch_complete[lane][axc][e] = complete;
+    epoch_event[lane][axc][e] = at_ps;
+    epoch_message[lane][axc][e] = 0;
+    epoch_count[lane][axc]++;
+  endfunction
+
+  function automatic void new_epochs(input int lane, input logic [11:0] mask, input int dmax, input bit complete);
+    for (int axc = 0; axc < AXCS; axc++) begin
+      if (mask[axc]) begin
+        new_epoch(lane, axc, dmax, complete, now_ps());
+      end
+    end
+  endfunction
+
+  function automatic int epoch_sent(input int lane, input int axc);
+    int e;
+    e = epoch_count[lane][axc] - 1;
+    if (e < 0) begin
+      return 0;
+    end
+    return log_count[lane][axc] - epoch_first[lane][axc][e];
+  endfunction
+
+  function automatic void drive_lane(input int lane);
+    int slots;
+    int axc;
+    int k;
+    logic [31:0] sample;
+    lane_cycle[lane]++;
+    smp_tvalid[lane] = 0;
+    if (!send_on[lane]) begin
+      return;
+    end
+    slots = rate_b[lane] ? 12 : 8;
+    axc = int'(lane_cycle[lane] % slots);
+
+    // INTERLEAVE ERRORS
+    if (inject_kind[lane] != 0) begin
+      int other;
+      other = (axc + slots - 3) % slots;
+      if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - 3) begin
+        smp_tuser[lane] = 4'(other);
+      end else if (inject_kind[lane] == 2) begin
+        smp_tuser[lane] = 4'(slots + int'(mix(lane, injected[lane], 7) % (16 - slots)));
+      end else if (inject_kind[lane] == 3) begin
+        smp_tuser[lane] = 4'(inject_axc[lane]);
+      end else begin
+        return;
+      end
+      smp_tdata[lane] = mix(lane, injected[lane], 9);
+      smp_tvalid[lane] = 1;
+      injected[lane]++;
+      inject_kind[lane] = 0;
+      return;
+    end
+
+    if (!send_mask[lane][axc]) begin
+      return;
+    end
+    if (send_limit[lane] != 0 && epoch_sent(lane, axc) >= send_limit[lane]) begin
+      return;
+    end
+    if (epoch_count[lane][axc] == 0) begin
+      error($sformatf("bench: lane %0d AxC %0d sends without an epoch", lane, axc));
+      return;
+    end
+    k = log_count[lane][axc];
+    if (k >= LOG) begin
+      error("bench: sample log full");
+      send_on[lane] = 0;
+      return;
+    end
+    if (gen_kind[lane][axc] == 0) begin
+      sample = make_sample(lane, axc, epoch_sent(lane, axc));
+    end else begin
+      sample = make_sample(lane, axc, k);
+    end
+    log_data[lane][axc][k] = sample;
+    log_time[lane][axc][k] = now_ps();
+    log_hits[lane][axc][k] = 0;
+    log_count[lane][axc]++;
+    last_sent[lane][axc] = lane_cycle[lane];
+    smp_tdata[lane] = sample;
+    smp_tuser[lane] = 4'(axc);
+    smp_tvalid[lane] = 1;
+  endfunction
+
+  // Inputs change at the falling edge of the source clock that the lane is
+  // meant to run on, half a cycle away from the edge that takes them.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_source
+    wire source_clock = rate_b[lane] ? clk_sb : clk_sa;
+    always @(negedge source_clock) begin
+      drive_lane(lane);
+    end
+  end
+
+  function automatic void set_noise(input int lane, input int axc, input int noise, input int key);
+    gen_kind[lane][axc] = 1;
+    gen_noise[lane][axc] = noise;
+    gen_tone[lane][axc] = 0;
+    gen_freq[lane][axc] = 0.0;
+    gen_key[lane][axc] = key;
+  endfunction
+
+  function automatic void set_tone(input int lane, input int axc, input int tone, input real freq, input int noise, input int key);
+    gen_kind[lane][axc] = 1;
+    gen_noise[lane][axc] = noise;
+    gen_tone[lane][axc] = tone;
+    gen_freq[lane][axc] = freq;
+    gen_key[lane][axc] = key;
+  endfunction
+
+  // Second-order resonator for a tone of the given frequency, in Q2.14.
+  function automatic int tone_c1(input real freq);
+    return int'(2.0 * $cos(6.283185307 * freq) * 16384.0);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // MESSAGE CHECKS
+  // ---------------------------------------------------------------------
+
+  bit          case_mode = 0;
+  logic [255:0] case_expect[9 * 2048 + 1];
+  bit          expect_seen[2048];
+  int          expect_index[bit [31:0]];
+  int          expect_total = 0;
+  int          case_limit = 0;
+  longint      case_delivered = 0;
+  longint      case_delivered_half = 0;
+
+  bit          seq_seen[LANES][AXCS][256];
+  int          seq_max[LANES][AXCS];
+  int          message_count[LANES][AXCS];
+  bit          seq_check = 1;
+  int          predictor_order = 0;        // found from the messages that tell the orders apart
+  int          order_votes[4];
+  longint      good_after[LANES][AXCS];    // send time of the first sample of the latest good message
+  longint      bits_total = 0;
+  longint      samples_total = 0;
+  int          messages_checked = 0;
+
+  function automatic logic [7:0] msg_byte(input logic [2255:0] m, input int index);
+    return m[8 * index +: 8];
+  endfunction
+
+  function automatic void clear_seq();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        seq_max[lane][axc] = -1;
+        message_count[lane][axc] = 0;
+        for (int s = 0; s < 256; s++) begin
+          seq_seen[lane][axc][s] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // A value was in force somewhere in the window in which a chunk that
+  // starts at the given time can take it.
+  function automatic bit step_in_force(input int lane, input int axc, input longint start_ps, input int value);
+    for (int i = 0; i < step_count[lane][axc]; i++) begin
+      longint closed_at;
+      closed_at = i + 1 < step_count[lane][axc] ? step_time[lane][axc][i + 1] : FOREVER_PS;
+      if (step_value[lane][axc][i] == value && step_time[lane][axc][i] <= start_ps + CONFIG_AFTER_PS && closed_at > start_ps - CONFIG_BEFORE_PS) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit coef_in_force(input int lane, input int axc, input longint start_ps, input int entry);
+    longint closed_at;
+    closed_at = entry + 1 < coef_count[lane][axc] ? coef_time[lane][axc][entry + 1] : FOREVER_PS;
+    return coef_time[lane][axc][entry] <= start_ps + CONFIG_AFTER_PS && closed_at > start_ps - CONFIG_BEFORE_PS;
+  endfunction
+
+  function automatic bit version_in_force(input int lane, input int version, input longint start_ps);
+    return version_from[lane][version] <= start_ps + CONFIG_AFTER_PS && version_to[lane][version] > start_ps - CONFIG_BEFORE_PS;
+  endfunction
+
+  // Finds the epoch and offset whose samples the decoded ones reproduce.
+  function automatic bit match_epoch(input int lane, input int axc, input int first, input int samples, input int step,
+                                     input int xi[192], input int xq[192], input bit saturated[192],
+                                     output int epoch, output int base);
+    int bound;
+    int low;
+    int high;
+    int stop;
+    bit fits;
+    bound = step == 0 ? 0 : (1 << (step - 1));
+    for (int e = epoch_count[lane][axc] - 1; e >= 0; e--) begin
+      stop = e + 1 < epoch_count[lane][axc] ? epoch_first[lane][axc][e + 1] : log_count[lane][axc];
+      if (epoch_offset[lane][axc][e] >= 0) begin
+        low = epoch_offset[lane][axc][e];
+        high = low;
+      end else begin
+        low = 0;
+        high = epoch_dmax[lane][axc][e];
+      end
+      for (int d = low; d <= high; d++) begin
+        int start;
+        start = epoch_first[lane][axc][e] + d + first;
+        if (start + samples > stop) begin
+          break;
+        end
+        fits = 1;
+        for (int n = 0; n < samples && fits; n++) begin
+          int si;
+          int sq;
+          si = int'($signed(log_data[lane][axc][start + n][31:16]));
+          sq = int'($signed(log_data[lane][axc][start + n][15:0]));
+          if (!saturated[n] && ((si - xi[n] > bound) || (xi[n] - si > bound) || (sq - xq[n] > bound) || (xq[n] - sq > bound))) begin
+            fits = 0;
+          end
+        end
+        if (fits) begin
+          epoch = e;
+          base = start;
+          if (epoch_offset[lane][axc][e] < 0) begin
+            epoch_offset[lane][axc][e] = d;
+          end
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void compare_expected(input logic [2255:0] m, input int lane, input int axc, input int first, input int samples);
+    bit [31:0] key;
+    int index;
+    int wrong;
+    key = {msg_byte(m, 18), msg_byte(m, 19), 16'(first)};
+    if (!expect_index.exists(key)) begin
+      error($sformatf("case: no message expected for lane %0d AxC %0d first sample %0d", lane, axc, first));
+      return;
+    end
+    index = expect_index[key];
+    if (expect_seen[index]) begin
+      error($sformatf("case: message of lane %0d AxC %0d first sample %0d delivered twice", lane, axc, first));
+      return;
+    end
+    expect_seen[index] = 1;
+    wrong = -1;
+    for (int b = 281; b >= 0; b--) begin
+      if (msg_byte(m, b) !== case_expect[1 + 9 * index + b / 32][8 * (b % 32) +: 8]) begin
+        wrong = b;
+      end
+    end
+    if (wrong >= 0) begin
+      error($sformatf("case: lane %0d AxC %0d first sample %0d differs first at byte %0d (%02x, expected %02x)",
+                      lane, axc, first, wrong, msg_byte(m, wrong), case_expect[1 + 9 * index + wrong / 32][8 * (wrong % 32) +: 8]));
+      return;
+    end
+    case_delivered += samples;
+    for (int n = first; n < first + samples; n++) begin
+      if (n < case_limit / 2) begin
+        case_delivered_half++;
+      end
+    end
+  endfunction
+
+  function automatic void check_message(input logic [2255:0] m, input realtime arrival);
+    int lane;
+    int axc;
+    int seq;
+    int samples;
+    int step;
+    int table_index;
+    int id;
+    int first;
+    int xi[192];
+    int xq[192];
+    bit saturated[192];
+    int used;
+    string reason;
+    bit found;
+    int epoch;
+    int base;
+    int version;
+    int entry;
+    longint start_ps;
+
+    lane = int'(msg_byte(m, 19)[5:4]);
+    axc = int'(msg_byte(m, 19)[3:0]);
+    seq = int'(msg_byte(m, 20));
+    samples = int'(msg_byte(m, 22));
+    step = int'(msg_byte(m, 23)[7:4]);
+    table_index = int'(msg_byte(m, 23)[3]);
+    id = int'(msg_byte(m, 23)[2:0]);
+    first = int'({msg_byte(m, 24), msg_byte(m, 25)});
+    messages_checked++;
+    if (axc >= AXCS || ^m === 1'bx) begin
+      error($sformatf("message with PC_ID %02x%02x cannot be checked", msg_byte(m, 18), msg_byte(m, 19)));
+      return;
+    end
+    message_count[lane][axc]++;
+
+    // SEQUENCE NUMBER
+    if (seq_check) begin
+      if (seq_seen[lane][axc][seq]) begin
+        error($sformatf("lane %0d AxC %0d SEQ_ID %0d delivered twice", lane, axc, seq));
+      end
+      seq_seen[lane][axc][seq] = 1;
+      if (seq > seq_max[lane][axc]) begin
+        seq_max[lane][axc] = seq;
+      end
+    end
+
+    if (case_mode) begin
+      compare_expected(m, lane, axc, first, samples);
+    end
+
+    // DECODE AND MATCH
+    // Every table version of the named index and every coefficient set of
+    // the named index is tried; the one used must have been in force when
+    // the chunk started. The predictor order is a parameter of the lane, so
+    // until a message has told the orders apart all three are tried.
+    found = 0;
+    reason = "no table or coefficient set of the named index";
+    for (int v = version_count[lane] - 1; v >= 0 && !found; v--) begin
+      if (version_phys[lane][v] != table_index) begin
+        continue;
+      end
+      for (int c = coef_count[lane][axc] - 1; c >= 0 && !found; c--) begin
+        if (coef_id[lane][axc][c] != id) begin
+          continue;
+        end
+        for (int order = 1; order <= 3 && !found; order++) begin
+          int c2;
+          int c3;
+          if (predictor_order != 0 && order != predictor_order) begin
+            continue;
+          end
+          c2 = order >= 2 ? coef_value[lane][axc][c][1] : 0;
+          c3 = order >= 3 ? coef_value[lane][axc][c][2] : 0;
+          if (predictor_order == 0 && ((order == 2 && c2 == 0 && c3 == 0) || (order == 3 && c3 == 0))) begin
+            continue;
+          end
+          if (!u_decoder.decode(m, version_length[lane][v], version_code[lane][v],
+                                coef_value[lane][axc][c][0], c2, c3,
+                                xi, xq, saturated, used, reason)) begin
+            continue;
+          end
+          if (match_epoch(lane, axc, first, samples, step, xi, xq, saturated, epoch, base)) begin
+            found = 1;
+            version = v;
+            entry = c;
+            if (predictor_order == 0 && order < 3 && coef_value[lane][axc][c][order] != 0) begin
+              order_votes[order]++;
+            end else if (predictor_order == 0 && order == 3) begin
+              order_votes[3]++;
+            end
+          end else begin
+            reason = "decoded samples match none sent";
+          end
+        end
+      end
+    end
+    // Several messages must agree before the order is fixed.
+    if (predictor_order == 0) begin
+      for (int order = 1; order <= 3; order++) begin
+        if (order_votes[order] >= 4) begin
+          predictor_order = order;
+          $display("predictor order %0d, found by lane %0d AxC %0d first sample %0d", order, lane, axc, first);
+        end
+      end
+    end
+    if (!found) begin
+      error($sformatf("lane %0d AxC %0d SEQ_ID %0d first sample %0d count %0d step %0d table %0d coef %0d: %s",
+                      lane, axc, seq, first, samples, step, table_index, id, reason));
+      return;
+    end
+
+    // CONFIGURATION AT THE CHUNK START
+    start_ps = log_time[lane][axc][base];
+    if (!version_in_force(lane, version, start_ps)) begin
+      error($sformatf("lane %0d AxC %0d first sample %0d used a table not current when the chunk started", lane, axc, first));
+    end
+    if (!coef_in_force(lane, axc, start_ps, entry)) begin
+      error($sformatf("lane %0d AxC %0d first sample %0d used coefficient set %0d not in force when the chunk started", lane, axc, first, id));
+    end
+    if (!step_in_force(lane, axc, start_ps, step)) begin
+      error($sformatf("lane %0d AxC %0d first sample %0d used step %0d not in force when the chunk started", lane, axc, first, step));
+    end
+
+    // DELIVERY
+    for (int n = 0; n < samples; n++) begin
+      log_hits[lane][axc][base + n]++;
+      if (log_hits[lane][axc][base + n] == 2) begin
+        error($sformatf("lane %0d AxC %0d sample %0d delivered twice", lane, axc, base + n - epoch_first[lane][axc][epoch]));
+      end
+    end
+    if (epoch_message[lane][axc][epoch] == 0) begin
+      epoch_message[lane][axc][epoch] = longint'(arrival * 1000.0);
+    end
+    if (start_ps > good_after[lane][axc]) begin
+      good_after[lane][axc] = start_ps;
+    end
+    bits_total += used;
+    samples_total += samples;
+  endfunction
+
+  always @(negedge clk_eth) begin
+    while (u_eth.messages.size() > 0) begin
+      logic [2255:0] m;
+      realtime t;
+      m = u_eth.messages.pop_front();
+      t = u_eth.arrival.pop_front();
+      check_message(m, t);
+    end
+  end
+
+  // Every sample of a complete epoch, from its offset on, arrived once.
+  function automatic void check_complete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        for (int e = 0; e < epoch_count[lane][axc]; e++) begin
+          int stop;
+          int missing;
+          int first_missing;
+          int start;
+          if (!epoch_complete[lane][axc][e]) begin
+            continue;
+          end
+          stop = e + 1 < epoch_count[lane][axc] ? epoch_first[lane][axc][e + 1] : log_count[lane][axc];
+          start = epoch_first[lane][axc][e] + (epoch_offset[lane][axc][e] < 0 ? 0 : epoch_offset[lane][axc][e]);
+          missing = 0;
+          first_missing = -1;
+          for (int k = start; k < stop; k++) begin
+            if (log_hits[lane][axc][k] == 0) begin
+              missing++;
+              if (first_missing < 0) begin
+                first_missing = k - epoch_first[lane][axc][e];
+              end
+            end
+          end
+          if (missing > 0) begin
+            error($sformatf("lane %0d AxC %0d epoch %0d: %0d of %0d samples never delivered, first at %0d",
+                            lane, axc, e, missing, stop - start, first_missing));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // COMMON SEQUENCES
+  // ---------------------------------------------------------------------
+
+  task automatic read_status(input int lane, output logic [31:0] status);
+    ring_read(lane + 1, STATUS, status);
+  endtask
+
+  // Reset every domain, then take the table index from each lane.
+  task automatic start_engine();
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      smp_tvalid[lane] = 0;
+      smp_tdata[lane] = '0;
+      smp_tuser[lane] = '0;
+      rate_b[lane] = 0;
+      send_on[lane] = 0;
+      send_mask[lane] = '0;
+      send_limit[lane] = 0;
+      inject_kind[lane] = 0;
+      injected[lane] = 0;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        log_count[lane][axc] = 0;
+        epoch_count[lane][axc] = 0;
+        good_after[lane][axc] = 0;
+        last_sent[lane][axc] = -100;
+        set_noise(lane, axc, 0, 0);
+      end
+    end
+    clear_seq();
+    mirror_ring_reset(0, 1);
+    rst_core_n = 0;
+    rst_smp_n = 0;
+    rst_eth_n = 0;
+    rst_ring_n = 0;
+    #(RESET_NS + 20.0);
+    rst_core_n = 1;
+    rst_smp_n = 1;
+    rst_eth_n = 1;
+    rst_ring_n = 1;
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_status(lane, status);
+      table_current[lane] = status[0];
+      open_version(lane, 0);
+      if (status[3:1] !== 3'b000) begin
+        error($sformatf("lane %0d STATUS %08x after reset", lane, status));
+      end
+    end
+  endtask
+
+  task automatic switch_rate(input int lane, input bit to_b, output longint write_ps);
+    int tag;
+    logic [31:0] status;
+    realtime limit;
+    send_on[lane] = 0;
+    #(4.0);
+    tag = lane_write(lane, CTRL, {31'h0, to_b});
+    u_ring.wait_tag(tag);
+    write_ps = longint'(u_ring.issue_time[tag % TAGS] * 1000.0);
+    limit = $realtime + 2000.0;
+    do begin
+      read_status(lane, status);
+    end while ((status[2] !== 1'b0 || status[3] !== to_b) && $realtime < limit);
+    if (status[2] !== 1'b0 || status[3] !== to_b) begin
+      error($sformatf("lane %0d STATUS %08x 2 us after the switch to rate %s", lane, status, to_b ? "B" : "A"));
+    end
+    rate_b[lane] = to_b;
+  endtask
+
+  task automatic stop_traffic();
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_on[lane] = 0;
+    end
+    #(20);
+  endtask
+
+  task automatic disable_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(lane_write(lane, ENABLE, 32'h0));
+    end
+    ring_sync();
+  endtask
+
+  // Waits closed_at no beat has moved for the quiet time.
+  task automatic drain(input realtime quiet, input realtime timeout);
+    realtime limit;
+    u_eth.hold_low = 0;
+    u_eth.ready_percent = 100;
+    limit = $realtime + timeout;
+    #(quiet);
+    while (($realtime - u_eth.last_arrival < quiet || eth_tvalid === 1'b1) && $realtime < limit) begin
+      #(20);
+    end
+    if ($realtime >= limit) begin
+      error("engine did not go quiet");
+    end
+  endtask
+
+  // Counters: lane DROP_INPUT and CHUNK_BAD, top DROP_NOBUF and DROP_BAD.
+  int drop_input[LANES];
+  int chunk_bad[LANES];
+  int drop_nobuf[LANES];
+  int drop_bad[LANES];
+  int drop_queue;
+  int msg_count;
+
+  task automatic read_counters();
+    logic [31:0] data;
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, DROP_INPUT, data);
+      drop_input[lane] = int'(data[15:0]);
+      ring_read(lane + 1, CHUNK_BAD, data);
+      chunk_bad[lane] = int'(data[15:0]);
+      ring_read(0, DROP_NOBUF + 8'(lane), data);
+      drop_nobuf[lane] = int'(data[15:0]);
+      ring_read(0, DROP_BAD + 8'(lane), data);
+      drop_bad[lane] = int'(data[15:0]);
+    end
+    ring_read(0, DROP_QUEUE, data);
+    drop_queue = int'(data[15:0]);
+    ring_read(0, MSG_COUNT, data);
+    msg_count = int'(data);
+  endtask
+
+  function automatic void print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: DROP_INPUT %0d CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
+               lane, drop_input[lane], chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]);
+    end
+    $display("top: MSG_COUNT %0d DROP_QUEUE %0d, messages received %0d", msg_count, drop_queue, u_eth.received);
+  endfunction
+
+  task automatic expect_no_drops(input logic [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && (drop_input[lane] != 0 || chunk_bad[lane] != 0 || drop_nobuf[lane] != 0 || drop_bad[lane] != 0)) begin
+        error($sformatf("lane %0d dropped: DROP_INPUT %0d CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
+                        lane, drop_input[lane], chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]));
+      end
+    end
+  endtask
+
+  task automatic expect_message_count();
+    if (msg_count != u_eth.received) begin
+      error($sformatf("MSG_COUNT %0d, messages received %0d", msg_count, u_eth.received));
+    end
+  endtask
+
+  function automatic void print_bits();
+    if (samples_total > 0) begin
+      $display("coded bits per sample %0.2f over %0d samples in %0d messages",
+               real'(bits_total) / real'(samples_total), samples_total, messages_checked);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // CASE RUNS
+  // ---------------------------------------------------------------------
+
+  logic [43:0] case_ring[4097];
+  logic [31:0] case_params[16];
+
+  task automatic load_case(input string name);
+    string folder;
+    int lines;
+    folder = {"tests/cases/", name, "/"};
+    case_ring[0] = '1;
+    case_params[0] = '1;
+    case_expect[0] = '1;
+    $readmemh({folder, "ring.hex"}, case_ring);
+    $readmemh({folder, "samples.hex"}, case_samples);
+    $readmemh({folder, "expect.hex"}, case_expect);
+    $readmemh({folder, "params.hex"}, case_params);
+    if (case_ring[0] == '1 || case_params[0] == '1 || case_expect[0] == '1) begin
+      error($sformatf("case %s could not be read", name));
+      return;
+    end
+    expect_total = int'(case_expect[0]);
+    if (expect_total > 2048) begin
+      error("case holds more messages than the bench keeps");
+      expect_total = 0;
+    end
+    for (int i = 0; i < expect_total; i++) begin
+      logic [255:0] beat;
+      beat = case_expect[1 + 9 * i];
+      expect_index[{beat[8 * 18 +: 8], beat[8 * 19 +: 8], beat[8 * 24 +: 8], beat[8 * 25 +: 8]}] = i;
+      expect_seen[i] = 0;
+    end
+    case_mode = 1;
+    $display("case %s: %0d ring writes, %0d messages expected, rate %s, %0d samples per AxC",
+             name, case_ring[0], expect_total, case_params[0] != 0 ? "B" : "A", case_params[1]);
+  endtask
+
+  task automatic run_case(input string name, input string figure);
+    int writes;
+    bit rate;
+    int slots;
+    int offered;
+    realtime load_start;
+    realtime load_end;
+    realtime limit;
+    logic [31:0] status;
+    int received;
+
+    start_engine();
+    load_case(name);
+    if (!case_mode) begin
+      return;
+    end
+    writes = int'(case_ring[0]);
+    rate = case_params[0][0];
+    case_limit = int'(case_params[1]);
+    slots = rate ? 12 : 8;
+    for (int i = 1; i <= writes; i++) begin
+      void'(ring_write(int'(case_ring[i][43:40]), case_ring[i][39:32], case_ring[i][31:0]));
+    end
+    ring_sync();
+
+    // The case may switch lanes to rate B: wait for the switch to finish.
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rate) begin
+        limit = $realtime + 2000.0;
+        do begin
+          read_status(lane, status);
+        end while ((status[2] !== 1'b0 || status[3] !== 1'b1) && $realtime < limit);
+        if (status[3] !== 1'b1) begin
+          error($sformatf("lane %0d not running at rate B: STATUS %08x", lane, status));
+        end
+      end
+      rate_b[lane] = rate;
+    end
+    #(200);
+
+    offered = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = case_params[2 + lane][11:0];
+      send_limit[lane] = case_limit;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        gen_kind[lane][axc] = 0;
+        if (send_mask[lane][axc] && axc < slots) begin
+          offered += case_limit;
+        end
+      end
+      new_epochs(lane, send_mask[lane], 0, 1);
+    end
+    load_start = $realtime;
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_on[lane] = 1;
+    end
+
+    // LOAD WINDOW
+    forever begin
+      bit busy;
+      #(10);
+      busy = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < slots; axc++) begin
+          if (send_mask[lane][axc] && epoch_sent(lane, axc) < case_limit) begin
+            busy = 1;
+          end
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+    end
+    load_end = $realtime;
+    stop_traffic();
+    disable_all();
+
+    // DRAIN
+    limit = $realtime + 4000.0;
+    do begin
+      #(50);
+      received = 0;
+      for (int i = 0; i < expect_total; i++) begin
+        received += expect_seen[i];
+      end
+    end while (received < expect_total && $realtime < limit);
+    drain(400, 2000);
+    received = 0;
+    for (int i = 0; i < expect_total; i++) begin
+      received += expect_seen[i];
+    end
+    for (int i = 0; i < expect_total; i++) begin
+      if (!expect_seen[i]) begin
+        error($sformatf("case: expected message %0d (PC_ID %02x%02x, first sample %0d) never arrived", i,
+                        case_expect[1 + 9 * i][8 * 18 +: 8], case_expect[1 + 9 * i][8 * 19 +: 8],
+                        {case_expect[1 + 9 * i][8 * 24 +: 8], case_expect[1 + 9 * i][8 * 25 +: 8]}));
+      end
+    end
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+
+    $display("case %s: %0d of %0d expected messages, %0d of %0d samples delivered intact", name, received, expect_total, case_delivered, offered);
+    // The throughput figure counts over four lanes of full turns; a case
+    // with fewer AxCs gives the fraction of its offered samples instead.
+    if (offered == LANES * slots * case_limit) begin
+      $display("FIGURE %s %0.4f", figure, real'(case_delivered) / real'(LANES * slots * case_limit));
+      $display("FIGURE %s_half_window %0.4f", figure, real'(case_delivered_half) / real'(LANES * slots * (case_limit / 2)));
+    end else begin
+      $display("FIGURE %s %0.4f", figure, real'(case_delivered) / real'(offered));
+    end
+    $display("FIGURE load_start_ns %0.1f", load_start);
+    $display("FIGURE load_end_ns %0.1f", load_end);
+
+    // IDLE WINDOW
+    // Every AxC is disabled and drained; all clocks keep running.
+    #(200);
+    received = u_eth.received;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #(1000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (u_eth.received != received) begin
+      error("messages arrived in the idle window");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // RATE SWITCHES
+  // ---------------------------------------------------------------------
+
+  // Lanes 0, 1 and 3 carry about 20 bits per sample throughout. Lane 2
+  // carries a low-level signal at step 0, so that the offset of each new
+  // epoch is found without doubt, and switches A to B and back.
+  task automatic program_busy_lane(input int lane, input int key);
+    for (int axc = 0; axc < 8; axc++) begin
+      if (axc % 2 == 0) begin
+        set_noise(lane, axc, 80, key + axc);
+      end else begin
+        set_tone(lane, axc, 6000, 0.013 + 0.002 * axc, 150, key + axc);
+        write_coef(lane, axc, 1, tone_c1(0.013 + 0.002 * axc), -16384, 0);
+        void'(lane_write(lane, STEP + 8'(axc), 32'(axc % 4)));
+      end
+    end
+  endtask
+
+  task automatic wait_first_messages(input int lane, input logic [11:0] mask, input longint from_ps, input realtime timeout, output longint latest_ps);
+    realtime limit;
+    bit waiting;
+    limit = $realtime + timeout;
+    latest_ps = 0;
+    do begin
+      #(20);
+      waiting = 0;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (mask[axc]) begin
+          int e;
+          e = epoch_count[lane][axc] - 1;
+          if (epoch_message[lane][axc][e] == 0) begin
+            waiting = 1;
+          end
+        end
+      end
+    end while (waiting && $realtime < limit);
+    for (int axc = 0; axc < AXCS; axc++) begin
+      if (mask[axc]) begin
+        int e;
+        e = epoch_count[lane][axc] - 1;
+        if (epoch_message[lane][axc][e] == 0) begin
+          error($sformatf("lane %0d AxC %0d: no correct message %0.0f ns after the switch", lane, axc, timeout));
+          latest_ps = FOREVER_PS;
+        end else if (epoch_message[lane][axc][e] > latest_ps) begin
+          latest_ps = epoch_message[lane][axc][e];
+        end
+      end
+    end
+    if (latest_ps != FOREVER_PS) begin
+      latest_ps -= from_ps;
+    end
+  endtask
+
+  task automatic run_switch();
+    longint write_ps;
+    longint latency_ab;
+    longint latency_ba;
+    int expected_drops;
+
+    start_engine();
+    write_header(48'h0200_0000_00a1, 48'h0200_0000_00b2, 16'h1c40);
+    program_busy_lane(0, 100);
+    program_busy_lane(1, 200);
+    program_busy_lane(3, 400);
+    for (int axc = 0; axc < AXCS; axc++) begin
+      set_noise(2, axc, 2, 300 + axc);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(lane_write(lane, ENABLE, lane == 2 ? 32'hfff : 32'hff));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = lane == 2 ? 12'hfff : 12'h0ff;
+      new_epochs(lane, 12'h0ff, 0, 1);
+      send_on[lane] = 1;
+    end
+    #(700);
+
+    // A TO B
+    switch_rate(2, 1, write_ps);
+    new_epochs(2, 12'hfff, 16, 1);
+    send_on[2] = 1;
+    wait_first_messages(2, 12'hfff, write_ps, 3000, latency_ab);
+    $display("FIGURE switch_a_to_b_ns %0.1f", real'(latency_ab) / 1000.0);
+    if (latency_ab > 2_000_000) begin
+      error($sformatf("switch to rate B took %0.1f ns to the last first message", real'(latency_ab) / 1000.0));
+    end
+    #(300);
+
+    // B TO A
+    switch_rate(2, 0, write_ps);
+    new_epochs(2, 12'h0ff, 16, 1);
+    send_on[2] = 1;
+    wait_first_messages(2, 12'h0ff, write_ps, 3000, latency_ba);
+    $display("FIGURE switch_b_to_a_ns %0.1f", real'(latency_ba) / 1000.0);
+    if (latency_ba > 2_000_000) begin
+      error($sformatf("switch to rate A took %0.1f ns to the last first message", real'(latency_ba) / 1000.0));
+    end
+    #(200);
+
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'b1011);
+    expect_message_count();
+
+    // Lane 2 drops only the leading samples of each new epoch.
+    expected_drops = 0;
+    for (int axc = 0; axc < AXCS; axc++) begin
+      for (int e = 1; e < epoch_count[2][axc]; e++) begin
+        expected_drops += epoch_offset[2][axc][e] < 0 ? 0 : epoch_offset[2][axc][e];
+      end
+    end
+    if (drop_input[2] != expected_drops) begin
+      error($sformatf("lane 2 DROP_INPUT %0d, the leading samples lost after the switches %0d", drop_input[2], expected_drops));
+    end
+    if (chunk_bad[2] != 0 || drop_nobuf[2] != 0 || drop_bad[2] != 0) begin
+      error("lane 2 dropped chunks across the switches");
+    end
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // RESETS
+  // ---------------------------------------------------------------------
+
+  // Steps and coefficients of the reset run, written again after a ring reset.
+  task automatic program_reset_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 6; axc++) begin
+        if (axc == 1 || axc == 4) begin
+          write_coef(lane, axc, 1, tone_c1(0.011 + 0.003 * axc), -16384, 0);
+          void'(lane_write(lane, STEP + 8'(axc), 32'(1 + lane % 3)));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_recovery(input string kind, input logic [3:0] lanes, input realtime since);
+    realtime limit;
+    bit waiting;
+    longint since_ps;
+    since_ps = longint'(since * 1000.0);
+    limit = $realtime + 3000.0;
+    do begin
+      #(20);
+      waiting = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < 6; axc++) begin
+          if (lanes[lane] && good_after[lane][axc] < since_ps) begin
+            waiting = 1;
+          end
+        end
+      end
+    end while (waiting && $realtime < limit);
+    if (waiting) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < 6; axc++) begin
+          if (lanes[lane] && good_after[lane][axc] < since_ps) begin
+            error($sformatf("after %s reset lane %0d AxC %0d sent no correct message within 3 us", kind, lane, axc));
+          end
+        end
+      end
+    end
+    $display("FIGURE recovery_%s_ns %0.1f", kind, $realtime - since);
+  endtask
+
+  // kinds: bit 0 core, 1 sample, 2 Ethernet, 3 ring
+  task automatic pulse_reset(input string kind, input logic [3:0] kinds, input logic [3:0] lanes);
+    realtime released;
+    longint asserted_ps;
+    int tag;
+    int lane;
+    int axc;
+    int value;
+    logic [31:0] data;
+
+    #($urandom_range(200, 500));
+    #(0.001 * $urandom_range(0, 9999));
+    $display("%s reset at %0.3f ns", kind, $realtime);
+    asserted_ps = now_ps();
+
+    if (kinds[3]) begin
+      u_ring.loss_allowed = 1;
+      mirror_ring_reset(now_ps(), 0);
+    end
+    if (kinds[1]) begin
+      for (int l = 0; l < LANES; l++) begin
+        new_epochs(l, send_mask[l], 64, 0);
+      end
+    end
+    if (kinds[0]) begin
+      seq_check = 0;
+    end
+    rst_core_n = !kinds[0];
+    rst_smp_n = !kinds[1];
+    rst_eth_n = !kinds[2];
+    rst_ring_n = !kinds[3];
+    #(RESET_NS);
+    rst_core_n = 1;
+    rst_smp_n = 1;
+    rst_eth_n = 1;
+    rst_ring_n = 1;
+    released = $realtime;
+
+    // FIRST CYCLE AFTER THE RESET
+    // A step write goes out on the next ring edge; samples never stopped.
+    lane = $urandom_range(0, 2);
+    axc = $urandom_range(0, 5);
+    value = $urandom_range(1, 3);
+    @(negedge clk_ring);
+    tag = lane_write(lane, STEP + 8'(axc), 32'(value), kinds[3] ? 2 : 1);
+    u_ring.wait_tag(tag);
+    apply_resolved();
+    if (kinds[3]) begin
+      ring_read(lane + 1, STEP + 8'(axc), data);
+      if (u_ring.state[tag % TAGS] == 2 && u_ring.result_done[tag % TAGS] && data[3:0] !== 4'(value)) begin
+        error($sformatf("write in the first ring cycle after the reset returned done but STEP reads %0d, written %0d", data[3:0], value));
+      end
+      if (u_ring.state[tag % TAGS] != 2 && data[3:0] !== 4'h0) begin
+        error($sformatf("write lost in the first ring cycle after the reset, but STEP reads %0d", data[3:0]));
+      end
+      $display("write in the first ring cycle after the reset %s", u_ring.state[tag % TAGS] == 2 ? "taken" : "lost");
+      u_ring.loss_allowed = 0;
+      for (int l = 0; l < LANES; l++) begin
+        read_status(l, data);
+        table_current[l] = data[0];
+        open_version(l, asserted_ps);
+      end
+    end
+    if (kinds[0]) begin
+      #(60);
+      clear_seq();
+      seq_check = 1;
+    end
+
+    // RING RESET: every lane is back at rate A with every AxC disabled.
+    if (kinds[3]) begin
+      stop_traffic();
+      write_header(48'h0200_0000_00a1, 48'h0200_0000_00b2, 16'h2a40);
+      program_reset_lanes();
+      for (int l = 0; l < LANES; l++) begin
+        void'(lane_write(l, ENABLE, {20'h0, send_mask[l]}));
+      end
+      ring_sync();
+      #(150);
+      for (int l = 0; l < LANES; l++) begin
+        new_epochs(l, send_mask[l], 8, 0);
+        send_on[l] = send_mask[l] != 0;
+      end
+    end
+    wait_recovery(kind, lanes, released);
+  endtask
+
+  task automatic run_resets();
+    logic [3:0] kinds[5];
+    string names[5];
+    realtime since;
+
+    start_engine();
+    write_header(48'h0200_0000_00a1, 48'h0200_0000_00b2, 16'h2a40);
+    program_reset_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 6; axc++) begin
+        if (axc == 1 || axc == 4) begin
+          set_tone(lane, axc, 7000, 0.011 + 0.003 * axc, 200, 50 * lane + axc);
+        end else begin
+          set_noise(lane, axc, 200, 50 * lane + axc);
+        end
+      end
+      send_mask[lane] = 12'h03f;
+      void'(lane_write(lane, ENABLE, 32'h03f));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 0);
+      send_on[lane] = 1;
+    end
+    #(300);
+
+    // LANE 3 IDLE AND GATED ACROSS A CORE RESET
+    send_mask[3] = '0;
+    #(12);
+    void'(lane_write(3, ENABLE, 32'h0));
+    ring_sync();
+    #(400);
+
+    kinds = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1111};
+    names = '{"core", "sample", "eth", "ring", "all"};
+    for (int i = 0; i < 5; i++) begin
+      pulse_reset(names[i], kinds[i], i == 0 ? 4'b0111 : 4'b1111);
+      if (i == 0) begin
+        // Lane 3 comes back after the core reset and must deliver every
+        // sample up to its next disable.
+        void'(lane_write(3, ENABLE, 32'h03f));
+        ring_sync();
+        #(150);
+        send_mask[3] = 12'h03f;
+        new_epochs(3, send_mask[3], 0, 1);
+        since = $realtime;
+        wait_recovery("idle_lane", 4'b1000, since);
+        send_mask[3] = '0;
+        #(12);
+        void'(lane_write(3, ENABLE, 32'h0));
+        ring_sync();
+        #(500);
+        check_complete();
+        for (int axc = 0; axc < AXCS; axc++) begin
+          epoch_complete[3][axc][epoch_count[3][axc] - 1] = 0;
+        end
+        void'(lane_write(3, ENABLE, 32'h03f));
+        ring_sync();
+        #(150);
+        send_mask[3] = 12'h03f;
+        new_epochs(3, send_mask[3], 0, 0);
+      end
+    end
+
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    read_counters();
+    print_counters();
+    $display("frames cut by the Ethernet reset %0d, beats offered during it %0d", u_eth.aborted, u_eth.beats_in_reset);
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // CONFIGURATION
+  // ---------------------------------------------------------------------
+
+  logic [3:0]  table_b_length[17];
+  logic [14:0] table_b_code[17];
+  logic [3:0]  table_c_length[17];
+  logic [14:0] table_c_code[17];
+
+  function automatic void make_tables();
+    int lengths_b[17];
+    int lengths_c[17];
+    lengths_b = '{3, 2, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15};
+    lengths_c = '{1, 3, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15, 15};
+    canonical_table(lengths_b, table_b_length, table_b_code);
+    canonical_table(lengths_c, table_c_length, table_c_code);
+  endfunction
+
+  // A commit with traffic running leaves chunks open on the old table, so
+  // the next table write and commit must be refused.
+  task automatic commit_with_refusals(input int lane);
+    logic [31:0] status;
+    void'(lane_write(lane, COMMIT, 32'h1));
+    void'(lane_write(lane, TABLE + 8'd4, 32'h000f_7fff, 0));
+    void'(lane_write(lane, COMMIT, 32'h1, 0));
+    ring_sync();
+    read_status(lane, status);
+    if (status[1] !== 1'b1) begin
+      error($sformatf("lane %0d STATUS %08x right after a commit under traffic: TABLE_BUSY clear", lane, status));
+    end
+    if (status[0] !== table_current[lane]) begin
+      error($sformatf("lane %0d TABLE_CURRENT %0d, expected %0d", lane, status[0], table_current[lane]));
+    end
+  endtask
+
+  task automatic wait_table_free(input int lane);
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + 2500.0;
+    do begin
+      #(50);
+      read_status(lane, status);
+    end while (status[1] !== 1'b0 && $realtime < limit);
+    if (status[1] !== 1'b0) begin
+      error($sformatf("lane %0d TABLE_BUSY still set 2.5 us after the commit", lane));
+    end
+  endtask
+
+  task automatic run_config();
+    logic [31:0] data;
+    logic [3:0]  length;
+    logic [14:0] code;
+    longint write_ps;
+
+    start_engine();
+    make_tables();
+
+    // EACH LANE ON ITS OWN
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(lane_write(lane, COEF_LO + 8'd7, 32'h5a00_0000 | (32'(lane + 1) << 16) | 32'(lane * 4 + 3)));
+      void'(lane_write(lane, STEP + 8'd9, 32'(lane + 5)));
+    end
+    ring_sync();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane + 1, COEF_LO + 8'd7, 32'h5a00_0000 | (32'(lane + 1) << 16) | 32'(lane * 4 + 3));
+      expect_read(lane + 1, STEP + 8'd9, 32'(lane + 5), 32'hf);
+      void'(lane_write(lane, COEF_LO + 8'd7, 32'h0));
+      void'(lane_write(lane, STEP + 8'd9, 32'h0));
+    end
+    write_header(48'h0211_2233_4455, 48'h0266_7788_99aa, 16'h7fc0);
+    expect_read(0, MAC_DST_HI, 32'h0211, 32'hffff);
+    expect_read(0, MAC_DST_LO, 32'h2233_4455);
+    expect_read(0, MAC_SRC_HI, 32'h0266, 32'hffff);
+    expect_read(0, MAC_SRC_LO, 32'h7788_99aa);
+    expect_read(0, PCID_BASE, 32'h7fc0, 32'hffc0);
+
+    // RESERVED ADDRESSES AND WRITE-ONLY COMMIT
+    void'(lane_write(1, 8'h0f, 32'hdead_beef));
+    void'(ring_write(0, 8'h05, 32'hdead_beef));
+    ring_sync();
+    expect_read(2, 8'h0f, 32'h0);
+    expect_read(2, 8'h7f, 32'h0);
+    expect_read(0, 8'h05, 32'h0);
+    expect_read(1, COMMIT, 32'h0);
+
+    // STAGING TABLE READ BACK
+    write_table(0, table_b_length, table_b_code);
+    ring_sync();
+    for (int entry = 0; entry < 17; entry++) begin
+      expect_read(1, TABLE + 8'(entry), {12'h0, table_b_length[entry], 1'b0, table_b_code[entry]}, 32'h000f_7fff);
+    end
+
+    // RATES AND TRAFFIC
+    switch_rate(2, 1, write_ps);
+    switch_rate(3, 1, write_ps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (axc % 2 == 0) begin
+          set_noise(lane, axc, 40, 20 * lane + axc);
+        end else begin
+          set_tone(lane, axc, 8000, 0.005 + 0.002 * axc, 30, 20 * lane + axc);
+          write_coef(lane, axc, 1, tone_c1(0.005 + 0.002 * axc), -16384, 0);
+          void'(lane_write(lane, STEP + 8'(axc), 32'h2));
+        end
+      end
+      send_mask[lane] = rate_b[lane] ? 12'hfff : 12'h0ff;
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+
+    // CHANGES DURING TRAFFIC
+    #($urandom_range(150, 400));
+    void'(lane_write(0, STEP + 8'd3, 32'h3));
+    void'(lane_write(2, STEP + 8'd10, 32'h1));
+    ring_sync();
+    #($urandom_range(100, 300));
+    commit_with_refusals(0);
+    #($urandom_range(100, 300));
+    write_coef(1, 5, 2, 12000, -3000, 0);
+    write_coef(3, 1, 3, tone_c1(0.007), -16000, 0);
+    ring_sync();
+    #($urandom_range(100, 300));
+    write_table(3, table_c_length, table_c_code);
+    ring_sync();
+    commit_with_refusals(3);
+    #($urandom_range(100, 300));
+    void'(lane_write(1, STEP + 8'd2, 32'h4));
+    void'(lane_write(3, STEP + 8'd11, 32'h2));
+    write_coef(0, 6, 4, 9000, 2000, 0);
+    ring_sync();
+
+    // The refused write left the staging table, now the old default table, alone.
+    wait_table_free(0);
+    default_entry(4, length, code);
+    expect_read(1, TABLE + 8'd4, {12'h0, length, 1'b0, code}, 32'h000f_7fff);
+    write_table(0, table_c_length, table_c_code);
+    ring_sync();
+    commit_with_refusals(0);
+    #($urandom_range(200, 500));
+    void'(lane_write(2, STEP + 8'd5, 32'h3));
+    write_coef(2, 7, 5, tone_c1(0.019), -16384, 0);
+    ring_sync();
+    #(600);
+
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // OVERFLOW AND BACK-PRESSURE
+  // ---------------------------------------------------------------------
+
+  task automatic inject(input int lane, input int kind, input int count);
+    for (int i = 0; i < count; i++) begin
+      inject_kind[lane] = kind;
+      inject_axc[lane] = 7;
+      while (inject_kind[lane] != 0) begin
+        #(5);
+      end
+      #($urandom_range(20, 60));
+    end
+  endtask
+
+  task automatic run_overflow();
+    int seqs;
+    int lost;
+    int input_before;
+
+    start_engine();
+    write_header(48'h0200_0000_0a0a, 48'h0200_0000_0b0b, 16'h0040);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 8; axc++) begin
+        set_noise(lane, axc, 90, 10 * lane + axc);
+      end
+      send_mask[lane] = lane == 0 ? 12'h07f : 12'h0ff;
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 0);
+      send_on[lane] = 1;
+    end
+
+    // INTERLEAVE ERRORS
+    inject(0, 1, 4);
+    inject(0, 2, 4);
+    inject(0, 3, 4);
+
+    // BACK-PRESSURE
+    u_eth.hold_low = 1;
+    #(1200);
+    u_eth.hold_low = 0;
+    #(250);
+    u_eth.hold_low = 1;
+    #(700);
+    u_eth.ready_percent = 60;
+    u_eth.hold_low = 0;
+
+    // NEAR WORST-CASE CODING
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 8; axc++) begin
+        set_noise(lane, axc, 32767, 10 * lane + axc + 100);
+      end
+    end
+    #(900);
+
+    stop_traffic();
+    disable_all();
+    drain(600, 4000);
+
+    // LAST MESSAGES
+    // One short chunk of every AxC after the overload shows the final
+    // SEQ_ID, so that every chunk lost at the top leaves a visible gap.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 8; axc++) begin
+        set_noise(lane, axc, 20, 10 * lane + axc + 200);
+      end
+      send_limit[lane] = 32;
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(150);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+    #(400);
+    stop_traffic();
+    disable_all();
+    drain(600, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      seqs = 0;
+      lost = 0;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (seq_max[lane][axc] >= 0) begin
+          lost += seq_max[lane][axc] + 1 - message_count[lane][axc];
+        end
+      end
+      $display("lane %0d: %0d chunks lost at the top by SEQ_ID gaps", lane, lost);
+      if (lost != drop_nobuf[lane] + drop_bad[lane]) begin
+        error($sformatf("lane %0d lost %0d chunks, DROP_NOBUF %0d + DROP_BAD %0d", lane, lost, drop_nobuf[lane], drop_bad[lane]));
+      end
+      if (drop_bad[lane] > chunk_bad[lane]) begin
+        error($sformatf("lane %0d DROP_BAD %0d exceeds CHUNK_BAD %0d with no reset", lane, drop_bad[lane], chunk_bad[lane]));
+      end
+    end
+    if (drop_input[0] != injected[0] || injected[0] != 12) begin
+      error($sformatf("lane 0 DROP_INPUT %0d, interleave errors sent %0d of 12", drop_input[0], injected[0]));
+    end
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (drop_input[lane] != 0) begin
+        error($sformatf("lane %0d DROP_INPUT %0d with no interleave error", lane, drop_input[lane]));
+      end
+    end
+    if (drop_nobuf[0] + drop_nobuf[1] + drop_nobuf[2] + drop_nobuf[3] == 0) begin
+      error("no chunk was dropped for want of a half-buffer under back-pressure");
+    end
+    $display("FIGURE drop_nobuf %0d", drop_nobuf[0] + drop_nobuf[1] + drop_nobuf[2] + drop_nobuf[3]);
+    $display("FIGURE drop_bad %0d", drop_bad[0] + drop_bad[1] + drop_bad[2] + drop_bad[3]);
+    $display("FIGURE chunk_bad %0d", chunk_bad[0] + chunk_bad[1] + chunk_bad[2] + chunk_bad[3]);
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // REVIEW CASES
+  // ---------------------------------------------------------------------
+
+  // 31 AxCs at about 10 bits per sample close together while one AxC at
+  // about 45 bits per sample closes a chunk every 350 ns.
+  task automatic run_framer();
+    start_engine();
+    write_header(48'h0200_0000_0c0c, 48'h0200_0000_0d0d, 16'h0080);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 8; axc++) begin
+        set_noise(lane, axc, 6, 30 * lane + axc);
+      end
+      send_mask[lane] = 12'h0ff;
+      void'(lane_write(lane, ENABLE, 32'h0ff));
+    end
+    set_noise(2, 5, 6000, 999);
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+    // Past the second close of the slow AxCs (32 + 192 samples) and its burst.
+    #(2700);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    $display("lane 2 AxC 5: %0d messages", message_count[2][5]);
+    print_bits();
+  endtask
+
+  // The same signal on every lane at about 21 bits per sample, with single
+  // AxCs disabled and enabled again at random points in a chunk.
+  task automatic cycle_axc(input int lane, input int axc, input int step);
+    send_mask[lane][axc] = 0;
+    #(12);
+    void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    ring_sync();
+    #($urandom_range(20, 200));
+    void'(lane_write(lane, STEP + 8'(axc), 32'(step)));
+    void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane] | (12'h1 << axc)}));
+    ring_sync();
+    #(100);
+    new_epoch(lane, axc, 0, 1, now_ps());
+    send_mask[lane][axc] = 1;
+  endtask
+
+  task automatic run_same_signal();
+    start_engine();
+    write_header(48'h0200_0000_0e0e, 48'h0200_0000_0f0f, 16'h00c0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < 8; axc++) begin
+        set_noise(lane, axc, 90, 700 + axc);
+      end
+      send_mask[lane] = 12'h0ff;
+      void'(lane_write(lane, ENABLE, 32'h0ff));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+    #($urandom_range(500, 800));
+    cycle_axc(1, 3, 2);
+    #($urandom_range(100, 400));
+    cycle_axc(3, 6, 1);
+    #($urandom_range(100, 400));
+    cycle_axc(0, 0, 3);
+    #(600);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("FIGURE drops_lane%0d %0d", lane, drop_nobuf[lane] + drop_bad[lane] + chunk_bad[lane]);
+    end
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------------
+
+  initial begin
+    real period;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_half = period / 2.0;
+    end
+    void'($urandom(seed));
+    for (int lane = 0; lane < LANES; lane++) begin
+      smp_tvalid[lane] = 0;
+      smp_tdata[lane] = '0;
+      smp_tuser[lane] = '0;
+      rate_b[lane] = 0;
+      send_on[lane] = 0;
+      lane_cycle[lane] = 0;
+    end
+    $display("run %s, seed %0d", test_name, seed);
+
+    started = 1;
+    wait (done);
+
+    $display("FIGURE cycles %0d", longint'($realtime / (2.0 * core_half)));
+    errors += u_ring.errors + u_eth.errors;
+    finished = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // RUNS
+  // Each run is its own process, so that the simulator compiles it apart
+  // from the others.
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_case("workload_a", "lane_samples_per_cycle");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload_b") begin
+      run_case("workload_b", "lane_samples_per_cycle_b");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tables") begin
+      run_case("tables", "delivered_fraction_tables");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lowlevel") begin
+      run_case("lowlevel", "lane_samples_per_cycle_lowlevel");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "switch") begin
+      run_switch();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      run_resets();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      run_config();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "overflow") begin
+      run_overflow();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "framer") begin
+      run_framer();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "same_signal") begin
+      run_same_signal();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal"})) begin
+      error($sformatf("no run named %s", test_name));
+      done = 1;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    if (!finished) begin
+      $display("ERROR %0.3f ns: watchdog", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
