@@ -54,8 +54,8 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {

@@ -71,11 +71,32 @@ module iqc_chunk_ctl (
   logic [3:0][11:0][1:0][15:0] half_first;
   logic [3:0][11:0][1:0][5:0]  half_words;
 
+  // LANE INPUT REGISTERS
+  // The FIFO outputs come from the far side of the lanes, so a taken entry
+  // and a restart are registered here and classified one cycle later.
+  logic [3:0]                 take_valid;
+  logic [3:0]                 take_restart;
+  iqc_pkg::fifo_entry_t [3:0] take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= '0;
+      take_restart <= '0;
+    end else begin
+      take_valid <= fifo_valid & fifo_pop;
+      take_restart <= fifo_restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take <= fifo_entry;
+  end
+
   // ENTRY DECISION
-  // Every taken head entry is classified in its own cycle, because the pop
-  // is already registered and the next entry can follow at once. An open
-  // chunk always sits in the AxC's next half, which only advances when a
-  // chunk is kept, so that a dropped chunk hands its half to the next one.
+  // Every taken entry is classified in the cycle after its pop, one entry a
+  // cycle per lane. An open chunk always sits in the AxC's next half, which
+  // only advances when a chunk is kept, so that a dropped chunk hands its
+  // half to the next one.
   logic [3:0]       taken;
   logic [3:0][11:0] axc_hit;
   logic [3:0][3:0]  entry_axc;
@@ -101,35 +122,35 @@ module iqc_chunk_ctl (
       logic       half;
 
       // AxC numbers above 11 never come from a lane, and are dropped unread
-      taken[lane] = fifo_valid[lane] & fifo_pop[lane] & (fifo_entry[lane].axc < 4'd12);
-      axc = fifo_entry[lane].axc < 4'd12 ? fifo_entry[lane].axc : 4'd0;
+      taken[lane] = take_valid[lane] & (take[lane].axc < 4'd12);
+      axc = take[lane].axc < 4'd12 ? take[lane].axc : 4'd0;
       entry_axc[lane] = axc;
       axc_hit[lane] = '0;
       axc_hit[lane][axc] = taken[lane];
       state = axc_state[lane][axc];
       half = next_half[lane][axc];
 
-      same = state != AXC_IDLE && axc_seq[lane][axc] == fifo_entry[lane].seq;
+      same = state != AXC_IDLE && axc_seq[lane][axc] == take[lane].seq;
       opens[lane] = taken[lane] & !same;
       old_drop[lane] = opens[lane] & (state == AXC_OPEN);
       open_ok[lane] = opens[lane] & (old_drop[lane] | half_state[lane][axc][half] == HALF_FREE);
       nobuf[lane] = opens[lane] & !open_ok[lane];
       in_chunk = same ? state == AXC_OPEN : open_ok[lane];
 
-      span = 6'(fifo_entry[lane].index) + 6'(fifo_entry[lane].words);
+      span = 6'(take[lane].index) + 6'(take[lane].words);
       range_bad = span > 6'd32;
-      count_next[lane] = (same ? word_count[lane][axc] : 6'd0) + 6'(fifo_entry[lane].words);
+      count_next[lane] = (same ? word_count[lane][axc] : 6'd0) + 6'(take[lane].words);
       bad_next[lane] = (same & axc_bad[lane][axc]) | range_bad;
 
-      close_keep[lane] = taken[lane] & in_chunk & fifo_entry[lane].close & !bad_next[lane]
-                         & !fifo_entry[lane].bad & (count_next[lane] == span);
-      close_drop[lane] = taken[lane] & in_chunk & fifo_entry[lane].close & !close_keep[lane];
-      to_idle[lane] = taken[lane] & fifo_entry[lane].close;
-      to_drop[lane] = nobuf[lane] & !fifo_entry[lane].close;
+      close_keep[lane] = taken[lane] & in_chunk & take[lane].close & !bad_next[lane]
+                         & !take[lane].bad & (count_next[lane] == span);
+      close_drop[lane] = taken[lane] & in_chunk & take[lane].close & !close_keep[lane];
+      to_idle[lane] = taken[lane] & take[lane].close;
+      to_drop[lane] = nobuf[lane] & !take[lane].close;
 
       entry_store[lane] = close_keep[lane]
-                          | (taken[lane] & in_chunk & !fifo_entry[lane].close & !range_bad
-                             & fifo_entry[lane].words != 2'd0);
+                          | (taken[lane] & in_chunk & !take[lane].close & !range_bad
+                             & take[lane].words != 2'd0);
       entry_ready[lane] = close_keep[lane];
       entry_half[lane] = half;
     end
@@ -139,6 +160,7 @@ module iqc_chunk_ctl (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ((fifo_restart & fifo_valid) == '0);
+      assert ((take_restart & take_valid) == '0);
     end
   end
 
@@ -151,7 +173,7 @@ module iqc_chunk_ctl (
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         for (int axc = 0; axc < 12; axc++) begin
-          if (fifo_restart[lane]) begin
+          if (take_restart[lane]) begin
             axc_state[lane][axc] <= AXC_IDLE;
           end
           if (axc_hit[lane][axc]) begin
@@ -178,7 +200,7 @@ module iqc_chunk_ctl (
     for (int lane = 0; lane < 4; lane++) begin
       for (int axc = 0; axc < 12; axc++) begin
         if (axc_hit[lane][axc]) begin
-          axc_seq[lane][axc] <= fifo_entry[lane].seq;
+          axc_seq[lane][axc] <= take[lane].seq;
           word_count[lane][axc] <= count_next[lane];
           axc_bad[lane][axc] <= bad_next[lane];
         end
@@ -208,7 +230,7 @@ module iqc_chunk_ctl (
             if (chunk_free && named) begin
               half_state[lane][axc][h] <= HALF_FREE;
             end
-            if (fifo_restart[lane] && axc_state[lane][axc] == AXC_OPEN
+            if (take_restart[lane] && axc_state[lane][axc] == AXC_OPEN
                 && next_half[lane][axc] == 1'(h)) begin
               half_state[lane][axc][h] <= HALF_FREE;
             end
@@ -242,12 +264,12 @@ module iqc_chunk_ctl (
           if (axc_hit[lane][axc] && next_half[lane][axc] == 1'(h)) begin
             if (close_keep[lane]) begin
               half_seq_id[lane][axc][h] <= opened_seq_id[lane];
-              half_urgent[lane][axc][h] <= fifo_entry[lane].urgent;
-              half_samples[lane][axc][h] <= fifo_entry[lane].samples;
-              half_step[lane][axc][h] <= fifo_entry[lane].step;
-              half_table[lane][axc][h] <= fifo_entry[lane].table_sel;
-              half_coef_id[lane][axc][h] <= fifo_entry[lane].coef_id;
-              half_first[lane][axc][h] <= fifo_entry[lane].first;
+              half_urgent[lane][axc][h] <= take[lane].urgent;
+              half_samples[lane][axc][h] <= take[lane].samples;
+              half_step[lane][axc][h] <= take[lane].step;
+              half_table[lane][axc][h] <= take[lane].table_sel;
+              half_coef_id[lane][axc][h] <= take[lane].coef_id;
+              half_first[lane][axc][h] <= take[lane].first;
               half_words[lane][axc][h] <= count_next[lane];
             end
           end
@@ -271,53 +293,108 @@ module iqc_chunk_ctl (
   assign chunk_urgent = half_urgent;
   assign older_half = next_half;
 
-  // The framer never names an AxC above 11; the clamp keeps the read defined.
-  logic [3:0] read_axc;
-
-  assign read_axc = chunk_axc < 4'd12 ? chunk_axc : 4'd0;
+  // HEADER READ
+  // The read takes two cycles, the AxC and half within every lane first and
+  // then the lane, because the select comes from the framer and fans out to
+  // every half. The framer uses the header from the fourth cycle after the
+  // take. It never names an AxC above 11; the clamp keeps the read defined.
+  logic [3:0]      read_axc;
+  logic            read_half;
+  logic [1:0]      read_lane;
+  logic [3:0][7:0] lane_seq_id;
+  logic [3:0][7:0] lane_samples;
+  logic [3:0][3:0] lane_step;
+  logic [3:0]      lane_table;
+  logic [3:0][2:0] lane_coef_id;
+  logic [3:0][15:0] lane_first;
+  logic [3:0][5:0] lane_words;
 
   always_ff @(posedge clk) begin
-    hdr_seq_id  <= half_seq_id[chunk_lane][read_axc][chunk_half];
-    hdr_samples <= half_samples[chunk_lane][read_axc][chunk_half];
-    hdr_step    <= half_step[chunk_lane][read_axc][chunk_half];
-    hdr_table   <= half_table[chunk_lane][read_axc][chunk_half];
-    hdr_coef_id <= half_coef_id[chunk_lane][read_axc][chunk_half];
-    hdr_first   <= half_first[chunk_lane][read_axc][chunk_half];
-    hdr_words   <= half_words[chunk_lane][read_axc][chunk_half];
+    read_axc <= chunk_axc < 4'd12 ? chunk_axc : 4'd0;
+    read_half <= chunk_half;
+    read_lane <= chunk_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_seq_id[lane]  <= half_seq_id[lane][read_axc][read_half];
+      lane_samples[lane] <= half_samples[lane][read_axc][read_half];
+      lane_step[lane]    <= half_step[lane][read_axc][read_half];
+      lane_table[lane]   <= half_table[lane][read_axc][read_half];
+      lane_coef_id[lane] <= half_coef_id[lane][read_axc][read_half];
+      lane_first[lane]   <= half_first[lane][read_axc][read_half];
+      lane_words[lane]   <= half_words[lane][read_axc][read_half];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hdr_seq_id  <= lane_seq_id[read_lane];
+    hdr_samples <= lane_samples[read_lane];
+    hdr_step    <= lane_step[read_lane];
+    hdr_table   <= lane_table[read_lane];
+    hdr_coef_id <= lane_coef_id[read_lane];
+    hdr_first   <= lane_first[read_lane];
+    hdr_words   <= lane_words[read_lane];
   end
 
   // DROP COUNTERS
+  // The counters add the drops of the previous cycle, so that the adders
+  // start from registers and not from the entry decision.
+  logic [3:0][3:0] aborted;
+  logic [3:0]      old_drop_q;
+  logic [3:0]      close_drop_q;
+  logic [3:0]      nobuf_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aborted <= '0;
+      old_drop_q <= '0;
+      close_drop_q <= '0;
+      nobuf_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [3:0] open_count;
+
+        open_count = '0;
+        if (take_restart[lane]) begin
+          for (int axc = 0; axc < 12; axc++) begin
+            open_count = open_count + 4'(axc_state[lane][axc] == AXC_OPEN);
+          end
+        end
+        aborted[lane] <= open_count;
+      end
+      old_drop_q <= old_drop;
+      close_drop_q <= close_drop;
+      nobuf_q <= nobuf;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_nobuf <= '0;
       drop_bad <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        logic [3:0] aborted;
-
-        aborted = '0;
-        if (fifo_restart[lane]) begin
-          for (int axc = 0; axc < 12; axc++) begin
-            aborted = aborted + 4'(axc_state[lane][axc] == AXC_OPEN);
-          end
-        end
-        drop_bad[lane] <= drop_bad[lane] + 16'(aborted) + 16'(old_drop[lane])
-                          + 16'(close_drop[lane]);
-        drop_nobuf[lane] <= drop_nobuf[lane] + 16'(nobuf[lane]);
+        drop_bad[lane] <= drop_bad[lane] + 16'(aborted[lane]) + 16'(old_drop_q[lane])
+                          + 16'(close_drop_q[lane]);
+        drop_nobuf[lane] <= drop_nobuf[lane] + 16'(nobuf_q[lane]);
       end
     end
   end
 
   // CLOCK REQUEST
-  // busy falls one cycle after the last lane entry, open chunk, used half
-  // and message are gone. It cannot see a new entry while the clock is
-  // stopped, and fifo_pop may then be high, so the gate must also open for
-  // any lane's fifo_valid or fifo_restart.
+  // busy falls one cycle after the last lane entry, registered entry or
+  // restart, open chunk, used half and message are gone. A registered entry
+  // or restart keeps it high for the cycle after, in which its drops are
+  // counted. It cannot see a new entry while the clock is stopped, and
+  // fifo_pop may then be high, so the gate must also open for any lane's
+  // fifo_valid or fifo_restart.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= (|fifo_valid) | (|axc_state) | (|half_state) | xbar_busy | framer_busy;
+      busy <= (|fifo_valid) | (|fifo_restart) | (|take_valid) | (|take_restart)
+              | (|axc_state) | (|half_state) | xbar_busy | framer_busy;
     end
   end
 

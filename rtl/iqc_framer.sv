@@ -55,13 +55,15 @@ module iqc_framer (
     return (low.score >= high.score) ? low : high;
   endfunction
 
-  // SELECTION, STAGE 1: 48 CANDIDATES TO 12
+  // SELECTION, STAGE 0: 48 CANDIDATES
+  // The candidates are registered first, because the chunk state arrives
+  // from across the die.
   pick_t [47:0] candidate;
   pick_t [11:0] pick1;
   pick_t [2:0]  pick2;
   pick_t        pick3;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int axc = 0; axc < 12; axc++) begin
         logic [1:0] ready;
@@ -71,15 +73,16 @@ module iqc_framer (
         ready = chunk_ready[lane][axc];
         half = ready[older_half[lane][axc]] ? older_half[lane][axc] : !older_half[lane][axc];
         urgent = |(ready & chunk_urgent[lane][axc]);
-        candidate[12 * lane + axc].score = (ready != 2'b00) ? {1'b1, urgent, open_words[lane][axc]}
-                                                             : 8'd0;
-        candidate[12 * lane + axc].lane = 2'(lane);
-        candidate[12 * lane + axc].axc = 4'(axc);
-        candidate[12 * lane + axc].half = half;
+        candidate[12 * lane + axc].score <= (ready != 2'b00) ? {1'b1, urgent, open_words[lane][axc]}
+                                                              : 8'd0;
+        candidate[12 * lane + axc].lane <= 2'(lane);
+        candidate[12 * lane + axc].axc <= 4'(axc);
+        candidate[12 * lane + axc].half <= half;
       end
     end
   end
 
+  // SELECTION, STAGES 1 TO 3
   always_ff @(posedge clk) begin
     for (int group = 0; group < 12; group++) begin
       pick1[group] <= better(better(candidate[4 * group], candidate[4 * group + 1]),
@@ -87,7 +90,6 @@ module iqc_framer (
     end
   end
 
-  // SELECTION, STAGES 2 AND 3
   always_ff @(posedge clk) begin
     for (int group = 0; group < 3; group++) begin
       pick2[group] <= better(better(pick1[4 * group], pick1[4 * group + 1]),
@@ -99,7 +101,7 @@ module iqc_framer (
   // MESSAGE SEQUENCE
   // Cycle 0 takes the chunk, cycles 1 to 8 read its rows, and rows 0 to 8
   // of the message leave in cycles 5 to 13. A message starts at least 14
-  // cycles after the last, so the three-stage selection never offers a
+  // cycles after the last, so the four-stage selection never offers a
   // chunk that was already taken.
   logic       active;
   logic [3:0] cycle;
@@ -233,14 +235,22 @@ module iqc_framer (
   end
 
   // COUNTERS
-  // A row presented in the cycle of a queue restart counts as lost.
+  // A row presented in the cycle of a queue restart counts as lost. The
+  // counters add the events of the previous cycle.
+  logic sent;
+  logic abandoned;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      sent <= 1'b0;
+      abandoned <= 1'b0;
       msg_count <= '0;
       drop_queue <= '0;
     end else begin
-      msg_count <= msg_count + 32'(q_wr_last & !q_wr_restart);
-      drop_queue <= drop_queue + 16'(abandon);
+      sent <= q_wr_last & !q_wr_restart;
+      abandoned <= abandon;
+      msg_count <= msg_count + 32'(sent);
+      drop_queue <= drop_queue + 16'(abandoned);
     end
   end
 

@@ -484,6 +484,7 @@ module iqc_top (
   logic [3:0][15:0] drop_bad;
   logic             copy_enable;
   logic             clk_copy;
+  logic [15:0]      drop_queue_total;
 
   assign ring_top.valid = ring_in_valid;
   assign ring_top.write = ring_in_write;
@@ -507,7 +508,7 @@ module iqc_top (
     .mac_src     (mac_src),
     .pcid_base   (pcid_base),
     .msg_count   (msg_count),
-    .drop_queue  (framer_drop_queue + queue_drop_count),
+    .drop_queue  (drop_queue_total),
     .drop_nobuf  (drop_nobuf),
     .drop_bad    (drop_bad)
   );
@@ -518,6 +519,16 @@ module iqc_top (
   assign ring_out_addr = ring_last.addr;
   assign ring_out_data = ring_last.data;
   assign ring_out_done = ring_last.done;
+
+  // The queue drop total is registered on the free-running clock, because
+  // its two counters sit at opposite ends of the datapath.
+  always_ff @(posedge clk_core_m) begin
+    if (core_rst) begin
+      drop_queue_total <= '0;
+    end else begin
+      drop_queue_total <= framer_drop_queue + queue_drop_count;
+    end
+  end
 
   iqc_clk_gate u_gate_copy (
     .clk         (clk_core_m),

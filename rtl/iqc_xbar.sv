@@ -30,7 +30,8 @@ module iqc_xbar (
   // Words are kept by bank parity: an entry's two words always go to one
   // even and one odd bank, so each bank chooses among four lanes only.
   typedef struct packed {
-    logic [11:0] want;          // banks of word0 and word1
+    logic [1:0]  set;
+    logic [3:0]  want;          // banks of word0 and word1 within the set
     logic [7:0]  row_even;
     logic [7:0]  row_odd;
     logic [63:0] word_even;
@@ -39,6 +40,24 @@ module iqc_xbar (
     logic [3:0]  axc;
     logic        half;
   } slot_t;
+
+  // LANE INPUT REGISTERS
+  // The entry is registered before it is used, as in the chunk controller,
+  // which classifies it in the same cycle.
+  logic [3:0]                 take_valid;
+  iqc_pkg::fifo_entry_t [3:0] take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= '0;
+    end else begin
+      take_valid <= fifo_valid & fifo_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take <= fifo_entry;
+  end
 
   // SLOT OF THE TAKEN ENTRY
   slot_t [3:0] incoming;
@@ -55,52 +74,63 @@ module iqc_xbar (
       logic [1:0] second_bank;
       logic       odd_first;
 
-      axc = fifo_entry[lane].axc;
-      index = fifo_entry[lane].index;
-      words = fifo_entry[lane].words;
+      axc = take[lane].axc;
+      index = take[lane].index;
+      words = take[lane].words;
       set = 2'((32'(axc) + 32'(lane)) % 3);
       group = 2'(32'(axc) / 3);
       next_quad = index[4:2] + 3'(index[1:0] == 2'd3);
       second_bank = index[1:0] + 2'd1;
       odd_first = index[0];
 
+      incoming[lane].set = set;
       incoming[lane].want = '0;
       if (words != 2'd0) begin
-        incoming[lane].want[{set, index[1:0]}] = 1'b1;
+        incoming[lane].want[index[1:0]] = 1'b1;
       end
       if (words == 2'd2) begin
-        incoming[lane].want[{set, second_bank}] = 1'b1;
+        incoming[lane].want[second_bank] = 1'b1;
       end
       incoming[lane].row_even = {2'(lane), group, entry_half[lane], next_quad};
       incoming[lane].row_odd = {2'(lane), group, entry_half[lane], index[4:2]};
-      incoming[lane].word_even = odd_first ? fifo_entry[lane].word1 : fifo_entry[lane].word0;
-      incoming[lane].word_odd = odd_first ? fifo_entry[lane].word0 : fifo_entry[lane].word1;
+      incoming[lane].word_even = odd_first ? take[lane].word1 : take[lane].word0;
+      incoming[lane].word_odd = odd_first ? take[lane].word0 : take[lane].word1;
       incoming[lane].ready = entry_ready[lane];
       incoming[lane].axc = axc;
       incoming[lane].half = entry_half[lane];
     end
   end
 
-  assign capture = fifo_valid & fifo_pop & entry_store;
+  assign capture = take_valid & entry_store;
 
   // WRITE QUEUES
-  // Two slots per lane, so that the registered pop can run at one entry a
-  // cycle: slot 0 is the head that competes for the banks.
+  // Three slots per lane, of which the head competes for the banks. The pop
+  // is registered and the entry is registered once more before it lands,
+  // so a pop is raised only while the slots have room for the entry in
+  // flight and for the one popped now.
   slot_t [3:0] head;
   slot_t [3:0] second;
+  slot_t [3:0] third;
   logic  [3:0] head_valid;
   logic  [3:0] second_valid;
+  logic  [3:0] third_valid;
   logic  [3:0] granted;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (granted[lane]) begin
         head[lane] <= second_valid[lane] ? second[lane] : incoming[lane];
-      end else if (!head_valid[lane]) begin
-        head[lane] <= incoming[lane];
+        second[lane] <= third_valid[lane] ? third[lane] : incoming[lane];
+      end else begin
+        if (!head_valid[lane]) begin
+          head[lane] <= incoming[lane];
+        end
+        if (!second_valid[lane]) begin
+          second[lane] <= incoming[lane];
+        end
       end
-      if (capture[lane]) begin
-        second[lane] <= incoming[lane];
+      if (granted[lane] || !third_valid[lane]) begin
+        third[lane] <= incoming[lane];
       end
     end
   end
@@ -109,32 +139,37 @@ module iqc_xbar (
     if (rst) begin
       head_valid   <= '0;
       second_valid <= '0;
+      third_valid  <= '0;
       fifo_pop     <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         logic head_next;
         logic second_next;
+        logic third_next;
 
         if (granted[lane]) begin
           head_next = second_valid[lane] | capture[lane];
-          second_next = second_valid[lane] & capture[lane];
+          second_next = third_valid[lane] | (second_valid[lane] & capture[lane]);
+          third_next = third_valid[lane] & capture[lane];
         end else begin
           head_next = head_valid[lane] | capture[lane];
           second_next = second_valid[lane] | (head_valid[lane] & capture[lane]);
+          third_next = third_valid[lane] | (second_valid[lane] & capture[lane]);
         end
         head_valid[lane] <= head_next;
         second_valid[lane] <= second_next;
-        fifo_pop[lane] <= !(head_next & second_next);
+        third_valid[lane] <= third_next;
+        fifo_pop[lane] <= !(third_next | (second_next & fifo_pop[lane]));
       end
     end
   end
 
-  // The pop is registered one cycle ahead, so it is only raised while at
-  // least one slot will be free when the entry arrives.
+  // The pop counts every raised pop as an entry, so a capture always finds
+  // a free slot.
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < 4; lane++) begin
-        assert (!(capture[lane] && second_valid[lane] && !granted[lane]));
+        assert (!(capture[lane] && third_valid[lane] && !granted[lane]));
       end
     end
   end
@@ -158,9 +193,11 @@ module iqc_xbar (
     end
     for (int lane = 0; lane < 4; lane++) begin
       writes[lane] = head[lane].want != '0;
-      free_to_go[lane] = head_valid[lane] && (head[lane].want & blocked) == '0;
+      free_to_go[lane] = head_valid[lane]
+                         && !(read_valid && read_set == head[lane].set && writes[lane]);
       for (int other = 0; other < 4; other++) begin
-        conflict[lane][other] = (head[lane].want & head[other].want) != '0;
+        conflict[lane][other] = head[lane].set == head[other].set
+                                && (head[lane].want & head[other].want) != '0;
       end
     end
   end
@@ -226,7 +263,7 @@ module iqc_xbar (
       data = '0;
       lane_write = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (granted[lane] && head[lane].want[bank]) begin
+        if (granted[lane] && head[lane].set == 2'(bank / 4) && head[lane].want[bank % 4]) begin
           lane_write = 1'b1;
           if (bank % 2 == 0) begin
             addr = addr | head[lane].row_even;
