@@ -192,8 +192,8 @@ Test
 
 In function ``scan_mode`` and ``scan_en`` are held low. In test the chip
 drives ``scan_mode`` high, ``clk_scan`` from a test pin at up to 100 MHz,
-``scan_en`` and 128 scan inputs, and reads 128 scan outputs. Chains 0 to 95
-are the lanes' (24 each, lane L from 24 x L) and 96 to 127 the top's. A chain
+``scan_en`` and 136 scan inputs, and reads 136 scan outputs. Chains 0 to 95
+are the lanes' (24 each, lane L from 24 x L) and 96 to 135 the top's. A chain
 has at most about 400 flops, and every flop inverts, so the pattern tools must
 model an inverting chain. The block is timed for shift only.
 

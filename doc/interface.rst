@@ -102,11 +102,11 @@ and test inputs are asynchronous.
      - test mode and shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 128 each
+     - 136 each
      - ``clk_scan``
      - south
      - chains 0 to 95 belong to the lanes (24 each, lane L from 24 x L),
-       96 to 127 to the top
+       96 to 135 to the top
 
 Lane ports
 ----------

@@ -936,11 +936,12 @@ domain and level, and a chain has at most about 400 flops. ASAP7's scan flops
 have only a QN output, so every chain inverts at each flop, and the shift
 simulation expects that parity.
 
-A lane has 24 chains (room for about 9,600 flops) and the top 32 (about
-12,800). The top's first synthesis held 10,569 flops, more than the 8
+A lane has 24 chains (room for about 9,600 flops) and the top 40 (about
+16,000). The top's first synthesis held 10,569 flops, more than the 8
 chains first planned could take. The top's ``scan_in`` and ``scan_out``
-carry 128 chains, lane L's on 24 x L to 24 x L + 23 and the top's on 96 to
-127. The split of a level's
+carry 136 chains, lane L's on 24 x L to 24 x L + 23 and the top's on 96 to
+135. The top's pipelining for timing closure brought it to about 12,850
+flops, 11,720 of them on clk_core. The split of a level's
 chains between its domains is set from the flop counts of the first
 synthesis.
 

@@ -7,7 +7,7 @@ package iqc_pkg;
   localparam int TABLE_ENTRIES = 17;
   localparam int CHUNK_WORDS = 32;
   localparam int LANE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 40;
 
   // LANE FIFO ENTRY
   typedef struct packed {
