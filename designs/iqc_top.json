@@ -55,7 +55,7 @@
     {
       "port": "clk_scan",
       "period_ns": null,
-      "target_ns": null
+      "target_ns": 10.0
     }
   ],
   "reset": {
