@@ -82,3 +82,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.02, 3.0]
 output_ns = [0.0, 3.0]
+
+# MEMORIES OF THE TOP
+# The lane is tested where it stands, in the top's testbench, which needs
+# the top's memories.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]

@@ -12,6 +12,7 @@ module iqc_tb;
   localparam longint CONFIG_BEFORE_PS = 200_000;  // a write acts on chunks that start this long after it
   localparam longint CONFIG_AFTER_PS = 20_000;
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
+  localparam int ORDER = 1;                 // predictor order of the lane
   localparam realtime WATCHDOG_NS = 40_000.0;
 
   // LANE REGISTERS
@@ -693,9 +694,13 @@ module iqc_tb;
     gen_key[lane][axc] = key;
   endfunction
 
-  // Second-order resonator for a tone of the given frequency, in Q2.14.
+  // First tap for a tone of the given frequency, in Q2.14. At the lane's
+  // order of 1 the best single tap is cos(w); from order 2 on it is the
+  // resonator's 2 cos(w), with the second tap at -1.
   function automatic int tone_c1(input real freq);
-    return int'(2.0 * $cos(6.283185307 * freq) * 16384.0);
+    real scale;
+    scale = ORDER >= 2 ? 2.0 : 1.0;
+    return int'(scale * $cos(6.283185307 * freq) * 16384.0);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -1359,12 +1364,15 @@ module iqc_tb;
   // epoch is found without doubt, and switches A to B and back.
   task automatic program_busy_lane(input int lane, input int key);
     for (int axc = 0; axc < 8; axc++) begin
+      // Steps keep the busy lanes near 18 bits per sample, inside the
+      // egress envelope of 21.3, so that they must run without drops.
       if (axc % 2 == 0) begin
         set_noise(lane, axc, 80, key + axc);
+        void'(lane_write(lane, STEP + 8'(axc), 32'h3));
       end else begin
         set_tone(lane, axc, 6000, 0.013 + 0.002 * axc, 150, key + axc);
         write_coef(lane, axc, 1, tone_c1(0.013 + 0.002 * axc), -16384, 0);
-        void'(lane_write(lane, STEP + 8'(axc), 32'(axc % 4)));
+        void'(lane_write(lane, STEP + 8'(axc), 32'h4));
       end
     end
   endtask
