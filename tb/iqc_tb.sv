@@ -619,9 +619,13 @@ module iqc_tb;
     axc = int'(lane_cycle[lane] % slots);
 
     // INTERLEAVE ERRORS
+    // A repeat waits for a cycle three after its AxC was sent; until then the
+    // lane sends as usual, so that such a cycle comes.
     if (inject_kind[lane] != 0) begin
       int other;
+      bit injecting;
       other = (axc + slots - 3) % slots;
+      injecting = 1;
       if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - 3) begin
         smp_tuser[lane] = 4'(other);
       end else if (inject_kind[lane] == 2) begin
@@ -629,13 +633,15 @@ module iqc_tb;
       end else if (inject_kind[lane] == 3) begin
         smp_tuser[lane] = 4'(inject_axc[lane]);
       end else begin
+        injecting = 0;
+      end
+      if (injecting) begin
+        smp_tdata[lane] = mix(lane, injected[lane], 9);
+        smp_tvalid[lane] = 1;
+        injected[lane]++;
+        inject_kind[lane] = 0;
         return;
       end
-      smp_tdata[lane] = mix(lane, injected[lane], 9);
-      smp_tvalid[lane] = 1;
-      injected[lane]++;
-      inject_kind[lane] = 0;
-      return;
     end
 
     if (!send_mask[lane][axc]) begin
