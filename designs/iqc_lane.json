@@ -15,14 +15,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "clk_smp",
-      "period_ns": 1.017,
-      "target_ns": 1.017
-    },
-    {
       "port": "clk_core",
       "period_ns": 1.0,
       "target_ns": 1.0
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 1.017,
+      "target_ns": 1.017
     },
     {
       "port": "clk_ring",
