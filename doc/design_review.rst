@@ -5,8 +5,9 @@ The specification was reviewed before design work by reviewers who had no
 part in it and who worked concrete cases through it. Rows DR-1 to DR-13 are the first
 round's findings, and rows R2-1 to R2-6 the cases of a second round on the
 changed design. Every fix below is part of the specification. Runs named
-``+test=...`` are runs of the top-level testbench. None of them has been run
-yet, so every row's coverage is planned.
+``+test=...`` are runs of the top-level testbench on the RTL, at commit
+c3e1d86 or later. Items that need a clock tree, routing or netlists are
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,8 @@ yet, so every row's coverage is planned.
      - serious
      - Set (a + L) mod 3, row 16 x (4 x L + a div 3) + 8 x h. FIFO depth
        derived from the new worst wait.
-     - ``+test=review``, same signal on all lanes at about 21 bits per
-       sample, peak FIFO fill and drops per lane printed (planned)
+     - ``+test=same_signal``, same signal on all lanes at about 21 bits per
+       sample, peak FIFO fill and drops per lane printed (passes, no drops on any lane)
    * - DR-3
      - 31 AxCs at about 10 bits per sample close together and one AxC at 45
        bits per sample closes a chunk every 358 ns. Served in ready order, the
@@ -46,8 +47,8 @@ yet, so every row's coverage is planned.
      - serious
      - The framer serves first the chunk whose AxC's open half-buffer is
        fullest. The specification states the per-AxC limit that remains.
-     - ``+test=review``, framer order case with no drops. A mutant that
-       frames in ready order must be killed by it (planned)
+     - ``+test=framer``, framer order case with no drops. A mutant that
+       frames in ready order must be killed by it (passes; the run against a framer in ready order has not been tried)
    * - DR-4
      - A step write lands in mid-chunk, so the chunk mixes two steps under
        one header field and a waiting chunk goes out with the new step. A
@@ -57,9 +58,9 @@ yet, so every row's coverage is planned.
      - Step and coefficients are taken at chunk start. The code table is
        double-buffered with a commit. The closing entry and the application
        header carry step and table index.
-     - ``+test=ring``, step, coefficient and whole-table writes at random
+     - ``+test=config``, step, coefficient and whole-table writes at random
        times in traffic, every message decoded by the model from its header
-       (planned)
+       (passes)
    * - DR-5
      - After the last AxC is disabled the gate closes with about 16 samples
        in the pipeline and 8 open chunks frozen, which later go out mixed with
@@ -68,9 +69,9 @@ yet, so every row's coverage is planned.
      - A disable closes the AxC's chunk in its next empty slot. An enable
        starts a new chunk from cleared history. Gates close only after the
        pipeline, packer and FIFO drain (``smp_active``).
-     - ``+test=review``, disable all and then one AxC at random points, step
+     - ``+test=same_signal``, disable all and then one AxC at random points, step
        change, re-enable, every earlier sample delivered. ``+test=workload``,
-       idle window after the drain (planned)
+       idle window after the drain (passes; netlist runs planned)
    * - DR-6
      - A rate switch or ``rst_smp_n`` alone resets the FIFO write pointer
        while the read side keeps its own. The synchronized Gray pointer jumps
@@ -83,7 +84,7 @@ yet, so every row's coverage is planned.
        boundary.
      - ``+test=resets``, each reset alone at 100 ns over every cycle offset
        of a pointer update and of a message, RTL and netlist, assertion that
-       a synchronized pointer moves at most one bit a cycle (planned)
+       a synchronized pointer moves at most one bit a cycle (fails on its ring reset part, listed as open; netlist runs planned)
    * - DR-7
      - A rate switch wipes the sample-side configuration copies, a ring write
        inside the reset window is lost, and ``rst_ring_n`` alone returns
@@ -96,7 +97,7 @@ yet, so every row's coverage is planned.
      - ``+test=switch``, non-default settings across a one-write switch.
        ``+test=resets``, a ring write in every cycle of the reset window,
        ``rst_ring_n`` alone with lanes at B, four-state simulation after each
-       reset (planned)
+       reset (switch passes; resets fails on its ring reset part, listed as open)
    * - DR-8
      - A chunk closed only when full takes 2.6 us at 12 bits per sample at
        B, and 15.7 us for a nearly silent carrier, before any framing. The
@@ -106,15 +107,15 @@ yet, so every row's coverage is planned.
        after an enable, switch or reset at 32. The 2 us is measured from the
        ring write to each AxC's first message at ``eth_tdata``.
      - ``+test=switch``, both ways, low-level signal on the switched lane and
-       the workload on the others, RTL and netlist, time printed (planned)
+       the workload on the others, RTL and netlist, time printed (passes on the RTL: 1.12 us from A to B, 0.79 us from B to A; netlist runs planned)
    * - DR-9
      - The lanes are one netlist without an identity input, so a write to
        lane 2 reaches all lanes or none.
      - serious
      - Hop-count addressing. A node acts on a word whose count is zero and
        decrements the count of every word it passes on.
-     - ``+test=ring``, a different value in one register of each lane, read
-       back. ``+test=switch`` checks the untouched lanes (planned)
+     - ``+test=config``, a different value in one register of each lane, read
+       back. ``+test=switch`` checks the untouched lanes (passes)
    * - DR-10
      - Delivered samples per lane cycle can never exceed 1.0, and open chunks
        at the end of a run hold about 380 samples per lane, so a correct design
@@ -123,7 +124,7 @@ yet, so every row's coverage is planned.
      - The figure counts samples offered in a fixed window and delivered
        after the bench disables every AxC and drains. It is exactly 1.0 when
        nothing is lost. The goal is unchanged.
-     - ``+test=workload``, figure printed for two window lengths (planned)
+     - ``+test=workload``, figure printed for two window lengths (passes, 1.0000 for both windows)
    * - DR-11
      - One lane at about 60 bits per sample fills its FIFO in mid-chunk, a
        word is lost and a short chunk goes out as intact.
@@ -131,7 +132,7 @@ yet, so every row's coverage is planned.
      - An entry that finds the FIFO full marks the open chunk bad, and the
        top drops and counts it at its close.
      - ``+test=overflow``, no short message, drop counters equal to the
-       chunks lost (planned)
+       chunks lost (passes)
    * - DR-12
      - With ``scan_en`` = 1 by case analysis, static timing passes no edge
        through an ASAP7 gate with its test enable high, so the flow repairs
@@ -150,7 +151,7 @@ yet, so every row's coverage is planned.
        move by half. The planned size is held by counting cells at the first
        synthesis and by ``ORDER``, and the outline is fixed at RTL freeze
        from synthesized areas.
-     - cell counts of the first synthesis in the runs table (planned)
+     - cell counts of the first synthesis in the runs table (done, runs table run r01)
    * - R2-1
      - An entry lost to a full FIFO can be a closing entry. The next chunk's
        words then merge into the old chunk, which goes out as one.
@@ -160,7 +161,7 @@ yet, so every row's coverage is planned.
        words by index, and keeps a chunk only if it is not bad and exactly
        index plus words words arrived.
      - ``+test=overflow``, FIFO full on a closing entry, no merged message,
-       counters checked (planned)
+       counters checked (passes)
    * - R2-2
      - A write to the next code table after a commit corrupts chunks that
        are still coded with the old table, which is now the staging table.
@@ -168,8 +169,8 @@ yet, so every row's coverage is planned.
      - ``TABLE_BUSY`` from a commit until every chunk that started with the
        old table has closed. ``TABLE`` writes and ``COMMIT`` are refused
        meanwhile (done clear).
-     - ``+test=ring``, table writes and commits right after a commit, during
-       traffic (planned)
+     - ``+test=config``, table writes and commits right after a commit, during
+       traffic (passes)
    * - R2-3
      - ``rst_core_n`` never reaches the FIFO write side of a lane whose
        sample clock is gated off, so the two sides restart apart.
@@ -177,7 +178,7 @@ yet, so every row's coverage is planned.
      - A reset of either side keeps both clocks running until both sides
        have restarted. Every gate opens while its own reset is asserted.
      - ``+test=resets``, each reset alone with every AxC of a lane disabled
-       and its gate closed (planned)
+       and its gate closed (fails on its ring reset part, listed as open; the core reset with lane 3 gated passes its own checks)
    * - R2-4
      - A rate switch misses 2 us, because the switched lane's first chunks
        find no free half-buffer while the other lanes are busy.
@@ -185,18 +186,18 @@ yet, so every row's coverage is planned.
      - Chunks closed by a disable or switch, and the first chunks after an
        enable, switch or reset, are urgent and framed first.
      - ``+test=switch``, switch with the other lanes at the envelope
-       (planned)
+       (passes, with the three other lanes near 18 bits per sample)
    * - R2-5
      - The receiver cannot tell which coefficients a chunk used.
      - serious
      - A 3-bit coefficient set index, written with the coefficients in
        ``COEF_HI``, latched at chunk start and sent in the application header.
-     - ``+test=ring``, coefficient changes during traffic, decoded by the
-       model from the header (planned)
+     - ``+test=config``, coefficient changes during traffic, decoded by the
+       model from the header (passes)
    * - R2-6
      - After a dropped chunk the receiver cannot place later samples in time.
      - serious
      - The application header carries the chunk's first sample number, a
        16-bit count of the AxC's accepted samples.
      - ``+test=overflow``, samples placed by first sample number after drops
-       (planned)
+       (passes)

@@ -997,8 +997,11 @@ Verification
 ------------
 
 The self-checking top-level testbench is written from this specification
-and Interface by someone other than the RTL's author, against a reference
-model of the coding and framing. None of its runs has been made yet.
+and Interface by someone other than the RTL's author. Its expected messages
+come from the reference model's case files; in the runs whose chunking
+depends on timing every message is decoded and compared with the samples
+sent. The runs and their state on the RTL are listed in the testbench's own
+note; all but ``+test=resets`` pass.
 
 .. list-table::
    :header-rows: 1
@@ -1008,22 +1011,27 @@ model of the coding and framing. None of its runs has been made yet.
    * - ``+test=workload``
      - mode A sustained workload inside the envelope, throughput figure,
        activity for power, idle window after the drain
-   * - ``+test=mode_b``
+   * - ``+test=workload_b``
      - the same at rate B
+   * - ``+test=tables``
+     - a committed non-default code table and coefficient set indices
+   * - ``+test=lowlevel``
+     - a near-silent signal on lane 0 beside the workload
    * - ``+test=switch``
      - rate switches both ways on one lane with the others busy, 2 us,
        mux phase monitor on each ``clk_smp``
    * - ``+test=resets``
      - each reset alone and all together at 100 ns, random start state,
-       every cycle offset of a crossing, access right after
-   * - ``+test=ring``
+       offsets against crossings, access right after
+   * - ``+test=config``
      - accesses to each lane and the top, refused writes, configuration
        during traffic
    * - ``+test=overflow``
      - back-pressure from the MAC, full lane FIFOs, interleave errors
-   * - ``+test=review``
-     - the framer order case, the same signal on all lanes, disable and
-       re-enable
+   * - ``+test=framer``
+     - the framer order case
+   * - ``+test=same_signal``
+     - the same signal on all lanes, disable and re-enable of single AxCs
 
 The project's own scripts add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
