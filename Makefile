@@ -217,13 +217,15 @@ early:
 
 # CONTINUOUS INTEGRATION
 # The sign-off command runs its own checks of the sources and the bench; the
-# flow then places the lane, proves it equal to the RTL, and holds both
-# levels' constraints to their limits before routing.
+# flow then places the lane and the top and holds them to the floorplan and
+# scan targets, proves the lane equal to the RTL, and holds both levels'
+# constraints to their limits before routing.
 ci:
 	python3 -m unittest discover model
 	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out build/signoff/ci_$(LANE)
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)
 	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory LEVEL=$(TOP) place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory xcheck
