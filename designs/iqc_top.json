@@ -104,7 +104,9 @@
       "+test=config",
       "+test=overflow",
       "+test=framer",
-      "+test=same_signal"
+      "+test=same_signal",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -760,8 +760,11 @@ The lanes come up at rate A, with every AxC disabled and both code tables at
 the default. After the reload handshake the sample gates, lane core gates
 and the egress gate close, because nothing is enabled or pending.
 
-The first access after a reset ends is handled normally. A ring word in the
-first ring cycle after ``rst_ring_n`` is acted on. A sample in the first lane
+The first access after a reset ends is handled normally, except on the ring.
+A domain leaves reset when its synchronizer releases, two or three of its
+clock edges after the port rises. A ring word that reaches a node before
+then is lost, as in reset, and returns no answer; from the fourth
+``clk_ring`` edge on every word is acted on. A sample in the first lane
 cycle after ``rst_smp_n`` is refused and counted, because the reload is still
 pending. ``eth_tvalid`` rises only when a whole message is in the queue.
 
@@ -1001,7 +1004,9 @@ and Interface by someone other than the RTL's author. Its expected messages
 come from the reference model's case files; in the runs whose chunking
 depends on timing every message is decoded and compared with the samples
 sent. The runs and their state on the RTL are listed in the testbench's own
-note; all but ``+test=resets`` pass.
+note. The resets run is made three times, with seeds 1 to 3. The lane
+clock is not visible at the ports, so the phase of each mux output is not
+checked by this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1018,8 +1023,7 @@ note; all but ``+test=resets`` pass.
    * - ``+test=lowlevel``
      - a near-silent signal on lane 0 beside the workload
    * - ``+test=switch``
-     - rate switches both ways on one lane with the others busy, 2 us,
-       mux phase monitor on each ``clk_smp``
+     - rate switches both ways on one lane with the others busy, 2 us
    * - ``+test=resets``
      - each reset alone and all together at 100 ns, random start state,
        offsets against crossings, access right after

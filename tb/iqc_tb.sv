@@ -345,15 +345,10 @@ module iqc_tb;
         push_coef(lane, axc, at_ps, 0, 0, 0, 0);
       end
     end
-    u_eth.mac_dst[1] = u_eth.mac_dst[0];
-    u_eth.mac_src[1] = u_eth.mac_src[0];
-    u_eth.pcid_base[1] = u_eth.pcid_base[0];
     mac_dst = '0;
     mac_src = '0;
     pcid_base = '0;
-    u_eth.mac_dst[0] = '0;
-    u_eth.mac_src[0] = '0;
-    u_eth.pcid_base[0] = '0;
+    u_eth.set_header(mac_dst, mac_src, pcid_base);
   endfunction
 
   function automatic void mirror_write(input int hop, input logic [7:0] addr, input logic [31:0] data, input longint at_ps);
@@ -368,9 +363,7 @@ module iqc_tb;
         PCID_BASE: pcid_base = data[15:6];
         default: ;
       endcase
-      u_eth.mac_dst[0] = mac_dst;
-      u_eth.mac_src[0] = mac_src;
-      u_eth.pcid_base[0] = pcid_base;
+      u_eth.set_header(mac_dst, mac_src, pcid_base);
       return;
     end
     if (hop > LANES) begin
@@ -868,11 +861,11 @@ module iqc_tb;
     bit saturated[192];
     int used;
     string reason;
+    string decode_reason;
     bit found;
+    bit stale;
     int epoch;
     int base;
-    int version;
-    int entry;
     longint start_ps;
 
     lane = int'(msg_byte(m, 19)[5:4]);
@@ -906,11 +899,12 @@ module iqc_tb;
     end
 
     // DECODE AND MATCH
-    // Every table version of the named index and every coefficient set of
-    // the named index is tried; the one used must have been in force when
-    // the chunk started. The predictor order is a parameter of the lane, so
-    // until a message has told the orders apart all three are tried.
+    // Every table version and coefficient set of the named indices is tried,
+    // and the pair used must have been in force when the chunk started. The
+    // predictor order is a parameter of the lane, so all three are tried
+    // until the messages have told them apart.
     found = 0;
+    stale = 0;
     reason = "no table or coefficient set of the named index";
     for (int v = version_count[lane] - 1; v >= 0 && !found; v--) begin
       if (version_phys[lane][v] != table_index) begin
@@ -933,24 +927,37 @@ module iqc_tb;
           end
           if (!u_decoder.decode(m, version_length[lane][v], version_code[lane][v],
                                 coef_value[lane][axc][c][0], c2, c3,
-                                xi, xq, saturated, used, reason)) begin
+                                xi, xq, saturated, used, decode_reason)) begin
+            if (!stale) begin
+              reason = decode_reason;
+            end
             continue;
           end
-          if (match_epoch(lane, axc, first, samples, step, xi, xq, saturated, epoch, base)) begin
-            found = 1;
-            version = v;
-            entry = c;
-            if (predictor_order == 0 && order < 3 && coef_value[lane][axc][c][order] != 0) begin
-              order_votes[order]++;
-            end else if (predictor_order == 0 && order == 3) begin
-              order_votes[3]++;
+          if (!match_epoch(lane, axc, first, samples, step, xi, xq, saturated, epoch, base)) begin
+            if (!stale) begin
+              reason = "decoded samples match none sent";
             end
-          end else begin
-            reason = "decoded samples match none sent";
+            continue;
+          end
+          start_ps = log_time[lane][axc][base];
+          if (!version_in_force(lane, v, start_ps) || !coef_in_force(lane, axc, start_ps, c)) begin
+            if (!stale) begin
+              stale = 1;
+              reason = $sformatf("matches with a %s not in force when the chunk started",
+                                 version_in_force(lane, v, start_ps) ? "coefficient set" : "table");
+            end
+            continue;
+          end
+          found = 1;
+          if (predictor_order == 0 && order < 3 && coef_value[lane][axc][c][order] != 0) begin
+            order_votes[order]++;
+          end else if (predictor_order == 0 && order == 3) begin
+            order_votes[3]++;
           end
         end
       end
     end
+
     // Several messages must agree before the order is fixed.
     if (predictor_order == 0) begin
       for (int order = 1; order <= 3; order++) begin
@@ -960,20 +967,14 @@ module iqc_tb;
         end
       end
     end
+
     if (!found) begin
       error($sformatf("lane %0d AxC %0d SEQ_ID %0d first sample %0d count %0d step %0d table %0d coef %0d: %s",
                       lane, axc, seq, first, samples, step, table_index, id, reason));
       return;
     end
 
-    // CONFIGURATION AT THE CHUNK START
-    start_ps = log_time[lane][axc][base];
-    if (!version_in_force(lane, version, start_ps)) begin
-      error($sformatf("lane %0d AxC %0d first sample %0d used a table not current when the chunk started", lane, axc, first));
-    end
-    if (!coef_in_force(lane, axc, start_ps, entry)) begin
-      error($sformatf("lane %0d AxC %0d first sample %0d used coefficient set %0d not in force when the chunk started", lane, axc, first, id));
-    end
+    // STEP AT THE CHUNK START
     if (!step_in_force(lane, axc, start_ps, step)) begin
       error($sformatf("lane %0d AxC %0d first sample %0d used step %0d not in force when the chunk started", lane, axc, first, step));
     end
@@ -1122,7 +1123,7 @@ module iqc_tb;
     ring_sync();
   endtask
 
-  // Waits closed_at no beat has moved for the quiet time.
+  // Waits until no beat has moved for the quiet time.
   task automatic drain(input realtime quiet, input realtime timeout);
     realtime limit;
     u_eth.hold_low = 0;
@@ -1546,8 +1547,11 @@ module iqc_tb;
     int value;
     logic [31:0] data;
 
+    // The reset starts in the high phase of clk_ring, so that it also ends
+    // there and the write below meets the first ring edge after it.
     #($urandom_range(200, 500));
-    #(0.001 * $urandom_range(0, 9999));
+    @(posedge clk_ring);
+    #(0.001 * $urandom_range(100, 4800));
     $display("%s reset at %0.3f ns", kind, $realtime);
     asserted_ps = now_ps();
 
@@ -1575,23 +1579,30 @@ module iqc_tb;
     released = $realtime;
 
     // FIRST CYCLE AFTER THE RESET
-    // A step write goes out on the next ring edge; samples never stopped.
+    // A step write meets the first ring edge after the reset. After a ring
+    // reset the ring side is still held by its synchronizer there, so the
+    // word may be lost, and then STEP keeps its reset value; any other reset
+    // leaves the ring alone, and the write must be acted on.
     lane = $urandom_range(0, 2);
     axc = $urandom_range(0, 5);
     value = $urandom_range(1, 3);
+    u_ring.loss_allowed = kinds[3];
     @(negedge clk_ring);
     tag = lane_write(lane, STEP + 8'(axc), 32'(value), kinds[3] ? 2 : 1);
     u_ring.wait_tag(tag);
     apply_resolved();
+    ring_read(lane + 1, STEP + 8'(axc), data);
+    if (!kinds[3] && data[3:0] !== 4'(value)) begin
+      error($sformatf("%s reset: STEP reads %0d after the write of %0d in the first ring cycle", kind, data[3:0], value));
+    end
+    if (kinds[3] && u_ring.state[tag % TAGS] == 2 && data[3:0] !== 4'(value)) begin
+      error($sformatf("%s reset: the write in the first ring cycle returned done but STEP reads %0d, written %0d", kind, data[3:0], value));
+    end
+    if (kinds[3] && u_ring.state[tag % TAGS] != 2 && data[3:0] !== 4'h0) begin
+      error($sformatf("%s reset: the write in the first ring cycle was lost but STEP reads %0d", kind, data[3:0]));
+    end
     if (kinds[3]) begin
-      ring_read(lane + 1, STEP + 8'(axc), data);
-      if (u_ring.state[tag % TAGS] == 2 && u_ring.result_done[tag % TAGS] && data[3:0] !== 4'(value)) begin
-        error($sformatf("write in the first ring cycle after the reset returned done but STEP reads %0d, written %0d", data[3:0], value));
-      end
-      if (u_ring.state[tag % TAGS] != 2 && data[3:0] !== 4'h0) begin
-        error($sformatf("write lost in the first ring cycle after the reset, but STEP reads %0d", data[3:0]));
-      end
-      $display("write in the first ring cycle after the reset %s", u_ring.state[tag % TAGS] == 2 ? "taken" : "lost");
+      $display("write in the first ring cycle after the ring reset %s", u_ring.state[tag % TAGS] == 2 ? "taken" : "lost");
       u_ring.loss_allowed = 0;
       for (int l = 0; l < LANES; l++) begin
         read_status(l, data);

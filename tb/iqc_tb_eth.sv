@@ -18,11 +18,12 @@ module iqc_tb_eth (
   bit          hold_low = 0;
 
   // EXPECTED HEADER
-  // Two sets are accepted, because messages already in the queue keep the
-  // addresses they were built with after the registers change.
-  logic [47:0] mac_dst[2];
-  logic [47:0] mac_src[2];
-  logic [9:0]  pcid_base[2];
+  // The last eight settings are accepted, because a message keeps the
+  // addresses it was built with while the registers change behind it.
+  localparam int SETTINGS = 8;
+  logic [47:0] mac_dst[SETTINGS];
+  logic [47:0] mac_src[SETTINGS];
+  logic [9:0]  pcid_base[SETTINGS];
 
   // RECEIVED MESSAGES
   logic [2255:0] messages[$];
@@ -32,6 +33,7 @@ module iqc_tb_eth (
   int            received = 0;
   int            aborted = 0;
   int            beats_in_reset = 0;
+  int            reset_cycles = 0;
   realtime       last_arrival = 0;
 
   // PREVIOUS CYCLE
@@ -42,9 +44,9 @@ module iqc_tb_eth (
 
   initial begin
     tready = 1;
-    mac_dst = '{0, 0};
-    mac_src = '{0, 0};
-    pcid_base = '{0, 0};
+    mac_dst = '{default: '0};
+    mac_src = '{default: '0};
+    pcid_base = '{default: '0};
   end
 
   function automatic void error(input string text);
@@ -55,12 +57,26 @@ module iqc_tb_eth (
   endfunction
 
   function automatic void set_header(input logic [47:0] dst, input logic [47:0] src, input logic [9:0] base);
-    mac_dst[1] = mac_dst[0];
-    mac_src[1] = mac_src[0];
-    pcid_base[1] = pcid_base[0];
+    if (dst === mac_dst[0] && src === mac_src[0] && base === pcid_base[0]) begin
+      return;
+    end
+    for (int i = SETTINGS - 1; i > 0; i--) begin
+      mac_dst[i] = mac_dst[i - 1];
+      mac_src[i] = mac_src[i - 1];
+      pcid_base[i] = pcid_base[i - 1];
+    end
     mac_dst[0] = dst;
     mac_src[0] = src;
     pcid_base[0] = base;
+  endfunction
+
+  function automatic bit known_header(input logic [47:0] dst, input logic [47:0] src, input logic [9:0] base);
+    for (int i = 0; i < SETTINGS; i++) begin
+      if (dst === mac_dst[i] && src === mac_src[i] && base === pcid_base[i]) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic logic [7:0] byte_of(input logic [2255:0] message, input int index);
@@ -75,11 +91,9 @@ module iqc_tb_eth (
     dst = {byte_of(m, 0), byte_of(m, 1), byte_of(m, 2), byte_of(m, 3), byte_of(m, 4), byte_of(m, 5)};
     src = {byte_of(m, 6), byte_of(m, 7), byte_of(m, 8), byte_of(m, 9), byte_of(m, 10), byte_of(m, 11)};
     pcid = {byte_of(m, 18), byte_of(m, 19)};
-    if (dst !== mac_dst[0] && dst !== mac_dst[1]) begin
-      error($sformatf("destination MAC %012x, expected %012x", dst, mac_dst[0]));
-    end
-    if (src !== mac_src[0] && src !== mac_src[1]) begin
-      error($sformatf("source MAC %012x, expected %012x", src, mac_src[0]));
+    if (!known_header(dst, src, pcid[15:6])) begin
+      error($sformatf("MAC addresses %012x %012x and PC_ID base %03x, expected %012x %012x %03x",
+                      dst, src, pcid[15:6], mac_dst[0], mac_src[0], pcid_base[0]));
     end
     if ({byte_of(m, 12), byte_of(m, 13)} !== 16'haefe) begin
       error($sformatf("EtherType %02x%02x", byte_of(m, 12), byte_of(m, 13)));
@@ -89,9 +103,6 @@ module iqc_tb_eth (
     end
     if ({byte_of(m, 16), byte_of(m, 17)} !== 16'd264) begin
       error($sformatf("eCPRI payload size %0d", {byte_of(m, 16), byte_of(m, 17)}));
-    end
-    if (pcid[15:6] !== pcid_base[0] && pcid[15:6] !== pcid_base[1]) begin
-      error($sformatf("PC_ID %04x with base %03x, expected %03x", pcid, pcid[15:6], pcid_base[0]));
     end
     if (pcid[3:0] > 11) begin
       error($sformatf("PC_ID %04x names AxC %0d", pcid, pcid[3:0]));
@@ -111,7 +122,10 @@ module iqc_tb_eth (
   // Outputs are read at the falling edge, where they are stable, and the
   // ready chosen there applies to the next rising edge.
   always @(negedge clk_eth) begin
+    // The reset reaches the master through a two-flop synchronizer, so
+    // eth_tvalid may stay high for three cycles after the reset starts.
     if (!rst_eth_n) begin
+      reset_cycles++;
       if (beat != 0) begin
         aborted++;
       end
@@ -119,8 +133,12 @@ module iqc_tb_eth (
       stalled = 0;
       if (tvalid === 1'b1) begin
         beats_in_reset++;
+        if (reset_cycles > 3) begin
+          error("eth_tvalid high during an Ethernet reset");
+        end
       end
     end else begin
+      reset_cycles = 0;
       if (stalled && tvalid !== 1'b1) begin
         error("eth_tvalid fell before the beat was taken");
       end
