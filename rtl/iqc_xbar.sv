@@ -84,13 +84,8 @@ module iqc_xbar (
       odd_first = index[0];
 
       incoming[lane].set = set;
-      incoming[lane].want = '0;
-      if (words != 2'd0) begin
-        incoming[lane].want[index[1:0]] = 1'b1;
-      end
-      if (words == 2'd2) begin
-        incoming[lane].want[second_bank] = 1'b1;
-      end
+      incoming[lane].want = ((words != 2'd0) ? (4'b0001 << index[1:0]) : 4'b0000)
+                          | ((words == 2'd2) ? (4'b0001 << second_bank) : 4'b0000);
       incoming[lane].row_even = {2'(lane), group, entry_half[lane], next_quad};
       incoming[lane].row_odd = {2'(lane), group, entry_half[lane], index[4:2]};
       incoming[lane].word_even = odd_first ? take[lane].word1 : take[lane].word0;
@@ -187,10 +182,7 @@ module iqc_xbar (
   logic [3:0]           next_first;
 
   always_comb begin
-    blocked = '0;
-    if (read_valid) begin
-      blocked[4 * read_set +: 4] = 4'hf;
-    end
+    blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
     for (int lane = 0; lane < 4; lane++) begin
       writes[lane] = head[lane].want != '0;
       free_to_go[lane] = head_valid[lane]
