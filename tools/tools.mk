@@ -24,6 +24,12 @@ PNR_RUN        = $(PNR) $(PNR_FLAGS) -log $(1) $(2)
 # The router's database is not readable by the viewer, so it reads the DEF.
 VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS) -log $(1) $(2)
 
+# GDS
+# $(call GDS_RUN,LOG,SCRIPT,DEF,GDS,TECH,LEFS,CELL_GDS)
+GDS_TOOL       = klayout
+GDS_RUN        = $(GDS_TOOL) -zz -r $(2) -rd design=$(3) -rd out=$(4) -rd tech=$(5) \
+                 -rd lefs="$(strip $(6))" -rd gds="$(strip $(7))" > $(1) 2>&1
+
 # EQUIVALENCE
 # $(call EQUIV_REF,TOP,OUT,REMOVED_PORTS,FILES)
 EQUIV_REF      = $(SYNTH) ref --top $(1) -o $(2) $(foreach p,$(3),--remove-port $(p)) $(4)
