@@ -35,6 +35,7 @@ LANE_DIR ?= build/$(LANE)
 .SUFFIXES:
 .PHONY: run synth floorplan pdn scan taps place stitch report picture abstract checks \
         ci ci-place equivalence early clean-level FORCE
+.PHONY: cts groute route final
 
 # SOURCES AND VIEWS
 # The top reads the lane and the memories as macros: their views come from
@@ -180,6 +181,68 @@ ifeq ($(LEVEL)$(LANE_REFRESH),$(TOP)1)
 $(MACRO_VIEWS): FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(LANE) abstract
 endif
+
+# CLOCK TREE AND ROUTING
+export TIMING_SDC_FILES CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_BUFFER CTS_WIRE_LAYER CTS_MIN_LAYER
+export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE
+export SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+
+ROUTE_COMMON = $(FLOW_COMMON) flow/scenes.tcl flow/stage_report.tcl
+MACRO_GDS    =
+
+$(eval $(call stamp,8_cts,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/8_cts.tcl $(ROUTE_COMMON),\
+  TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_BUFFER CTS_WIRE_LAYER \
+  CTS_MIN_LAYER CTS_MAX_SKEW CTS_BALANCE_TOLERANCE SCAN_CLOCKS SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+STAGE_SCRIPT_8_cts       = 8_cts.tcl
+
+$(BUILD)/8_cts.def: $(BUILD)/8_cts.odb
+	@test -f $@
+
+$(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_DEPS) flow/9_groute.tcl $(ROUTE_COMMON),\
+  TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_WIRE_LAYER CTS_MIN_LAYER SETUP_MARGIN HOLD_MARGIN \
+  DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_DEPS) flow/10_route.tcl $(ROUTE_COMMON),\
+  TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_MIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES))
+$(eval $(call stamp,11_final,$(BUILD)/10_route.odb $(SDC_DEPS) flow/11_final.tcl $(ROUTE_COMMON),\
+  TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF FILL_CELLS RCX_RULES))
+$(eval $(call stamp,gds,$(BUILD)/final.def flow/merge_gds.py $(SC_GDS) $(KLAYOUT_TECH),\
+  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS))
+
+STAGE_SCRIPT_9_groute    = 9_groute.tcl
+STAGE_SCRIPT_10_route    = 10_route.tcl
+
+$(BUILD)/9_groute.def $(BUILD)/10_route.def: $(BUILD)/%.def: $(BUILD)/%.odb
+	@test -f $@
+
+# The last stage writes the final views under their own names.
+$(BUILD)/final.odb: $(BUILD)/.11_final.sum
+	@echo "$(LEVEL): 11_final"
+	@RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) \
+	  $(call PNR_RUN,$(LOGS)/11_final.log,flow/11_final.tcl) > /dev/null \
+	  || { tail -20 $(LOGS)/11_final.log; exit 1; }
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+	@test -f $@
+
+$(BUILD)/final.gds: $(BUILD)/.gds.sum
+	@echo "$(LEVEL): gds"
+	@$(call GDS_RUN,$(LOGS)/gds.log,flow/merge_gds.py,$(BUILD)/final.def,$@,$(KLAYOUT_TECH),\
+	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),$(SC_GDS) $(MACRO_GDS)) \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+cts: $(BUILD)/8_cts.odb
+	@cat $(REPORTS)/8_cts.rpt
+
+groute: $(BUILD)/9_groute.odb
+	@cat $(REPORTS)/9_groute.rpt
+
+route: $(BUILD)/10_route.odb
+	@cat $(REPORTS)/10_route.rpt
+
+final: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds
+	@cat $(REPORTS)/11_final.rpt
 
 # TARGETS
 synth:     $(BUILD)/1_synth.v

@@ -32,6 +32,12 @@ set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+# The chain ends carry no data with the enable low, and they reach registers
+# of every clock, so they are bounded by most of a ring period in place of
+# the crossing bounds below.
+set_max_delay 9000 -from [get_ports scan_in*]
+# The same holds for the chain outputs.
+set_max_delay 9000 -to [get_ports scan_out*]
 
 # SAMPLE INTERFACE
 # The top's strip registers launch on the same gated clock, balanced to the

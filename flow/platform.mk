@@ -47,3 +47,22 @@ SCAN_SWAP     = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \
 MEMORY_MASTERS = fakeram_256x64 fakeregfile_128x64
 MEMORY_LEFS    = $(foreach m,$(MEMORY_MASTERS),$(LEF_DIR)/$(m).lef)
 MEMORY_LIBS    = $(foreach m,$(MEMORY_MASTERS),$(LIB_DIR)/$(m).lib)
+
+# CLOCK TREE CELLS AND WIRES
+# Clock wires are estimated as M5, which has a third of the platform's
+# default clock resistance.
+CTS_BUFFERS     = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+CTS_WIRE_LAYER  = M5
+CTS_MIN_LAYER   = M4
+
+# FILL
+# Each flavour has its own implant, so each gets its own fillers.
+FILL_CELLS    = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS
+# One cell GDS a flavour, in the order of VT_FLAVOURS.
+GDS_DIR       = $(PLATFORM_DIR)/gds
+SC_GDS        = $(foreach vt,$(VT_FLAVOURS),$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -45,3 +45,19 @@ SYNC_FIRST_STAGE = *.stage[0]*
 PLACE_DENSITY    = 0.65
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# Every stage from the tree on is timed and repaired in these modes, each at
+# the slow and the fast corner. The flow's shift file leaves scan_en free so
+# that shift hold is repaired.
+TIMING_SDC_FILES = constraints/iqc_lane_mode_a.sdc constraints/iqc_lane_mode_b.sdc \
+                   constraints/iqc_lane_shift_flow.sdc
+# The lane's share of the insertion delay is 260 ps and its skew limit 80 ps
+# per domain. The tree builder is held to 50 ps to leave room for routing.
+CTS_MAX_SKEW     = 50
+# Trees are balanced to the latest one's mean latency within this much (ps).
+CTS_BALANCE_TOLERANCE = 8
+SETUP_MARGIN     = 10
+# Routing took 10 ps of hold slack from the scan inputs' paths between the
+# global route and extraction, so repair keeps twice that in hand.
+HOLD_MARGIN      = 20

@@ -1,0 +1,42 @@
+import sys
+
+import pya
+
+PIN, DRAWN = 251, 0
+METALS = [19, 20, 30, 40, 50, 60, 70, 80, 90]
+
+# KLayout sets design (the DEF), out, tech, lefs and gds from the command line.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(design, options)
+top_name = [cell.name for cell in layout.top_cells()][0]
+for file in gds.split():
+    layout.read(file)
+
+# MISSING CELLS
+# A cell that no GDS filled is still empty, and the stream would lack it.
+top = layout.cell(top_name)
+empty = [layout.cell(index).name for index in top.called_cells()
+         if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0]
+if empty:
+    print(f"ERROR: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
+    sys.exit(1)
+
+# PIN METAL
+# The DEF's pins come out on the pin datatype only. The rule deck reads the
+# drawn datatype, where the wires would then stop short of the pins.
+for metal in METALS:
+    pins = layout.find_layer(metal, PIN)
+    if pins is not None:
+        top.shapes(layout.layer(metal, DRAWN)).insert(top.shapes(pins))
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top_name).copy_tree(top)
+merged.write(out)
+print(f"wrote {out}: {len(list(merged.each_cell()))} cells")
