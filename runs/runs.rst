@@ -4,9 +4,9 @@ Runs
 Every run that decided something, newest last. Timing is at the slow corner
 (0.63 V, 100 C) with 5% derate and the specified uncertainty; before the
 clock tree the clocks are ideal, so hold is not judged. Overflow counts
-congested gcells after one global route of the placed design. DRC needs a
-routed layout, so no run has a DRC count yet. Area is standard-cell area
-without macros.
+congested gcells after one global route of the placed design. The DRC count
+is the router's own after detailed routing; the kit's deck has not been run.
+Area is standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,17 @@ without macros.
      - not run
      - 59,228 + 13,006 taps
      - 9,458
+   * - `r04 <r04_lane_routed.rst>`_
+     - d85c9af
+     - lane
+     - detailed route, fill, GDS
+     - +38.8 (clk_smp, mode A)
+     - 0
+     - +16.9 at FF
+     - 0
+     - 0 (router)
+     - 31,275 with taps
+     - 5,120
 
 The layout pictures of the placed levels are made by the flow's picture
 step from each level's placed DEF and reduced in size for this folder:
