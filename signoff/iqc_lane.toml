@@ -92,3 +92,41 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_core_n", "rst_ring_n"]
+reason = "raw asynchronous resets, each into its domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_smp_sync.stage[1]"]
+reason = "the synchronized sample reset, which the ring side takes through a synchronizer of its own to start the reload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_fifo.rd_state[0]", "u_fifo.wr_gray", "u_fifo.wr_state", "u_ring.ack", "u_ring.count_request", "u_ring.drained", "u_ring.loaded", "u_ring.released", "u_ring.stop_request", "u_ring.u_wake_sync.stage[1]", "u_ring.update_toggle", "u_ring.wake"]
+reason = "Gray pointers, restart states, toggles, requests and status flags, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.clear_flag", "u_ring.table_cur", "u_ring.code_table", "u_ring.step", "u_ring.clk_sel_b", "u_ring.enable", "u_ring.coef_id", "u_ring.coef_set"]
+reason = "configuration held on the ring side and copied on the sample clock only after the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.drop_hold", "u_ring.bad_hold"]
+reason = "counter snapshots held on the sample side and copied on the ring clock after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_fifo.fifo_entry"]
+reason = "FIFO words, read on the core clock only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_fifo.storage", "u_fifo.fifo_entry", "u_pack.chunk", "u_pack.step1", "u_pred.hist_i", "u_pred.mh2_i", "u_pred.sum7_i", "u_pred.tag4", "u_pred.x1_i", "u_pred.x3_i"]
+to = ["scan_out"]
+reason = "chain ends of the scan chains; scan_out carries no data while scan_en is low, and shift is timed in its own mode"
