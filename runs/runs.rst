@@ -78,6 +78,18 @@ Area is standard-cell area without macros.
      - 31,275 with taps
      - 5,120
 
+   * - `r05 <r05_lane_signoff.rst>`_
+     - a4128b6
+     - lane
+     - whole sign-off
+     - +45.9 (mode A, SS)
+     - 0
+     - +16.2 at FF
+     - 0
+     - 0 (kit deck)
+     - 30,181 placed
+     - 5,088
+
 The layout pictures of the placed levels are made by the flow's picture
 step from each level's placed DEF and reduced in size for this folder:
 ``iqc_lane_placed.png`` and ``iqc_top_placed.png`` (both from run r02/r03 at
