@@ -4,9 +4,9 @@ module iqc_tb;
 
   localparam int LANES = 4;
   localparam int AXCS = 12;
-  localparam int LOG = 4096;                // samples kept per AxC
+  localparam int LOG = 33792;               // samples kept per AxC
   localparam int EPOCHS = 24;               // sample numbering restarts kept per AxC
-  localparam int HISTORY = 48;              // configuration changes kept per AxC or lane
+  localparam int HISTORY = 4400;            // configuration changes kept per AxC or lane
   localparam int TAGS = 4096;
   localparam longint FOREVER_PS = 64'h7fff_ffff_ffff_ffff;
   localparam longint CONFIG_BEFORE_PS = 200_000;  // a write acts on chunks that start this long after it
@@ -14,6 +14,7 @@ module iqc_tb;
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
   localparam int ORDER = 1;                 // predictor order of the lane
   localparam realtime WATCHDOG_NS = 40_000.0;
+  localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch
 
   // LANE REGISTERS
   localparam logic [7:0] CTRL = 8'h00;
@@ -847,6 +848,11 @@ module iqc_tb;
     end
   endfunction
 
+  // Start, last sample and table of every message of lane 0
+  longint      release_start[$];
+  longint      release_end[$];
+  int          release_table[$];
+
   function automatic void check_message(input logic [2255:0] m, input realtime arrival);
     int lane;
     int axc;
@@ -977,6 +983,12 @@ module iqc_tb;
     // STEP AT THE CHUNK START
     if (!step_in_force(lane, axc, start_ps, step)) begin
       error($sformatf("lane %0d AxC %0d first sample %0d used step %0d not in force when the chunk started", lane, axc, first, step));
+    end
+
+    if (lane == 0) begin
+      release_start.push_back(start_ps);
+      release_end.push_back(log_time[lane][axc][base + samples - 1]);
+      release_table.push_back(table_index);
     end
 
     // DELIVERY
@@ -1756,7 +1768,72 @@ module iqc_tb;
     end
   endtask
 
+  // Commits under traffic and polls STATUS back to back. The post time of
+  // the last read with TABLE_BUSY set and the return time of the first read
+  // with it clear bound the moment of release.
+  task automatic timed_commit(input int lane, output int old_version, output longint busy_ps, output longint free_ps);
+    logic [31:0] status;
+    longint asked_ps;
+    longint limit_ps;
+    wait_table_free(lane);
+    void'(lane_write(lane, COMMIT, 32'h1));
+    ring_sync();
+    old_version = version_count[lane] - 2;
+    busy_ps = 0;
+    limit_ps = now_ps() + 2_500_000;
+    do begin
+      asked_ps = now_ps();
+      read_status(lane, status);
+      if (status[1] === 1'b1) begin
+        busy_ps = asked_ps;
+      end
+    end while (status[1] !== 1'b0 && now_ps() < limit_ps);
+    free_ps = now_ps();
+    if (busy_ps == 0) begin
+      error($sformatf("lane %0d TABLE_BUSY clear right after a commit under traffic", lane));
+    end
+  endtask
+
+  // The last chunk that started with the old table closes at its last
+  // sample. TABLE_BUSY must not clear before that sample was sent, and must
+  // clear within 300 ns after it.
+  localparam longint RELEASE_PS = 300_000;
+
+  function automatic void check_release(input int lane, input int old_version, input longint busy_ps, input longint free_ps);
+    longint close_ps;
+    int chunks;
+    close_ps = 0;
+    chunks = 0;
+    for (int i = 0; i < release_start.size(); i++) begin
+      if (release_table[i] == int'(version_phys[lane][old_version]) &&
+          release_start[i] >= version_from[lane][old_version] &&
+          release_start[i] < version_to[lane][old_version] + 500_000) begin
+        chunks++;
+        if (release_end[i] > close_ps) begin
+          close_ps = release_end[i];
+        end
+      end
+    end
+    if (chunks == 0) begin
+      error($sformatf("lane %0d: no chunk seen on the table of version %0d", lane, old_version));
+      return;
+    end
+    $display("lane %0d commit at %0d ns: last old chunk closes at %0d ns, TABLE_BUSY set at %0d ns, clear at %0d ns",
+             lane, version_to[lane][old_version] / 1000, close_ps / 1000, busy_ps / 1000, free_ps / 1000);
+    if (free_ps < close_ps) begin
+      error($sformatf("lane %0d TABLE_BUSY clear at %0d ns, before the last chunk on the old table closed at %0d ns",
+                      lane, free_ps / 1000, close_ps / 1000));
+    end
+    if (busy_ps > close_ps + RELEASE_PS) begin
+      error($sformatf("lane %0d TABLE_BUSY still set at %0d ns, %0d ns after the last chunk on the old table closed",
+                      lane, busy_ps / 1000, (busy_ps - close_ps) / 1000));
+    end
+  endfunction
+
   task automatic run_config();
+    int          release_version[3];
+    longint      release_busy[3];
+    longint      release_free[3];
     logic [31:0] data;
     logic [3:0]  length;
     logic [14:0] code;
@@ -1794,6 +1871,10 @@ module iqc_tb;
     expect_read(1, COMMIT, 32'h0);
 
     // STAGING TABLE READ BACK
+    for (int entry = 0; entry < 17; entry++) begin
+      default_entry(entry, length, code);
+      expect_read(1, TABLE + 8'(entry), {12'h0, length, 1'b0, code}, 32'h000f_7fff);
+    end
     write_table(0, table_b_length, table_b_code);
     ring_sync();
     for (int entry = 0; entry < 17; entry++) begin
@@ -1848,8 +1929,23 @@ module iqc_tb;
     wait_table_free(0);
     default_entry(4, length, code);
     expect_read(1, TABLE + 8'd4, {12'h0, length, 1'b0, code}, 32'h000f_7fff);
+
+    // The other physical table is the staging one now. Every entry is read
+    // back as reset, then after two whole tables.
+    for (int entry = 0; entry < 17; entry++) begin
+      default_entry(entry, length, code);
+      expect_read(1, TABLE + 8'(entry), {12'h0, length, 1'b0, code}, 32'h000f_7fff);
+    end
+    write_table(0, table_b_length, table_b_code);
+    ring_sync();
+    for (int entry = 0; entry < 17; entry++) begin
+      expect_read(1, TABLE + 8'(entry), {12'h0, table_b_length[entry], 1'b0, table_b_code[entry]}, 32'h000f_7fff);
+    end
     write_table(0, table_c_length, table_c_code);
     ring_sync();
+    for (int entry = 0; entry < 17; entry++) begin
+      expect_read(1, TABLE + 8'(entry), {12'h0, table_c_length[entry], 1'b0, table_c_code[entry]}, 32'h000f_7fff);
+    end
     commit_with_refusals(0);
     #($urandom_range(200, 500));
     void'(lane_write(2, STEP + 8'd5, 32'h3));
@@ -1857,10 +1953,19 @@ module iqc_tb;
     ring_sync();
     #(600);
 
+    // TABLE RELEASE
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      timed_commit(0, release_version[attempt], release_busy[attempt], release_free[attempt]);
+      #($urandom_range(50, 300));
+    end
+
     stop_traffic();
     disable_all();
     drain(500, 3000);
     check_complete();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      check_release(0, release_version[attempt], release_busy[attempt], release_free[attempt]);
+    end
     read_counters();
     print_counters();
     expect_no_drops(4'hf);
@@ -2024,6 +2129,56 @@ module iqc_tb;
     expect_message_count();
     $display("lane 2 AxC 5: %0d messages", message_count[2][5]);
     print_bits();
+
+    // LONG EPOCH
+    // One AxC runs alone past sample number 32,768, so that the top bit of
+    // the 16-bit sample number is used. This takes about 270 us at rate A.
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = '0;
+    end
+    set_noise(0, 5, 3, 77);
+    send_mask[0] = 12'h020;
+    send_limit[0] = 33_100;
+    void'(lane_write(0, ENABLE, 32'h020));
+    ring_sync();
+    #(200);
+    new_epochs(0, send_mask[0], 0, 1);
+    send_on[0] = 1;
+    while (epoch_sent(0, 5) == 0) begin
+      #(1);
+    end
+
+    // STEP CHANGES AT CHUNK STARTS
+    // At this level every chunk but the first holds 192 samples, so the start
+    // of each is known. Around every start the step flips in 24 ring cycles
+    // in a row, so that in some chunks a change reaches the sample side in
+    // the very cycle of the first sample. The latency from the ring master
+    // to the sample side is not seen at the ports, so the burst starts 200 ns
+    // ahead and covers latencies up to 200 ns. A chunk must code all its
+    // samples with the one step of its header.
+    begin
+      realtime first_ns;
+      realtime target;
+      first_ns = real'(log_time[0][5][epoch_first[0][5][epoch_count[0][5] - 1]]) / 1000.0;
+      for (int chunk = 1; chunk < 172; chunk++) begin
+        target = first_ns + real'(32 + 192 * chunk) * 16.0 * sa_half - 200.0;
+        if (target > $realtime) begin
+          #(target - $realtime);
+        end
+        for (int flip = 0; flip < 24; flip++) begin
+          void'(lane_write(0, STEP + 8'd5, 32'(flip % 2)));
+        end
+      end
+    end
+    while (epoch_sent(0, 5) < send_limit[0]) begin
+      #(100);
+    end
+    #(20);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    $display("lane 0 AxC 5: %0d samples in one epoch", epoch_sent(0, 5));
   endtask
 
   // The same signal on every lane at about 21 bits per sample, with single
@@ -2209,9 +2364,11 @@ module iqc_tb;
     end
   end
 
+
   // WATCHDOG
   initial begin
-    #(WATCHDOG_NS);
+    wait (started);
+    #(test_name == "framer" ? WATCHDOG_LONG_NS : WATCHDOG_NS);
     if (!finished) begin
       $display("ERROR %0.3f ns: watchdog", $realtime);
       $display("BENCH FAIL");
