@@ -37,6 +37,8 @@ module iqc_tb_ring (
   int          flight_age[$];
 
   bit          loss_allowed = 0;
+  bit          settled = 0;                  // the first ring reset has acted
+  int          released_cycles = 0;
   int          errors = 0;
   int          lost = 0;
   int          reset_cycles = 0;
@@ -124,16 +126,23 @@ module iqc_tb_ring (
   always @(negedge clk_ring) begin
     if (!rst_ring_n) begin
       reset_cycles++;
+      released_cycles = 0;
     end else begin
       reset_cycles = 0;
+      released_cycles++;
+    end
+    if (released_cycles > 3) begin
+      settled = 1;
     end
     if (reset_cycles > 3 && out_valid) begin
       error("ring_out_valid high during a ring reset");
     end
 
-    if (out_valid === 1'b1) begin
+    // Until the first reset has acted, ring_out carries whatever the
+    // registers powered up with, so it is not judged.
+    if (out_valid === 1'b1 && settled) begin
       take_return();
-    end else if (out_valid !== 1'b0 && rst_ring_n) begin
+    end else if (out_valid !== 1'b0 && rst_ring_n && settled) begin
       error("ring_out_valid unknown");
     end
 
