@@ -90,6 +90,18 @@ Area is standard-cell area without macros.
      - 30,181 placed
      - 5,088
 
+   * - `r06 <r06_top_cts_trial.rst>`_
+     - not landed
+     - top
+     - global route (trial)
+     - -496.3 (clk_sa, mode A)
+     - not summed
+     - -113.5 at FF (clk_sa)
+     - 0
+     - not run
+     - 95,499 with taps
+     - not summed
+
 The layout pictures of the placed levels are made by the flow's picture
 step from each level's placed DEF and reduced in size for this folder:
 ``iqc_lane_placed.png`` and ``iqc_top_placed.png`` (both from run r02/r03 at
