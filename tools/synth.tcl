@@ -21,7 +21,7 @@ set_keep_registers
 # CONSTRAINTS
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/1_synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out_dir/1_synth_stages
 
 # REPORTS
 report_results > $report_dir/synth_results.rpt
