@@ -22,6 +22,10 @@ EGRESS_WIDTH =
 STRIP_CELLS =
 NORTH_WEST_CELLS =
 PDN_M7_PITCH =
+CTS_MACRO_CLOCK_PINS =
+CTS_ARGS =
+CTS_LOCAL_CELLS =
+CORE_SIZE =
 
 include flow/$(LEVEL)/settings.mk
 
@@ -34,7 +38,7 @@ LANE_DIR ?= build/$(LANE)
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: run synth floorplan pdn scan taps place stitch report picture abstract checks \
-        ci ci-place equivalence early clean-level FORCE
+        ci ci-place equivalence early signoff clean-level FORCE
 .PHONY: cts groute route final
 
 # SOURCES AND VIEWS
@@ -45,11 +49,18 @@ RTL_STOP        = $(LANE)
 MACRO_LEFS      = $(MEMORY_LEFS) $(LANE_DIR)/$(LANE).lef
 MACRO_LIB_FILES = $(LANE_DIR)/$(LANE)_slow.lib $(MEMORY_LIBS)
 MACRO_VIEWS     = $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE)_slow.lib
+MACRO_LIB_FILES_FF = $(LANE_DIR)/$(LANE)_fast.lib $(MEMORY_LIBS)
+# The kit has no layout for its memories, so their cells stay empty.
+MACRO_GDS       = $(LANE_DIR)/final.gds
+GDS_ALLOW_EMPTY = $(MEMORY_MASTERS)
 else
 RTL_STOP        =
 MACRO_LEFS      =
 MACRO_LIB_FILES =
 MACRO_VIEWS     =
+MACRO_LIB_FILES_FF =
+MACRO_GDS       =
+GDS_ALLOW_EMPTY =
 endif
 
 # Mode files source shared parts, so every constraint file of the level counts.
@@ -60,8 +71,8 @@ LIB_FILES  = $(LIB_FILES_SS)
 
 export DESIGN_NAME RTL_FILES SDC_FILE LIB_FILES LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF MACRO_LIB_FILES DONT_USE_CELLS THREADS
 export TECH_LEF SC_LEFS MACRO_LEFS SITE TAP_CELL TAP_DISTANCE TIE_LOW_CELL TRACKS_TCL SET_RC_TCL RCX_RULES
-export SYNTH_EFFORT SYNTH_SDC_DIR
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
+export SYNTH_EFFORT SYNTH_GOAL SYNTH_SDC_DIR
+export CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
 export SCAN_SWAP SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST SCAN_MAX_LENGTH SCAN_CLOCKS SCAN_TEST_CLOCK SYNC_FIRST_STAGE
@@ -83,10 +94,10 @@ endef
 FLOW_COMMON = flow/common.tcl flow/platform.mk
 
 $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_DEPS) $(SYNTH_SCRIPT) $(MACRO_VIEWS),\
-  DESIGN_NAME RTL_FILES SYNTH_EFFORT DONT_USE_CELLS LIB_FILES MACRO_LIB_FILES))
+  DESIGN_NAME RTL_FILES SYNTH_EFFORT SYNTH_GOAL DONT_USE_CELLS LIB_FILES MACRO_LIB_FILES))
 $(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v flow/2_floorplan.tcl flow/macro_columns.tcl flow/macro_places.tcl \
   $(FLOW_COMMON) $(MACRO_VIEWS),\
-  CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH \
+  CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_SWAP LANE_MASTER BANK_MASTER QUEUE_MASTER \
   LANE_PORTS STRIP_WIDTH LANE_CHANNEL MACRO_HALO BANK_OFFSET BANK_CHANNEL BANK_GAP QUEUE_OFFSET EGRESS_WIDTH \
   SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST MACRO_LEFS))
@@ -97,14 +108,14 @@ $(eval $(call stamp,4_scan,$(BUILD)/3_pdn.odb flow/4_scan_swap.tcl $(FLOW_COMMON
 $(eval $(call stamp,5_taps,$(BUILD)/4_scan.odb flow/5_taps.tcl $(FLOW_COMMON),\
   TAP_CELL TAP_DISTANCE MACRO_HALO))
 $(eval $(call stamp,6_place,$(BUILD)/5_taps.odb $(SDC_DEPS) flow/6_place.tcl $(FLOW_COMMON),\
-  PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STRIP_CELLS NORTH_WEST_CELLS))
+  LANE_CHANNEL PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STRIP_CELLS NORTH_WEST_CELLS))
 $(eval $(call stamp,7_stitch,$(BUILD)/6_place.odb flow/7_scan_stitch.tcl $(FLOW_COMMON),\
   SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST SCAN_MAX_LENGTH SCAN_CLOCKS SCAN_TEST_CLOCK SYNC_FIRST_STAGE))
 $(eval $(call stamp,report,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/report.tcl $(FLOW_COMMON),\
   SDC_REPORT_FILES))
 $(eval $(call stamp,checks,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/checks.tcl $(FLOW_COMMON),CHECK_SDC_FILES))
-$(eval $(call stamp,abstract,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/abstract.tcl $(FLOW_COMMON),\
-  LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF))
+$(eval $(call stamp,abstract,$(BUILD)/final.odb $(SDC_DEPS) flow/abstract.tcl $(FLOW_COMMON),\
+  LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF RCX_RULES))
 $(eval $(call stamp,picture,$(BUILD)/7_stitch.def flow/picture.tcl,MACRO_LEFS))
 
 # STAGES
@@ -185,13 +196,12 @@ endif
 # CLOCK TREE AND ROUTING
 export TIMING_SDC_FILES CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_BUFFER CTS_WIRE_LAYER CTS_MIN_LAYER
 export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE
-export SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+export SETUP_MARGIN HOLD_MARGIN FILL_CELLS MACRO_LIB_FILES_FF CTS_MACRO_CLOCK_PINS CTS_ARGS CTS_LOCAL_CELLS GDS_ALLOW_EMPTY
 
 ROUTE_COMMON = $(FLOW_COMMON) flow/scenes.tcl flow/stage_report.tcl
-MACRO_GDS    =
 
-$(eval $(call stamp,8_cts,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/8_cts.tcl $(ROUTE_COMMON),\
-  TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_BUFFER CTS_WIRE_LAYER \
+$(eval $(call stamp,8_cts,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/8_cts.tcl $(ROUTE_COMMON) $(MACRO_LIB_FILES_FF),\
+  CTS_MACRO_CLOCK_PINS CTS_ARGS CTS_LOCAL_CELLS TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_BUFFER CTS_WIRE_LAYER \
   CTS_MIN_LAYER CTS_MAX_SKEW CTS_BALANCE_TOLERANCE SCAN_CLOCKS SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
@@ -200,15 +210,15 @@ STAGE_SCRIPT_8_cts       = 8_cts.tcl
 $(BUILD)/8_cts.def: $(BUILD)/8_cts.odb
 	@test -f $@
 
-$(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_DEPS) flow/9_groute.tcl $(ROUTE_COMMON),\
+$(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_DEPS) flow/9_groute.tcl $(ROUTE_COMMON) $(MACRO_LIB_FILES_FF),\
   TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_WIRE_LAYER CTS_MIN_LAYER SETUP_MARGIN HOLD_MARGIN \
   DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_DEPS) flow/10_route.tcl $(ROUTE_COMMON),\
+$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_DEPS) flow/10_route.tcl $(ROUTE_COMMON) $(MACRO_LIB_FILES_FF),\
   TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF CTS_MIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES))
-$(eval $(call stamp,11_final,$(BUILD)/10_route.odb $(SDC_DEPS) flow/11_final.tcl $(ROUTE_COMMON),\
+$(eval $(call stamp,11_final,$(BUILD)/10_route.odb $(SDC_DEPS) flow/11_final.tcl $(ROUTE_COMMON) $(MACRO_LIB_FILES_FF),\
   TIMING_SDC_FILES LIB_FILES_SS LIB_FILES_FF FILL_CELLS RCX_RULES))
-$(eval $(call stamp,gds,$(BUILD)/final.def flow/merge_gds.py $(SC_GDS) $(KLAYOUT_TECH),\
-  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS))
+$(eval $(call stamp,gds,$(BUILD)/final.def flow/merge_gds.py $(SC_GDS) $(MACRO_GDS) $(KLAYOUT_TECH),\
+  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY))
 
 STAGE_SCRIPT_9_groute    = 9_groute.tcl
 STAGE_SCRIPT_10_route    = 10_route.tcl
@@ -232,6 +242,15 @@ $(BUILD)/final.gds: $(BUILD)/.gds.sum
 	  $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),$(SC_GDS) $(MACRO_GDS)) \
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 
+# The routed layout's picture, from the final DEF.
+$(eval $(call stamp,picture_final,$(BUILD)/final.def flow/picture.tcl,MACRO_LEFS))
+
+$(BUILD)/layout_final.png: $(BUILD)/.picture_final.sum
+	@echo "$(LEVEL): picture of the routed layout"
+	@RESULTS_DIR=$(BUILD) PICTURE_STAGE=final PICTURE_FILE=$@ \
+	  $(call VIEWER_RUN,$(LOGS)/picture_final.log,flow/picture.tcl) > /dev/null \
+	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+
 cts: $(BUILD)/8_cts.odb
 	@cat $(REPORTS)/8_cts.rpt
 
@@ -241,7 +260,7 @@ groute: $(BUILD)/9_groute.odb
 route: $(BUILD)/10_route.odb
 	@cat $(REPORTS)/10_route.rpt
 
-final: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds
+final: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/layout_final.png
 	@cat $(REPORTS)/11_final.rpt
 
 # TARGETS
@@ -268,6 +287,8 @@ ci-place:
 
 include tools/equivalence.mk
 include mk/checks.mk
+include mk/layout_checks.mk
+-include mk/requirements.mk
 
 # Both levels are judged, and the target fails if either does.
 early:
@@ -292,6 +313,28 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory xcheck
+
+# SIGN-OFF
+# Both levels are built to GDS and judged whole by the sign-off command, the
+# lane first, since the top's level check reads the lane's run. The
+# project's own checks follow on the final netlists and layouts. Every part
+# runs even where an earlier one failed, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+FINAL_NETLISTS = STITCHED_NETLIST=build/$(TOP)/final.v LANE_STITCHED_NETLIST=build/$(LANE)/final.v
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=$(LANE) final abstract || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) final || status=1; \
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(LANE) scan-shift STITCHED_NETLIST=build/$(LANE)/final.v || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) scan-shift $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) xcheck-netlist $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory req6 req7 || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD)

@@ -33,14 +33,17 @@ set_case_analysis 0 [get_ports scan_en]
 
 # LANE CLOCK MUXES
 # Each lane's glitch-free mux is held on the leg that the mode names: the
-# other leg's gate is closed and the mux select is fixed.
+# other leg's gate is closed and the mux select is fixed. The select is held
+# at both of its loads, the inverter and the mux cell, so that the timer
+# infers no clock-gating check at the mux.
 foreach lane {0 1 2 3} {
+  set select [get_pins [list u_clk_unit$lane.u_mux.u_select_inv/A u_clk_unit$lane.u_mux.u_mux/B2]]
   if {$rate_b} {
     set_case_analysis 0 [get_pins u_clk_unit$lane.u_leg_a.u_icg/ENA]
-    set_case_analysis 1 [get_pins u_clk_unit$lane.u_mux.u_select_inv/A]
+    set_case_analysis 1 $select
   } else {
     set_case_analysis 0 [get_pins u_clk_unit$lane.u_leg_b.u_icg/ENA]
-    set_case_analysis 0 [get_pins u_clk_unit$lane.u_mux.u_select_inv/A]
+    set_case_analysis 0 $select
   }
 }
 set smp_clock [expr {$rate_b ? "clk_sb" : "clk_sa"}]

@@ -64,6 +64,14 @@ if {$top_level} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "outline from the synthesized area %.3f x %.3f um" $core_width $core_height]
+
+# The outline frozen with the RTL stands in place of the derived one.
+if {[env_or CORE_SIZE ""] ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
+puts [format "utilization %.1f %%, aspect %.3f" \
+  [expr {100 * $placed_area / ($core_width * $core_height)}] [expr {$core_height / $core_width}]]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -9,8 +9,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use $::env(DONT_USE_CELLS)
 
 # REGIONS
-# The sample input registers and lane clock units keep to the strip of rows
-# west of the lanes, and the ring node to the corner above lane 0.
+# Each lane's sample input registers and clock unit keep to the strip of
+# rows west of that lane, and the ring node to the corner above lane 0.
 proc region {name patterns box} {
   set block [ord::get_db_block]
   set members [lmap inst [$block getInsts] {
@@ -42,8 +42,17 @@ if {[env_or STRIP_CELLS ""] ne ""} {
   set strip_east [microns [[[lindex $lanes 0] getBBox] xMin]]
   set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
   set lane_east [microns [[[lindex $lanes 0] getBBox] xMax]]
-  region strip $::env(STRIP_CELLS) \
-    [list $west [microns [$core yMin]] $strip_east [microns [$core yMax]]]
+  set half_channel [expr {$::env(LANE_CHANNEL) / 2.0}]
+  # Each lane's part of the strip spans the lane and half of each channel
+  # beside it, so that its clock unit stands next to its clk_smp pin.
+  set index 0
+  foreach lane $lanes {
+    set bottom [expr {max([microns [[$lane getBBox] yMin]] - $half_channel, [microns [$core yMin]])}]
+    set top [expr {min([microns [[$lane getBBox] yMax]] + $half_channel, [microns [$core yMax]])}]
+    region strip$index [lmap pattern $::env(STRIP_CELLS) {format $pattern $index}] \
+      [list $west $bottom $strip_east $top]
+    incr index
+  }
   region north_west $::env(NORTH_WEST_CELLS) \
     [list $strip_east $lane_top $lane_east [microns [$core yMax]]]
 }

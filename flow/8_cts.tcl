@@ -18,6 +18,117 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# MACRO CLOCK PINS
+# The tree builder puts memories and blocks on one macro tree of its own,
+# which clocks the memories well ahead of the registers around them. Their
+# clock pins are taken off before the tree is built and hung on the nearest
+# leaf of the register tree after it.
+set tree_cells [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_DELAY_BUFFER)]
+set detached {}
+foreach spec [env_or CTS_MACRO_CLOCK_PINS ""] {
+  lassign [split $spec /] master port
+  foreach inst [instances_of $master] {
+    set iterm [$inst findITerm $port]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend detached $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK UNIT REGISTERS
+# The registers that drive a clock gate's enable stay on the gate's own clock
+# net. Left in the tree they would be balanced to the lanes behind the gate
+# and clocked far after it, which breaks the gate's enable check.
+set local_sinks {}
+foreach pattern [env_or CTS_LOCAL_CELLS ""] {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set gate_pin ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gate_pin $iterm
+      }
+    }
+    if {$gate_pin eq ""} {
+      error "[$inst getName] shares its clock with no gate"
+    }
+    lappend local_sinks $clock_pin $gate_pin
+    $clock_pin disconnect
+  }
+}
+puts "[expr {[llength $local_sinks] / 2}] clock unit registers taken off the tree"
+
+# TEST CLOCK
+# Where the test clock enters the functional trees through scan muxes, the
+# tree builder would start every tree from it and stack them into one. It is
+# taken off the muxes while the trees are built from the functional ports.
+set test_loads {}
+set test_net [[ord::get_db_block] findNet $::env(SCAN_TEST_CLOCK)]
+if {$test_net ne "NULL" && [[ord::get_db_block] findBTerm $::env(SCAN_TEST_CLOCK)] ne "NULL"} {
+  foreach iterm [$test_net getITerms] {
+    lappend test_loads $iterm
+    $iterm disconnect
+  }
+}
+
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::tree_cells} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc attach_to_tree {iterm name} {
+  set net [[ord::get_db_block] findNet $name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest $net
+  set best -1
+  foreach leaf [tree_leaves $net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $iterm connect $nearest
+  return [$nearest getName]
+}
+
 # CLOCK TREE
 # The platform prices clock wires at about 51 ohm/um, while M5, the middle of
 # the tree's layers, has 19. The tree is built and timed with M5's values,
@@ -28,8 +139,18 @@ foreach corner {slow fast} {
   }
 }
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}[env_or CTS_ARGS ""]
 detailed_placement
+foreach iterm $test_loads {
+  $iterm connect $test_net
+}
+foreach {clock_pin gate_pin} $local_sinks {
+  $clock_pin connect [$gate_pin getNet]
+}
+foreach {iterm name} $detached {
+  set leaf [attach_to_tree $iterm $name]
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $name to $leaf"
+}
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -56,6 +177,34 @@ foreach clock $::env(SCAN_CLOCKS) {
   }
   puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f" \
     $clock $added [mean_latency $clock] $target]
+}
+detailed_placement
+
+# BLOCK CLOCK PINS
+# A block's registers arrive at its clock pin's arrival plus the latency of
+# its view. Pins whose registers arrive early against the mean of the top's
+# own registers in the domain get delay buffers ahead of them.
+foreach clock $::env(SCAN_CLOCKS) {
+  set registers($clock) [mean_latency $clock]
+}
+dict for {name entry} [block_clock_pins $main_scene [env_or MACRO_LIB_FILES ""]] {
+  lassign $entry clock at slew latency
+  if {![info exists registers($clock)]} {
+    continue
+  }
+  set target $registers($clock)
+  set added 0
+  set pin [get_pins $name]
+  set label [string map {/ _} $name]
+  while {$at + $latency < $target - $::env(CTS_BALANCE_TOLERANCE) && $added < 20} {
+    insert_buffer -load_pins $pin -buffer_cell $::env(CTS_DELAY_BUFFER) \
+      -buffer_name ${label}_delay -net_name ${label}_delay
+    incr added
+    estimate_parasitics -placement
+    lassign [dict get [block_clock_pins $main_scene [env_or MACRO_LIB_FILES ""]] $name] clock at slew latency
+  }
+  puts [format "%s: %d delay buffers, registers at %.1f ps (pin %.1f, view %.1f) against %.1f" \
+    $name $added [expr {$at + $latency}] $at $latency $target]
 }
 detailed_placement
 

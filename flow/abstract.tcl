@@ -5,7 +5,7 @@ set kit_corners {slow SS typical TT fast FF}
 if {$corner ne "lef"} {
   set ::env(LIB_FILES) $::env(LIB_FILES_[dict get $kit_corners $corner])
 }
-load_stage 7_stitch
+load_stage final
 
 # Layers that the block uses are closed over its whole area, so the top
 # routes over it on M7 alone and reaches its pins at the edges.
@@ -19,8 +19,12 @@ if {$corner eq "lef"} {
 # dropped where the mode file or the files it sources set them.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+
+# The views carry the routed trees' latency at their clock pins, which the
+# top's trees are balanced to.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib

@@ -8,11 +8,14 @@ set bank_west_x [expr {$lane_x + $lane_width + $::env(BANK_OFFSET)}]
 set bank_east_x [expr {$bank_west_x + $bank_width + $::env(BANK_CHANNEL)}]
 set queue_x [expr {$bank_east_x + $bank_width + $::env(QUEUE_OFFSET)}]
 
-# Macros go on the site grid in x and the row grid in y, so that the rows
-# that remain around them stay whole.
+# Macros go on the M4 and M5 pitch of 0.048 um, so that their pins lie on
+# the router's tracks. In x they also stay on the site grid, and are moved
+# west rather than east, so that no channel grows past its width.
 proc put {inst x y orient} {
-  set x [expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}]
-  set y [expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height}]
+  set x_grid 0.432
+  set y_grid 0.048
+  set x [expr {floor(($x + 1e-6) / $x_grid) * $x_grid}]
+  set y [expr {round($y / $y_grid) * $y_grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

@@ -1,3 +1,5 @@
+import fnmatch
+import os
 import sys
 
 import pya
@@ -21,8 +23,11 @@ for file in gds.split():
 # MISSING CELLS
 # A cell that no GDS filled is still empty, and the stream would lack it.
 top = layout.cell(top_name)
+# Masters named in GDS_ALLOW_EMPTY have no layout in the kit and may stay empty.
+allowed = os.environ.get("GDS_ALLOW_EMPTY", "").split()
 empty = [layout.cell(index).name for index in top.called_cells()
-         if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0]
+         if layout.cell(index).is_empty() and layout.cell(index).child_cells() == 0
+         and not any(fnmatch.fnmatchcase(layout.cell(index).name, name) for name in allowed)]
 if empty:
     print(f"ERROR: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
     sys.exit(1)

@@ -58,6 +58,23 @@ proc report_stage {name parasitics started} {
     }
   }
 
+  # BLOCK CLOCK PINS
+  # A block's registers arrive at the pin's arrival plus its view's latency.
+  foreach corner {slow fast} views [list [env_or MACRO_LIB_FILES ""] [env_or MACRO_LIB_FILES_FF ""]] {
+    set pins [block_clock_pins ${mode}_$corner $views]
+    if {[dict size $pins] == 0} {
+      continue
+    }
+    puts $file ""
+    puts $file [format "%-18s %-10s %-14s %8s %8s %8s %10s" pin clock scene pin_ps slew_ps view_ps registers_ps]
+    dict for {pin_name entry} $pins {
+      lassign $entry clock at slew latency
+      puts $file [format "%-18s %-10s %-14s %8.1f %8.1f %8.1f %10.1f" $pin_name $clock ${mode}_$corner \
+        $at $slew $latency [expr {$at + $latency}]]
+    }
+  }
+  set_scene ${mode}_slow
+
   # SKEW
   # Between registers that a path joins, with CRPR and without uncertainty.
   puts $file ""

@@ -270,13 +270,17 @@ def check_top_macros(design, macros, settings, core, checker):
                       f"{len(pins)} sample pins of lane {index} on the west edge beside {name}"
                       + (f", {len(outside)} elsewhere" if outside else ""))
 
-    # Strip cells west of the lanes, the ring node above lane 0
+    # Strip cells west of their lane, the ring node above lane 0
     lane_west = min(box[0] for _, box, _, _ in lanes)
     lane_top = lanes[0][1][3]
-    for variable, inside, where in (
-            ("STRIP_CELLS", lambda x, y: x < lane_west, "in the west strip"),
-            ("NORTH_WEST_CELLS", lambda x, y: y > lane_top and x < lanes[0][1][2], "above lane 0")):
-        patterns = settings.get(variable, "").split()
+    half_channel = float(settings.get("LANE_CHANNEL", "0")) / 2
+    placements = [(
+        [pattern % index for pattern in settings.get("STRIP_CELLS", "").split()],
+        lambda x, y, box=box: x < lane_west and box[1] - half_channel <= y <= box[3] + half_channel,
+        f"in the west strip beside {name}") for index, (name, box, _, _) in enumerate(lanes)]
+    placements.append((settings.get("NORTH_WEST_CELLS", "").split(),
+                       lambda x, y: y > lane_top and x < lanes[0][1][2], "above lane 0"))
+    for patterns, inside, where in placements:
         members = [c for n, c in design["components"].items() if patterns and name_matches(n, patterns)]
         outside = [c for c in members if not inside(*c["placed"])]
         checker.check(members and not outside,

@@ -9,12 +9,16 @@ CHECK_SDC_FILES  = constraints/iqc_lane_mode_a.sdc constraints/iqc_lane_mode_b.s
 
 # SYNTHESIS
 SYNTH_EFFORT     = medium
+SYNTH_GOAL       = balanced
 
 # FLOORPLAN
 # The core is sized from the synthesized area with the scan flops already
 # counted, so utilization holds after the swap.
 CORE_UTILIZATION = 56
 CORE_ASPECT      = 0.5
+# The outline was derived this way from the synthesized area at RTL freeze
+# and is held from then on (55.7% and 1.99:1).
+CORE_SIZE        = 130.194 65.340
 CORE_MARGIN      = 1.08
 PINS_WEST        = clk_smp smp_t* clk_sel_b smp_active
 PINS_EAST        = clk_core fifo_* core_active

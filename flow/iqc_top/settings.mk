@@ -8,11 +8,18 @@ CHECK_SDC_FILES  = constraints/iqc_top_mode_a.sdc constraints/iqc_top_mode_b.sdc
 
 # SYNTHESIS
 SYNTH_EFFORT     = medium
+# Mapped for area, the top holds 43,666 cells against 46,353 balanced, below
+# the bar of 45,000 synthesized cells. Its worst slack before placement is
+# the same either way.
+SYNTH_GOAL       = area
 
 # FLOORPLAN
 # Utilization counts the lanes and memories with the cells.
 CORE_UTILIZATION = 52
 CORE_ASPECT      = 1.3
+# The outline was derived this way from the synthesized area at RTL freeze
+# and is held from then on (52.0% and 1:1.30).
+CORE_SIZE        = 280.098 364.230
 CORE_MARGIN      = 2.16
 LANE_MASTER      = iqc_lane
 BANK_MASTER      = fakeram_256x64
@@ -51,10 +58,22 @@ SCAN_TEST_CLOCK  = clk_scan
 SYNC_FIRST_STAGE = *.stage[0]*
 
 # PLACEMENT
-# Cells by instance name that keep to the west strip and to the north-west
-# corner above lane 0.
-STRIP_CELLS      = u_smp_reg* u_clk_unit*
+# Cells by instance name that keep to the west strip beside their lane (%d
+# is the lane) and to the north-west corner above lane 0.
+STRIP_CELLS      = u_smp_reg%d.* u_clk_unit%d.*
 NORTH_WEST_CELLS = u_ring.*
 PLACE_DENSITY    = 0.65
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+TIMING_SDC_FILES = constraints/iqc_top_mode_a.sdc constraints/iqc_top_mode_b.sdc \
+                   constraints/iqc_top_shift_flow.sdc
+CTS_MAX_SKEW     = 50
+CTS_BALANCE_TOLERANCE = 8
+CTS_MACRO_CLOCK_PINS = fakeram_256x64/clk fakeregfile_128x64/rclk fakeregfile_128x64/wclk
+SETUP_MARGIN     = 10
+HOLD_MARGIN      = 20
+# Gates in the clock structure stay single, so no copies.
+CTS_ARGS         = -no_gate_clones
+CTS_LOCAL_CELLS  = u_clk_unit*
