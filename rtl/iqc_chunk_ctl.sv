@@ -157,8 +157,19 @@ module iqc_chunk_ctl (
   end
 
   // A lane FIFO restarts empty, so no entry is taken in a restart cycle.
+  // The check starts once rst has been high for two cycles in a row and has
+  // fallen, because neither rst nor the lanes are defined before the first
+  // reset, and a synchronizer from a random state can show a one-cycle pulse.
+  // The flags feed nothing else, so synthesis removes them.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
       assert ((fifo_restart & fifo_valid) == '0);
       assert ((take_restart & take_valid) == '0);
     end

@@ -196,12 +196,16 @@ module iqc_egress_q (
 
   // An acknowledge runs to its end even in a reset, because the write side
   // may already have cleared its pointer. The restart that it completes
-  // empties the queue anyway.
+  // empties the queue anyway, and its end clears the whole read side, so
+  // that a read side that starts up inside an acknowledge restarts empty.
   always_ff @(posedge clk_eth) begin
     if (read_ack) begin
       if (!write_request_sync) begin
+        read_want <= 1'b0;
         read_ack <= 1'b0;
         read_settle <= 1'b1;
+        read_open <= 1'b0;
+        read_beat <= 4'd0;
         read_message <= 4'd0;
         read_gray <= 4'd0;
         read_row <= 7'd0;

@@ -283,19 +283,45 @@ module iqc_fifo #(
     return value;
   endfunction
 
-  wr_gray_step : assert property (@(posedge clk_smp)
+  // The checks start once each side's reset has been high for two cycles in
+  // a row, because nothing is defined before the first reset, and a
+  // synchronizer from a random state can show a one-cycle pulse. The flags
+  // feed nothing else, so synthesis removes them.
+  logic smp_reset_last = 1'b0;
+  logic smp_reset_seen = 1'b0;
+  logic core_reset_last = 1'b0;
+  logic core_reset_seen = 1'b0;
+  logic checked;
+
+  always_ff @(posedge clk_smp) begin
+    smp_reset_last <= smp_rst;
+    if (smp_rst && smp_reset_last) begin
+      smp_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_reset_last <= core_rst;
+    if (core_rst && core_reset_last) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign checked = smp_reset_seen && core_reset_seen;
+
+  wr_gray_step : assert property (@(posedge clk_smp) disable iff (!checked)
     (wr_state == WR_RUN) && ($past(wr_state) == WR_RUN) |->
       $countones(wr_gray ^ $past(wr_gray)) <= 1);
 
-  rd_gray_step : assert property (@(posedge clk_core)
+  rd_gray_step : assert property (@(posedge clk_core) disable iff (!checked)
     (rd_state == RD_RUN) && ($past(rd_state) == RD_RUN) |->
       $countones(rd_gray ^ $past(rd_gray)) <= 1);
 
-  wr_gray_seen_range : assert property (@(posedge clk_core)
+  wr_gray_seen_range : assert property (@(posedge clk_core) disable iff (!checked)
     (rd_state == RD_RUN) && ($past(rd_state) == RD_RUN) |->
       pointer_t'(to_binary(wr_gray_seen) - rd_binary) <= POINTER_BITS'(DEPTH));
 
-  rd_gray_seen_range : assert property (@(posedge clk_smp)
+  rd_gray_seen_range : assert property (@(posedge clk_smp) disable iff (!checked)
     (wr_state == WR_RUN) && ($past(wr_state) == WR_RUN) |->
       pointer_t'(wr_binary - to_binary(rd_gray_seen)) <= POINTER_BITS'(DEPTH));
 

@@ -160,9 +160,18 @@ module iqc_xbar (
   end
 
   // The pop counts every raised pop as an entry, so a capture always finds
-  // a free slot.
+  // a free slot. The check starts once rst has been high for two cycles in a
+  // row, because nothing is defined before the first reset. The flags feed
+  // nothing else, so synthesis removes them.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (!(capture[lane] && third_valid[lane] && !granted[lane]));
       end
