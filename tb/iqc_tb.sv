@@ -526,7 +526,9 @@ module iqc_tb;
   // Interleave errors: 1 repeated AxC, 2 AxC out of range, 3 disabled AxC.
   int          inject_kind[LANES];
   int          inject_axc[LANES];
+  int          inject_gap[LANES];          // cycles since the repeated AxC was sent
   int          injected[LANES];
+  bit          idle_offer[LANES];          // samples offered to a lane with every AxC disabled
 
   logic [31:0] case_samples[LANES * AXCS * 1024];
 
@@ -606,21 +608,26 @@ module iqc_tb;
     logic [31:0] sample;
     lane_cycle[lane]++;
     smp_tvalid[lane] = 0;
-    if (!send_on[lane]) begin
-      return;
-    end
     slots = rate_b[lane] ? 12 : 8;
     axc = int'(lane_cycle[lane] % slots);
+    if (!send_on[lane]) begin
+      if (idle_offer[lane]) begin
+        smp_tdata[lane] = mix(lane, 32'(lane_cycle[lane]), 11);
+        smp_tuser[lane] = 4'(axc);
+        smp_tvalid[lane] = 1;
+      end
+      return;
+    end
 
     // INTERLEAVE ERRORS
-    // A repeat waits for a cycle three after its AxC was sent; until then the
-    // lane sends as usual, so that such a cycle comes.
+    // A repeat waits for a cycle inject_gap after its AxC was sent; until
+    // then the lane sends as usual, so that such a cycle comes.
     if (inject_kind[lane] != 0) begin
       int other;
       bit injecting;
-      other = (axc + slots - 3) % slots;
+      other = (axc + slots - inject_gap[lane]) % slots;
       injecting = 1;
-      if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - 3) begin
+      if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - inject_gap[lane]) begin
         smp_tuser[lane] = 4'(other);
       end else if (inject_kind[lane] == 2) begin
         smp_tuser[lane] = 4'(slots + int'(mix(lane, injected[lane], 7) % (16 - slots)));
@@ -726,6 +733,7 @@ module iqc_tb;
   longint      bits_total = 0;
   longint      samples_total = 0;
   int          messages_checked = 0;
+  int          framed_order[$];            // 12 x L + a of every message, in arrival order
 
   function automatic logic [7:0] msg_byte(input logic [2255:0] m, input int index);
     return m[8 * index +: 8];
@@ -888,6 +896,7 @@ module iqc_tb;
       return;
     end
     message_count[lane][axc]++;
+    framed_order.push_back(12 * lane + axc);
 
     // SEQUENCE NUMBER
     if (seq_check) begin
@@ -1071,7 +1080,9 @@ module iqc_tb;
       send_mask[lane] = '0;
       send_limit[lane] = 0;
       inject_kind[lane] = 0;
+      inject_gap[lane] = 3;
       injected[lane] = 0;
+      idle_offer[lane] = 0;
       for (int axc = 0; axc < AXCS; axc++) begin
         log_count[lane][axc] = 0;
         epoch_count[lane][axc] = 0;
@@ -1186,6 +1197,9 @@ module iqc_tb;
   endfunction
 
   task automatic expect_no_drops(input logic [3:0] lanes);
+    if (drop_queue != 0) begin
+      error($sformatf("DROP_QUEUE %0d with no egress restart", drop_queue));
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (lanes[lane] && (drop_input[lane] != 0 || chunk_bad[lane] != 0 || drop_nobuf[lane] != 0 || drop_bad[lane] != 0)) begin
         error($sformatf("lane %0d dropped: DROP_INPUT %0d CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
@@ -1216,7 +1230,6 @@ module iqc_tb;
 
   task automatic load_case(input string name);
     string folder;
-    int lines;
     folder = {"tests/cases/", name, "/"};
     case_ring[0] = '1;
     case_params[0] = '1;
@@ -1371,6 +1384,18 @@ module iqc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (u_eth.received != received) begin
       error("messages arrived in the idle window");
+    end
+
+    // GATED LANE
+    // Lane 0 has every AxC disabled and is drained, so its sample gate is
+    // closed and samples offered now must not reach DROP_INPUT.
+    idle_offer[0] = 1;
+    #(300);
+    idle_offer[0] = 0;
+    #(100);
+    ring_read(1, DROP_INPUT, status);
+    if (status[15:0] !== 16'(drop_input[0])) begin
+      error($sformatf("lane 0 counted samples offered while idle: DROP_INPUT %0d, before %0d", status[15:0], drop_input[0]));
     end
   endtask
 
@@ -1834,7 +1859,6 @@ module iqc_tb;
     int          release_version[3];
     longint      release_busy[3];
     longint      release_free[3];
-    logic [31:0] data;
     logic [3:0]  length;
     logic [14:0] code;
     longint write_ps;
@@ -1924,9 +1948,11 @@ module iqc_tb;
     void'(lane_write(3, STEP + 8'd11, 32'h2));
     write_coef(0, 6, 4, 9000, 2000, 0);
     ring_sync();
+    commit_with_refusals(1);
 
     // The refused write left the staging table, now the old default table, alone.
     wait_table_free(0);
+    wait_table_free(1);
     default_entry(4, length, code);
     expect_read(1, TABLE + 8'd4, {12'h0, length, 1'b0, code}, 32'h000f_7fff);
 
@@ -1989,9 +2015,8 @@ module iqc_tb;
   endtask
 
   task automatic run_overflow();
-    int seqs;
     int lost;
-    int input_before;
+    int last_from;
 
     start_engine();
     write_header(48'h0200_0000_0a0a, 48'h0200_0000_0b0b, 16'h0040);
@@ -2010,9 +2035,13 @@ module iqc_tb;
     end
 
     // INTERLEAVE ERRORS
+    // Lane 3 repeats an AxC in the last cycle of its spacing, 7 after it.
     inject(0, 1, 4);
     inject(0, 2, 4);
     inject(0, 3, 4);
+    inject(1, 2, 4);
+    inject_gap[3] = 7;
+    inject(3, 1, 4);
 
     // BACK-PRESSURE
     u_eth.hold_low = 1;
@@ -2039,6 +2068,8 @@ module iqc_tb;
     // LAST MESSAGES
     // One short chunk of every AxC after the overload shows the final
     // SEQ_ID, so that every chunk lost at the top leaves a visible gap.
+    // Lane 1 AxC 0 sends a quarter-rate tone clipped at both rails, so that
+    // I reaches -32768, the one value of category 16.
     for (int lane = 0; lane < LANES; lane++) begin
       for (int axc = 0; axc < 8; axc++) begin
         set_noise(lane, axc, 20, 10 * lane + axc + 200);
@@ -2046,8 +2077,10 @@ module iqc_tb;
       send_limit[lane] = 32;
       void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
     end
+    set_tone(1, 0, 40000, 0.25, 0, 0);
     ring_sync();
     #(150);
+    last_from = framed_order.size();
     for (int lane = 0; lane < LANES; lane++) begin
       new_epochs(lane, send_mask[lane], 0, 1);
       send_on[lane] = 1;
@@ -2060,8 +2093,20 @@ module iqc_tb;
     read_counters();
     print_counters();
 
+    // These chunks are all urgent and close within a few cycles, with no
+    // chunk open behind them, so every score ties. Once the framer has
+    // taken its first two, it must take the rest in order of 12 x L + a.
+    if (framed_order.size() - last_from != 31) begin
+      error($sformatf("%0d last messages, expected 31", framed_order.size() - last_from));
+    end
+    for (int i = last_from + 3; i < framed_order.size(); i++) begin
+      if (framed_order[i] <= framed_order[i - 1]) begin
+        error($sformatf("framer took lane %0d AxC %0d after lane %0d AxC %0d, though their scores tie",
+                        framed_order[i] / 12, framed_order[i] % 12, framed_order[i - 1] / 12, framed_order[i - 1] % 12));
+      end
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
-      seqs = 0;
       lost = 0;
       for (int axc = 0; axc < AXCS; axc++) begin
         if (seq_max[lane][axc] >= 0) begin
@@ -2076,13 +2121,16 @@ module iqc_tb;
         error($sformatf("lane %0d DROP_BAD %0d exceeds CHUNK_BAD %0d with no reset", lane, drop_bad[lane], chunk_bad[lane]));
       end
     end
-    if (drop_input[0] != injected[0] || injected[0] != 12) begin
-      error($sformatf("lane 0 DROP_INPUT %0d, interleave errors sent %0d of 12", drop_input[0], injected[0]));
+    if (injected[0] != 12 || injected[1] != 4 || injected[2] != 0 || injected[3] != 4) begin
+      error($sformatf("interleave errors sent %0d %0d %0d %0d, planned 12 4 0 4", injected[0], injected[1], injected[2], injected[3]));
     end
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (drop_input[lane] != 0) begin
-        error($sformatf("lane %0d DROP_INPUT %0d with no interleave error", lane, drop_input[lane]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (drop_input[lane] != injected[lane]) begin
+        error($sformatf("lane %0d DROP_INPUT %0d, interleave errors sent %0d", lane, drop_input[lane], injected[lane]));
       end
+    end
+    if (drop_queue != 0) begin
+      error($sformatf("DROP_QUEUE %0d with no egress restart", drop_queue));
     end
     if (drop_nobuf[0] + drop_nobuf[1] + drop_nobuf[2] + drop_nobuf[3] == 0) begin
       error("no chunk was dropped for want of a half-buffer under back-pressure");
@@ -2255,6 +2303,9 @@ module iqc_tb;
       rate_b[lane] = 0;
       send_on[lane] = 0;
       lane_cycle[lane] = 0;
+      inject_kind[lane] = 0;
+      inject_gap[lane] = 3;
+      idle_offer[lane] = 0;
     end
     $display("run %s, seed %0d", test_name, seed);
 
