@@ -155,3 +155,145 @@ registers that the session sees. Flat, that mean includes the lanes'
 registers, while the sign-off command takes the top's registers alone. The
 port paths of the flat runs may therefore differ from sign-off by the
 difference of the two means.
+
+Requirements 6 and 7
+--------------------
+
+Rate switching (requirement 6) and idle power (requirement 7) are judged in
+simulation with the testbench's own runs, on the RTL and on the final
+netlists of both levels. ``make req6`` and ``make req7`` run them
+(``mk/requirements.mk``), and ``make signoff`` runs both after the sign-off
+command. Each target fails on a failed run, on a missing input, and on a
+figure or report line that it cannot read. Logs, file lists, the dump and
+the power reports go to ``build/requirements/``.
+
+A netlist run reads the top's final netlist with the lane's final netlist
+for every lane instance, the kit's cell models (with the renamed copies for
+the L and SL cells that the X check uses), ``tb/models/fakeregfile_128x64.sv``
+and ``tests/netlist/fakeram_256x64.sv``. The kit's own model of
+``fakeram_256x64`` ORs a write into the old word, so our model replaces it in
+the RTL runs as well. Netlists run at zero delay and start every cell from a
+random state, as a chip powers up, because from an all-unknown start the
+top's netlist keeps its Ethernet outputs unknown.
+
+Rate switching
+~~~~~~~~~~~~~~
+
+``req6`` makes the ``switch`` run (see Testbench, Runs): lane 2 is switched
+from rate A to B and back over the ring while lanes 0, 1 and 3 carry
+traffic. The testbench fails the run when a switched AxC has no correct
+message within 2 us of the ``CTRL`` write, or when another lane loses a
+sample. It prints the two switch times.
+
+The third point of the requirement is checked by the phase monitor
+``tb/iqc_tb_clk_monitor.sv``. It watches each lane's ``clk_smp`` pin and each
+glitch-free mux output, and fails the run (``$error``) on any high or low
+phase shorter than 500 ps. That is half the period of ``clk_sa`` (508.5 ps)
+less 8.5 ps for the rounding of the testbench's half periods to its 1 ps
+resolution. The runs are at zero delay, so the duty-cycle distortion of the
+real clock path does not show here. The pulse-width checks of timing
+sign-off cover it. Each monitor prints the shortest phase it saw as
+``FIGURE min_phase_ps_laneN`` (lane pin) or ``FIGURE min_phase_ps_muxN``
+(mux output).
+
+- The monitors are attached by ``bind``, so the testbench is unchanged. In
+  the RTL the mux monitors are bound into ``iqc_clk_unit``. The top's netlist
+  is flat around the lanes, so ``tests/netlist/iqc_tb_clk_mux_bind.sv`` binds
+  them to pin ``Y`` of ``u_clk_unitN.u_mux.u_mux`` instead.
+- Phases are judged from the first release of ``rst_smp_n``. The enables of
+  the clock unit have no reset, and after a random start they take up to two
+  cycles of each source to settle, while the sample side is still held in
+  reset. The synthesized top showed a 291 ps phase at 1.1 ns in that time.
+- The monitor is kept out of the testbench's file list in the design
+  description, because the sign-off command refuses a bench that reaches
+  inside the design. The target adds it to the list for its own runs.
+
+Idle power
+~~~~~~~~~~
+
+``req7`` makes the ``workload`` run on the final netlists with
+``tests/netlist/iqc_tb_activity.sv``, which dumps the nets of the top and
+of each lane, but not the internals of the cell models, into one value
+change dump. The run prints the bounds of its two windows:
+
+- full load, ``load_start_ns`` to ``load_end_ns``: sustained mode A with all
+  32 AxCs,
+- idle, ``idle_start_ns`` to ``idle_end_ns``: every AxC disabled and the
+  pipelines drained, with all clocks running.
+
+``flow/power.tcl`` links both final netlists with the kit's TT libraries,
+reads the lane's parasitics under each lane instance and the top's for the
+top, and takes the activity of every pin from the net it sits on, once for
+each window of the dump. ``scripts/power_ratio.py`` compares the two
+reports. The run fails when idle power exceeds 15% of full-load power
+(``IDLE_POWER_MAX_PCT``).
+
+Every standard cell of the top and of the four lanes counts: registers,
+logic, clock gates, clock muxes and tree buffers, each with its internal,
+switching and leakage power. The 16 memory macros are not standard cells
+and are left out. Their power is summed over the memory instances, and it
+must equal the report's macro group, which shows that no other cell sits in
+that group. Tap cells have no timing view and count nothing.
+
+Inputs
+~~~~~~
+
+=====================  =========================================  ==========================
+variable               default                                    content
+=====================  =========================================  ==========================
+``LANE_NETLIST``,      ``build/iqc_lane/final.v``,                final netlists
+``TOP_NETLIST``        ``build/iqc_top/final.v``
+``LANE_SPEF``,         ``LANE_SIGNOFF_OUT/parasitics/TT.spef``,   parasitics, none where the
+``TOP_SPEF``           ``TOP_SIGNOFF_OUT/parasitics/TT.spef``     value is empty
+``REQUIREMENTS_SEED``  1                                          testbench and start seed
+``REQUIREMENTS_DIR``   ``build/requirements``                     logs, dump and reports
+=====================  =========================================  ==========================
+
+``LANE_SIGNOFF_OUT`` and ``TOP_SIGNOFF_OUT`` are each level's sign-off run,
+``build/signoff/iqc_lane`` and ``build/signoff/iqc_top`` by default, as in
+Layout and timing. The summary of ``req7`` names the parasitics it read and
+the number of drivers left without them.
+
+Results
+~~~~~~~
+
+With seed 1 on the RTL and on the final netlists (the lane signed off at its
+own level, the top after routing), with the parasitics of both levels'
+sign-off runs:
+
+==================================  =========  ==============
+figure                              RTL        final netlists
+==================================  =========  ==============
+switch A to B, last first message   1122.2 ns  1122.2 ns
+switch B to A, last first message   793.4 ns   793.4 ns
+shortest phase, every pin and mux   509 ps     509 ps
+==================================  =========  ==============
+
+=========  =================  ================  ===========
+window     standard cells     memory macros     ratio
+=========  =================  ================  ===========
+full load  85.13 mW           48.55 mW
+idle       1.94 mW            2.06 mW           2.28%
+=========  =================  ================  ===========
+
+Both checks were seen to fail on a bad input, a copy of the top's
+synthesized netlist in each case. Where lane 2's mux took its select
+straight from the lane's ``clk_sel_b``, with both leg gates open, the
+testbench still passed, but the monitor failed on a 110 ps high phase at the
+mux output and at the lane pin. The same mux in a scratch copy of the RTL
+failed alike. Where the test enable of every clock gate was tied high, idle
+power rose to 81% of full load and ``req7`` failed.
+
+Limits
+~~~~~~
+
+- The runs are at zero delay. The monitor sees which pulses the mux and the
+  gate pass, not their width on silicon.
+- Only the ``switch`` run is watched. It switches one lane from A to B and
+  back, and never during a reset.
+- Each target makes one run of the RTL and one of the netlists, with one
+  seed (``REQUIREMENTS_SEED``).
+- Activity from a zero-delay run has no glitches. They add more power at
+  full load than at idle, so the ratio errs high.
+- Each window's power is its average. The idle window is 1 us long.
+- Drivers without parasitics are counted in the summary but not judged.
