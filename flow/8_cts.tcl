@@ -65,6 +65,35 @@ foreach pattern [env_or CTS_LOCAL_CELLS ""] {
 }
 puts "[expr {[llength $local_sinks] / 2}] clock unit registers taken off the tree"
 
+# SHORT BRANCHES
+# Each lane's sample gate drives its lane's clk_smp pin and some 40 registers
+# in the strip beside the lane. The tree builder would stack four levels of
+# buffers there and then balance the trees above to them. While the trees
+# are built, one register stands for the loads of each gate. After it all
+# of them hang on one strong buffer at their centre.
+set branches {}
+foreach gate [env_or CTS_SHORT_BRANCHES ""] {
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} {
+    error "no clock gate $gate"
+  }
+  set root [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set kept ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lappend loads $iterm
+    if {$kept eq "" && ![[[$iterm getInst] getMaster] isBlock]} {
+      set kept $iterm
+    } else {
+      $iterm disconnect
+    }
+  }
+  lappend branches $gate $root $loads
+}
+
 # TEST CLOCK
 # Where the test clock enters the functional trees through scan muxes, the
 # tree builder would start every tree from it and stack them into one. It is
@@ -151,11 +180,58 @@ foreach {iterm name} $detached {
   set leaf [attach_to_tree $iterm $name]
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $name to $leaf"
 }
+foreach {gate root loads} $branches {
+  set block [ord::get_db_block]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [[$load getMaster] getName] in $tree_cells} {
+        set output [[$load findITerm Y] getNet]
+        lappend pending $output
+        odb::dbInst_destroy $load
+      }
+    }
+    if {$net ne $root} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set name [string map {. _} $gate]_branch
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)] $name]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $loads {
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts "$gate: [llength $loads] loads behind $name"
+}
 set ::clock_tree_built 1
+
+detailed_placement
 estimate_parasitics -placement
 
 # TREE BALANCE
-# In shift the three clock pins carry one clock, so the paths between the
+# In shift the clock pins carry one clock, so the paths between the
 # domains are timed for hold there. The earlier trees get delay buffers at
 # their roots up to the latest tree's mean latency, which in a trial cut the
 # hold buffers from about 3,000 to 900.
@@ -163,8 +239,9 @@ set main_scene [lindex [scene_names slow] 0]
 proc mean_latency {clock} {
   return [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $::main_scene]]
 }
-set target [tcl::mathfunc::max {*}[lmap clock $::env(SCAN_CLOCKS) {mean_latency $clock}]]
-foreach clock $::env(SCAN_CLOCKS) {
+set balanced [env_or CTS_BALANCE_CLOCKS $::env(SCAN_CLOCKS)]
+set target [tcl::mathfunc::max {*}[lmap clock $balanced {mean_latency $clock}]]
+foreach clock $balanced {
   set added 0
   while {[mean_latency $clock] < $target - $::env(CTS_BALANCE_TOLERANCE)} {
     if {[incr added] > 20} {

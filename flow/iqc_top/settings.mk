@@ -77,3 +77,12 @@ HOLD_MARGIN      = 20
 # Gates in the clock structure stay single, so no copies.
 CTS_ARGS         = -no_gate_clones
 CTS_LOCAL_CELLS  = u_clk_unit*
+# The sample clocks are left out of the balance. A delay at their roots
+# would carry the lanes' sample registers, which sit another 140 ps behind
+# the lane pin, past the insertion budget of 590 ps.
+CTS_BALANCE_CLOCKS = clk_core clk_eth clk_ring
+# Each sample gate drives its lane's clk_smp pin and some 40 registers in
+# the strip through one buffer.
+CTS_SHORT_BRANCHES = u_clk_unit0.u_smp_gate.u_icg u_clk_unit1.u_smp_gate.u_icg \
+                     u_clk_unit2.u_smp_gate.u_icg u_clk_unit3.u_smp_gate.u_icg
+CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_R
