@@ -42,8 +42,10 @@ chunks, FIFO entries, bank map, framer order, message format, ring and
 registers) is defined in the document Interface. This specification refers
 to it by section and gives the reasons, sequences and budgets behind it.
 
-Nothing below has been run yet. The figures are derived here, and those
-marked as first estimates will change with the first synthesis.
+The figures below are derived here. The RTL is frozen, and the outlines in
+the section Floorplan come from the synthesized areas at the freeze. After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 Clocks and modes
 ----------------
@@ -826,15 +828,20 @@ clocks, followed by an access in the first cycle after the reset.
 Floorplan
 ---------
 
-The figures below are first estimates from the cell counts above. The outline
-is fixed at RTL freeze from synthesized areas, which has not happened yet.
+The outlines were fixed at RTL freeze from the synthesized areas, with every
+flop counted at the size of its scan twin, and are held in the level's
+settings (``CORE_SIZE``) from then on. The first estimates from the cell
+counts gave a lane of 122 x 61 um and a top of about 250 x 325 um.
 
 Lane outline
 ~~~~~~~~~~~~
 
-A lane is about 4,200 um2 of cells. At 56% utilization it needs 7,500 um2,
-and at 2:1 this is 122 x 61 um (sqrt(7,500 / 2) = 61.2 um). Pins are
-placed by data flow.
+The synthesized lane holds 4,186.8 um2 of cells, and the scan swap adds
+555.7 um2, so 4,742.5 um2 are placed before the tree. At 56% utilization
+this needs 8,469 um2, and at 2:1 the core is 130.1 x 65.1 um. Rounded up to
+whole sites (0.054 um) and rows (0.27 um) it is 130.194 x 65.340 um (55.7%),
+and the die with its 1.08 um margin is 132.354 x 67.500 um (8,934 um2).
+Pins are placed by data flow.
 
 =========  ==================================================================
 edge       pins
@@ -846,15 +853,17 @@ south      ``ring_out_*`` (46), resets, ``scan_en``, ``scan_in``, ``scan_out``
 =========  ==================================================================
 
 The east edge is the densest. 181 pins at four M4 tracks apart (0.192 um)
-take 35 um of its 61 um.
+take 35 um of its 65 um.
 
 Top outline
 ~~~~~~~~~~~
 
-The top holds about 2,400 um2 of its own cells, 8,400 um2 of banks
-(12 x 16.72 x 42.0 um), 1,100 um2 of queue (4 x 8.36 x 33.6 um) and 30,000 um2
-of lanes (4 x 7,500). At 52% and 1:1.3 this is 80,600 um2, about 250 um wide
-and 325 um tall.
+The synthesized top holds 6,797.9 um2 of its own cells and 936.9 um2 of scan
+growth, beside 45,286.0 um2 of macros: four lanes of 8,933.9 um2, twelve
+banks and four queue memories (9,550.4 um2 together). The sum, 53,020.8 um2,
+needs 101,963 um2 at 52%, and at 1:1.3 the core is 280.1 x 364.1 um. Rounded
+up it is 280.098 x 364.230 um (52.0%), and the die with its 2.16 um margin
+is 284.418 x 368.550 um (104,822 um2).
 
 - A strip of top rows along the west edge, at most 10 um wide, holds the
   sample input registers and the four lane clock units. Its cells need only
@@ -863,8 +872,8 @@ and 325 um tall.
   macro, where the flow's tap insertion skips a row, so the floorplan script
   places the strip's taps itself.
 - The lanes form a column just east of the strip, lane 0 at the north, with
-  channels of 8 um (at most 10 um). The column is 4 x 61 + 3 x 8 = 268 um
-  tall, which leaves 57 um for the top's ring node at the north-west corner,
+  channels of 8 um (at most 10 um). The column is 4 x 67.5 + 3 x 8 = 294 um
+  tall, which leaves 70 um for the top's ring node at the north-west corner,
   above lane 0, and the reset and test logic to the south.
 - The channel between the lanes and the banks holds each lane's core clock
   gate next to the lane's ``clk_core`` pin.
@@ -893,22 +902,22 @@ south      ``rst_*_n``, ``scan_mode``, ``scan_en``, ``scan_in``,
            ``scan_out``, ``clk_scan``
 =========  ===============================================================
 
-From west to east, as a first estimate:
+From west to east, at freeze:
 
 ==============================================  ======
 area                                            width
 ==============================================  ======
-west strip                                      10 um
-lane column                                     122 um
+west strip                                      9.9 um
+lane column                                     132.4 um
 channel to the banks                            12 um
-west bank column                                17 um
+west bank column                                16.7 um
 crossbar and framer channel                     30 um
-east bank column                                17 um
+east bank column                                16.7 um
 gap to the queue                                12 um
-queue column                                    8 um
-egress logic and east pins                      20 um
-core margins                                    4 um
-total                                           252 um
+queue column                                    8.4 um
+egress logic and east pins                      42.0 um
+core margins                                    4.3 um
+total                                           284.4 um
 ==============================================  ======
 
 The memories keep a 2 um halo. The rows of the crossbar channel and of the
