@@ -182,13 +182,20 @@ reserve                                                                 30 ps
 total                                                                  590 ps
 =====================================================================  ======
 
-The top's trees are balanced to the latency that the lane's timing views give,
-so the top's own registers in a domain see the clock at the same time as the
-lanes' registers. Skew is at most 80 ps per domain within a level and 100 ps
-for ``clk_core`` across levels, measured on the flat design. The glitch-free
-mux's own flops are few and cannot be delayed, because they must change the
-select inside a low phase. They are the only early registers of the sample
-domains.
+The core, Ethernet and ring trees are balanced to the latency that the
+lane's timing views give, so the top's own registers in those domains see
+the clock at the same time as the lanes' registers. The sample trees pass
+two gates and a mux in each clock unit, so each sample gate drives its
+lane's ``clk_smp`` pin and the sample input registers beside it through a
+single buffer. The top's sample registers then take the clock about 140 ps
+before the lane's registers, which sit behind the lane's own tree. They
+only launch into the lane, over a short path, so the lane captures later
+and hold gains what setup loses. Skew is at most 80 ps per domain within a
+level and 100 ps for ``clk_core`` across levels, measured on the flat
+design. The clock units' own flops cannot be delayed, because they must
+change the select inside a low phase, and they stay on their gates' clock
+nets. They are the only early registers of the sample domains and are left
+out of the skew.
 
 Port timing
 ~~~~~~~~~~~
