@@ -135,8 +135,10 @@ session runs for each mode (``mode_a``, ``mode_b``, ``shift``) and corner
   derates cancel. Clock gates and memories are not registers here. A
   register that no clock reaches fails the check, as its arrival can't be
   measured.
-- The insertion delay is the latest arrival of any clock in any run, at a
-  register of either level.
+- The insertion delay is the latest arrival of any clock in a functional
+  run, at a register of either level. The budget holds the functional port
+  budgets, so the delay from the test pin in shift is printed and not
+  judged.
 - The skew of a clock within a level is its latest less its earliest arrival
   in the top or in one lane. The registers of the lane clock units
   (``u_clk_unit*``) are left out, because the glitch-free mux must move its

@@ -43,6 +43,9 @@ FLAT_EARLY_REGISTERS = u_clk_unit*
 # In shift one clock drives every tree of a level, but the trees are only
 # balanced within each functional domain, and no chain crosses domains. Shift
 # skew is therefore printed and not judged, and shift hold is judged by slack.
+# The insertion budget holds the functional port budgets, so shift's
+# insertion delay, from the test pin at 100 MHz, is printed and not judged
+# either.
 FLAT_SKEW_MODES = mode_a mode_b
 FLAT_DIR        = $(LAYOUT_CHECKS_DIR)/flat
 

@@ -68,7 +68,8 @@ def main():
     parser.add_argument("--skew-max", type=float, required=True, help="ps, per clock within a level")
     parser.add_argument("--core-clock", required=True)
     parser.add_argument("--core-skew-max", type=float, required=True, help="ps, across the levels")
-    parser.add_argument("--skew-modes", nargs="+", required=True, help="modes whose skew is judged")
+    parser.add_argument("--skew-modes", nargs="+", required=True,
+                        help="modes whose skew and insertion delay are judged")
     parser.add_argument("--paths", type=int, default=5, help="worst paths to print per check")
     args = parser.parse_args()
 
@@ -101,9 +102,10 @@ def main():
             entries = [a for a in run["arrivals"] if a["clock"] == clock]
             latest = max(entries, key=lambda a: a["max"])
             where = f"{clock}, {run['mode']} {run['corner']}"
-            insertion.append((latest["max"], f"{latest['latest']} ({where})"))
             balanced = [a for a in entries if not a["level"].endswith(EARLY)]
             judged = run["mode"] in args.skew_modes
+            if judged:
+                insertion.append((latest["max"], f"{latest['latest']} ({where})"))
             widest = max(balanced, key=lambda a: a["max"] - a["min"],
                          default={"level": "-", "max": 0.0, "min": 0.0})
             for entry in balanced if judged else []:
@@ -123,7 +125,7 @@ def main():
     print("Arrivals are of the rising source edge at register clock pins, midway between")
     print("early and late. Clock gates and memories are not counted as registers. The")
     print(f"level top{EARLY} holds the clock units' own registers, which count in the")
-    print("insertion delay and not in the skew. Skew is judged in "
+    print("insertion delay and not in the skew. Insertion delay and skew are judged in "
           + ", ".join(args.skew_modes) + " only.")
 
     # WORST PATHS
