@@ -124,12 +124,16 @@ session runs for each mode (``mode_a``, ``mode_b``, ``shift``) and corner
 
 - Every driver with a load must carry parasitics. A driver without them
   means that a netlist and its parasitics come from different layouts.
-- Setup and hold slack must not be negative in any run. The worst paths are
-  printed with their start and end points.
-- In shift only paths that end at a scan input (``SI``) or at an output
-  port are judged, because only the chains move. The functional inputs of
-  the flops are never captured in shift, and the trees of a lane's three
-  clock pins are not balanced against each other.
+- Setup and hold slack of paths from register to register must not be
+  negative in any run. The worst paths are printed with their start and end
+  points. Paths from or to ports are left to the sign-off command, which
+  judges each level's port budgets against the mean clock arrival at that
+  level's own registers. Flat, the mode files would take that mean over the
+  lanes' registers too.
+- In shift only paths that end at a scan input (``SI``) are judged, because
+  only the chains move. The functional inputs of the flops are never
+  captured in shift, and the trees of a lane's three clock pins are not
+  balanced against each other.
 - The clock arrival is taken at every register clock pin, for the rising
   edge at the clock's port, midway between early and late so that the
   derates cancel. Clock gates and memories are not registers here. A
@@ -152,11 +156,6 @@ session runs for each mode (``mode_a``, ``mode_b``, ``shift``) and corner
   functional domain and no chain crosses domains, so shift skew is printed
   and not judged. Shift hold is judged by its slack instead.
 
-Note that the mode files set the port budgets from the mean arrival of all
-registers that the session sees. Flat, that mean includes the lanes'
-registers, while the sign-off command takes the top's registers alone. The
-port paths of the flat runs may therefore differ from sign-off by the
-difference of the two means.
 
 Requirements 6 and 7
 --------------------

@@ -60,11 +60,14 @@ foreach name [lrange $missing 0 19] {
 puts $report ""
 
 # SLACK
-# In shift only the chains move, so that run is judged at the scan inputs
-# and the output ports alone. Its functional inputs are never captured.
-set ends {}
+# Paths from register to register are judged. A port's budget counts from
+# the mean clock arrival at its own level's registers, which the sign-off
+# command judges at each level; flat, the mean would take in the other
+# level's registers too. In shift only the chains move, so that run is
+# judged at the scan inputs alone. Its functional inputs are never captured.
+set ends [list -from [all_registers] -to [all_registers -data_pins]]
 if {$::env(FLAT_SHIFT_PIN) ne ""} {
-  set ends [list -to [concat [get_pins -hierarchical */$::env(FLAT_SHIFT_PIN)] [all_outputs]]]
+  set ends [list -from [all_registers] -to [get_pins -hierarchical */$::env(FLAT_SHIFT_PIN)]]
 }
 set path_count $::env(FLAT_PATHS)
 foreach check {setup hold} delay {max min} {
