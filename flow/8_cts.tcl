@@ -214,7 +214,7 @@ foreach {gate root loads} $branches {
   }
   set name [string map {. _} $gate]_branch
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)] $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_clock]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $branch
