@@ -707,7 +707,10 @@ The egress queue restarts only at a message boundary, so no frame starts with
 payload. A read side that is sending a message when the write side is reset
 finishes that message first, because all of it is in the queue. The write
 side drops the message that the framer is writing. Messages discarded by the
-restart are counted in ``DROP_QUEUE``.
+restart are counted in ``DROP_QUEUE``. An Ethernet reset drops an
+acknowledge that is under way and raises a new request, whose own handshake
+clears both pointers again, so that the read side leaves its reset in a
+known state whatever state it came up in.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~

@@ -194,12 +194,18 @@ module iqc_egress_q (
   assign rd_issue = read_run & rd_credit & (read_open | (read_present & ~write_request_sync));
   assign rd_issue_last = (read_beat == 4'(LAST_BEAT));
 
-  // An acknowledge runs to its end even in a reset, because the write side
-  // may already have cleared its pointer. The restart that it completes
-  // empties the queue anyway, and its end clears the whole read side, so
-  // that a read side that starts up inside an acknowledge restarts empty.
+  // A reset drops an acknowledge and asks for a new restart, whose own
+  // acknowledge clears both pointers again, so that the read side never
+  // depends on the state in which it came up. The end of an acknowledge
+  // clears the whole read side.
   always_ff @(posedge clk_eth) begin
-    if (read_ack) begin
+    if (eth_rst) begin
+      read_want <= 1'b1;
+      read_ack <= 1'b0;
+      read_settle <= 1'b0;
+      read_open <= 1'b0;
+      read_beat <= 4'd0;
+    end else if (read_ack) begin
       if (!write_request_sync) begin
         read_want <= 1'b0;
         read_ack <= 1'b0;
@@ -210,12 +216,6 @@ module iqc_egress_q (
         read_gray <= 4'd0;
         read_row <= 7'd0;
       end
-    end else if (eth_rst) begin
-      read_want <= 1'b1;
-      read_ack <= 1'b0;
-      read_settle <= 1'b0;
-      read_open <= 1'b0;
-      read_beat <= 4'd0;
     end else if (read_want) begin
       if (write_request_sync) begin
         read_want <= 1'b0;
