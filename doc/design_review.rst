@@ -6,8 +6,8 @@ part in it and who worked concrete cases through it. Rows DR-1 to DR-13 are the 
 round's findings, and rows R2-1 to R2-6 the cases of a second round on the
 changed design. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
-c3e1d86 or later. Items that need a clock tree, routing or netlists are
-planned.
+c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
+``make signoff`` (run r08).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,9 @@ planned.
        gated clock, balanced to the lane's internal latency, so they set the
        mean.
      - sign-off items for hold and port budgets of ``smp*`` in ``mode_a``
-       and ``mode_b`` at SS and FF, flat timing script, runs table (planned)
+       and ``mode_b`` at SS and FF, flat timing script (run r08; the top's
+       sample registers are clocked ahead of the lane's instead, see the
+       specification's Insertion delay and skew)
    * - DR-2
      - With the set chosen by AxC mod 3, AxC a of all four lanes shares one
        set. The same signal on every lane closes them together, the framer
@@ -71,7 +73,8 @@ planned.
        pipeline, packer and FIFO drain (``smp_active``).
      - ``+test=same_signal``, disable all and then one AxC at random points, step
        change, re-enable, every earlier sample delivered. ``+test=workload``,
-       idle window after the drain (passes; netlist runs planned)
+       idle window after the drain (passes on the RTL; the workload run on
+       the final netlists measures idle power in ``make req7``, run r08)
    * - DR-6
      - A rate switch or ``rst_smp_n`` alone resets the FIFO write pointer
        while the read side keeps its own. The synchronized Gray pointer jumps
@@ -84,7 +87,9 @@ planned.
        boundary.
      - ``+test=resets``, each reset alone at 100 ns over every cycle offset
        of a pointer update and of a message, RTL and netlist, assertion that
-       a synchronized pointer moves at most one bit a cycle (fails on its ring reset part, listed as open; netlist runs planned)
+       a synchronized pointer moves at most one bit a cycle (passes on the
+       RTL and in the sign-off command's gate-level runs from seeds 1 to 3
+       and all ones, run r08)
    * - DR-7
      - A rate switch wipes the sample-side configuration copies, a ring write
        inside the reset window is lost, and ``rst_ring_n`` alone returns
@@ -97,7 +102,7 @@ planned.
      - ``+test=switch``, non-default settings across a one-write switch.
        ``+test=resets``, a ring write in every cycle of the reset window,
        ``rst_ring_n`` alone with lanes at B, four-state simulation after each
-       reset (switch passes; resets fails on its ring reset part, listed as open)
+       reset (both pass, run r08)
    * - DR-8
      - A chunk closed only when full takes 2.6 us at 12 bits per sample at
        B, and 15.7 us for a nearly silent carrier, before any framing. The
@@ -107,7 +112,9 @@ planned.
        after an enable, switch or reset at 32. The 2 us is measured from the
        ring write to each AxC's first message at ``eth_tdata``.
      - ``+test=switch``, both ways, low-level signal on the switched lane and
-       the workload on the others, RTL and netlist, time printed (passes on the RTL: 1.12 us from A to B, 0.79 us from B to A; netlist runs planned)
+       the workload on the others, RTL and netlist, time printed (passes on
+       the RTL and on the final netlists in ``make req6``: 1.12 us from A to
+       B, 0.79 us from B to A)
    * - DR-9
      - The lanes are one netlist without an identity input, so a write to
        lane 2 reaches all lanes or none.
@@ -141,8 +148,8 @@ planned.
      - The flow's shift SDC leaves ``scan_en`` free. Only sign-off's
        ``shift`` mode sets it.
      - ``check_setup -unclocked`` in the flow's shift mode lists no gated
-       register. Sign-off shift hold at FF after routing, runs table
-       (planned)
+       register. Sign-off shift hold at FF after routing (+16.2 ps in the
+       lane, +8.2 ps at the top, run r08)
    * - DR-13
      - The locked cell limits are twice the estimates, and the size check
        allows 1.5 times that.
@@ -178,7 +185,7 @@ planned.
      - A reset of either side keeps both clocks running until both sides
        have restarted. Every gate opens while its own reset is asserted.
      - ``+test=resets``, each reset alone with every AxC of a lane disabled
-       and its gate closed (fails on its ring reset part, listed as open; the core reset with lane 3 gated passes its own checks)
+       and its gate closed (passes, run r08)
    * - R2-4
      - A rate switch misses 2 us, because the switched lane's first chunks
        find no free half-buffer while the other lanes are busy.

@@ -948,6 +948,13 @@ lane's cells. The top carries the memories, 12 x 3 mW + 4 x 2 mW = 44 mW
 (63 mA at 0.7 V), on top of the lanes' and its own cells' current. Its 2%
 is 14 mV at 0.7 V.
 
+The feed points are the straps of each level's top supply layer. The chip's
+grid above M7 feeds the top along its M7 straps (10.8 um pitch), and the top
+feeds each lane along the lane's M6 straps (5.4 um pitch) through the M6 to
+M7 vias over the lane. The sign-off command's drop analysis feeds each level
+at all of its top straps, so the drop of the chip's own grid above M7 is not
+part of the figures, and the top's and a lane's drops add as planned above.
+
 Scan
 ----
 

@@ -5,8 +5,9 @@ Every run that decided something, newest last. Timing is at the slow corner
 (0.63 V, 100 C) with 5% derate and the specified uncertainty; before the
 clock tree the clocks are ideal, so hold is not judged. Overflow counts
 congested gcells after one global route of the placed design. The DRC count
-is the router's own after detailed routing; the kit's deck has not been run.
-Area is standard-cell area without macros.
+is the router's own after detailed routing, and for whole sign-off runs also
+the kit's deck, whose markers in the classes that stock blocks break too are
+not counted. Area is standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,45 @@ Area is standard-cell area without macros.
      - 95,499 with taps
      - not summed
 
-The layout pictures of the placed levels are made by the flow's picture
-step from each level's placed DEF and reduced in size for this folder:
-``iqc_lane_placed.png`` and ``iqc_top_placed.png`` (both from run r02/r03 at
-commit b067303).
+   * - `r07 <r07_top_routed.rst>`_
+     - 98a1622
+     - top
+     - detailed route, fill, GDS, sign-off stopped in its timing audit
+     - +40.9 (clk_core, mode A)
+     - 0
+     - +13.9 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 93,694 with taps
+     - 11,511
+
+   * - `r08 <r08_signoff.rst>`_
+     - cb7b326
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +45.9 (clk_smp, mode A)
+     - 0
+     - +16.2 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,181 placed
+     - 5,088
+
+   * - `r08 <r08_signoff.rst>`_
+     - d88a766
+     - top
+     - whole sign-off, stopped in the shift timing audit
+     - +45.6 (clk_core, mode A)
+     - 0
+     - +8.2 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 91,004 with taps
+     - 11,181
+
+The layout pictures are made by the flow's picture step from each level's
+DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
+``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
+b067303), and ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` the routed
+levels of run r08 (commit d88a766). The sign-off command's recorded figures
+of run r08 are in ``signoff.csv``, which it writes itself.

@@ -1,0 +1,41 @@
+name,figure,value
+iqc_lane,bench_chunk_bad,9
+iqc_lane,bench_cycles,10282
+iqc_lane,bench_delivered_fraction_tables,1
+iqc_lane,bench_drop_bad,5
+iqc_lane,bench_drop_nobuf,116
+iqc_lane,bench_drops_lane0,0
+iqc_lane,bench_drops_lane1,0
+iqc_lane,bench_drops_lane2,0
+iqc_lane,bench_drops_lane3,0
+iqc_lane,bench_idle_end_ns,9811.5
+iqc_lane,bench_idle_start_ns,8811.5
+iqc_lane,bench_lane_samples_per_cycle,1
+iqc_lane,bench_lane_samples_per_cycle_b,1
+iqc_lane,bench_lane_samples_per_cycle_b_half_window,1
+iqc_lane,bench_lane_samples_per_cycle_half_window,1
+iqc_lane,bench_lane_samples_per_cycle_lowlevel,1
+iqc_lane,bench_lane_samples_per_cycle_lowlevel_half_window,1
+iqc_lane,bench_load_end_ns,5981.5
+iqc_lane,bench_load_start_ns,1811.5
+iqc_lane,bench_recovery_all_ns,2134.9
+iqc_lane,bench_recovery_core_ns,1324.4
+iqc_lane,bench_recovery_eth_ns,1401.6
+iqc_lane,bench_recovery_idle_lane_ns,1180
+iqc_lane,bench_recovery_ring_ns,2070.8
+iqc_lane,bench_recovery_sample_ns,922.7
+iqc_lane,bench_switch_a_to_b_ns,1122.2
+iqc_lane,bench_switch_b_to_a_ns,793.4
+iqc_lane,cell_area_um2,5087.94
+iqc_lane,core_area_um2,8506.88
+iqc_lane,die_area_um2,8933.9
+iqc_lane,excepted_endpoints,4962
+iqc_lane,exceptions,14
+iqc_lane,hold_slack_ns,0.016171
+iqc_lane,max_delays_ns,12.373
+iqc_lane,period_ns,1
+iqc_lane,power_mw,6.75693
+iqc_lane,setup_slack_ns,0.045946
+iqc_lane,synth_cells,26299
+iqc_lane,timed_endpoints,46476
+iqc_lane,wire_length_um,150671
