@@ -153,5 +153,8 @@ flat session finds the lane's sample registers up to about 30 ps later, so the
 top's hold repair, which reads the view, left the sample paths into the
 lane short. The sign-off command reads the same view and passes them. The
 fix is an ECO that delays the 148 sample nets at the lane pins, and it has
-not been run. The four-state failure is described in ``signoff/pending``.
+not been run. In the four-state run the lanes' sample clocks stay unknown,
+because the clock units' glitch-free mux handshake flops have no reset and
+keep each other unknown; ``signoff/pending`` gives the chain from there to
+the Ethernet outputs.
 
