@@ -8,7 +8,9 @@ run r04's, and the top was built from synthesis. A first attempt at commit
 cb7b326 passed the lane (the same figures as below) and then stopped at the
 top, whose final netlist held a cell and a net of one name; commit d88a766
 renamed the net. The top was then built once more for the egress reset at
-commit 45e026d, and ``make signoff`` ran whole.
+commit 45e026d, and ``make signoff`` ran again. Its top run was stopped in
+the timing audit (below), which ended the target, and its own checks were
+then run by the same commands.
 
 Changes since run r07, each with its reason:
 
