@@ -176,6 +176,9 @@ $(BUILD)/layout.png: $(BUILD)/.picture.sum
 
 ABSTRACT = $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_slow.lib \
            $(BUILD)/$(DESIGN_NAME)_typical.lib $(BUILD)/$(DESIGN_NAME)_fast.lib
+# The sessions that write the views also write the extracted parasitics.
+ABSTRACT_SPEF = $(BUILD)/$(DESIGN_NAME)_slow.spef $(BUILD)/$(DESIGN_NAME)_typical.spef \
+                $(BUILD)/$(DESIGN_NAME)_fast.spef
 
 $(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/.abstract.sum
 	@echo "$(LEVEL): abstract"
@@ -185,7 +188,7 @@ $(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/.abstract.sum
 	    || { tail -20 $(LOGS)/abstract_$$corner.log; exit 1; }; \
 	done
 
-$(filter-out %.lef,$(ABSTRACT)): $(BUILD)/$(DESIGN_NAME).lef
+$(filter-out %.lef,$(ABSTRACT)) $(ABSTRACT_SPEF): $(BUILD)/$(DESIGN_NAME).lef
 	@test -f $@
 
 # The top waits for the lane's abstract, which the lane's own stamps keep
@@ -276,7 +279,7 @@ stitch:    $(BUILD)/7_stitch.odb
 report:    $(REPORTS)/place.rpt
 checks:    $(BUILD)/.checks.pass
 picture:   $(BUILD)/layout.png
-abstract:  $(ABSTRACT)
+abstract:  $(ABSTRACT) $(ABSTRACT_SPEF)
 
 place: $(BUILD)/7_stitch.odb $(REPORTS)/place.rpt $(BUILD)/layout.png
 	@echo "$(LEVEL): floorplan and scan targets"
@@ -328,7 +331,7 @@ FINAL_NETLISTS = STITCHED_NETLIST=build/$(TOP)/final.v LANE_STITCHED_NETLIST=bui
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=$(LANE) final abstract || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(TOP) final || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) final abstract || status=1; \
 	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(LANE) scan-shift STITCHED_NETLIST=build/$(LANE)/final.v || status=1; \

@@ -50,9 +50,9 @@ clock stays gated off.
 Placement and pins
 ------------------
 
-The block is about 250 um wide and 325 um tall as a first estimate. The
-outline is fixed at RTL freeze from synthesized areas. It must be placed
-unmirrored, with the front end to the west and the MAC path to the east.
+The block's die is 284.418 um wide and 368.550 um tall, fixed at RTL freeze
+from the synthesized areas. It must be placed unmirrored, with the front end
+to the west and the MAC path to the east.
 
 =========  ===============================================================
 edge       ports
@@ -203,47 +203,50 @@ Power
 The block has one supply, VDD and VSS. Its static IR budget is 3% of the
 supply inside the block, 1% in a lane and 2% at the top. The chip's drop up
 to the block's M7 grid is not part of that budget and must be held by the
-chip. The memories draw about 44 mW. The block's total power and its idle
-power (at most 15% of mode A full load, with every AxC disabled and all
-clocks running) are measured on the final netlists at TT, which is planned.
+chip. The memories draw about 44 mW. On the final netlists at TT the
+standard cells draw 84.2 mW at mode A full load and 1.89 mW with every AxC
+disabled and all clocks running (2.24%, the limit is 15%), and the memories
+48.6 mW and 2.1 mW (run r08).
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None has been built
-yet.
+The Makefile builds every view from a clean checkout, in ``build/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - status
+     - target and file
    * - GDS
-     - ``iqc_top`` with the lanes and memories merged
-     - planned
+     - ``iqc_top`` with the lanes merged; the memories stay empty cells,
+       because the kit has no layout for them
+     - ``make final LEVEL=iqc_top``, ``build/iqc_top/final.gds``
    * - LEF
      - outline, pins and obstructions of ``iqc_top``
-     - planned
+     - ``make abstract LEVEL=iqc_top``, ``build/iqc_top/iqc_top.lef``
    * - Liberty
-     - timing of ``iqc_top`` for ``mode_a``, ``mode_b`` and ``shift`` at SS
-       and FF
-     - planned
+     - timing of ``iqc_top`` at SS, TT and FF, from the ``mode_a``
+       constraints without driving cells
+     - ``make abstract LEVEL=iqc_top``, ``build/iqc_top/iqc_top_*.lib``
    * - netlist
-     - ``iqc_top`` and ``iqc_lane`` after routing, scan stitched
-     - planned
+     - ``iqc_top`` and ``iqc_lane`` after routing, scan stitched, without
+       fill
+     - ``make final``, ``build/*/final.v``
    * - SPEF
-     - parasitics of each level
-     - planned
+     - extracted parasitics of each level and corner
+     - ``make abstract``, ``build/*/*_slow.spef`` and the others
    * - SDC
-     - ``mode_a``, ``mode_b`` and ``shift``
-     - planned
+     - ``mode_a``, ``mode_b`` and ``shift`` of each level
+     - ``constraints/``
    * - partition abstracts and pin order
-     - LEF and Liberty of ``iqc_lane``, the pin order of both levels
-     - planned
+     - LEF and Liberty of ``iqc_lane``; the pin order of both levels is in
+       their LEF and DEF
+     - ``make abstract LEVEL=iqc_lane``
    * - runs table
      - stage reached, timing, overflow, DRC count and area of each run
-     - planned
+     - ``runs/runs.rst``
 
-Until sign-off passes at every level, the views come from the best routed
-database and the README says that the block is not signed off.
+The block is not signed off yet (see the README). Until sign-off passes at
+every level, the views come from the best routed database.

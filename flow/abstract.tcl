@@ -4,6 +4,8 @@ set corner $::env(ABSTRACT_CORNER)
 set kit_corners {slow SS typical TT fast FF}
 if {$corner ne "lef"} {
   set ::env(LIB_FILES) $::env(LIB_FILES_[dict get $kit_corners $corner])
+  # A block inside the level gives the view of the same corner.
+  set ::env(MACRO_LIB_FILES) [string map [list _slow.lib _$corner.lib] [env_or MACRO_LIB_FILES ""]]
 }
 load_stage final
 
@@ -28,3 +30,4 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+write_spef $results/${design}_$corner.spef
