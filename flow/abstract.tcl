@@ -29,5 +29,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+# The timer sees the extracted wires only once they are read back, so the
+# SPEF is written and read before the view. Without the wires the fast view
+# put a sample input's hold 26 ps short (run r08), and the top's repair left
+# hold misses that only flat timing showed.
 write_spef $results/${design}_$corner.spef
+read_spef $results/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
