@@ -167,6 +167,15 @@ The glitch-free mux changes its select inside a low phase of each leg, so its
 output never has a phase shorter than the faster source's (508 ps, half of
 ``clk_sa``). It needs both legs running to complete a change.
 
+During a sample reset the mux goes to its A leg through the same handshake,
+whatever the select: each leg takes the raw ``rst_smp_n`` through a
+two-flop synchronizer of its own, leg B closes, and leg A opens once B is
+idle. The lane's sample reset therefore runs on a known clock, and the lane
+returns ``clk_sel_b`` to A from it. The handshake flops have no reset of
+their own; before this change they and ``clk_sel_b``, which the lane resets
+from the sample clock, held each other unknown in the four-state check of
+the top's netlist (run r08). This is the one RTL change after the freeze.
+
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

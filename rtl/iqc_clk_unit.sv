@@ -21,6 +21,29 @@ module iqc_clk_unit (
   logic clk_mux;
   logic active;
   logic reset_request;
+  logic reset_a;
+  logic reset_b;
+
+  // SAMPLE RESET AT THE LEGS
+  // A sample reset drives the mux to its A leg through the normal handshake,
+  // whatever the select and the handshake flops hold: leg B closes and leg A
+  // opens once B is idle. The lane's own sample reset then runs on a known
+  // clock, and the lane returns its select to A from it. Without this the
+  // handshake flops, which have no reset, and the select, which the lane
+  // resets from the sample clock, hold each other unknown.
+  iqc_sync u_sync_reset_a (
+    .clk (clk_sa),
+    .rst (1'b0),
+    .d   (~rst_smp_n),
+    .q   (reset_a)
+  );
+
+  iqc_sync u_sync_reset_b (
+    .clk (clk_sb),
+    .rst (1'b0),
+    .d   (~rst_smp_n),
+    .q   (reset_b)
+  );
 
   // LEG A
   // A leg counts as busy from its enable until one cycle after the enable
@@ -28,7 +51,7 @@ module iqc_clk_unit (
   iqc_sync u_sync_a (
     .clk (clk_sa),
     .rst (1'b0),
-    .d   (~select_b & ~busy_b),
+    .d   ((~select_b | reset_a) & ~busy_b),
     .q   (enable_a)
   );
 
@@ -49,7 +72,7 @@ module iqc_clk_unit (
   iqc_sync u_sync_b (
     .clk (clk_sb),
     .rst (1'b0),
-    .d   (select_b & ~busy_a),
+    .d   (select_b & ~reset_b & ~busy_a),
     .q   (enable_b)
   );
 
