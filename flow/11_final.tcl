@@ -3,7 +3,7 @@ source flow/scenes.tcl
 source flow/stage_report.tcl
 set started [clock seconds]
 
-load_scenes 10_route
+load_scenes 10_eco
 set ::clock_tree_built 1
 read_modes
 source $::env(SET_RC_TCL)

@@ -224,6 +224,9 @@ foreach {gate root loads} $branches {
   $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   puts "$gate: [llength $loads] loads behind $name"
+  if {[env_or CTS_BRANCH_GATE ""] ne ""} {
+    [$block findInst $gate] swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_GATE)]
+  }
 }
 set ::clock_tree_built 1
 
@@ -254,6 +257,43 @@ foreach clock $balanced {
   }
   puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f" \
     $clock $added [mean_latency $clock] $target]
+}
+detailed_placement
+
+# LEAF BALANCE
+# The tree builder left some leaves of a tree well ahead of the others.
+# Each leaf whose registers arrive more than CTS_LEAF_SPREAD ahead of the
+# clock's mean gets delay buffers ahead of its loads. The latest leaf is no
+# reference, since single late registers lie far out before routing.
+proc leaf_means {clock} {
+  set groups {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $::main_scene] {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $latency
+  }
+  return [dict map {net values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+foreach clock [env_or CTS_LEAF_BALANCE ""] {
+  set means [leaf_means $clock]
+  set floor [expr {[mean_latency $clock] - $::env(CTS_LEAF_SPREAD)}]
+  set added 0
+  dict for {net mean} $means {
+    set count 0
+    while {$mean < $floor && $count < 4} {
+      set label [string map {/ _ . _ \[ _ \] _} $net]
+      insert_buffer -net $net -buffer_cell $::env(CTS_DELAY_BUFFER) \
+        -buffer_name ${label}_delay -net_name ${label}_delay
+      estimate_parasitics -placement
+      incr count
+      # The loads keep their net or move to the new one, named after the label.
+      set means [leaf_means $clock]
+      if {![dict exists $means $net]} {
+        set net [lindex [dict keys $means] [lsearch -glob [dict keys $means] ${label}_delay*]]
+      }
+      set mean [dict get $means $net]
+    }
+    incr added $count
+  }
+  puts [format "%s: %d delay buffers ahead of leaves, floor %.1f ps" $clock $added $floor]
 }
 detailed_placement
 

@@ -65,3 +65,5 @@ SETUP_MARGIN     = 10
 # Routing took 10 ps of hold slack from the scan inputs' paths between the
 # global route and extraction, so repair keeps twice that in hand.
 HOLD_MARGIN      = 20
+# The routed layout is repaired down to this hold margin (ps).
+ECO_HOLD_MARGIN  = 5

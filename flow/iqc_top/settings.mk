@@ -74,15 +74,32 @@ CTS_BALANCE_TOLERANCE = 8
 CTS_MACRO_CLOCK_PINS = fakeram_256x64/clk fakeregfile_128x64/rclk fakeregfile_128x64/wclk
 SETUP_MARGIN     = 10
 HOLD_MARGIN      = 20
+# The routed layout is repaired down to this hold margin (ps).
+ECO_HOLD_MARGIN  = 5
 # Gates in the clock structure stay single, so no copies.
 CTS_ARGS         = -no_gate_clones
-CTS_LOCAL_CELLS  = u_clk_unit*
+# Only the registers that drive a gate's enable or its own clock stay off
+# the tree. The legs' reset synchronizers on it overloaded the leaf of two
+# leg gates (22 loads, 97 ps of slew at SS).
+CTS_LOCAL_CELLS  = u_clk_unit*.u_sync_a.* u_clk_unit*.u_sync_b.* u_clk_unit*.enable_* \
+                   u_clk_unit*.u_sync_active.* u_clk_unit*.u_sync_reset.*
 # The sample clocks are left out of the balance. A delay at their roots
-# would carry the lanes' sample registers, which sit another 140 ps behind
-# the lane pin, past the insertion budget of 590 ps.
-CTS_BALANCE_CLOCKS = clk_core clk_eth clk_ring
+# would carry the lanes' sample registers, which sit another 180 ps behind
+# the lane pin, past the insertion budget of 590 ps. So is clk_eth, whose
+# gated read side comes about 70 ps behind its mean: balanced to the core's
+# mean it reached 599 ps in flat timing.
+CTS_BALANCE_CLOCKS = clk_core clk_ring
+# The ring tree came out with leaves from 441 to 529 ps at SS around a mean
+# of 477 ps, past the skew limit of 80 ps. Its leaves more than 25 ps ahead
+# of the mean are raised.
+CTS_LEAF_BALANCE = clk_ring
+CTS_LEAF_SPREAD  = 25
 # Each sample gate drives its lane's clk_smp pin and some 40 registers in
 # the strip through one buffer.
 CTS_SHORT_BRANCHES = u_clk_unit0.u_smp_gate.u_icg u_clk_unit1.u_smp_gate.u_icg \
                      u_clk_unit2.u_smp_gate.u_icg u_clk_unit3.u_smp_gate.u_icg
 CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_R
+# The sample gate drives the wire to that buffer. A gate of the smallest
+# size gave 100 ps of slew there at SS and put the lanes' sample registers
+# past the insertion budget.
+CTS_BRANCH_GATE  = ICGx4_ASAP7_75t_R
