@@ -525,7 +525,7 @@ module iqc_tb;
 
   // Interleave errors: 1 repeated AxC, 2 AxC out of range, 3 disabled AxC.
   int          inject_kind[LANES];
-  int          inject_axc[LANES];
+  int          inject_axc[LANES];          // AxC to repeat or disabled AxC, -1 for any repeat
   int          inject_gap[LANES];          // cycles since the repeated AxC was sent
   int          injected[LANES];
   bit          idle_offer[LANES];          // samples offered to a lane with every AxC disabled
@@ -627,7 +627,8 @@ module iqc_tb;
       bit injecting;
       other = (axc + slots - inject_gap[lane]) % slots;
       injecting = 1;
-      if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - inject_gap[lane]) begin
+      if (inject_kind[lane] == 1 && send_mask[lane][other] && last_sent[lane][other] == lane_cycle[lane] - inject_gap[lane]
+          && (inject_axc[lane] < 0 || other == inject_axc[lane])) begin
         smp_tuser[lane] = 4'(other);
       end else if (inject_kind[lane] == 2) begin
         smp_tuser[lane] = 4'(slots + int'(mix(lane, injected[lane], 7) % (16 - slots)));
@@ -856,6 +857,11 @@ module iqc_tb;
     end
   endfunction
 
+  // Core resets: assertion and release
+  localparam longint RESTART_MARGIN_PS = 20_000;   // sample pipeline and synchronizers
+  longint      core_reset_from[$];
+  longint      core_reset_to[$];
+
   // Start, last sample and table of every message of lane 0
   longint      release_start[$];
   longint      release_end[$];
@@ -992,6 +998,17 @@ module iqc_tb;
     // STEP AT THE CHUNK START
     if (!step_in_force(lane, axc, start_ps, step)) begin
       error($sformatf("lane %0d AxC %0d first sample %0d used step %0d not in force when the chunk started", lane, axc, first, step));
+    end
+
+    // CHUNKS ACROSS A CORE RESET
+    // A lane FIFO restart aborts every chunk open during it, so no chunk whose
+    // samples span a core reset may arrive.
+    for (int r = 0; r < core_reset_from.size(); r++) begin
+      if (start_ps <= core_reset_to[r] - RESTART_MARGIN_PS
+          && log_time[lane][axc][base + samples - 1] >= core_reset_from[r] + RESTART_MARGIN_PS) begin
+        error($sformatf("lane %0d AxC %0d first sample %0d: chunk open across the core reset at %0d ns delivered",
+                        lane, axc, first, core_reset_from[r] / 1000));
+      end
     end
 
     if (lane == 0) begin
@@ -1614,6 +1631,10 @@ module iqc_tb;
     rst_eth_n = 1;
     rst_ring_n = 1;
     released = $realtime;
+    if (kinds[0]) begin
+      core_reset_from.push_back(asserted_ps);
+      core_reset_to.push_back(now_ps());
+    end
 
     // FIRST CYCLE AFTER THE RESET
     // A step write meets the first ring edge after the reset. After a ring
@@ -1878,6 +1899,34 @@ module iqc_tb;
       void'(lane_write(lane, COEF_LO + 8'd7, 32'h0));
       void'(lane_write(lane, STEP + 8'd9, 32'h0));
     end
+
+    // Every STEP bit of every AxC is set and read back, with the reads
+    // posted back to back, then cleared again.
+    begin
+      int tags[LANES][AXCS];
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < AXCS; axc++) begin
+          void'(lane_write(lane, STEP + 8'(axc), 32'hf));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < AXCS; axc++) begin
+          tags[lane][axc] = u_ring.post(0, lane + 1, int'(STEP) + axc, '0);
+          ring_expect[tags[lane][axc] % TAGS] = 1;
+        end
+      end
+      ring_sync();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < AXCS; axc++) begin
+          if (u_ring.state[tags[lane][axc] % TAGS] != 2 || u_ring.result_data[tags[lane][axc] % TAGS][3:0] !== 4'hf) begin
+            error($sformatf("lane %0d STEP of AxC %0d reads %0h after a write of f", lane, axc,
+                            u_ring.result_data[tags[lane][axc] % TAGS][3:0]));
+          end
+          void'(lane_write(lane, STEP + 8'(axc), 32'h0));
+        end
+      end
+      ring_sync();
+    end
     write_header(48'h0211_2233_4455, 48'h0266_7788_99aa, 16'h7fc0);
     expect_read(0, MAC_DST_HI, 32'h0211, 32'hffff);
     expect_read(0, MAC_DST_LO, 32'h2233_4455);
@@ -2003,10 +2052,10 @@ module iqc_tb;
   // OVERFLOW AND BACK-PRESSURE
   // ---------------------------------------------------------------------
 
-  task automatic inject(input int lane, input int kind, input int count);
+  task automatic inject(input int lane, input int kind, input int count, input int axc = -1);
     for (int i = 0; i < count; i++) begin
       inject_kind[lane] = kind;
-      inject_axc[lane] = 7;
+      inject_axc[lane] = axc;
       while (inject_kind[lane] != 0) begin
         #(5);
       end
@@ -2035,13 +2084,38 @@ module iqc_tb;
     end
 
     // INTERLEAVE ERRORS
-    // Lane 3 repeats an AxC in the last cycle of its spacing, 7 after it.
-    inject(0, 1, 4);
-    inject(0, 2, 4);
-    inject(0, 3, 4);
-    inject(1, 2, 4);
-    inject_gap[3] = 7;
-    inject(3, 1, 4);
+    // Every enabled AxC is also repeated in the last cycle of its spacing,
+    // 7 after it, where a spacing counter one short would take the sample.
+    fork
+      begin
+        inject(0, 1, 4);
+        inject(0, 2, 4);
+        inject(0, 3, 4, 7);
+        inject_gap[0] = 7;
+        for (int axc = 0; axc < 7; axc++) begin
+          inject(0, 1, 1, axc);
+        end
+      end
+      begin
+        inject(1, 2, 4);
+        inject_gap[1] = 7;
+        for (int axc = 0; axc < 8; axc++) begin
+          inject(1, 1, 1, axc);
+        end
+      end
+      begin
+        inject_gap[2] = 7;
+        for (int axc = 0; axc < 8; axc++) begin
+          inject(2, 1, 1, axc);
+        end
+      end
+      begin
+        inject_gap[3] = 7;
+        for (int axc = 0; axc < 8; axc++) begin
+          inject(3, 1, 1, axc);
+        end
+      end
+    join
 
     // BACK-PRESSURE
     u_eth.hold_low = 1;
@@ -2121,8 +2195,8 @@ module iqc_tb;
         error($sformatf("lane %0d DROP_BAD %0d exceeds CHUNK_BAD %0d with no reset", lane, drop_bad[lane], chunk_bad[lane]));
       end
     end
-    if (injected[0] != 12 || injected[1] != 4 || injected[2] != 0 || injected[3] != 4) begin
-      error($sformatf("interleave errors sent %0d %0d %0d %0d, planned 12 4 0 4", injected[0], injected[1], injected[2], injected[3]));
+    if (injected[0] != 19 || injected[1] != 12 || injected[2] != 8 || injected[3] != 8) begin
+      error($sformatf("interleave errors sent %0d %0d %0d %0d, planned 19 12 8 8", injected[0], injected[1], injected[2], injected[3]));
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (drop_input[lane] != injected[lane]) begin
@@ -2246,6 +2320,7 @@ module iqc_tb;
   endtask
 
   task automatic run_same_signal();
+    longint write_ps;
     start_engine();
     write_header(48'h0200_0000_0e0e, 48'h0200_0000_0f0f, 16'h00c0);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2279,6 +2354,100 @@ module iqc_tb;
     end
     expect_no_drops(4'hf);
     expect_message_count();
+
+    // CHUNKS STARTED IN A CORE RESET
+    // AxC 4 of every lane is enabled but silent, and starts sending 40 ns
+    // into a core reset alone. Its first chunk is open during the FIFO
+    // restart and must be lost; the chunks after it must arrive.
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_noise(lane, 4, 2, 950 + lane);
+      void'(lane_write(lane, ENABLE, 32'h010));
+    end
+    ring_sync();
+    #(100);
+    seq_check = 0;
+    core_reset_from.push_back(now_ps());
+    rst_core_n = 0;
+    #(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = 12'h010;
+      new_epoch(lane, 4, 0, 0, now_ps());
+      send_on[lane] = 1;
+    end
+    #(RESET_NS - 40.0);
+    rst_core_n = 1;
+    core_reset_to.push_back(now_ps());
+    #(60);
+    clear_seq();
+    seq_check = 1;
+    #(700);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int e;
+      e = epoch_count[lane][4] - 1;
+      if (log_hits[lane][4][epoch_first[lane][4][e] + 40] == 0) begin
+        error($sformatf("lane %0d AxC 4: sample 40, in the second chunk after the core reset, never delivered", lane));
+      end
+    end
+
+    // SHORT CHUNKS
+    // Every lane moves to rate B, so that all 12 AxCs are in use, and fills
+    // both half-buffers of every AxC at step 0. Then every AxC sends two
+    // chunks of about four samples, each at a new step and coefficient set
+    // and closed by a disable. Such a chunk fits in its closing entry alone,
+    // which must carry the whole header.
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_rate(lane, 1, write_ps);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 90, 800 + 12 * lane + axc);
+        void'(lane_write(lane, STEP + 8'(axc), 32'h0));
+      end
+      void'(lane_write(lane, ENABLE, 32'hfff));
+    end
+    ring_sync();
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = 12'hfff;
+      new_epochs(lane, 12'hfff, 0, 1);
+      send_on[lane] = 1;
+    end
+    #(1000);
+    stop_traffic();
+    disable_all();
+    drain(300, 3000);
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < AXCS; axc++) begin
+          set_noise(lane, axc, 100, 900 + 12 * lane + axc + 48 * round);
+          write_coef(lane, axc, 6 - round, 8000, 0, 0);
+          void'(lane_write(lane, STEP + 8'(axc), 32'(5 + lane + round)));
+        end
+        void'(lane_write(lane, ENABLE, 32'hfff));
+      end
+      ring_sync();
+      #(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_mask[lane] = 12'hfff;
+        new_epochs(lane, 12'hfff, 0, 1);
+        send_on[lane] = 1;
+      end
+      #(60);
+      stop_traffic();
+      disable_all();
+      drain(300, 3000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int axc = 0; axc < AXCS; axc++) begin
+          if (epoch_message[lane][axc][epoch_count[lane][axc] - 1] == 0) begin
+            error($sformatf("lane %0d AxC %0d: no message of the short chunk", lane, axc));
+          end
+        end
+      end
+    end
+    check_complete();
     print_bits();
   endtask
 
