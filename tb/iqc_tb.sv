@@ -1692,6 +1692,27 @@ module iqc_tb;
     wait_recovery(kind, lanes, released);
   endtask
 
+  // A lane with every AxC disabled and drained has its sample gate closed,
+  // so samples offered to it must not reach DROP_INPUT.
+  task automatic expect_gated(input int lane, input string when);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    bit running;
+    ring_read(lane + 1, DROP_INPUT, earlier);
+    running = send_on[lane];
+    send_on[lane] = 0;
+    idle_offer[lane] = 1;
+    #(300);
+    idle_offer[lane] = 0;
+    send_on[lane] = running;
+    #(100);
+    ring_read(lane + 1, DROP_INPUT, later);
+    if (later !== earlier) begin
+      error($sformatf("lane %0d counted samples offered while idle %s: DROP_INPUT went from %0d to %0d",
+                      lane, when, earlier, later));
+    end
+  endtask
+
   task automatic run_resets();
     logic [3:0] kinds[5];
     string names[5];
@@ -1749,6 +1770,17 @@ module iqc_tb;
         for (int axc = 0; axc < AXCS; axc++) begin
           epoch_complete[3][axc][epoch_count[3][axc] - 1] = 0;
         end
+
+        // GATE AFTER EACH UPDATE
+        // The sample side answers every configuration update, and the gate
+        // closes again only after the answer. A step write between two
+        // checks makes the update toggle end at each of its two values.
+        expect_gated(3, "after the disable");
+        void'(lane_write(3, STEP + 8'd2, 32'h2));
+        ring_sync();
+        #(400);
+        expect_gated(3, "after a step write");
+
         void'(lane_write(3, ENABLE, 32'h03f));
         ring_sync();
         #(150);
