@@ -47,6 +47,21 @@ set functional_inputs [get_ports {smp* eth_tready ring_in_*}]
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 
+# LANE CLOCK REQUESTS
+# core_active leaves each lane from registers of its sample side as well as
+# its core side and enters a two-flop synchronizer on the core clock, a
+# crossing that the functional modes bound without a hold check. In shift
+# the scan enable is held high, so that synchronizer's first stage loads its
+# scan input and never its D pin (the project's scan shift check passes
+# every chain, these flops included, with the enable held). A hold check
+# there would only lengthen a path that the functional bound keeps short.
+# With the test clock reaching a lane's sample pin about 0.7 ns before the
+# core synchronizer, it missed by 32 ps at SS with eleven hold buffers
+# already in it (run r09).
+if {![info exists scan_en_free]} {
+  set_false_path -hold -through [get_pins u_lane*/core_active]
+}
+
 # RESETS
 set reset_ports [get_ports {rst_core_n rst_smp_n rst_eth_n rst_ring_n}]
 set_input_delay 0 -clock clk_scan $reset_ports

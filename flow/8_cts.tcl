@@ -233,6 +233,41 @@ set ::clock_tree_built 1
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK SLEW
+# The tree builder sized some leaves for fewer loads than they drive once
+# the clock units' registers are back on them, and left long leaf wires on
+# the sparse trees. Every buffer that drives register clock pins slower
+# than CTS_MAX_SLEW at SS is made stronger, step by step.
+set slew_sizes [env_or CTS_SLEW_SIZES ""]
+set resized 0
+foreach round [expr {[llength $slew_sizes] ? {1 2 3} : {}}] {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(CTS_MAX_SLEW)} {
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set size [lsearch $slew_sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $slew_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $slew_sizes [expr {$size + 1}]]]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr resized $changed
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "$resized clock buffers made stronger for slew"
+
 # TREE BALANCE
 # In shift the clock pins carry one clock, so the paths between the
 # domains are timed for hold there. The earlier trees get delay buffers at
@@ -332,6 +367,39 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_design
+
+# TEST CLOCK AT THE SCAN MUXES
+# The test clock reaches the scan muxes over a net that repair buffers as
+# data, so it arrived at the core's mux 0.58 ns after the sample muxes, and
+# the registers at the shift ports spread past their limit. The earlier
+# muxes get delay buffers ahead of their test clock input.
+set shift_scene [lindex [lsearch -all -inline [scene_names slow] shift*] 0]
+if {$shift_scene ne "" && [env_or SCAN_MUX_PINS ""] ne ""} {
+  set arrivals {}
+  foreach name $::env(SCAN_MUX_PINS) {
+    set at [clock_pin_arrival [get_pins $name] $::env(SCAN_TEST_CLOCK) $shift_scene]
+    if {$at eq ""} {
+      error "the test clock does not reach $name in $shift_scene"
+    }
+    dict set arrivals $name $at
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {name at} $arrivals {
+    set added 0
+    set label [string map {/ _ . _} $name]
+    while {$at < $latest - $::env(CTS_BALANCE_TOLERANCE) && $added < 24} {
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+        -buffer_name ${label}_delay -net_name ${label}_delay
+      incr added
+      estimate_parasitics -placement
+      set at [clock_pin_arrival [get_pins $name] $::env(SCAN_TEST_CLOCK) $shift_scene]
+    }
+    puts [format "%s: %d delay buffers, test clock at %.1f ps against %.1f" $name $added $at $latest]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -103,3 +103,13 @@ CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_R
 # size gave 100 ps of slew there at SS and put the lanes' sample registers
 # past the insertion budget.
 CTS_BRANCH_GATE  = ICGx4_ASAP7_75t_R
+# Clock pins may see at most 60 ps of slew at TT. The top's routed trees
+# reached 128 ps on a long Ethernet leaf and 107 ps on the leaves that carry
+# the clock units' registers, so drivers above 60 ps at SS before routing
+# are made stronger in these steps.
+CTS_SLEW_SIZES   = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+                   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+CTS_MAX_SLEW     = 60
+# Test clock inputs of the scan muxes, which are balanced to the latest.
+SCAN_MUX_PINS    = u_scan_mux_core.u_mux/B1 u_scan_mux_sa.u_mux/B1 u_scan_mux_sb.u_mux/B1 \
+                   u_scan_mux_eth.u_mux/B1 u_scan_mux_ring.u_mux/B1
