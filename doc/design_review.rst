@@ -1,13 +1,12 @@
 Design review
 =============
 
-The specification was reviewed before design work by reviewers who had no
-part in it and who worked concrete cases through it. Rows DR-1 to DR-13 are the first
-round's findings, and rows R2-1 to R2-6 the cases of a second round on the
-changed design. Every fix below is part of the specification. Runs named
+The specification's review worked concrete cases through it before design
+work. Rows DR-1 to DR-13 are the first round's findings, and rows R2-1 to
+R2-6 the cases of a second round on the changed design. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
-``make signoff`` (run r08).
+``make signoff`` (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        gated clock, balanced to the lane's internal latency, so they set the
        mean.
      - sign-off items for hold and port budgets of ``smp*`` in ``mode_a``
-       and ``mode_b`` at SS and FF, flat timing script (run r08; the top's
+       and ``mode_b`` at SS and FF, flat timing script (run r10; the top's
        sample registers are clocked ahead of the lane's instead, see the
        specification's Insertion delay and skew)
    * - DR-2
@@ -74,7 +73,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - ``+test=same_signal``, disable all and then one AxC at random points, step
        change, re-enable, every earlier sample delivered. ``+test=workload``,
        idle window after the drain (passes on the RTL; the workload run on
-       the final netlists measures idle power in ``make req7``, run r08)
+       the final netlists measures idle power in ``make req7``, run r10)
    * - DR-6
      - A rate switch or ``rst_smp_n`` alone resets the FIFO write pointer
        while the read side keeps its own. The synchronized Gray pointer jumps
@@ -89,7 +88,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        of a pointer update and of a message, RTL and netlist, assertion that
        a synchronized pointer moves at most one bit a cycle (passes on the
        RTL and in the sign-off command's gate-level runs from seeds 1 to 3
-       and all ones, run r08)
+       and all ones, run r10)
    * - DR-7
      - A rate switch wipes the sample-side configuration copies, a ring write
        inside the reset window is lost, and ``rst_ring_n`` alone returns
@@ -102,7 +101,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - ``+test=switch``, non-default settings across a one-write switch.
        ``+test=resets``, a ring write in every cycle of the reset window,
        ``rst_ring_n`` alone with lanes at B, four-state simulation after each
-       reset (both pass, run r08)
+       reset (both pass, run r10)
    * - DR-8
      - A chunk closed only when full takes 2.6 us at 12 bits per sample at
        B, and 15.7 us for a nearly silent carrier, before any framing. The
@@ -149,7 +148,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        ``shift`` mode sets it.
      - ``check_setup -unclocked`` in the flow's shift mode lists no gated
        register. Sign-off shift hold at FF after routing (+16.2 ps in the
-       lane, +8.2 ps at the top, run r08)
+       lane, +9.5 ps at the top, run r10)
    * - DR-13
      - The locked cell limits are twice the estimates, and the size check
        allows 1.5 times that.
@@ -185,7 +184,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - A reset of either side keeps both clocks running until both sides
        have restarted. Every gate opens while its own reset is asserted.
      - ``+test=resets``, each reset alone with every AxC of a lane disabled
-       and its gate closed (passes, run r08)
+       and its gate closed (passes, run r10)
    * - R2-4
      - A rate switch misses 2 us, because the switched lane's first chunks
        find no free half-buffer while the other lanes are busy.

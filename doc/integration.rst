@@ -204,9 +204,9 @@ The block has one supply, VDD and VSS. Its static IR budget is 3% of the
 supply inside the block, 1% in a lane and 2% at the top. The chip's drop up
 to the block's M7 grid is not part of that budget and must be held by the
 chip. The memories draw about 44 mW. On the final netlists at TT the
-standard cells draw 84.2 mW at mode A full load and 1.89 mW with every AxC
-disabled and all clocks running (2.24%, the limit is 15%), and the memories
-48.6 mW and 2.1 mW (run r08).
+standard cells draw 85.8 mW at mode A full load and 2.08 mW with every AxC
+disabled and all clocks running (2.42%, the limit is 15%), and the memories
+48.6 mW and 2.1 mW (run r10).
 
 Hand-off views
 --------------

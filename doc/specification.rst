@@ -191,15 +191,18 @@ reserve                                                                 30 ps
 total                                                                  590 ps
 =====================================================================  ======
 
-The core, Ethernet and ring trees are balanced to the latency that the
-lane's timing views give, so the top's own registers in those domains see
-the clock at the same time as the lanes' registers. The sample trees pass
-two gates and a mux in each clock unit, so each sample gate drives its
-lane's ``clk_smp`` pin and the sample input registers beside it through a
-single buffer. The top's sample registers then take the clock about 140 ps
-before the lane's registers, which sit behind the lane's own tree. They
-only launch into the lane, over a short path, so the lane captures later
-and hold gains what setup loses. Skew is at most 80 ps per domain within a
+The core and ring trees are balanced to the latency that the lane's timing
+views give, so the top's own registers in those domains see the clock at
+the same time as the lanes' registers. The Ethernet tree has no lane
+registers and is left at its own latency, because its gated read side comes
+about 70 ps behind its mean and would pass the budget if the whole tree
+were delayed to the core's. The sample trees pass two gates and a mux in
+each clock unit, so each sample gate drives its lane's ``clk_smp`` pin and
+the sample input registers beside it through a single buffer. The top's
+sample registers then take the clock about 180 ps before the lane's
+registers, which sit behind the lane's own tree. They only launch into the
+lane, over a short path, so the lane captures later and hold gains what
+setup loses. Skew is at most 80 ps per domain within a
 level and 100 ps for ``clk_core`` across levels, measured on the flat
 design. The clock units' own flops cannot be delayed, because they must
 change the select inside a low phase, and they stay on their gates' clock
@@ -229,10 +232,10 @@ Port budgets are counted from the mean clock arrival at the top's own
 registers of the domain, and registers inside a hardened lane are left out of
 that mean. For this reason the sample inputs are registered at the top, not
 inside the lane. A strip of rows along the west edge holds the 148 input
-registers (37 a lane), each clocked by its lane's gated sample clock, and that
-branch of the tree is balanced to the lane's internal latency. These
-registers then set the mean at about the lanes' arrival (about 560 ps), and
-the mux flops alone would have put it near 130 ps (Design review, DR-1).
+registers (37 a lane), each clocked by its lane's gated sample clock through
+the same buffer as the lane's pin. These registers then set the mean (about
+300 ps at SS in run r09), where the mux flops alone would have put it near
+170 ps (Design review, DR-1).
 
 The egress output registers stand at the east edge. ``eth_tready`` goes
 through a single level of logic into the read side's registers, because only

@@ -139,9 +139,58 @@ not counted. Area is standard-cell area without macros.
      - 91,004 with taps
      - 11,181
 
+   * - `r09 <r09_signoff.rst>`_
+     - 96b4636
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +45.9 (clk_smp, mode A)
+     - 0
+     - +16.2 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,181 placed
+     - 5,088
+
+   * - `r09 <r09_signoff.rst>`_
+     - 96b4636
+     - top
+     - whole sign-off, SIGNOFF FAIL (slack, clocks)
+     - +11.6 (a crossing's bound, mode A)
+     - 0
+     - -32.2 at SS (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 80,118 placed
+     - 11,026
+
+   * - `r10 <r10_signoff.rst>`_
+     - 350a06c
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +45.9 (clk_smp, mode A)
+     - 0
+     - +16.2 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,181 placed
+     - 5,088
+
+   * - `r10 <r10_signoff.rst>`_
+     - 350a06c
+     - top
+     - whole sign-off, SIGNOFF FAIL (clocks)
+     - +58.7 (mode A)
+     - 0
+     - +9.5 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 82,583 placed
+     - 11,314
+
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
-b067303), and ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` the routed
-levels of run r08 (commit d88a766). The sign-off command's recorded figures
-of run r08 are in ``signoff.csv``, which it writes itself.
+b067303). ``iqc_lane_routed.png`` shows the routed lane of runs r08 to r10
+(one layout) and ``iqc_top_routed.png`` the routed top of run r10 (commit
+350a06c). The sign-off command's recorded figures of run r10 are in
+``signoff.csv``, which it writes itself.

@@ -2,8 +2,8 @@ name,figure,value
 iqc_lane,bench_chunk_bad,9
 iqc_lane,bench_cycles,10282
 iqc_lane,bench_delivered_fraction_tables,1
-iqc_lane,bench_drop_bad,5
-iqc_lane,bench_drop_nobuf,116
+iqc_lane,bench_drop_bad,4
+iqc_lane,bench_drop_nobuf,117
 iqc_lane,bench_drops_lane0,0
 iqc_lane,bench_drops_lane1,0
 iqc_lane,bench_drops_lane2,0
@@ -18,12 +18,12 @@ iqc_lane,bench_lane_samples_per_cycle_lowlevel,1
 iqc_lane,bench_lane_samples_per_cycle_lowlevel_half_window,1
 iqc_lane,bench_load_end_ns,5981.5
 iqc_lane,bench_load_start_ns,1811.5
-iqc_lane,bench_recovery_all_ns,2134.9
+iqc_lane,bench_recovery_all_ns,2154
 iqc_lane,bench_recovery_core_ns,1324.4
-iqc_lane,bench_recovery_eth_ns,1401.6
+iqc_lane,bench_recovery_eth_ns,2083
 iqc_lane,bench_recovery_idle_lane_ns,1180
-iqc_lane,bench_recovery_ring_ns,2070.8
-iqc_lane,bench_recovery_sample_ns,922.7
+iqc_lane,bench_recovery_ring_ns,2073.9
+iqc_lane,bench_recovery_sample_ns,920.9
 iqc_lane,bench_switch_a_to_b_ns,1122.2
 iqc_lane,bench_switch_b_to_a_ns,793.4
 iqc_lane,cell_area_um2,5087.94
@@ -39,3 +39,43 @@ iqc_lane,setup_slack_ns,0.045946
 iqc_lane,synth_cells,26299
 iqc_lane,timed_endpoints,46476
 iqc_lane,wire_length_um,150671
+iqc_top,bench_chunk_bad,9
+iqc_top,bench_cycles,10282
+iqc_top,bench_delivered_fraction_tables,1
+iqc_top,bench_drop_bad,4
+iqc_top,bench_drop_nobuf,117
+iqc_top,bench_drops_lane0,0
+iqc_top,bench_drops_lane1,0
+iqc_top,bench_drops_lane2,0
+iqc_top,bench_drops_lane3,0
+iqc_top,bench_idle_end_ns,9811.5
+iqc_top,bench_idle_start_ns,8811.5
+iqc_top,bench_lane_samples_per_cycle,1
+iqc_top,bench_lane_samples_per_cycle_b,1
+iqc_top,bench_lane_samples_per_cycle_b_half_window,1
+iqc_top,bench_lane_samples_per_cycle_half_window,1
+iqc_top,bench_lane_samples_per_cycle_lowlevel,1
+iqc_top,bench_lane_samples_per_cycle_lowlevel_half_window,1
+iqc_top,bench_load_end_ns,5981.5
+iqc_top,bench_load_start_ns,1811.5
+iqc_top,bench_recovery_all_ns,2154
+iqc_top,bench_recovery_core_ns,1324.4
+iqc_top,bench_recovery_eth_ns,2083
+iqc_top,bench_recovery_idle_lane_ns,1180
+iqc_top,bench_recovery_ring_ns,2073.9
+iqc_top,bench_recovery_sample_ns,920.9
+iqc_top,bench_switch_a_to_b_ns,1122.2
+iqc_top,bench_switch_b_to_a_ns,793.4
+iqc_top,cell_area_um2,11314
+iqc_top,core_area_um2,102020
+iqc_top,die_area_um2,104822
+iqc_top,excepted_endpoints,3028
+iqc_top,exceptions,17
+iqc_top,hold_slack_ns,0.009475
+iqc_top,max_delays_ns,14.933
+iqc_top,period_ns,1
+iqc_top,power_mw,110.685
+iqc_top,setup_slack_ns,0.058732
+iqc_top,synth_cells,43863
+iqc_top,timed_endpoints,82683
+iqc_top,wire_length_um,728500
