@@ -27,7 +27,7 @@ The block is built in ASAP7 at 1.0 GHz and signed off at two levels.
    * - top
      - ``iqc_top``
      - 1
-     - 15,000 of its own
+     - 44,000 of its own
      - 12 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
 
 ``iqc_lane`` is hardened once and placed four times. Its predictor order is
@@ -36,6 +36,11 @@ synthesis came nearest the planned 26,000 cells (26,271 cells against
 31,604 at order 2 and 35,487 at order 3). It is set in the lane's
 own source and never overridden at the instance, because the four instances
 share one layout. Throughput does not depend on it.
+
+The top's planned size is 44,000 cells of its own, corrected at its first
+synthesis from a first estimate of 15,000 that did not count the 96
+half-buffer headers that chunk control keeps in registers. Its size bar is
+twice the planned size, 88,000 cells.
 
 Everything seen at the ports and registers (port lists, coding, code tables,
 chunks, FIFO entries, bank map, framer order, message format, ring and

@@ -38,3 +38,9 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline frozen at RTL freeze: 56% utilization at 2:1
+# (132.354 x 67.500 um die).
+[[goal]]
+figure = "die_area_um2"
+max = 8934

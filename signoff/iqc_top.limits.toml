@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Twice the planned 44,000 cells of its own, corrected at first synthesis
+# from 15,000: chunk control keeps the 96 half-buffer headers in registers.
+cells = 88000
 
 [limits]
 ir_drop_pct = 2.0
@@ -79,3 +81,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 1.0
+
+# Outline frozen at RTL freeze: 52% utilization at 1:1.3, lanes in a column
+# on the west (284.418 x 368.550 um die).
+[[goal]]
+figure = "die_area_um2"
+max = 104823
