@@ -584,12 +584,14 @@ Top registers
      - ``MSG_COUNT``
      - R
      - 0
-     - [31:0] messages sent, wrapping
+     - [31:0] messages whose last row the framer has passed to the egress
+       queue, whether or not the queue kept it, wrapping
    * - 0x09
      - ``DROP_QUEUE``
      - R
      - 0
-     - [15:0] messages lost to an egress queue restart
+     - [15:0] messages lost to an egress queue restart that an Ethernet
+       reset began, wrapping
    * - 0x10 + L
      - ``DROP_NOBUF[L]``
      - R
@@ -602,6 +604,10 @@ Top registers
      - [15:0] chunks of lane L dropped as bad, unclosed, short or aborted
 
 Counters are read from a copy that is at most 8 ``clk_ring`` cycles old.
+``MSG_COUNT`` and ``DROP_QUEUE`` are cleared by ``rst_core_n`` alone, and an
+Ethernet reset leaves them as they are. A message that an Ethernet reset
+discards from the queue stays counted in ``MSG_COUNT`` and is also counted
+in ``DROP_QUEUE``. The specification, Drops and counters, lists every case.
 The MAC addresses and ``PCID_BASE`` reach the framer within 8 ``clk_ring``
 cycles of their write, and a message takes them as they stand when its
 first beat is built.

@@ -474,12 +474,12 @@ Interface, Samples, Chunks, Lane to top and the register tables.
      - the AxC has no room. It retries the same half-buffer with its next
        chunk
    * - ``DROP_QUEUE``
-     - top, queue write side
-     - message discarded by an egress queue restart
+     - top, ``clk_core``, framer and queue write side
+     - message lost to an egress queue restart that an Ethernet reset began
      - a restart empties both sides together
    * - ``MSG_COUNT``
-     - top, ``clk_eth``
-     - message sent
+     - top, ``clk_core``, framer
+     - message whose last row the framer has passed to the egress queue
      -
 
 Each counter is cleared by the reset of the domain that counts it. The ring
@@ -488,6 +488,37 @@ clears no counter. A lane whose sample gate is closed (every AxC disabled and
 drained) does not see its sample port at all, and its samples are not
 counted. Samples offered while the sample side is in reset are not counted
 either.
+
+``MSG_COUNT`` (32 bits) and ``DROP_QUEUE`` (16 bits) count on the core clock
+and are cleared only by ``rst_core_n``. An Ethernet reset or a ring reset
+leaves them as they are. Both wrap at their width without saturating.
+
+``MSG_COUNT`` advances two ``clk_core`` cycles after the framer passes the
+last of a message's 9 rows to the egress queue, whether or not the queue
+keeps it. Only a message that the framer abandons, because a queue restart
+ends while it is writing, is not counted. A message is thus counted when it
+enters the queue, not when it leaves at ``eth_*``. With no Ethernet reset
+since the core reset, ``MSG_COUNT`` equals the messages sent once the queue
+has drained.
+
+``DROP_QUEUE`` is the sum of the framer's count and the queue write side's
+count. It counts:
+
+- at a queue restart that an Ethernet reset began, every message whose last
+  row is in the queue and whose last beat has not been read from it, the
+  message being sent included, once the write side sees the read side's
+  acknowledge,
+- every message whose last row reaches the queue while a restart is under
+  way, because the queue takes no rows from the restart's request to its
+  end,
+- a message that the framer abandons because the restart ends while it is
+  writing.
+
+Messages of the first two kinds are also in ``MSG_COUNT``. ``DROP_QUEUE``
+does not count messages lost to a core reset, which clears both counters,
+nor a message whose last beat had already left the queue for the egress
+output registers when the Ethernet reset came. That message is cut off at
+``eth_*`` and stays counted in ``MSG_COUNT`` alone.
 
 The SEQ_ID of an AxC advances for every chunk that the top opens, so any drop
 after the lane leaves a gap that the receiver sees.
@@ -533,13 +564,19 @@ a framer read wins over every lane write, and the lanes that want one bank
 are served round robin. The round robin moves past a lane only when its entry
 is written, so a two-word entry keeps its turn on the bank it has won.
 
-The framer starts a bank read at most once every 23 ``clk_core`` cycles.
-Nine beats of ``clk_eth`` take 23.04 ns, so the egress can never use a faster
-pace, and the pacing keeps any one set closed to the lanes for at most 8
-cycles in 23. The framer reads the chunk's 8 rows in 8 consecutive cycles.
-The chunk's half-buffer is freed when its last row has been read. The
-chunk sits at a fixed 26-byte offset in the message's 9 rows, so the framer
-needs no barrel shifter.
+A message keeps the framer busy for the 14 ``clk_core`` cycles after the
+cycle in which it starts. The framer takes the chunk in the first of them,
+reads the chunk's 8 rows from its set in the next 8 consecutive cycles and
+writes the 9 message rows to the queue in the last 9. The next message can
+start in the following cycle, so messages start at least 15 cycles apart,
+and two messages in a row may read the same set. The framer has no other
+pacing. It starts a message only while the egress queue has room for it,
+and the queue drains at most one message per 23.04 ns (nine beats of
+``clk_eth``). From an empty queue with ``eth_tready`` high, the framer
+therefore keeps the 15-cycle pace for about 40 messages (600 ns) before the
+queue paces it. The chunk's half-buffer is freed when its last row has been
+read. The chunk sits at a fixed 26-byte offset in the message's 9 rows, so
+the framer needs no barrel shifter.
 
 The egress queue holds 128 rows, 14 whole messages. It accepts a message only
 when 9 rows are free, and its read side starts a message only when all of it
@@ -558,10 +595,8 @@ then want the head's bank.
 - three other lanes served first on the bank: 3 cycles
 - worst wait: 11 ``clk_core`` cycles, 11 ns
 
-The pacing above leaves at least 12 free cycles before the framer's next read
-of any set, so waits do not stack. The FIFO must hold the head entry and the
-words that arrive in 11 ns. At b coded bits per sample these are
-11 ns x f_lane x b / 64.
+The FIFO must hold the head entry and the words that arrive in 11 ns. At b
+coded bits per sample these are 11 ns x f_lane x b / 64.
 
 .. list-table::
    :header-rows: 1
@@ -585,19 +620,71 @@ words that arrive in 11 ns. At b coded bits per sample these are
      - 10.5
      - 11.5
 
-Eight entries cover the worst wait with 3.4 entries to spare in the envelope,
-and up to about twice the envelope's rate (41 bits per sample at A, 55 at B)
-taken over the 11 ns of the wait. At the envelope's rate the backlog of 4.6
-entries drains in 4.6 / (1 - 0.33) = 7 cycles, inside the 12 free cycles.
+A single worst wait leaves 3.4 of the 8 entries free in the envelope, and up
+to about twice the envelope's rate (41 bits per sample at A, 55 at B) fits
+over the 11 ns of the wait.
 
-Beyond that, no depth would help for long. A lane coding every AxC at 62 bits
-per sample writes 0.95 words per ns, while the banks can guarantee only 12
-free cycles in 23, 0.52 entries per ns. An entry that finds the FIFO full is
-lost, the AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD``
-at the lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost
-closing entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of
-flops, about 1,400 flops a lane, and doubling it would buy nothing above the
-envelope.
+Waits can stack, however. Messages start 15 cycles apart and two in a row
+may read the same set (see Top), so a set can stay closed to the lanes for 8
+cycles in every 15 for as long as the framer keeps that pace. After the worst
+wait only 15 - 11 = 4 free cycles remain before the next read of the same
+set, while the backlog of 4.6 entries needs 4.6 / (1 - 0.33) = 7 cycles to
+drain. The backlog at the end of each wait, at the envelope's rate
+(0.33 entries per ns at A and at B), is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reads of one set in a row
+     - three lanes first after the first read only
+     - three lanes first after every read
+   * - 1
+     - 4.6
+     - 4.6
+   * - 2
+     - 4.5
+     - 5.5
+   * - 3
+     - 2.6
+     - 6.4
+   * - 4
+     - 2.6
+     - 7.3
+   * - 5
+     - 2.6
+     - 8.2
+
+Where the three other lanes come first after the first read only, a later
+read adds 8 x 0.33 = 2.6 entries and the 7 free cycles that follow remove up
+to 7 x 0.67 = 4.7, so the backlog never passes 4.6 entries. Where they come
+first after every read, the lane writes the banks in only 4 of every 15
+cycles, 0.27 entries per ns against the 0.33 that it writes at the envelope.
+The backlog grows by 0.9 entries with each read and reaches 8.2 entries at
+the end of the fifth read in a row. The framer can keep its pace for about
+40 messages, so such a run is not excluded.
+
+Eight entries are therefore not enough in the worst case that this
+derivation assumes. At the envelope's rate a lane loses an entry after five
+reads of one set in a row, each followed by the three other lanes on the
+head's bank. Counting the whole path does not change this. The FIFO's output
+register and the crossbar's write queue hold 4 entries more, but an entry
+also takes about 6 ``clk_core`` cycles from its write to the crossbar's head
+(the write pointer's synchronizer, the output register, the crossbar's take
+register and queue), about 2 entries at the envelope, and longer where the
+lane's core clock gate has to open first. The 12 entries of the whole path
+are then reached at the seventh read in a row instead of the fifth. More depth
+only moves the loss to a longer run, because the lane's worst-case share of
+the bank, 0.27 entries per ns, is below its write rate. This is an open
+finding against the frozen RTL.
+
+Above the envelope the lane loses entries sooner. A lane coding every AxC at
+62 bits per sample writes 0.95 words per ns, while the banks guarantee it
+only 7 free cycles in 15 (0.47 entries per ns), or 4 in 15 where three lanes
+come first after every read. An entry that finds the FIFO full is lost, the
+AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD`` at the
+lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
+entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,
+about 1,400 flops a lane.
 
 Framer order and the per-AxC limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,8 +810,9 @@ half-buffer and counts it in ``DROP_BAD[L]``.
 The egress queue restarts only at a message boundary, so no frame starts with
 payload. A read side that is sending a message when the write side is reset
 finishes that message first, because all of it is in the queue. The write
-side drops the message that the framer is writing. Messages discarded by the
-restart are counted in ``DROP_QUEUE``. An Ethernet reset drops an
+side drops the message that the framer is writing. Messages discarded by a
+restart are counted in ``DROP_QUEUE`` only where an Ethernet reset began it,
+because a core reset clears the counter. An Ethernet reset drops an
 acknowledge that is under way and raises a new request, whose own handshake
 clears both pointers again, so that the read side leaves its reset in a
 known state whatever state it came up in.
@@ -752,13 +840,13 @@ Each reset alone
        afresh with a first chunk of 32 samples (urgent) and sample number 0.
    * - ``rst_core_n``
      - the top's core domain (crossbar, chunk state, half-buffers, SEQ_ID
-       counts, framer, drop counters, queue write side) and every lane FIFO
-       read side
+       counts, framer, drop counters, ``MSG_COUNT``, queue write side) and
+       every lane FIFO read side
      - Each lane FIFO restarts and each lane aborts its open chunks. The egress
        queue restarts after the message being sent. The sample sides keep
        running and keep their configuration. SEQ_ID counts restart at 0.
    * - ``rst_eth_n``
-     - the queue read side and the AXI4-Stream master, ``MSG_COUNT``
+     - the queue read side and the AXI4-Stream master
      - ``eth_tvalid`` is low during the reset, even inside a message, so the
        MAC client must be reset with it. The queue restarts empty and the
        write side counts the messages it held in ``DROP_QUEUE``. Chunks wait in
@@ -990,6 +1078,38 @@ carry 136 chains, lane L's on 24 x L to 24 x L + 23 and the top's on 96 to
 flops, 11,720 of them on clk_core. The split of a level's
 chains between its domains is set from the flop counts of the first
 synthesis.
+
+Memories in shift
+~~~~~~~~~~~~~~~~~
+
+The memories stay enabled during shift. ``scan_en`` opens the clock gates in
+front of them, so the twelve banks and the four queue memories take
+``clk_scan`` on every shift cycle, as the flops do. Their enables, write
+enables, addresses and data come from flops on the chains (each bank's input
+registers, and the queue's write and read state), so a memory reads or
+writes at a random address in every shift cycle in which the shifted bits
+set its enable.
+
+- The contents are not preserved through shift. Function does not suffer,
+  because the block uses a bank word or a queue row only after it has
+  written it since the reset. A power-up reset after test (all four resets
+  together) is enough, and the memories need no initialization.
+- After shift the memory outputs are unknown to the pattern generator. The
+  framer's row registers and the egress output and skid registers, which
+  take the memories' read data, capture unknown values and must be masked,
+  or the memories modelled as black boxes. Scan does not test the memories
+  themselves.
+- Every memory is clocked at the shift rate on random addresses, on top of
+  every flop toggling with the shifted data. No run has measured power or IR
+  drop in shift. The sign-off power and drop figures are for the mode A
+  workload, and their memory part is only an estimate from the kit's
+  placeholder views.
+- The shift mode times the memory pins like register pins, at ``clk_scan``
+  with the memories' 10% derate, and it met setup and hold at SS and FF in
+  run r10.
+
+Holding the memories idle in shift would need their enables gated with
+``scan_en``, a change of the frozen RTL that is not made.
 
 Budgets
 -------
