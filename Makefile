@@ -307,6 +307,7 @@ include tools/equivalence.mk
 include mk/checks.mk
 include mk/layout_checks.mk
 include mk/requirements.mk
+include mk/handoff.mk
 
 # Both levels are judged, and the target fails if either does.
 early:

@@ -65,9 +65,9 @@ south      ``rst_*_n``, ``scan_mode``, ``scan_en``, ``scan_in``,
            ``scan_out``, ``clk_scan``
 =========  ===============================================================
 
-The exact pin positions come with the hand-off's pin order. The block routes
-on M1 to M7, so the chip may route over it on M8 and above only. Supply
-connects to the block's M7 grid from above.
+The exact positions are in Pin order below. The block routes on M1 to M7
+and closes every one of those layers over its whole area, so the chip routes
+over it on M8 and above only.
 
 Clocks
 ------
@@ -78,46 +78,168 @@ Clocks
    * - port
      - frequency
      - source
-     - condition
+     - uncertainty budgeted in the block (setup / hold)
+     - needed
    * - ``clk_core``
      - 1000 MHz
      - system PLL
+     - 30 / 8 ps
      - always in function
    * - ``clk_sa``
      - 983.04 MHz
      - sample synthesizer
+     - 30 / 8 ps
      - always in function, with ``clk_sb``
    * - ``clk_sb``
      - 737.28 MHz
      - sample synthesizer
+     - 40 / 8 ps
      - always in function, with ``clk_sa``
    * - ``clk_eth``
      - 390.625 MHz
      - MAC client clock
+     - 80 / 8 ps
      - always in function, the clock that the MAC samples ``eth_*`` on
    * - ``clk_ring``
      - 100 MHz
      - configuration master
+     - 300 / 8 ps
      - always in function
    * - ``clk_scan``
-     - 100 MHz
+     - up to 100 MHz
      - test pin
-     - only while ``scan_mode`` is high, shift only
+     - 300 / 8 ps
+     - in test only, and may be held low in function
 
 The clocks are mutually asynchronous, and the block makes no assumption about
-their phase. The block gates its own clocks when idle, so the chip need not
-stop any of them. Each lane selects ``clk_sa`` or ``clk_sb`` itself through a
-glitch-free mux. The mux needs both legs running to change over, and a sample
-reset moves every lane to ``clk_sa``, and back to ``clk_sb`` where the lane
-runs at B, so both sample clocks must run
-whenever a lane switches rate or ``rst_smp_n`` is asserted. The mux never
-makes a phase shorter than the faster source's, so the chip's duty-cycle
-limits on the sources carry through.
+their phase. Jitter and any other uncertainty of the chip's clocks must stay
+within the figures budgeted above. The block gates its own clocks when idle,
+so the chip need not stop any of them.
 
-Inside the block a clock takes at most 590 ps from the port to a register,
-at SS. The Liberty view gives the block's timing at its pins with that latency
-included, and the chip times the front end and MAC paths against it. The
-budgets below are the ones the block is closed with.
+Clock structure
+~~~~~~~~~~~~~~~
+
+Every clock port first enters a scan mux, which selects ``clk_scan`` while
+``scan_mode`` is high. Behind the muxes the clocks are gated as follows.
+
+- ``clk_sa`` and ``clk_sb`` reach one lane clock unit per lane, in the west
+  strip next to the lane's ``clk_smp`` pin. A unit holds a gate on each
+  leg, a glitch-free select between them and the lane's sample gate. Its
+  output clocks the lane and the lane's 37 sample input registers in the
+  strip.
+- ``clk_core`` drives one gate per lane at the lane's ``clk_core`` pin, one
+  gate for the datapath (crossbar, chunk control, banks, framer and the
+  queue's write side), one for the ring's copies of the counters and
+  settings, and the free-running reset and gate synchronizers.
+- ``clk_eth`` drives one gate for the queue's read side and the AXI4-Stream
+  master, and its free-running synchronizers.
+- ``clk_ring`` is never gated.
+
+Every gate but the two legs of a clock unit opens while its own reset is
+asserted and while ``scan_en`` is high. With ``scan_mode`` high, leg A is
+held open and leg B closed, so every register takes ``clk_scan``.
+
+Each lane selects ``clk_sa`` or ``clk_sb`` itself. The glitch-free select
+needs both legs running to change over, and a sample reset moves
+every lane to ``clk_sa``, and back to ``clk_sb`` where the lane runs at B, so
+both sample clocks must run whenever a lane switches rate or ``rst_smp_n``
+is asserted. The select never makes a phase shorter than the faster
+source's, so the chip's duty-cycle limits on the sources carry through.
+
+The scan muxes are plain AND-OR cells with no glitch protection.
+``scan_mode`` should change only while the clocks on both legs are stopped,
+and a return to function must be followed by the power-up reset.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+A clock takes at most 590 ps at SS from its port to any register, muxes and
+gates included. The Liberty view carries this latency at the clock pins, and
+the chip times the ports against it. The figures below were measured flat
+across both levels in run r10, in the functional modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - ``clk_core``
+     - not recorded (at most 560.4 ps)
+     - not recorded
+   * - ``clk_sa``
+     - not recorded (at most 560.4 ps)
+     - not recorded
+   * - ``clk_sb``
+     - not recorded (at most 560.4 ps)
+     - not recorded
+   * - ``clk_eth``
+     - not recorded (at most 560.4 ps)
+     - not recorded
+   * - ``clk_ring``
+     - 474.3 to 560.4 ps at the top's registers
+     - not recorded
+   * - ``clk_scan``, shift
+     - not recorded
+     - not recorded
+
+Run r10 records only the block's worst insertion delay, 560.4 ps on
+``clk_ring`` at SS, and the range of the top's ring registers. The cells
+marked "not recorded" are placeholders, open until a run records the
+figure.
+
+Port timing
+-----------
+
+Each budget below is the time left outside the block. It is counted from the
+mean clock arrival at the block's own registers of the port's domain, and
+the Liberty view turns it into arcs at the pins. Every input is assumed to
+be driven by a ``BUFx4_ASAP7_75t_R`` and every output to load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block (max, min)
+     - inside the block
+   * - ``smpL_tdata``, ``smpL_tuser``, ``smpL_tvalid``
+     - ``clk_sa`` at rate A, ``clk_sb`` at rate B
+     - input 407 ps at A, 542 ps at B, 0
+     - registered at once in the west strip, within 10 um of the port, on
+       the lane's gated sample clock
+   * - ``eth_tdata``, ``eth_tkeep``, ``eth_tlast``, ``eth_tvalid``
+     - ``clk_eth``
+     - output 1,280 ps, 0
+     - output registers at the east edge
+   * - ``eth_tready``
+     - ``clk_eth``
+     - input 1,280 ps, 0
+     - one level of logic into the queue read side's registers
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 4.5 ns in and out, 0
+     - the top's ring node at the north-west corner registers the input,
+       and the output leaves a register after lane 3
+   * - ``scan_in``, ``scan_out``, ``scan_en``, and every functional port in
+       shift
+     - ``clk_scan``
+     - 3 ns in and out, 0
+     - timed in the shift mode only
+   * - ``rst_*_n``
+     - none
+     - asynchronous
+     - each enters a two-flop synchronizer per domain
+   * - ``scan_mode``
+     - none
+     - static
+     - held by case analysis in every mode
+
+In run r10 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
+and FF, with the top's worst setup slack at +58.7 ps and its worst hold slack
+at +9.5 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
+(see Hand-off views), so at rate B the chip times its side of those ports
+against the budget in the table.
 
 Resets
 ------
@@ -125,29 +247,29 @@ Resets
 ``rst_core_n``, ``rst_smp_n``, ``rst_eth_n`` and ``rst_ring_n`` are
 asynchronous and active low. The chip must guarantee the following.
 
-- Each reset is asserted for at least 100 ns, with the clocks of the domains
-  it resets running.
-- At power-up all four are asserted together. They may be released in any
-  order.
+- Each reset is asserted for at least 100 ns while the clocks run.
+- At power-up, and after test, all four are asserted together. They may be
+  released in any order, and each two-clock structure restarts empty once
+  both of its sides are out of reset.
 - Any one of them may be asserted alone at any time. The specification,
   Resets, states what each does.
 - The MAC client is reset together with ``rst_eth_n``, because a reset of the
   egress cuts off the message being sent.
 
-After a reset every lane runs at rate A with every AxC disabled. Software
-then writes the MAC addresses, ``PCID_BASE``, steps, coefficients, tables,
-rates and enables over the ring.
+A ring word that reaches a node before the fourth ``clk_ring`` edge after
+``rst_ring_n`` rises is lost and returns no answer. A sample in the first
+lane cycle after ``rst_smp_n`` rises is refused and counted. After a reset
+every lane runs at rate A with every AxC disabled. Software then writes the
+MAC addresses, ``PCID_BASE``, steps, coefficients, tables, rates and enables
+over the ring.
 
 Sample inputs
 -------------
 
 The front end sits next to the west edge. Lane L's samples are launched on
 the clock that lane L runs on, ``clk_sa`` at rate A and ``clk_sb`` at rate B.
-The chip must keep each sample port within its budget at the block pin.
-
-- input delay at most 407 ps at rate A and 542 ps at rate B, at least 0
-- each AxC at most once in 8 cycles (A) or 12 cycles (B), AxC numbers in
-  range for the rate
+Each AxC may appear at most once in 8 cycles (A) or 12 cycles (B), with AxC
+numbers in range for the rate.
 
 Samples that break these rules are dropped and counted, never stored. A rate
 change is made by one ring write to the lane's ``CTRL`` register. The front
@@ -160,28 +282,22 @@ MAC interface
 -------------
 
 ``eth_*`` is a 256-bit AXI4-Stream master on ``clk_eth``. The MAC is across
-the die, and the block leaves it 1,280 ps of the 2,560 ps period for
-``eth_tdata``, ``eth_tkeep``, ``eth_tlast`` and ``eth_tvalid``, and 1,280 ps
-for ``eth_tready`` into the block. Any pipeline on that path belongs to the
-chip.
-
-Each message is 9 beats, and ``eth_tvalid`` stays high from its first beat to
-its last. The MAC must take messages at 100GbE line rate on average. The
-block's queue holds 14 messages. A MAC that holds ``eth_tready`` low for
-longer backs the chunks up into the block's buffers, and chunks are then
-dropped and counted in ``DROP_NOBUF``. The block's traffic fits the line
-only while the coded stream averages at most 21.3 bits per sample in mode A
-and 28.4 in mode B.
+the die, and any pipeline on that path belongs to the chip. Each message is
+9 beats, and ``eth_tvalid`` stays high from its first beat to its last. The
+MAC must take messages at 100GbE line rate on average. The block's queue
+holds 14 messages. A MAC that holds ``eth_tready`` low for longer backs the
+chunks up into the block's buffers, and chunks are then dropped and counted
+in ``DROP_NOBUF``. The block's traffic fits the line only while the coded
+stream averages at most 21.3 bits per sample in mode A and 28.4 in mode B.
 
 Configuration ring
 ------------------
 
 The chip's configuration master drives ``ring_in_*`` and reads
-``ring_out_*`` on ``clk_ring``, with 4.5 ns outside the block in each
-direction. A word returns six ring cycles after it enters. The hop count
-addresses the top (0) and lanes 0 to 3 (1 to 4). A write that returns with
-done clear was refused and must be retried. A word with hop 5 to 7 reaches
-no node and also returns with done clear.
+``ring_out_*`` on ``clk_ring``. A word returns six ring cycles after it
+enters. The hop count addresses the top (0) and lanes 0 to 3 (1 to 4). A
+write that returns with done clear was refused and must be retried. A word
+with hop 5 to 7 reaches no node and also returns with done clear.
 
 The hop count has three bits, so the two engines' rings cannot be chained.
 Lanes 2 and 3 of the second engine would need hops 8 and 9. Each engine needs
@@ -191,62 +307,1755 @@ Test
 ----
 
 In function ``scan_mode`` and ``scan_en`` are held low. In test the chip
-drives ``scan_mode`` high, ``clk_scan`` from a test pin at up to 100 MHz,
-``scan_en`` and 136 scan inputs, and reads 136 scan outputs. Chains 0 to 95
-are the lanes' (24 each, lane L from 24 x L) and 96 to 135 the top's. A chain
-has at most about 400 flops, and every flop inverts, so the pattern tools must
-model an inverting chain. The block is timed for shift only.
+holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
+100 MHz, raises ``scan_en`` for shift, and drives 136 scan inputs and reads
+136 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
+24 x L) and 96 to 135 the top's. Each chain holds the flops of one
+functional clock domain. In run r10 the lanes' chains held at most 324
+flops and the top's at most 356, and a shift through every chain of both
+levels passed. Every flop inverts, so the
+pattern tools must model an inverting chain. The scan chain files of the
+hand-off list each chain's flops in order.
+
+Shift is the only timed test mode. Capture (``scan_mode`` high, ``scan_en``
+low) is not timed. The test clock reaches the five functional domains
+through trees of different latency, and paths between domains carry no hold
+check, so patterns must not capture through a path from one functional
+domain to another. Such endpoints are masked, or one domain is captured at
+a time.
+
+The memories stay enabled during shift (specification, Memories in shift).
+Their clock gates are open, and the twelve banks and the four queue
+memories read and write at random addresses whenever the shifted bits set
+their enables.
+Their contents are lost, their outputs are unknown to the pattern generator
+in capture and must be masked, and scan does not test them. The power-up
+reset after test is all that function needs, and no memory needs
+initialization. Power and IR drop in shift have not been measured.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. Its static IR budget is 3% of the
-supply inside the block, 1% in a lane and 2% at the top. The chip's drop up
-to the block's M7 grid is not part of that budget and must be held by the
-chip. The memories draw about 44 mW. On the final netlists at TT the
-standard cells draw 85.8 mW at mode A full load and 2.08 mW with every AxC
-disabled and all clocks running (2.42%, the limit is 15%), and the memories
-48.6 mW and 2.1 mW (run r10).
+The block has one supply, VDD and VSS, 0.7 V at TT. Its grid ends in M7
+straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, which run
+north to south over the whole core height and are the supply pins of the
+LEF. The chip's grid on M8 and above lands on them. Inside, M7 feeds each
+lane's M6 straps through vias over the lane, and the memories' M4 rails
+through M5 straps over them.
+
+The static IR budget is 3% of the supply inside the block, 1% in a lane and
+2% at the top. Sign-off feeds each level at its top straps with an ideal
+supply, so the chip's drop down to the block's M7 straps is not part of the
+budget and must be held by the chip. The kit's memories are placeholders,
+whose power comes only from their Liberty views and a fixed estimate of
+3 mW a bank and 2 mW a queue memory, so every figure that includes them is
+an estimate.
+
+All figures are at TT, from run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static IR drop, top
+     - 0.44% (limit 2%)
+   * - static IR drop, lane
+     - 0.13% (limit 1%)
+   * - whole block, mode A workload of the testbench, averaged over the run
+     - 110.7 mW, each lane counted at 6.76 mW
+   * - standard cells, mode A full load
+     - 85.8 mW
+   * - standard cells, every AxC disabled and all clocks running
+     - 2.08 mW, 2.42% of full load (limit 15%)
+   * - memories, full load and idle
+     - 48.6 mW and 2.1 mW
+   * - shift
+     - not measured
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, in ``build/``.
+``make handoff`` builds every view from the final results of both levels
+into ``build/handoff/``, and builds those results first on a clean checkout.
+The files are ``gds/``, ``netlist/`` and ``lef/`` with one file a level,
+``lib/`` and ``spef/`` with one a level and corner (``iqc_top_ss.lib``),
+``sdc/`` with one a level and mode, and ``scan/`` with one chain table a
+level (CSV, one row a flop in shift order). ``MANIFEST`` lists every file
+with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - target and file
-   * - GDS
-     - ``iqc_top`` with the lanes merged; the memories stay empty cells,
-       because the kit has no layout for them
-     - ``make final LEVEL=iqc_top``, ``build/iqc_top/final.gds``
+     - left out
+   * - GDS of ``iqc_top``
+     - the top with the four lanes' layouts and the kit's cells merged
+     - The memories stay empty cells, because the kit has no layout for
+       them. There is no metal fill, only filler cells.
+   * - GDS of ``iqc_lane``
+     - the lane alone, as merged into the top
+     - There is no metal fill, only filler cells.
+   * - netlists
+     - each level after routing, scan stitched
+     - Filler cells and supply connections. The top's netlist takes the
+       lane and the memories as cells.
    * - LEF
-     - outline, pins and obstructions of ``iqc_top``
-     - ``make abstract LEVEL=iqc_top``, ``build/iqc_top/iqc_top.lef``
+     - outline, signal pins and supply pins (M7 at the top, M6 in the
+       lane), with every routing layer of the level closed over its whole
+       area
+     -
    * - Liberty
-     - timing of ``iqc_top`` at SS, TT and FF, from the ``mode_a``
-       constraints without driving cells
-     - ``make abstract LEVEL=iqc_top``, ``build/iqc_top/iqc_top_*.lib``
-   * - netlist
-     - ``iqc_top`` and ``iqc_lane`` after routing, scan stitched, without
-       fill
-     - ``make final``, ``build/*/final.v``
+     - each level at SS, TT and FF, from the ``mode_a`` constraints without
+       driving cells, with the routed trees' latency at the clock pins
+     - The top's view has no arcs from ``clk_sb`` at the sample ports
+       (``mode_b``), and neither view has test timing (``shift``).
    * - SPEF
-     - extracted parasitics of each level and corner
-     - ``make abstract``, ``build/*/*_slow.spef`` and the others
+     - extracted parasitics of each level at SS, TT and FF
+     - The three come from the kit's one set of extraction rules and differ
+       only in rounding, while sign-off timed with separate extractions at
+       maximum and minimum RC. The top's file leaves the lanes' nets to the
+       lane's.
    * - SDC
-     - ``mode_a``, ``mode_b`` and ``shift`` of each level
-     - ``constraints/``
-   * - partition abstracts and pin order
-     - LEF and Liberty of ``iqc_lane``; the pin order of both levels is in
-       their LEF and DEF
-     - ``make abstract LEVEL=iqc_lane``
-   * - runs table
-     - stage reached, timing, overflow, DRC count and area of each run
-     - ``runs/runs.rst``
+     - ``mode_a``, ``mode_b`` and ``shift`` of each level, as the timer reads
+       them on the final layout and writes them back, so that each file
+       stands alone; port budgets are referred to the routed trees' mean
+       arrival at SS
+     - Times are in ps and loads in fF, with no ``set_units`` line.
+   * - scan chains
+     - for each level and chain: clock, length, scan-in and scan-out ports
+       and the flops in order
+     - Patterns and a test protocol.
+   * - manifest
+     - every file with its checksum, the commit and the run name
+     -
 
-The block is not signed off yet (see the README). Until sign-off passes at
-every level, the views come from the best routed database.
+Until the top passes its sign-off, the views come from a block that is not
+signed off (see Open items).
+
+Open items
+----------
+
+- The top's sign-off ends in SIGNOFF FAIL on one check (run r10). Clock pin
+  slew at TT reaches 94.5 ps against 60 on 54 of 12,868 register clock
+  pins, worst at ``u_clk_unit3.u_sync_b.stage[0]``. The slow pins sit on the
+  leaves that carry the clock units' handshake registers, on lane 0's sample
+  branch (38 loads on one buffer) and on one long Ethernet leaf. The lane
+  passes its sign-off.
+- Skew within the top on ``clk_ring`` is 86.1 ps at SS (``mode_b``)
+  against 80, from the ring reset synchronizer at 474.3 ps to
+  ``u_ring.node_out[33]`` at 560.4 ps (run r10). Flat setup (+45.5 ps), flat
+  hold (+16.8 ps), insertion delay (560.4 ps) and ``clk_core`` skew across
+  the levels (39.9 ps) pass.
+- A lane FIFO can overflow inside the bandwidth envelope in a worst case
+  that the framer's pace allows, five reads of one set 15 cycles apart, each
+  followed by the three other lanes on the head's bank (8.2 entries against
+  8, derived in the specification, Lane FIFO depth). The lost entry is
+  counted in ``CHUNK_BAD`` and ``DROP_BAD[L]``.
+- Insertion delay per clock at SS and FF, and power and IR drop in shift,
+  are not recorded.
+
+Pin order
+---------
+
+The tables below are rewritten from the final DEF of each level by
+``make pin-order``.
+
+.. pin order of iqc_top begins (generated by scripts/pin_order.py from build/iqc_top/final.def; do not edit)
+
+``iqc_top`` has 815 signal pins on a die of 284.418 um by 368.550 um. The
+table below is generated by ``scripts/pin_order.py`` from
+``build/iqc_top/final.def``. A position is the pin centre's distance from the
+die's lower-left corner, y on the west and east edges and x on the north and
+south edges, and rows run along each edge in rising position. Bits of one bus
+that lie next to each other on one edge and layer are grouped into one row,
+with the positions of the first and last of them. The order of the bits inside
+a group is in the DEF. Supply pins are left out.
+
+.. list-table:: ``iqc_top`` pin order (generated by ``scripts/pin_order.py``)
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - position (um)
+   * - ``smp3_tvalid``
+     - west
+     - M4
+     - 48.876
+   * - ``smp3_tdata[31:0]``
+     - west
+     - M4
+     - 48.972 to 51.948
+   * - ``smp3_tuser[3:0]``
+     - west
+     - M4
+     - 52.044 to 52.332
+   * - ``smp2_tvalid``
+     - west
+     - M4
+     - 124.236
+   * - ``smp2_tdata[31:0]``
+     - west
+     - M4
+     - 124.332 to 127.308
+   * - ``smp2_tuser[3:0]``
+     - west
+     - M4
+     - 127.404 to 127.692
+   * - ``clk_sb``
+     - west
+     - M4
+     - 194.028
+   * - ``clk_sa``
+     - west
+     - M4
+     - 194.412
+   * - ``smp1_tvalid``
+     - west
+     - M4
+     - 199.788
+   * - ``smp1_tdata[31:0]``
+     - west
+     - M4
+     - 199.884 to 202.860
+   * - ``smp1_tuser[3:0]``
+     - west
+     - M4
+     - 202.956 to 203.244
+   * - ``smp0_tvalid``
+     - west
+     - M4
+     - 275.340
+   * - ``smp0_tdata[31:0]``
+     - west
+     - M4
+     - 275.436 to 278.412
+   * - ``smp0_tuser[3:0]``
+     - west
+     - M4
+     - 278.508 to 278.796
+   * - ``eth_tdata[255:128]``
+     - east
+     - M4
+     - 110.796 to 160.332
+   * - ``eth_tkeep[25,22,20:19,17:15,12:9,7,5:3,0]``
+     - east
+     - M4
+     - 174.540 to 182.988
+   * - ``eth_tdata[127:64]``
+     - east
+     - M4
+     - 186.252 to 195.468
+   * - ``eth_tkeep[31:26]``
+     - east
+     - M4
+     - 209.292 to 209.772
+   * - ``eth_tlast``
+     - east
+     - M4
+     - 210.444
+   * - ``eth_tvalid``
+     - east
+     - M4
+     - 210.540
+   * - ``eth_tready``
+     - east
+     - M4
+     - 210.636
+   * - ``clk_eth``
+     - east
+     - M4
+     - 210.732
+   * - ``eth_tkeep[24:23,21,18,14:13,8,6,2:1]``
+     - east
+     - M4
+     - 215.436 to 220.332
+   * - ``eth_tdata[63:0]``
+     - east
+     - M4
+     - 223.884 to 232.044
+   * - ``ring_out_data[31:20,15]``
+     - north
+     - M5
+     - 34.764 to 51.372
+   * - ``ring_out_addr[3]``
+     - north
+     - M5
+     - 52.716
+   * - ``ring_out_data[14]``
+     - north
+     - M5
+     - 55.212
+   * - ``ring_in_hop[0]``
+     - north
+     - M5
+     - 55.308
+   * - ``ring_out_data[13:12]``
+     - north
+     - M5
+     - 55.404 to 55.500
+   * - ``ring_in_hop[1]``
+     - north
+     - M5
+     - 55.596
+   * - ``ring_out_hop[2]``
+     - north
+     - M5
+     - 56.172
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 56.268
+   * - ``ring_out_data[11]``
+     - north
+     - M5
+     - 56.460
+   * - ``ring_in_hop[2]``
+     - north
+     - M5
+     - 56.556
+   * - ``ring_out_hop[0]``
+     - north
+     - M5
+     - 56.940
+   * - ``ring_out_data[10:9]``
+     - north
+     - M5
+     - 57.036 to 57.132
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 57.228
+   * - ``ring_out_hop[1]``
+     - north
+     - M5
+     - 57.324
+   * - ``ring_out_data[2]``
+     - north
+     - M5
+     - 57.420
+   * - ``ring_out_valid``
+     - north
+     - M5
+     - 57.516
+   * - ``ring_out_data[7]``
+     - north
+     - M5
+     - 57.708
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 57.804
+   * - ``ring_out_write``
+     - north
+     - M5
+     - 57.900
+   * - ``ring_out_done``
+     - north
+     - M5
+     - 58.188
+   * - ``ring_out_data[8,6:3,1:0]``
+     - north
+     - M5
+     - 58.284 to 59.148
+   * - ``ring_out_addr[5]``
+     - north
+     - M5
+     - 59.340
+   * - ``clk_ring``
+     - north
+     - M5
+     - 59.436
+   * - ``ring_out_addr[7:6,4,2:0]``
+     - north
+     - M5
+     - 59.820 to 62.700
+   * - ``ring_out_data[19:16]``
+     - north
+     - M5
+     - 74.892 to 83.052
+   * - ``ring_in_addr[7:5]``
+     - north
+     - M5
+     - 125.676 to 126.348
+   * - ``clk_core``
+     - north
+     - M5
+     - 144.396
+   * - ``ring_in_addr[4:0]``
+     - north
+     - M5
+     - 178.380 to 186.924
+   * - ``ring_in_data[31:0]``
+     - north
+     - M5
+     - 189.996 to 199.116
+   * - ``scan_mode``
+     - south
+     - M5
+     - 51.180
+   * - ``rst_smp_n``
+     - south
+     - M5
+     - 67.884
+   * - ``clk_scan``
+     - south
+     - M5
+     - 72.876
+   * - ``rst_ring_n``
+     - south
+     - M5
+     - 73.644
+   * - ``scan_en``
+     - south
+     - M5
+     - 86.892
+   * - ``scan_in[72,48,24,0]``
+     - south
+     - M5
+     - 86.988 to 87.276
+   * - ``scan_out[72,48,24,0]``
+     - south
+     - M5
+     - 87.372 to 87.660
+   * - ``scan_in[73,49,25,1]``
+     - south
+     - M5
+     - 87.756 to 88.044
+   * - ``scan_out[73,49,25,1]``
+     - south
+     - M5
+     - 88.140 to 88.428
+   * - ``scan_in[74,50,26,2]``
+     - south
+     - M5
+     - 88.524 to 88.812
+   * - ``scan_out[74,50,26,2]``
+     - south
+     - M5
+     - 88.908 to 89.196
+   * - ``scan_in[75,51,27,3]``
+     - south
+     - M5
+     - 89.292 to 89.580
+   * - ``scan_out[75,51,27,3]``
+     - south
+     - M5
+     - 89.676 to 89.964
+   * - ``scan_in[76,52,28,4]``
+     - south
+     - M5
+     - 90.060 to 90.348
+   * - ``scan_out[76,52,28,4]``
+     - south
+     - M5
+     - 90.444 to 90.732
+   * - ``scan_in[77,53,29,5]``
+     - south
+     - M5
+     - 90.828 to 91.116
+   * - ``scan_out[77,53,29,5]``
+     - south
+     - M5
+     - 91.212 to 91.500
+   * - ``scan_in[78,54,30,6]``
+     - south
+     - M5
+     - 91.596 to 91.884
+   * - ``scan_out[78,54,30,6]``
+     - south
+     - M5
+     - 91.980 to 92.268
+   * - ``scan_in[79,55,31,7]``
+     - south
+     - M5
+     - 92.364 to 92.652
+   * - ``scan_out[79,55,31,7]``
+     - south
+     - M5
+     - 92.748 to 93.036
+   * - ``scan_in[80,56,32,8]``
+     - south
+     - M5
+     - 93.132 to 93.420
+   * - ``scan_out[80,56,32,8]``
+     - south
+     - M5
+     - 93.516 to 93.804
+   * - ``scan_in[81,57,33,9]``
+     - south
+     - M5
+     - 93.900 to 94.188
+   * - ``scan_out[81,57,33,9]``
+     - south
+     - M5
+     - 94.284 to 94.572
+   * - ``scan_in[82,58,34,10]``
+     - south
+     - M5
+     - 94.668 to 94.956
+   * - ``scan_out[82,58,34,10]``
+     - south
+     - M5
+     - 95.052 to 95.340
+   * - ``scan_in[83,59,35,11]``
+     - south
+     - M5
+     - 95.436 to 95.724
+   * - ``scan_out[83,59,35,11]``
+     - south
+     - M5
+     - 95.820 to 96.108
+   * - ``scan_in[84,60,36,12]``
+     - south
+     - M5
+     - 96.204 to 96.492
+   * - ``scan_out[84,60,36,12]``
+     - south
+     - M5
+     - 96.588 to 96.876
+   * - ``scan_in[85,61,37,13]``
+     - south
+     - M5
+     - 96.972 to 97.260
+   * - ``scan_out[85,61,37,13]``
+     - south
+     - M5
+     - 97.356 to 97.644
+   * - ``scan_in[86,62,38,14]``
+     - south
+     - M5
+     - 97.740 to 98.028
+   * - ``scan_out[86,62,38,14]``
+     - south
+     - M5
+     - 98.124 to 98.412
+   * - ``scan_in[87,63,39,15]``
+     - south
+     - M5
+     - 98.508 to 98.796
+   * - ``scan_out[87,63,39,15]``
+     - south
+     - M5
+     - 98.892 to 99.180
+   * - ``scan_in[88,64,40,16]``
+     - south
+     - M5
+     - 99.276 to 99.564
+   * - ``scan_out[88,64,40,16]``
+     - south
+     - M5
+     - 99.660 to 99.948
+   * - ``scan_in[89,65,41,17]``
+     - south
+     - M5
+     - 100.044 to 100.332
+   * - ``scan_out[89,65,41,17]``
+     - south
+     - M5
+     - 100.428 to 100.716
+   * - ``scan_in[90,66,42,18]``
+     - south
+     - M5
+     - 100.812 to 101.100
+   * - ``scan_out[90,66,42,18]``
+     - south
+     - M5
+     - 101.196 to 101.484
+   * - ``scan_in[91,67,43,19]``
+     - south
+     - M5
+     - 101.580 to 101.868
+   * - ``scan_out[91,67,43,19]``
+     - south
+     - M5
+     - 101.964 to 102.252
+   * - ``scan_in[92,68,44,20]``
+     - south
+     - M5
+     - 102.348 to 102.636
+   * - ``scan_out[92,68,44,20]``
+     - south
+     - M5
+     - 102.732 to 103.020
+   * - ``scan_in[93,69,45,21]``
+     - south
+     - M5
+     - 103.116 to 103.404
+   * - ``scan_out[93,69,45,21]``
+     - south
+     - M5
+     - 103.500 to 103.788
+   * - ``scan_in[94,70,46,22]``
+     - south
+     - M5
+     - 103.884 to 104.172
+   * - ``scan_out[94,70,46,22]``
+     - south
+     - M5
+     - 104.268 to 104.556
+   * - ``scan_in[95,71,47,23]``
+     - south
+     - M5
+     - 104.652 to 104.940
+   * - ``scan_out[95,71,47,23]``
+     - south
+     - M5
+     - 105.036 to 105.324
+   * - ``rst_core_n``
+     - south
+     - M5
+     - 109.740
+   * - ``scan_in[96]``
+     - south
+     - M5
+     - 168.780
+   * - ``scan_out[96]``
+     - south
+     - M5
+     - 168.876
+   * - ``scan_in[97]``
+     - south
+     - M5
+     - 168.972
+   * - ``scan_out[97]``
+     - south
+     - M5
+     - 169.068
+   * - ``scan_in[98]``
+     - south
+     - M5
+     - 169.164
+   * - ``scan_out[98]``
+     - south
+     - M5
+     - 169.260
+   * - ``scan_in[99]``
+     - south
+     - M5
+     - 169.356
+   * - ``scan_out[99]``
+     - south
+     - M5
+     - 169.452
+   * - ``scan_in[100]``
+     - south
+     - M5
+     - 169.548
+   * - ``scan_out[100]``
+     - south
+     - M5
+     - 169.644
+   * - ``scan_in[101]``
+     - south
+     - M5
+     - 169.740
+   * - ``scan_out[101]``
+     - south
+     - M5
+     - 169.836
+   * - ``scan_in[102]``
+     - south
+     - M5
+     - 169.932
+   * - ``scan_out[102]``
+     - south
+     - M5
+     - 170.028
+   * - ``scan_in[103]``
+     - south
+     - M5
+     - 170.124
+   * - ``scan_out[103]``
+     - south
+     - M5
+     - 170.220
+   * - ``scan_in[104]``
+     - south
+     - M5
+     - 170.316
+   * - ``scan_out[104]``
+     - south
+     - M5
+     - 170.412
+   * - ``scan_in[105]``
+     - south
+     - M5
+     - 170.508
+   * - ``scan_out[105]``
+     - south
+     - M5
+     - 170.604
+   * - ``scan_in[106]``
+     - south
+     - M5
+     - 170.700
+   * - ``scan_out[106]``
+     - south
+     - M5
+     - 170.796
+   * - ``scan_in[107]``
+     - south
+     - M5
+     - 170.892
+   * - ``scan_out[107]``
+     - south
+     - M5
+     - 170.988
+   * - ``scan_in[108]``
+     - south
+     - M5
+     - 171.084
+   * - ``scan_out[108]``
+     - south
+     - M5
+     - 171.180
+   * - ``scan_in[109]``
+     - south
+     - M5
+     - 171.276
+   * - ``scan_out[109]``
+     - south
+     - M5
+     - 171.372
+   * - ``scan_in[110]``
+     - south
+     - M5
+     - 171.468
+   * - ``scan_out[110]``
+     - south
+     - M5
+     - 171.564
+   * - ``scan_in[111]``
+     - south
+     - M5
+     - 171.660
+   * - ``scan_out[111]``
+     - south
+     - M5
+     - 171.756
+   * - ``scan_in[112]``
+     - south
+     - M5
+     - 171.852
+   * - ``scan_out[112]``
+     - south
+     - M5
+     - 171.948
+   * - ``scan_in[113]``
+     - south
+     - M5
+     - 172.044
+   * - ``scan_out[113]``
+     - south
+     - M5
+     - 172.140
+   * - ``scan_in[114]``
+     - south
+     - M5
+     - 172.236
+   * - ``scan_out[114]``
+     - south
+     - M5
+     - 172.332
+   * - ``scan_in[115]``
+     - south
+     - M5
+     - 172.428
+   * - ``scan_out[115]``
+     - south
+     - M5
+     - 172.524
+   * - ``scan_in[116]``
+     - south
+     - M5
+     - 172.620
+   * - ``scan_out[116]``
+     - south
+     - M5
+     - 172.716
+   * - ``scan_in[117]``
+     - south
+     - M5
+     - 172.812
+   * - ``scan_out[117]``
+     - south
+     - M5
+     - 172.908
+   * - ``scan_in[118]``
+     - south
+     - M5
+     - 173.004
+   * - ``scan_out[118]``
+     - south
+     - M5
+     - 173.100
+   * - ``scan_in[119]``
+     - south
+     - M5
+     - 173.196
+   * - ``scan_out[119]``
+     - south
+     - M5
+     - 173.292
+   * - ``scan_in[120]``
+     - south
+     - M5
+     - 173.388
+   * - ``scan_out[120]``
+     - south
+     - M5
+     - 173.484
+   * - ``scan_in[121]``
+     - south
+     - M5
+     - 173.580
+   * - ``scan_out[121]``
+     - south
+     - M5
+     - 173.676
+   * - ``scan_in[122]``
+     - south
+     - M5
+     - 173.772
+   * - ``scan_out[122]``
+     - south
+     - M5
+     - 173.868
+   * - ``scan_in[123]``
+     - south
+     - M5
+     - 173.964
+   * - ``scan_out[123]``
+     - south
+     - M5
+     - 174.060
+   * - ``scan_in[124]``
+     - south
+     - M5
+     - 174.156
+   * - ``scan_out[124]``
+     - south
+     - M5
+     - 174.252
+   * - ``scan_in[125]``
+     - south
+     - M5
+     - 174.348
+   * - ``scan_out[125]``
+     - south
+     - M5
+     - 174.444
+   * - ``scan_in[126]``
+     - south
+     - M5
+     - 174.540
+   * - ``scan_out[126]``
+     - south
+     - M5
+     - 174.636
+   * - ``scan_in[127]``
+     - south
+     - M5
+     - 174.732
+   * - ``scan_out[127]``
+     - south
+     - M5
+     - 174.828
+   * - ``scan_in[128]``
+     - south
+     - M5
+     - 174.924
+   * - ``scan_out[128]``
+     - south
+     - M5
+     - 175.020
+   * - ``scan_in[129]``
+     - south
+     - M5
+     - 175.116
+   * - ``scan_out[129]``
+     - south
+     - M5
+     - 175.212
+   * - ``scan_in[130]``
+     - south
+     - M5
+     - 175.308
+   * - ``scan_out[130]``
+     - south
+     - M5
+     - 175.404
+   * - ``scan_in[131]``
+     - south
+     - M5
+     - 175.500
+   * - ``scan_out[131]``
+     - south
+     - M5
+     - 175.596
+   * - ``scan_in[132]``
+     - south
+     - M5
+     - 175.692
+   * - ``scan_out[132]``
+     - south
+     - M5
+     - 175.788
+   * - ``scan_in[133]``
+     - south
+     - M5
+     - 175.884
+   * - ``scan_out[133]``
+     - south
+     - M5
+     - 175.980
+   * - ``scan_in[134]``
+     - south
+     - M5
+     - 176.076
+   * - ``scan_out[134]``
+     - south
+     - M5
+     - 176.172
+   * - ``scan_in[135]``
+     - south
+     - M5
+     - 176.268
+   * - ``scan_out[135]``
+     - south
+     - M5
+     - 176.364
+   * - ``rst_eth_n``
+     - south
+     - M5
+     - 228.684
+
+.. pin order of iqc_top ends
+
+.. pin order of iqc_lane begins (generated by scripts/pin_order.py from build/iqc_lane/final.def; do not edit)
+
+``iqc_lane`` has 366 signal pins on a die of 132.354 um by 67.500 um. The
+table below is generated by ``scripts/pin_order.py`` from
+``build/iqc_lane/final.def``. A position is the pin centre's distance from the
+die's lower-left corner, y on the west and east edges and x on the north and
+south edges, and rows run along each edge in rising position. Bits of one bus
+that lie next to each other on one edge and layer are grouped into one row,
+with the positions of the first and last of them. The order of the bits inside
+a group is in the DEF. Supply pins are left out.
+
+.. list-table:: ``iqc_lane`` pin order (generated by ``scripts/pin_order.py``)
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - position (um)
+   * - ``smp_tdata[31:0]``
+     - west
+     - M4
+     - 2.028 to 18.828
+   * - ``smp_tuser[3:0]``
+     - west
+     - M4
+     - 21.612 to 21.996
+   * - ``smp_tvalid``
+     - west
+     - M4
+     - 24.588
+   * - ``smp_active``
+     - west
+     - M4
+     - 27.276
+   * - ``clk_smp``
+     - west
+     - M4
+     - 30.828
+   * - ``clk_sel_b``
+     - west
+     - M4
+     - 30.924
+   * - ``fifo_word0[27]``
+     - east
+     - M4
+     - 2.124
+   * - ``fifo_step[3]``
+     - east
+     - M4
+     - 2.220
+   * - ``fifo_word0[54,25]``
+     - east
+     - M4
+     - 2.316 to 2.412
+   * - ``fifo_word1[43:42,38,27:26]``
+     - east
+     - M4
+     - 2.508 to 2.892
+   * - ``fifo_word0[58]``
+     - east
+     - M4
+     - 2.988
+   * - ``fifo_word1[2]``
+     - east
+     - M4
+     - 3.084
+   * - ``fifo_coef_id[0]``
+     - east
+     - M4
+     - 3.180
+   * - ``fifo_word0[18]``
+     - east
+     - M4
+     - 3.276
+   * - ``fifo_word1[22,10]``
+     - east
+     - M4
+     - 3.372 to 3.468
+   * - ``fifo_step[2]``
+     - east
+     - M4
+     - 3.564
+   * - ``fifo_word1[9]``
+     - east
+     - M4
+     - 3.660
+   * - ``fifo_word0[22]``
+     - east
+     - M4
+     - 3.756
+   * - ``fifo_word1[0]``
+     - east
+     - M4
+     - 3.948
+   * - ``fifo_step[0]``
+     - east
+     - M4
+     - 4.812
+   * - ``fifo_word1[6]``
+     - east
+     - M4
+     - 5.484
+   * - ``fifo_coef_id[2]``
+     - east
+     - M4
+     - 5.580
+   * - ``fifo_word0[43,41,9]``
+     - east
+     - M4
+     - 5.676 to 5.868
+   * - ``fifo_word1[29,1]``
+     - east
+     - M4
+     - 5.964 to 6.252
+   * - ``fifo_coef_id[1]``
+     - east
+     - M4
+     - 6.348
+   * - ``fifo_word0[11]``
+     - east
+     - M4
+     - 6.444
+   * - ``fifo_word1[59,50]``
+     - east
+     - M4
+     - 6.828 to 6.924
+   * - ``fifo_word0[42,38,2]``
+     - east
+     - M4
+     - 7.020 to 7.212
+   * - ``fifo_step[1]``
+     - east
+     - M4
+     - 7.692
+   * - ``fifo_word1[54,41,18,11]``
+     - east
+     - M4
+     - 7.788 to 8.844
+   * - ``fifo_word0[34,10,6]``
+     - east
+     - M4
+     - 8.940 to 9.612
+   * - ``fifo_word1[61,34]``
+     - east
+     - M4
+     - 10.188 to 10.476
+   * - ``fifo_word0[61,29,21]``
+     - east
+     - M4
+     - 10.956 to 12.204
+   * - ``fifo_word1[21]``
+     - east
+     - M4
+     - 12.396
+   * - ``fifo_word0[53]``
+     - east
+     - M4
+     - 12.876
+   * - ``fifo_word1[57]``
+     - east
+     - M4
+     - 13.644
+   * - ``fifo_word0[59]``
+     - east
+     - M4
+     - 13.740
+   * - ``fifo_word1[53]``
+     - east
+     - M4
+     - 14.220
+   * - ``fifo_word0[57,50]``
+     - east
+     - M4
+     - 14.604 to 14.700
+   * - ``fifo_word1[25]``
+     - east
+     - M4
+     - 15.084
+   * - ``fifo_word0[26,1]``
+     - east
+     - M4
+     - 15.852 to 16.332
+   * - ``fifo_word1[33]``
+     - east
+     - M4
+     - 17.004
+   * - ``fifo_word0[45,33]``
+     - east
+     - M4
+     - 17.100 to 17.484
+   * - ``fifo_word1[45,13]``
+     - east
+     - M4
+     - 18.252 to 18.828
+   * - ``fifo_word0[37,13,5]``
+     - east
+     - M4
+     - 19.020 to 19.980
+   * - ``fifo_word1[49,37,17,5]``
+     - east
+     - M4
+     - 20.652 to 21.804
+   * - ``fifo_word0[49,17]``
+     - east
+     - M4
+     - 22.380 to 22.956
+   * - ``fifo_word1[58,47,15]``
+     - east
+     - M4
+     - 23.052 to 24.300
+   * - ``fifo_word0[15]``
+     - east
+     - M4
+     - 24.396
+   * - ``fifo_word1[39]``
+     - east
+     - M4
+     - 24.684
+   * - ``fifo_word0[47,39]``
+     - east
+     - M4
+     - 25.068 to 25.836
+   * - ``fifo_word1[35]``
+     - east
+     - M4
+     - 26.316
+   * - ``fifo_pop``
+     - east
+     - M4
+     - 26.604
+   * - ``fifo_restart``
+     - east
+     - M4
+     - 26.700
+   * - ``fifo_valid``
+     - east
+     - M4
+     - 26.796
+   * - ``fifo_word1[7]``
+     - east
+     - M4
+     - 26.892
+   * - ``fifo_word0[35]``
+     - east
+     - M4
+     - 27.084
+   * - ``core_active``
+     - east
+     - M4
+     - 27.180
+   * - ``fifo_word0[55,31,7,3]``
+     - east
+     - M4
+     - 27.468 to 28.812
+   * - ``fifo_word1[31]``
+     - east
+     - M4
+     - 29.292
+   * - ``clk_core``
+     - east
+     - M4
+     - 29.388
+   * - ``fifo_word1[3]``
+     - east
+     - M4
+     - 29.484
+   * - ``fifo_seq[0]``
+     - east
+     - M4
+     - 29.964
+   * - ``fifo_word1[23]``
+     - east
+     - M4
+     - 30.252
+   * - ``fifo_word0[23]``
+     - east
+     - M4
+     - 30.540
+   * - ``fifo_word1[55]``
+     - east
+     - M4
+     - 30.924
+   * - ``fifo_seq[1]``
+     - east
+     - M4
+     - 31.308
+   * - ``fifo_word0[51,19]``
+     - east
+     - M4
+     - 31.404 to 31.788
+   * - ``fifo_word1[51,19]``
+     - east
+     - M4
+     - 32.172 to 32.748
+   * - ``fifo_bad``
+     - east
+     - M4
+     - 32.844
+   * - ``fifo_close``
+     - east
+     - M4
+     - 33.228
+   * - ``fifo_word1[63,56]``
+     - east
+     - M4
+     - 33.324 to 33.420
+   * - ``fifo_urgent``
+     - east
+     - M4
+     - 33.612
+   * - ``fifo_word0[63,40,24]``
+     - east
+     - M4
+     - 33.996 to 34.764
+   * - ``fifo_axc[3]``
+     - east
+     - M4
+     - 35.244
+   * - ``fifo_word1[24]``
+     - east
+     - M4
+     - 35.436
+   * - ``fifo_word0[28]``
+     - east
+     - M4
+     - 35.532
+   * - ``fifo_axc[2:1]``
+     - east
+     - M4
+     - 35.628 to 36.396
+   * - ``fifo_word1[28]``
+     - east
+     - M4
+     - 36.492
+   * - ``fifo_word0[60]``
+     - east
+     - M4
+     - 36.588
+   * - ``fifo_word1[40]``
+     - east
+     - M4
+     - 36.972
+   * - ``fifo_word0[44]``
+     - east
+     - M4
+     - 37.740
+   * - ``fifo_word1[60,44]``
+     - east
+     - M4
+     - 37.836 to 38.220
+   * - ``fifo_word0[48,12]``
+     - east
+     - M4
+     - 38.892 to 39.564
+   * - ``fifo_word1[48,12]``
+     - east
+     - M4
+     - 39.756 to 40.428
+   * - ``fifo_word0[52]``
+     - east
+     - M4
+     - 40.908
+   * - ``fifo_word1[52]``
+     - east
+     - M4
+     - 41.100
+   * - ``fifo_word0[4]``
+     - east
+     - M4
+     - 41.196
+   * - ``fifo_table``
+     - east
+     - M4
+     - 41.388
+   * - ``fifo_word0[16,0]``
+     - east
+     - M4
+     - 42.444 to 42.732
+   * - ``fifo_word1[16,4]``
+     - east
+     - M4
+     - 42.828 to 43.500
+   * - ``fifo_word0[62,36,32,20,8]``
+     - east
+     - M4
+     - 43.788 to 45.708
+   * - ``fifo_word1[62,46,36,32,30,20]``
+     - east
+     - M4
+     - 46.380 to 48.204
+   * - ``fifo_word0[46,14]``
+     - east
+     - M4
+     - 48.300 to 48.876
+   * - ``fifo_word1[14,8]``
+     - east
+     - M4
+     - 49.644 to 50.028
+   * - ``fifo_word0[30]``
+     - east
+     - M4
+     - 50.604
+   * - ``fifo_axc[0]``
+     - east
+     - M4
+     - 50.796
+   * - ``fifo_words[1]``
+     - east
+     - M4
+     - 51.276
+   * - ``fifo_index[2]``
+     - east
+     - M4
+     - 51.948
+   * - ``fifo_first[13]``
+     - east
+     - M4
+     - 53.676
+   * - ``fifo_index[1]``
+     - east
+     - M4
+     - 54.348
+   * - ``fifo_word0[56]``
+     - east
+     - M4
+     - 54.636
+   * - ``fifo_first[12:11]``
+     - east
+     - M4
+     - 54.924 to 55.884
+   * - ``fifo_samples[4,2:1]``
+     - east
+     - M4
+     - 56.364 to 57.804
+   * - ``fifo_first[15:14,8]``
+     - east
+     - M4
+     - 58.092 to 59.820
+   * - ``fifo_index[3]``
+     - east
+     - M4
+     - 59.916
+   * - ``fifo_first[10]``
+     - east
+     - M4
+     - 60.492
+   * - ``fifo_index[4,0]``
+     - east
+     - M4
+     - 60.588 to 60.780
+   * - ``fifo_first[1]``
+     - east
+     - M4
+     - 60.876
+   * - ``fifo_words[0]``
+     - east
+     - M4
+     - 60.972
+   * - ``fifo_first[6:5,0]``
+     - east
+     - M4
+     - 61.068 to 61.260
+   * - ``fifo_samples[6]``
+     - east
+     - M4
+     - 61.356
+   * - ``fifo_first[9,3]``
+     - east
+     - M4
+     - 61.452 to 61.548
+   * - ``fifo_samples[0]``
+     - east
+     - M4
+     - 61.644
+   * - ``fifo_first[4]``
+     - east
+     - M4
+     - 61.740
+   * - ``fifo_samples[7,5,3]``
+     - east
+     - M4
+     - 61.836 to 62.028
+   * - ``fifo_first[7,2]``
+     - east
+     - M4
+     - 62.124 to 62.220
+   * - ``ring_in_data[31:20,15,3:1]``
+     - north
+     - M5
+     - 21.708 to 37.740
+   * - ``ring_in_addr[3:2]``
+     - north
+     - M5
+     - 39.660 to 41.100
+   * - ``ring_in_data[5,0]``
+     - north
+     - M5
+     - 41.196 to 41.964
+   * - ``clk_ring``
+     - north
+     - M5
+     - 42.060
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 42.540
+   * - ``ring_in_hop[2:0]``
+     - north
+     - M5
+     - 42.636 to 42.828
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 42.924
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 43.308
+   * - ``ring_in_data[18,12]``
+     - north
+     - M5
+     - 43.884 to 44.172
+   * - ``ring_in_addr[5]``
+     - north
+     - M5
+     - 44.460
+   * - ``ring_in_data[17]``
+     - north
+     - M5
+     - 44.556
+   * - ``ring_in_addr[7:6,4,0]``
+     - north
+     - M5
+     - 45.132 to 45.420
+   * - ``ring_in_data[16,9,6]``
+     - north
+     - M5
+     - 45.612 to 46.764
+   * - ``ring_in_addr[1]``
+     - north
+     - M5
+     - 47.244
+   * - ``ring_in_data[19,14:13,11:10,8:7,4]``
+     - north
+     - M5
+     - 49.548 to 57.900
+   * - ``scan_en``
+     - south
+     - M5
+     - 2.028
+   * - ``ring_out_data[31:20,15]``
+     - south
+     - M5
+     - 20.844 to 38.316
+   * - ``ring_out_addr[3]``
+     - south
+     - M5
+     - 39.660
+   * - ``ring_out_data[14:12]``
+     - south
+     - M5
+     - 42.156 to 42.540
+   * - ``ring_out_valid``
+     - south
+     - M5
+     - 43.020
+   * - ``ring_out_hop[2]``
+     - south
+     - M5
+     - 43.212
+   * - ``ring_out_data[11]``
+     - south
+     - M5
+     - 43.404
+   * - ``ring_out_hop[0]``
+     - south
+     - M5
+     - 43.788
+   * - ``ring_out_data[10:9]``
+     - south
+     - M5
+     - 43.884 to 43.980
+   * - ``ring_out_hop[1]``
+     - south
+     - M5
+     - 44.076
+   * - ``ring_out_data[7,2]``
+     - south
+     - M5
+     - 44.172 to 44.268
+   * - ``ring_out_write``
+     - south
+     - M5
+     - 44.460
+   * - ``ring_out_data[1]``
+     - south
+     - M5
+     - 44.748
+   * - ``ring_out_done``
+     - south
+     - M5
+     - 44.844
+   * - ``ring_out_data[8,6:3,0]``
+     - south
+     - M5
+     - 44.940 to 45.708
+   * - ``ring_out_addr[7:4,2:0]``
+     - south
+     - M5
+     - 45.900 to 49.644
+   * - ``rst_ring_n``
+     - south
+     - M5
+     - 61.548
+   * - ``ring_out_data[19:17]``
+     - south
+     - M5
+     - 61.932 to 66.924
+   * - ``rst_smp_n``
+     - south
+     - M5
+     - 69.516
+   * - ``ring_out_data[16]``
+     - south
+     - M5
+     - 70.092
+   * - ``scan_in[0]``
+     - south
+     - M5
+     - 81.804
+   * - ``scan_out[0]``
+     - south
+     - M5
+     - 81.900
+   * - ``scan_in[1]``
+     - south
+     - M5
+     - 81.996
+   * - ``scan_out[1]``
+     - south
+     - M5
+     - 82.092
+   * - ``scan_in[2]``
+     - south
+     - M5
+     - 82.188
+   * - ``scan_out[2]``
+     - south
+     - M5
+     - 82.284
+   * - ``scan_in[3]``
+     - south
+     - M5
+     - 82.380
+   * - ``scan_out[3]``
+     - south
+     - M5
+     - 82.476
+   * - ``scan_in[4]``
+     - south
+     - M5
+     - 82.572
+   * - ``scan_out[4]``
+     - south
+     - M5
+     - 82.668
+   * - ``scan_in[5]``
+     - south
+     - M5
+     - 82.764
+   * - ``scan_out[5]``
+     - south
+     - M5
+     - 82.860
+   * - ``scan_in[6]``
+     - south
+     - M5
+     - 82.956
+   * - ``scan_out[6]``
+     - south
+     - M5
+     - 83.052
+   * - ``scan_in[7]``
+     - south
+     - M5
+     - 83.148
+   * - ``scan_out[7]``
+     - south
+     - M5
+     - 83.244
+   * - ``scan_in[8]``
+     - south
+     - M5
+     - 83.340
+   * - ``scan_out[8]``
+     - south
+     - M5
+     - 83.436
+   * - ``scan_in[9]``
+     - south
+     - M5
+     - 83.532
+   * - ``scan_out[9]``
+     - south
+     - M5
+     - 83.628
+   * - ``scan_in[10]``
+     - south
+     - M5
+     - 83.724
+   * - ``scan_out[10]``
+     - south
+     - M5
+     - 83.820
+   * - ``scan_in[11]``
+     - south
+     - M5
+     - 83.916
+   * - ``scan_out[11]``
+     - south
+     - M5
+     - 84.012
+   * - ``scan_in[12]``
+     - south
+     - M5
+     - 84.108
+   * - ``scan_out[12]``
+     - south
+     - M5
+     - 84.204
+   * - ``scan_in[13]``
+     - south
+     - M5
+     - 84.300
+   * - ``scan_out[13]``
+     - south
+     - M5
+     - 84.396
+   * - ``scan_in[14]``
+     - south
+     - M5
+     - 84.492
+   * - ``scan_out[14]``
+     - south
+     - M5
+     - 84.588
+   * - ``scan_in[15]``
+     - south
+     - M5
+     - 84.684
+   * - ``scan_out[15]``
+     - south
+     - M5
+     - 84.780
+   * - ``scan_in[16]``
+     - south
+     - M5
+     - 84.876
+   * - ``scan_out[16]``
+     - south
+     - M5
+     - 84.972
+   * - ``scan_in[17]``
+     - south
+     - M5
+     - 85.068
+   * - ``scan_out[17]``
+     - south
+     - M5
+     - 85.164
+   * - ``scan_in[18]``
+     - south
+     - M5
+     - 85.260
+   * - ``scan_out[18]``
+     - south
+     - M5
+     - 85.356
+   * - ``scan_in[19]``
+     - south
+     - M5
+     - 85.452
+   * - ``scan_out[19]``
+     - south
+     - M5
+     - 85.548
+   * - ``scan_in[20]``
+     - south
+     - M5
+     - 85.644
+   * - ``scan_out[20]``
+     - south
+     - M5
+     - 85.740
+   * - ``scan_in[21]``
+     - south
+     - M5
+     - 85.836
+   * - ``scan_out[21]``
+     - south
+     - M5
+     - 85.932
+   * - ``scan_in[22]``
+     - south
+     - M5
+     - 86.028
+   * - ``scan_out[22]``
+     - south
+     - M5
+     - 86.124
+   * - ``scan_in[23]``
+     - south
+     - M5
+     - 86.220
+   * - ``scan_out[23]``
+     - south
+     - M5
+     - 86.316
+   * - ``rst_core_n``
+     - south
+     - M5
+     - 88.620
+
+.. pin order of iqc_lane ends
