@@ -8,10 +8,12 @@ CHECK_SDC_FILES  = constraints/iqc_top_mode_a.sdc constraints/iqc_top_mode_b.sdc
 
 # SYNTHESIS
 SYNTH_EFFORT     = medium
-# Mapped for area, the top holds 43,666 cells against 46,353 balanced, below
-# the bar of 45,000 synthesized cells. Its worst slack before placement is
-# the same either way.
-SYNTH_GOAL       = area
+# Balanced, as for the lane. Asked for area, synthesis also builds the
+# balanced netlist and keeps it, because the area mapping rates 0.2% larger,
+# so both goals give the same 43,883 cells: the same timing (+48.9 ps at
+# global route), standard-cell power (43.6 mW at TT) and area (55.8%). The
+# cells stand at half the bar of 88,000, so size asks for no area mapping.
+SYNTH_GOAL       = balanced
 
 # FLOORPLAN
 # Utilization counts the lanes and memories with the cells.
