@@ -203,7 +203,8 @@ registers and is left at its own latency, because its gated read side comes
 about 70 ps behind its mean and would pass the budget if the whole tree
 were delayed to the core's. The sample trees pass two gates and a mux in
 each clock unit, so each sample gate drives its lane's ``clk_smp`` pin and
-the sample input registers beside it through a single buffer. The top's
+the sample input registers beside it through two buffers, each at the centre
+of its half of the loads. The top's
 sample registers then take the clock about 180 ps before the lane's
 registers, which sit behind the lane's own tree. They only launch into the
 lane, over a short path, so the lane captures later and hold gains what
@@ -212,7 +213,22 @@ level and 100 ps for ``clk_core`` across levels, measured on the flat
 design. The clock units' own flops cannot be delayed, because they must
 change the select inside a low phase, and they stay on their gates' clock
 nets. They are the only early registers of the sample domains and are left
-out of the skew.
+out of the skew. Where one tree buffer drives the gates of several units, as
+the tree builder does for the four leg gates of a sample clock, each such
+gate and its unit's flops hang on a buffer of their own beside the gate, so
+that the shared net does not run along the strip to reach them. Each memory's
+clock pin has a buffer of its own beside it, driven from the same net as the
+nearest leaf buffer of the memory's domain.
+
+In shift, the test clock reaches the five scan muxes over a tree of its own,
+a chain of buffers from the ``clk_scan`` pin to each mux, every chain with
+the same number of stages, and then takes the functional trees behind the
+muxes. The shift insertion delay is at most 1.0 ns at SS: the 590 ps of the
+functional budget behind the muxes and 410 ps for the test clock's tree. The
+shift port budgets count from the mean arrival, so insertion does not eat
+them. The bound keeps the scan outputs' change in the first tenth of the
+10 ns shift period at every corner and limits the derated, unshared part of
+the shift clock paths.
 
 Port timing
 ~~~~~~~~~~~
@@ -1126,6 +1142,9 @@ Budgets
    * - insertion delay
      - 590 ps (300 top, 260 lane, 30 reserve)
      - project script
+   * - shift insertion delay, from ``clk_scan``
+     - 1.0 ns at SS
+     - project script, flat
    * - skew
      - 80 ps per domain within a level, 100 ps for ``clk_core`` across
        levels

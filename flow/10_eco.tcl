@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scenes.tcl
 source flow/stage_report.tcl
+source flow/clock_tree.tcl
 set started [clock seconds]
 
 load_scenes 10_route
@@ -22,11 +23,14 @@ proc worst {delay} {
 }
 set hold_before [worst min]
 set setup_before [worst max]
+set slew_before [worst_clock_slew]
 set summary [open $reports/10_eco.rpt w]
-puts $summary [format "before         setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts $summary [format "before         setup %.1f ps, hold %.1f ps, clock slew %.1f ps" \
+  $setup_before $hold_before $slew_before]
 
 # The routed layout is kept as it is when nothing fails.
-if {$hold_before >= $::env(ECO_HOLD_MARGIN) && $setup_before >= 0} {
+if {$hold_before >= $::env(ECO_HOLD_MARGIN) && $setup_before >= 0
+    && $slew_before <= [env_or CTS_MAX_SLEW 1e9]} {
   puts $summary "no repair"
   close $summary
   foreach kind {odb def} {
@@ -44,6 +48,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+repair_clock_slew extracted
 repair_timing -setup -setup_margin 0 -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 set changed {}
@@ -101,8 +106,8 @@ if {[file exists $reports/10_eco_drc.rpt]} {
 save_stage 10_eco
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-puts $summary [format "after          setup %.1f ps, hold %.1f ps" \
-  [worst max] [worst min]]
+puts $summary [format "after          setup %.1f ps, hold %.1f ps, clock slew %.1f ps" \
+  [worst max] [worst min] [worst_clock_slew]]
 puts $summary [format "drc            %d violations after detailed routing" $violations]
 close $summary
 report_stage 10_eco_timing extracted $started

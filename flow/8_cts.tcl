@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scenes.tcl
 source flow/stage_report.tcl
+source flow/clock_tree.tcl
 set started [clock seconds]
 
 load_scenes 7_stitch
@@ -8,6 +9,20 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# REGIONS
+# The regions kept each lane's strip cells and the ring node in place
+# through placement. The tree builder and the legalizer keep every cell that
+# is not a member out of them, so the sample branches' buffers and the ring
+# tree's leaves stood at the regions' edges, up to 70 um from their loads.
+# Placed as they are, the members need the regions no longer.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # PORTS AND DESIGN RULES
 # Every switching port gets a buffer of its own. The shift enable is held by
@@ -36,6 +51,14 @@ foreach spec [env_or CTS_MACRO_CLOCK_PINS ""] {
   }
 }
 
+proc common_prefix {first second} {
+  set length 0
+  while {$length < [string length $first] && [string index $first $length] eq [string index $second $length]} {
+    incr length
+  }
+  return $length
+}
+
 # CLOCK UNIT REGISTERS
 # The registers that drive a clock gate's enable stay on the gate's own clock
 # net. Left in the tree they would be balanced to the lanes behind the gate
@@ -50,10 +73,18 @@ foreach pattern [env_or CTS_LOCAL_CELLS ""] {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
+    # Several units' gates share a clock port, so the register goes to the
+    # gate whose name shares the most with its own.
     set gate_pin ""
+    set shared -1
     foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set gate_pin $iterm
+      set gate [$iterm getInst]
+      if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set length [common_prefix [$inst getName] [$gate getName]]
+        if {$length > $shared} {
+          set shared $length
+          set gate_pin $iterm
+        }
       }
     }
     if {$gate_pin eq ""} {
@@ -135,27 +166,43 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# Each macro clock pin gets a buffer of its own beside it, a copy of the
+# nearest leaf's driver on the same input net. Hung on the leaf itself, three
+# register files stretched one Ethernet leaf over 92 um (128 ps of slew).
 proc attach_to_tree {iterm name} {
-  set net [[ord::get_db_block] findNet $name]
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest $net
+  set nearest ""
   set best -1
   foreach leaf [tree_leaves $net] {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
-      set nearest $leaf
+      set nearest [$driver getInst]
     }
   }
-  $iterm connect $nearest
-  return [$nearest getName]
+  if {$nearest eq ""} {
+    $iterm connect $net
+    return $name
+  }
+  set label [string map {. _ / _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${label}_clock_buffer]
+  set output [odb::dbNet_create $block ${label}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return "[[[$nearest findITerm A] getNet] getName] beside [$nearest getName]"
 }
 
 # CLOCK TREE
@@ -170,11 +217,142 @@ foreach corner {slow fast} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) {*}[env_or CTS_ARGS ""]
 detailed_placement
+
 foreach iterm $test_loads {
   $iterm connect $test_net
 }
+
+# TEST CLOCK TREE
+# The test clock gets a tree of its own to the scan muxes: a chain of
+# buffers to each mux, every chain with the same number of stages along its
+# path from the pin, so that the chains come out nearly equal. A stage
+# spans at most 80 um. Left to repair as data, the net reached the muxes
+# after about 0.96 ns at SS. The buffers that repair put on it before the
+# tree are taken out first.
+set mux_pins {}
+foreach name [env_or SCAN_MUX_PINS ""] {
+  lassign [split $name /] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "no scan mux pin $name"
+  }
+  lappend mux_pins [$inst findITerm $pin_name]
+}
+if {[llength $mux_pins] > 0} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach iterm $mux_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pending [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  set removed 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq $test_net || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lappend pending [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set port_box [[$block findBTerm $::env(SCAN_TEST_CLOCK)] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set step [dbu 80]
+  set longest 0
+  foreach iterm $mux_pins {
+    set box [$iterm getBBox]
+    set length [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+    set longest [expr {max($longest, $length)}]
+  }
+  set stages [expr {max(1, int(ceil(double($longest) / $step)))}]
+  set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  foreach iterm $mux_pins {
+    set box [$iterm getBBox]
+    set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set rise [expr {abs($load_y - $port_y)}]
+    set length [expr {$rise + abs($load_x - $port_x)}]
+    set label [string map {. _ / _} [[$iterm getInst] getName]]_test
+    set net $test_net
+    # Each stage stands on the path that runs from the pin up, then across.
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set along [expr {double($length) * $stage / $stages}]
+      if {$along <= $rise} {
+        set x $port_x
+        set y [expr {$port_y + ($load_y > $port_y ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$port_x + ($load_x > $port_x ? 1 : -1) * ($along - $rise)}]
+        set y $load_y
+      }
+      set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer$stage]
+      set output [odb::dbNet_create $block ${label}_clock$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    $iterm connect $net
+  }
+  puts "test clock: $removed repair buffers taken out, [llength $mux_pins] scan muxes behind $stages stages each"
+}
+
 foreach {clock_pin gate_pin} $local_sinks {
   $clock_pin connect [$gate_pin getNet]
+}
+
+# A gate that shares its clock net with other units' gates gets a buffer
+# of its own beside it, which drives the gate and its unit's registers. The
+# tree builder hung the four leg gates of one sample clock on one buffer,
+# and with the units' registers that net ran 150 um along the strip (94 ps
+# of slew at TT in run r10).
+set unit_pins {}
+foreach {clock_pin gate_pin} $local_sinks {
+  dict lappend unit_pins [[$gate_pin getInst] getName] $clock_pin
+}
+set block [ord::get_db_block]
+dict for {gate unit_registers} $unit_pins {
+  set gate_pin [[$block findInst $gate] findITerm CLK]
+  set net [$gate_pin getNet]
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && $iterm ne $gate_pin && $iterm ni $unit_registers} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    continue
+  }
+  set name [string map {. _} $gate]_unit
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm [concat [list $gate_pin] $unit_registers] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[[$block findInst $gate] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "$gate: [llength $unit_registers] registers and the gate behind $name"
 }
 foreach {iterm name} $detached {
   set leaf [attach_to_tree $iterm $name]
@@ -205,25 +383,36 @@ foreach {gate root loads} $branches {
       $iterm disconnect
     }
   }
-  set x 0
-  set y 0
-  foreach iterm $loads {
+  # The loads are split by height over CTS_BRANCH_SPLIT buffers, each at
+  # the centre of its share.
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {
     set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $iterm
+  }]]
+  set count [env_or CTS_BRANCH_SPLIT 1]
+  set base [string map {. _} $gate]_branch
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * [llength $sorted] / $count}]
+    set last [expr {($part + 1) * [llength $sorted] / $count - 1}]
+    set share [lrange $sorted $first $last]
+    set name [expr {$count == 1 ? $base : "$base$part"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)] $name]
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach entry $share {
+      lassign $entry load_y load_x iterm
+      $iterm connect $branch
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $buffer setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
+    $buffer setPlacementStatus PLACED
+    puts "$gate: [llength $share] loads behind $name"
   }
-  set name [string map {. _} $gate]_branch
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)] $name]
-  set branch [odb::dbNet_create $block ${name}_clock]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $loads {
-    $iterm connect $branch
-  }
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  puts "$gate: [llength $loads] loads behind $name"
   if {[env_or CTS_BRANCH_GATE ""] ne ""} {
     [$block findInst $gate] swapMaster [[ord::get_db] findMaster $::env(CTS_BRANCH_GATE)]
   }
@@ -234,39 +423,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK SLEW
-# The tree builder sized some leaves for fewer loads than they drive once
-# the clock units' registers are back on them, and left long leaf wires on
-# the sparse trees. Every buffer that drives register clock pins slower
-# than CTS_MAX_SLEW at SS is made stronger, step by step.
-set slew_sizes [env_or CTS_SLEW_SIZES ""]
-set resized 0
-foreach round [expr {[llength $slew_sizes] ? {1 2 3} : {}}] {
-  set drivers {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $::env(CTS_MAX_SLEW)} {
-      set net [get_nets -of_objects $pin]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-  }
-  set changed 0
-  foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
-    set size [lsearch $slew_sizes [[$inst getMaster] getName]]
-    if {$size >= 0 && $size < [llength $slew_sizes] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $slew_sizes [expr {$size + 1}]]]
-      incr changed
-    }
-  }
-  if {$changed == 0} {
-    break
-  }
-  incr resized $changed
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "$resized clock buffers made stronger for slew"
+repair_clock_slew placement
+detailed_placement
+estimate_parasitics -placement
 
 # TREE BALANCE
 # In shift the clock pins carry one clock, so the paths between the
@@ -279,9 +438,27 @@ proc mean_latency {clock} {
 }
 set balanced [env_or CTS_BALANCE_CLOCKS $::env(SCAN_CLOCKS)]
 set target [tcl::mathfunc::max {*}[lmap clock $balanced {mean_latency $clock}]]
+# A delay buffer that takes the mean further past the target than it stood
+# short of it is taken out again. The ring tree overshot by 21 ps without this.
+proc remove_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
 foreach clock $balanced {
   set added 0
-  while {[mean_latency $clock] < $target - $::env(CTS_BALANCE_TOLERANCE)} {
+  set before [mean_latency $clock]
+  while {$before < $target - $::env(CTS_BALANCE_TOLERANCE)} {
     if {[incr added] > 20} {
       error "$clock needs over 20 delay buffers to reach $target ps"
     }
@@ -289,6 +466,14 @@ foreach clock $balanced {
     insert_buffer -net $root -buffer_cell $::env(CTS_DELAY_BUFFER) \
       -buffer_name ${clock}_delay -net_name ${clock}_delay
     estimate_parasitics -placement
+    set after [mean_latency $clock]
+    if {$after - $target > $target - $before} {
+      remove_buffer [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets $root] -filter "direction == input"]]]
+      incr added -1
+      break
+    }
+    set before $after
   }
   puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f" \
     $clock $added [mean_latency $clock] $target]
@@ -349,11 +534,19 @@ dict for {name entry} [block_clock_pins $main_scene [env_or MACRO_LIB_FILES ""]]
   set pin [get_pins $name]
   set label [string map {/ _} $name]
   while {$at + $latency < $target - $::env(CTS_BALANCE_TOLERANCE) && $added < 20} {
+    set before [expr {$at + $latency}]
     insert_buffer -load_pins $pin -buffer_cell $::env(CTS_DELAY_BUFFER) \
       -buffer_name ${label}_delay -net_name ${label}_delay
     incr added
     estimate_parasitics -placement
     lassign [dict get [block_clock_pins $main_scene [env_or MACRO_LIB_FILES ""]] $name] clock at slew latency
+    if {$at + $latency - $target > $target - $before} {
+      remove_buffer [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      incr added -1
+      lassign [dict get [block_clock_pins $main_scene [env_or MACRO_LIB_FILES ""]] $name] clock at slew latency
+      break
+    }
   }
   puts [format "%s: %d delay buffers, registers at %.1f ps (pin %.1f, view %.1f) against %.1f" \
     $name $added [expr {$at + $latency}] $at $latency $target]
@@ -369,10 +562,9 @@ estimate_parasitics -placement
 repair_design
 
 # TEST CLOCK AT THE SCAN MUXES
-# The test clock reaches the scan muxes over a net that repair buffers as
-# data, so it arrived at the core's mux 0.58 ns after the sample muxes, and
-# the registers at the shift ports spread past their limit. The earlier
-# muxes get delay buffers ahead of their test clock input.
+# The chains to the scan muxes differ in their wires, and the registers at
+# the shift ports must arrive within their limit. The earlier muxes get delay
+# buffers ahead of their test clock input.
 set shift_scene [lindex [lsearch -all -inline [scene_names slow] shift*] 0]
 if {$shift_scene ne "" && [env_or SCAN_MUX_PINS ""] ne ""} {
   set arrivals {}
@@ -396,7 +588,7 @@ if {$shift_scene ne "" && [env_or SCAN_MUX_PINS ""] ne ""} {
     }
     puts [format "%s: %d delay buffers, test clock at %.1f ps against %.1f" $name $added $at $latest]
   }
-  detailed_placement
+    detailed_placement
   estimate_parasitics -placement
 }
 

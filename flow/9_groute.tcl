@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scenes.tcl
 source flow/stage_report.tcl
+source flow/clock_tree.tcl
 set started [clock seconds]
 
 load_scenes 8_cts
@@ -47,8 +48,11 @@ if {$congested > 0} {
 # TIMING REPAIR
 # Repairs change the netlist inside an incremental session, so that only
 # the nets they touch are routed again.
+# Clock slew is judged again on the routed estimate, which read about twice
+# the placement's on the leaves that sign-off failed.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_clock_slew global_routing
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

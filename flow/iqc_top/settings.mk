@@ -101,6 +101,9 @@ CTS_LEAF_SPREAD  = 25
 CTS_SHORT_BRANCHES = u_clk_unit0.u_smp_gate.u_icg u_clk_unit1.u_smp_gate.u_icg \
                      u_clk_unit2.u_smp_gate.u_icg u_clk_unit3.u_smp_gate.u_icg
 CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_R
+# Two buffers a branch, each at the centre of its half of the loads. On one
+# buffer lane 0's 38 loads came to 69 ps of slew at TT after routing.
+CTS_BRANCH_SPLIT = 2
 # The sample gate drives the wire to that buffer. A gate of the smallest
 # size gave 100 ps of slew there at SS and put the lanes' sample registers
 # past the insertion budget.
