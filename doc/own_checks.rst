@@ -30,9 +30,9 @@ Limits
 
 The limits are make variables in ``mk/layout_checks.mk``, and nowhere else.
 
-=======================================  ============  =========================
+=======================================  ============  ============================
 target                                   limit         variable
-=======================================  ============  =========================
+=======================================  ============  ============================
 SLVT share, each level                   35% of cells  ``SLVT_MAX_PCT``
 lane utilization and outline             56% at 2:1    ``LANE_UTILIZATION_PCT``,
                                                        ``LANE_ASPECT``
@@ -40,9 +40,10 @@ top utilization and outline              52% at 1:1.3  ``TOP_UTILIZATION_PCT``,
                                                        ``TOP_ASPECT``
 channels                                 10 um         ``CHANNEL_MAX_UM``
 insertion delay, port to register        590 ps        ``INSERTION_MAX_PS``
+shift insertion, from ``clk_scan``       1.0 ns        ``SHIFT_INSERTION_MAX_PS``
 skew per clock within a level            80 ps         ``SKEW_MAX_PS``
 skew of ``clk_core`` across the levels   100 ps        ``CORE_SKEW_MAX_PS``
-=======================================  ============  =========================
+=======================================  ============  ============================
 
 Outlines are written width to height. Two tolerances are our own. The
 floorplan sets the core exactly at RTL freeze, but the final layout also
@@ -140,9 +141,9 @@ session runs for each mode (``mode_a``, ``mode_b``, ``shift``) and corner
   register that no clock reaches fails the check, as its arrival can't be
   measured.
 - The insertion delay is the latest arrival of any clock in a functional
-  run, at a register of either level. The budget holds the functional port
-  budgets, so the delay from the test pin in shift is printed and not
-  judged.
+  run, at a register of either level. The shift insertion delay is the
+  latest arrival of ``clk_scan`` in the shift runs, judged against its own
+  budget. The check fails where no shift run was read.
 - The skew of a clock within a level is its latest less its earliest arrival
   in the top or in one lane. The registers of the lane clock units
   (``u_clk_unit*``) are left out, because the glitch-free mux must move its

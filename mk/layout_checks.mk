@@ -11,6 +11,7 @@ TOP_UTILIZATION_PCT   = 52
 TOP_ASPECT            = 1:1.3
 CHANNEL_MAX_UM        = 10
 INSERTION_MAX_PS      = 590
+SHIFT_INSERTION_MAX_PS = 1000
 SKEW_MAX_PS           = 80
 CORE_SKEW_MAX_PS      = 100
 UTILIZATION_TOLERANCE = 4
@@ -43,10 +44,9 @@ FLAT_EARLY_REGISTERS = u_clk_unit*
 # In shift one clock drives every tree of a level, but the trees are only
 # balanced within each functional domain, and no chain crosses domains. Shift
 # skew is therefore printed and not judged, and shift hold is judged by slack.
-# The insertion budget holds the functional port budgets, so shift's
-# insertion delay, from the test pin at 100 MHz, is printed and not judged
-# either.
+# The insertion delay of shift, from the test pin, has its own budget.
 FLAT_SKEW_MODES = mode_a mode_b
+FLAT_SHIFT_MODES = shift
 FLAT_DIR        = $(LAYOUT_CHECKS_DIR)/flat
 
 # SLVT SHARE
@@ -103,6 +103,7 @@ flat-timing:
 	@python3 scripts/flat_timing_report.py --reports $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).rpt) \
 	  --insertion-max $(INSERTION_MAX_PS) --skew-max $(SKEW_MAX_PS) \
 	  --core-clock clk_core --core-skew-max $(CORE_SKEW_MAX_PS) --skew-modes $(FLAT_SKEW_MODES) \
+	  --shift-modes $(FLAT_SHIFT_MODES) --shift-insertion-max $(SHIFT_INSERTION_MAX_PS) \
 	  > $(FLAT_DIR)/summary.txt; \
 	status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 

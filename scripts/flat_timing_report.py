@@ -70,6 +70,9 @@ def main():
     parser.add_argument("--core-skew-max", type=float, required=True, help="ps, across the levels")
     parser.add_argument("--skew-modes", nargs="+", required=True,
                         help="modes whose skew and insertion delay are judged")
+    parser.add_argument("--shift-modes", nargs="+", default=[],
+                        help="shift modes, whose insertion delay is judged against its own budget")
+    parser.add_argument("--shift-insertion-max", type=float, help="ps, from the test clock pin")
     parser.add_argument("--paths", type=int, default=5, help="worst paths to print per check")
     args = parser.parse_args()
 
@@ -94,6 +97,7 @@ def main():
     print(f"{'mode':<11} {'corner':<6} {'clock':<9} {'sinks':>6} {'insertion ps':>12} {'at':<9} "
           f"{'skew ps':>8} {'in':<8} {'across ps':>9}")
     insertion = []
+    shift_insertion = []
     skews = []
     across = []
     for run in runs:
@@ -106,6 +110,8 @@ def main():
             judged = run["mode"] in args.skew_modes
             if judged:
                 insertion.append((latest["max"], f"{latest['latest']} ({where})"))
+            if run["mode"] in args.shift_modes:
+                shift_insertion.append((latest["max"], f"{latest['latest']} ({where})"))
             widest = max(balanced, key=lambda a: a["max"] - a["min"],
                          default={"level": "-", "max": 0.0, "min": 0.0})
             for entry in balanced if judged else []:
@@ -126,7 +132,8 @@ def main():
     print("early and late. Clock gates and memories are not counted as registers. The")
     print(f"level top{EARLY} holds the clock units' own registers, which count in the")
     print("insertion delay and not in the skew. Insertion delay and skew are judged in "
-          + ", ".join(args.skew_modes) + " only.")
+          + ", ".join(args.skew_modes) + "; the insertion delay of "
+          + (", ".join(args.shift_modes) or "no shift mode") + " has a budget of its own.")
 
     # WORST PATHS
     for check in ("setup", "hold"):
@@ -151,6 +158,14 @@ def main():
     worst = max(insertion)
     verdicts.append(verdict(worst[0] <= args.insertion_max,
                             f"insertion delay: {worst[0]:.1f} ps at {worst[1]}, at most {args.insertion_max:g}"))
+    if args.shift_modes:
+        if not shift_insertion or args.shift_insertion_max is None:
+            verdicts.append(verdict(False, "shift insertion delay: no shift run or no budget given"))
+        else:
+            worst = max(shift_insertion)
+            verdicts.append(verdict(worst[0] <= args.shift_insertion_max,
+                                    f"shift insertion delay: {worst[0]:.1f} ps at {worst[1]}, "
+                                    f"at most {args.shift_insertion_max:g}"))
     worst = max(skews)
     verdicts.append(verdict(worst[0] <= args.skew_max,
                             f"skew within a level: {worst[0]:.1f} ps in {worst[1]}, at most {args.skew_max:g}"))
