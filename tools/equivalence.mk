@@ -2,23 +2,21 @@
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below. The
 # scan outputs are taken off both sides and the shift enable is held low.
-# The RTL reads some per-AxC arrays past their last entry (AxC numbers 12 to
-# 15), which the reference leaves open, so golden_x is dont_care there.
+# golden_x stays free, so the netlist has to agree whatever value an x of the
+# reference takes. A read past the end of an array in the RTL must therefore
+# be masked, or the proof finds no relation between the registers.
 EQUIV_DIR    = $(realpath $(LANE_DIR))/eqcheck
 EQUIV_CLOCKS = clk_smp clk_core clk_ring
 comma := ,
 space := $(eval) $(eval)
 
-$(LANE_DIR)/eqcheck/pass: $(LANE_DIR)/7_stitch.odb $(LANE_DIR)/1_synth.v $(RTL_FILES) tools/equivalence.mk
+$(LANE_DIR)/eqcheck/pass: $(LANE_DIR)/7_stitch.odb $(LANE_DIR)/1_synth.v $(RTL_FILES) tools/equivalence.mk scripts/drop_port.py
 	@echo "$(LANE): equivalence of the placed netlist"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@RESULTS_DIR=$(LANE_DIR) NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
 	  $(call PNR_RUN,$(EQUIV_DIR)/netlist.log,flow/netlist.tcl) > /dev/null
-	@python3 -c 'import re,sys; t=open(sys.argv[1]).read(); \
-	  t=re.sub(r"(module $(LANE)\s*\()([^;]*?)\);", lambda m: m.group(1)+re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", m.group(2))+");", t, count=1); \
-	  t=re.sub(r"\n\s*output\s*(\[[^]]*\])\s*scan_out\s*;", r"\n wire \1 scan_out;", t, count=1); \
-	  open(sys.argv[2],"w").write(t)' $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v
-	@$(call EQUIV_REF,$(LANE),$(EQUIV_DIR)/in/ref.v,scan_out,$(foreach l,$(LIB_FILES_SS),--lib $(l)) $(RTL_FILES)) \
+	@python3 scripts/drop_port.py $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v --module $(LANE) --port $(SCAN_OUT)
+	@$(call EQUIV_REF,$(LANE),$(EQUIV_DIR)/in/ref.v,$(SCAN_OUT),$(foreach l,$(LIB_FILES_SS),--lib $(l)) $(RTL_FILES)) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }
 	@cp -r $(LANE_DIR)/1_synth_stages $(EQUIV_DIR)/in/st
 	@{ echo "input_paths:"; \
@@ -28,7 +26,7 @@ $(LANE_DIR)/eqcheck/pass: $(LANE_DIR)/7_stitch.odb $(LANE_DIR)/1_synth.v $(RTL_F
 	   echo "verilog_design2_top: '$(LANE)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach l,$(LIB_FILES_SS),'$(l)'))]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: dont_care"; \
+	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma)$(space),$(foreach c,$(EQUIV_CLOCKS),'$(c)'))]"; \
 	   echo "control_rule: off"; \
