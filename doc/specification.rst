@@ -179,7 +179,7 @@ idle. The lane's sample reset therefore runs on a known clock, and the lane
 returns ``clk_sel_b`` to A from it. The handshake flops have no reset of
 their own; before this change they and ``clk_sel_b``, which the lane resets
 from the sample clock, held each other unknown in the four-state check of
-the top's netlist (run r08). This is the one RTL change after the freeze.
+the top's netlist (run r08). This was the first RTL change after the freeze.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,6 +293,17 @@ Lane
 
 The arithmetic of prediction, quantization, reconstruction and coding is
 defined in Interface, Coding.
+
+``iqc_lane_in`` passes only AxC numbers 0 to 11, so the 4-bit AxC number of
+a pipeline stage can hold 12 to 15 only from its power-up state. The
+predictor and the packer read zero for those numbers instead of reading
+their per-AxC arrays past the last entry, and the Huffman stage reads an
+empty code entry for a category above 16, which likewise only a power-up
+state holds. Function is unchanged, because such a sample is dropped. The
+reads past an array's end left the reference of the equivalence proof
+unknown there, and the proof found no answer with unknowns held strictly;
+with the reads defined it passes strictly. This is the second RTL change
+after the freeze, made for a review's finding.
 
 Prediction loop
 ~~~~~~~~~~~~~~~

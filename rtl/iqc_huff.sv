@@ -79,8 +79,9 @@ module iqc_huff (
   logic [30:0] seg2_i, seg2_q;      // code then raw bits, right-aligned
   logic [4:0]  seglen2_i, seglen2_q;
 
-  assign entry1_i = cfg_table[tag1.table_sel][cat1_i];
-  assign entry1_q = cfg_table[tag1.table_sel][cat1_q];
+  // Categories above 16 exist only in the power-up state of cat1, and read an empty entry.
+  assign entry1_i = (cat1_i <= 5'd16) ? cfg_table[tag1.table_sel][cat1_i] : '0;
+  assign entry1_q = (cat1_q <= 5'd16) ? cfg_table[tag1.table_sel][cat1_q] : '0;
 
   always_ff @(posedge clk) begin
     seg2_i <= (31'(entry1_i.code) << cat1_i) | 31'(raw1_i);

@@ -64,6 +64,9 @@ module iqc_pack (
   logic [2:0]  coef_id1;
   chunk_t      cur;
   logic [1:0]  seq1;
+  logic        axc_valid;    // 12 to 15 only after power-up, and read as zero
+
+  assign axc_valid = in_axc < 4'd12;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,8 +87,8 @@ module iqc_pack (
     step1 <= in_step;
     table1 <= in_table;
     coef_id1 <= in_coef_id;
-    cur <= chunk[in_axc];
-    seq1 <= seq[in_axc];
+    cur <= axc_valid ? chunk[in_axc] : '0;
+    seq1 <= axc_valid ? seq[in_axc] : 2'd0;
   end
 
   // STAGE 1: MERGE

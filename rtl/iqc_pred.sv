@@ -86,23 +86,27 @@ module iqc_pred #(
   logic signed [15:0] xr7_i, xr7_q;
 
   // STAGE 0: HISTORY READ
+  // AxC numbers 12 to 15 come only from the power-up state of the input stage. They read
+  // zero rather than past the end of the per-AxC state.
   logic first0;
+  logic axc_valid;
 
-  assign first0 = in_sample & fresh[in_axc];
+  assign axc_valid = in_axc < 4'd12;
+  assign first0 = in_sample & (axc_valid ? fresh[in_axc] : 1'b0);
 
   always_ff @(posedge clk) begin
     tag1.axc <= in_axc;
     tag1.restart <= in_restart;
     tag1.first <= first0;
-    tag1.step <= chunk_step[in_axc];
-    tag1.table_sel <= chunk_table[in_axc];
-    tag1.coef_id <= chunk_coef_id[in_axc];
+    tag1.step <= axc_valid ? chunk_step[in_axc] : 4'd0;
+    tag1.table_sel <= axc_valid ? chunk_table[in_axc] : 1'b0;
+    tag1.coef_id <= axc_valid ? chunk_coef_id[in_axc] : 3'd0;
     x1_i <= in_i;
     x1_q <= in_q;
     for (int k = 0; k < ORDER; k++) begin
-      h1_i[k] <= first0 ? 16'sd0 : hist_i[in_axc][k];
-      h1_q[k] <= first0 ? 16'sd0 : hist_q[in_axc][k];
-      c1[k] <= chunk_coef[in_axc][k];
+      h1_i[k] <= first0 ? 16'sd0 : (axc_valid ? hist_i[in_axc][k] : 16'sd0);
+      h1_q[k] <= first0 ? 16'sd0 : (axc_valid ? hist_q[in_axc][k] : 16'sd0);
+      c1[k] <= axc_valid ? chunk_coef[in_axc][k] : 16'sd0;
     end
   end
 
