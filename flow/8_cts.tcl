@@ -517,6 +517,86 @@ foreach clock [env_or CTS_LEAF_BALANCE ""] {
 }
 detailed_placement
 
+# CLOCK UNITS
+# The units of one sample clock sit at different depths of its tree, and
+# their lanes' port registers must arrive within the port skew limit: in
+# the first closure run lane 3's came 53 ps after the mean of clk_sa. Each
+# unit whose port registers arrive early against the latest unit gets delay
+# buffers ahead of its leg gate and the unit's registers on that gate's net.
+proc unit_means {clock pattern} {
+  set best {}
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    if {[string match *_slow $scene] && [dict size $pins] > [dict size $best]} {
+      set best $pins
+    }
+  }
+  set groups {}
+  set expression [string map {%d {(\d+)} . {\.} * .*} $pattern]
+  dict for {pin latency} $best {
+    if {[regexp "^$expression" [get_full_name $pin] -> unit]} {
+      dict lappend groups $unit $latency
+    }
+  }
+  return [dict map {unit values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+foreach {clock gate_pattern} [env_or CTS_UNIT_BALANCE ""] {
+  set means [unit_means $clock $::env(CTS_UNIT_REGISTERS)]
+  if {[dict size $means] == 0} {
+    error "no port registers of $clock match $::env(CTS_UNIT_REGISTERS)"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {unit mean} $means {
+    set gate [format $gate_pattern $unit]
+    set gate_inst [[ord::get_db_block] findInst $gate]
+    if {$gate_inst eq "NULL"} {
+      error "no clock gate $gate"
+    }
+    set added 0
+    while {$mean < $latest - $::env(CTS_BALANCE_TOLERANCE) && $added < 6} {
+      set block [ord::get_db_block]
+      set net [[$gate_inst findITerm CLK] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      set driver [[$net getFirstOutput] getInst]
+      # The gate's own buffer, where it has one, takes the delay ahead of it.
+      if {[string match *_unit [$driver getName]]} {
+        set loads [list [$driver findITerm A]]
+        set net [[$driver findITerm A] getNet]
+      }
+      set name [string map {. _} $gate]_delay$added
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] $name]
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation {*}[$gate_inst getLocation]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      incr added
+      set before $mean
+      set mean [dict get [unit_means $clock $::env(CTS_UNIT_REGISTERS)] $unit]
+      if {$mean - $latest > $latest - $before} {
+        remove_buffer $name
+        incr added -1
+        set mean $before
+        break
+      }
+    }
+    puts [format "%s: %d delay buffers, unit %s port registers at %.1f ps against %.1f" \
+      $gate $added $unit $mean $latest]
+  }
+}
+detailed_placement
+
 # BLOCK CLOCK PINS
 # A block's registers arrive at its clock pin's arrival plus the latency of
 # its view. Pins whose registers arrive early against the mean of the top's

@@ -108,6 +108,10 @@ CTS_BRANCH_SPLIT = 2
 # size gave 100 ps of slew there at SS and put the lanes' sample registers
 # past the insertion budget.
 CTS_BRANCH_GATE  = ICGx4_ASAP7_75t_R
+# Each unit's leg gates are balanced at their lanes' port registers, which
+# must arrive within the port skew limit of each sample clock.
+CTS_UNIT_BALANCE = clk_sa u_clk_unit%d.u_leg_a.u_icg clk_sb u_clk_unit%d.u_leg_b.u_icg
+CTS_UNIT_REGISTERS = u_smp_reg%d.*
 # Clock pins may see at most 60 ps of slew at TT. The top's routed trees
 # reached 128 ps on a long Ethernet leaf and 107 ps on the leaves that carry
 # the clock units' registers, so drivers above 60 ps at SS before routing
