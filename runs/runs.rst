@@ -187,10 +187,34 @@ not counted. Area is standard-cell area without macros.
      - 82,583 placed
      - 11,314
 
+   * - `r11 <r11_signoff.rst>`_
+     - 1b2484d
+     - lane
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +50.9 (clk_smp, mode A)
+     - 0
+     - +17.6 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 29,660 placed
+     - 5,060
+
+   * - `r11 <r11_signoff.rst>`_
+     - 1b2484d
+     - top
+     - whole sign-off from a clean checkout, SIGNOFF FAIL (clocks: one
+       port skew item)
+     - +105.1 (mode A)
+     - 0
+     - +13.3 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 76,077 placed
+     - 10,746
+
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
-b067303). ``iqc_lane_routed.png`` shows the routed lane of runs r08 to r10
-(one layout) and ``iqc_top_routed.png`` the routed top of run r10 (commit
-350a06c). The sign-off command's recorded figures of run r10 are in
-``signoff.csv``, which it writes itself.
+b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the routed lane
+and top of run r11 (commit 1b2484d). The sign-off command's recorded
+figures of run r11 are in ``signoff.csv``, which it writes itself.

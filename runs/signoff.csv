@@ -26,19 +26,19 @@ iqc_lane,bench_recovery_ring_ns,2073.9
 iqc_lane,bench_recovery_sample_ns,920.9
 iqc_lane,bench_switch_a_to_b_ns,1122.2
 iqc_lane,bench_switch_b_to_a_ns,793.4
-iqc_lane,cell_area_um2,5087.94
+iqc_lane,cell_area_um2,5059.55
 iqc_lane,core_area_um2,8506.88
 iqc_lane,die_area_um2,8933.9
 iqc_lane,excepted_endpoints,4962
 iqc_lane,exceptions,14
-iqc_lane,hold_slack_ns,0.016171
+iqc_lane,hold_slack_ns,0.017567
 iqc_lane,max_delays_ns,12.373
 iqc_lane,period_ns,1
-iqc_lane,power_mw,6.75693
-iqc_lane,setup_slack_ns,0.045946
-iqc_lane,synth_cells,26299
+iqc_lane,power_mw,6.6815
+iqc_lane,setup_slack_ns,0.05085
+iqc_lane,synth_cells,26209
 iqc_lane,timed_endpoints,46476
-iqc_lane,wire_length_um,150671
+iqc_lane,wire_length_um,150477
 iqc_top,bench_chunk_bad,9
 iqc_top,bench_cycles,10282
 iqc_top,bench_delivered_fraction_tables,1
@@ -66,16 +66,16 @@ iqc_top,bench_recovery_ring_ns,2073.9
 iqc_top,bench_recovery_sample_ns,920.9
 iqc_top,bench_switch_a_to_b_ns,1122.2
 iqc_top,bench_switch_b_to_a_ns,793.4
-iqc_top,cell_area_um2,11314
+iqc_top,cell_area_um2,10746.5
 iqc_top,core_area_um2,102020
 iqc_top,die_area_um2,104822
 iqc_top,excepted_endpoints,3028
 iqc_top,exceptions,17
-iqc_top,hold_slack_ns,0.009475
+iqc_top,hold_slack_ns,0.013333
 iqc_top,max_delays_ns,14.933
 iqc_top,period_ns,1
-iqc_top,power_mw,110.685
-iqc_top,setup_slack_ns,0.058732
-iqc_top,synth_cells,43863
+iqc_top,power_mw,110.14
+iqc_top,setup_slack_ns,0.105057
+iqc_top,synth_cells,44239
 iqc_top,timed_endpoints,82683
-iqc_top,wire_length_um,728500
+iqc_top,wire_length_um,683371
