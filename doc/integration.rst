@@ -154,9 +154,10 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 A clock takes at most 590 ps at SS from its port to any register, muxes and
-gates included. The Liberty view carries this latency at the clock pins, and
-the chip times the ports against it. The figures below were measured flat
-across both levels in run r10, in the functional modes.
+gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
+carries the functional latency at the clock pins, and the chip times the
+ports against it. The figures below are the latest register of each clock,
+measured flat across both levels in run r12.
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +166,23 @@ across both levels in run r10, in the functional modes.
      - SS
      - FF
    * - ``clk_core``
-     - not recorded (at most 560.4 ps)
-     - not recorded
+     - 501.6 ps (top)
+     - 275.2 ps (top)
    * - ``clk_sa``
-     - not recorded (at most 560.4 ps)
-     - not recorded
+     - 517.5 ps (``u_lane3``)
+     - 286.6 ps (``u_lane3``)
    * - ``clk_sb``
-     - not recorded (at most 560.4 ps)
-     - not recorded
+     - 486.0 ps (``u_lane3``)
+     - 269.7 ps (``u_lane3``)
    * - ``clk_eth``
-     - not recorded (at most 560.4 ps)
-     - not recorded
+     - 254.8 ps (top)
+     - 136.1 ps (top)
    * - ``clk_ring``
-     - 474.3 to 560.4 ps at the top's registers
-     - not recorded
+     - 449.6 ps (``u_lane1``)
+     - 247.6 ps (``u_lane1``)
    * - ``clk_scan``, shift
-     - not recorded
-     - not recorded
-
-Run r10 records only the block's worst insertion delay, 560.4 ps on
-``clk_ring`` at SS, and the range of the top's ring registers. The cells
-marked "not recorded" are placeholders, open until a run records the
-figure.
+     - 737.4 ps (``u_lane3``)
+     - 410.6 ps (``u_lane3``)
 
 Port timing
 -----------
@@ -235,9 +231,9 @@ be driven by a ``BUFx4_ASAP7_75t_R`` and every output to load 5 fF.
      - static
      - held by case analysis in every mode
 
-In run r10 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
-and FF, with the top's worst setup slack at +58.7 ps and its worst hold slack
-at +9.5 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
+In run r12 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
+and FF, with the top's worst setup slack at +115.4 ps and its worst hold
+slack at +12.9 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
 (see Hand-off views), so at rate B the chip times its side of those ports
 against the budget in the table.
 
@@ -311,7 +307,7 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 136 scan inputs and reads
 136 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 135 the top's. Each chain holds the flops of one
-functional clock domain. In run r10 the lanes' chains held at most 324
+functional clock domain. In run r12 the lanes' chains held at most 324
 flops and the top's at most 356, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
@@ -351,7 +347,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r10.
+All figures are at TT, from run r12.
 
 .. list-table::
    :header-rows: 1
@@ -361,15 +357,15 @@ All figures are at TT, from run r10.
    * - static IR drop, top
      - 0.44% (limit 2%)
    * - static IR drop, lane
-     - 0.13% (limit 1%)
+     - 0.14% (limit 1%)
    * - whole block, mode A workload of the testbench, averaged over the run
-     - 110.7 mW, each lane counted at 6.76 mW
+     - 110.1 mW, each lane counted at 6.68 mW
    * - standard cells, mode A full load
-     - 85.8 mW
+     - 84.4 mW
    * - standard cells, every AxC disabled and all clocks running
-     - 2.08 mW, 2.42% of full load (limit 15%)
+     - 2.13 mW, 2.53% of full load (limit 15%)
    * - memories, full load and idle
-     - 48.6 mW and 2.1 mW
+     - 48.5 mW and 2.1 mW
    * - shift
      - not measured
 
@@ -431,30 +427,18 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-Until the top passes its sign-off, the views come from a block that is not
-signed off (see Open items).
+The views of run r12 come from a block that passed the sign-off command at
+both levels (SIGNOFF PASS) and every check of the project's own.
 
 Open items
 ----------
 
-- The top's sign-off ends in SIGNOFF FAIL on one check (run r10). Clock pin
-  slew at TT reaches 94.5 ps against 60 on 54 of 12,868 register clock
-  pins, worst at ``u_clk_unit3.u_sync_b.stage[0]``. The slow pins sit on the
-  leaves that carry the clock units' handshake registers, on lane 0's sample
-  branch (38 loads on one buffer) and on one long Ethernet leaf. The lane
-  passes its sign-off.
-- Skew within the top on ``clk_ring`` is 86.1 ps at SS (``mode_b``)
-  against 80, from the ring reset synchronizer at 474.3 ps to
-  ``u_ring.node_out[33]`` at 560.4 ps (run r10). Flat setup (+45.5 ps), flat
-  hold (+16.8 ps), insertion delay (560.4 ps) and ``clk_core`` skew across
-  the levels (39.9 ps) pass.
 - A lane FIFO can overflow inside the bandwidth envelope in a worst case
   that the framer's pace allows, five reads of one set 15 cycles apart, each
   followed by the three other lanes on the head's bank (8.2 entries against
   8, derived in the specification, Lane FIFO depth). The lost entry is
   counted in ``CHUNK_BAD`` and ``DROP_BAD[L]``.
-- Insertion delay per clock at SS and FF, and power and IR drop in shift,
-  are not recorded.
+- Power and IR drop in shift are not measured.
 
 Pin order
 ---------
@@ -483,755 +467,795 @@ a group is in the DEF. Supply pins are left out.
    * - ``smp3_tvalid``
      - west
      - M4
-     - 48.876
+     - 89.484
    * - ``smp3_tdata[31:0]``
      - west
      - M4
-     - 48.972 to 51.948
+     - 89.580 to 92.556
    * - ``smp3_tuser[3:0]``
      - west
      - M4
-     - 52.044 to 52.332
+     - 92.652 to 92.940
    * - ``smp2_tvalid``
      - west
      - M4
-     - 124.236
+     - 164.844
    * - ``smp2_tdata[31:0]``
      - west
      - M4
-     - 124.332 to 127.308
+     - 164.940 to 167.916
    * - ``smp2_tuser[3:0]``
      - west
      - M4
-     - 127.404 to 127.692
+     - 168.012 to 168.300
    * - ``clk_sb``
      - west
      - M4
-     - 194.028
+     - 182.988
    * - ``clk_sa``
      - west
      - M4
-     - 194.412
+     - 183.852
    * - ``smp1_tvalid``
      - west
      - M4
-     - 199.788
+     - 240.396
    * - ``smp1_tdata[31:0]``
      - west
      - M4
-     - 199.884 to 202.860
+     - 240.492 to 243.468
    * - ``smp1_tuser[3:0]``
      - west
      - M4
-     - 202.956 to 203.244
+     - 243.564 to 243.852
    * - ``smp0_tvalid``
      - west
      - M4
-     - 275.340
+     - 315.852
    * - ``smp0_tdata[31:0]``
      - west
      - M4
-     - 275.436 to 278.412
+     - 315.948 to 318.924
    * - ``smp0_tuser[3:0]``
      - west
      - M4
-     - 278.508 to 278.796
+     - 319.020 to 319.308
    * - ``eth_tdata[255:128]``
      - east
      - M4
-     - 110.796 to 160.332
-   * - ``eth_tkeep[25,22,20:19,17:15,12:9,7,5:3,0]``
+     - 112.332 to 158.604
+   * - ``eth_tkeep[25:18,13,7:6,4,2]``
      - east
      - M4
-     - 174.540 to 182.988
-   * - ``eth_tdata[127:64]``
+     - 174.252 to 185.292
+   * - ``eth_tdata[80:64]``
      - east
      - M4
-     - 186.252 to 195.468
-   * - ``eth_tkeep[31:26]``
+     - 186.156 to 188.556
+   * - ``eth_tkeep[16]``
      - east
      - M4
-     - 209.292 to 209.772
-   * - ``eth_tlast``
+     - 188.748
+   * - ``eth_tdata[82:81]``
      - east
      - M4
-     - 210.444
-   * - ``eth_tvalid``
+     - 188.844 to 188.940
+   * - ``eth_tkeep[12]``
      - east
      - M4
-     - 210.540
-   * - ``eth_tready``
+     - 189.036
+   * - ``eth_tdata[100:83]``
      - east
      - M4
-     - 210.636
+     - 189.132 to 191.628
+   * - ``eth_tkeep[30]``
+     - east
+     - M4
+     - 191.724
+   * - ``eth_tdata[103:101]``
+     - east
+     - M4
+     - 191.820 to 192.012
+   * - ``eth_tkeep[31,29,27]``
+     - east
+     - M4
+     - 192.108 to 192.300
+   * - ``eth_tdata[104]``
+     - east
+     - M4
+     - 192.396
+   * - ``eth_tkeep[28]``
+     - east
+     - M4
+     - 192.492
+   * - ``eth_tdata[108:105]``
+     - east
+     - M4
+     - 192.588 to 192.876
+   * - ``eth_tkeep[26]``
+     - east
+     - M4
+     - 192.972
+   * - ``eth_tdata[110:109]``
+     - east
+     - M4
+     - 193.068 to 193.164
    * - ``clk_eth``
      - east
      - M4
-     - 210.732
-   * - ``eth_tkeep[24:23,21,18,14:13,8,6,2:1]``
+     - 193.260
+   * - ``eth_tdata[114:111]``
      - east
      - M4
-     - 215.436 to 220.332
+     - 193.452 to 193.740
+   * - ``eth_tlast``
+     - east
+     - M4
+     - 193.836
+   * - ``eth_tdata[122:120,118:115]``
+     - east
+     - M4
+     - 193.932 to 194.700
+   * - ``eth_tready``
+     - east
+     - M4
+     - 194.796
+   * - ``eth_tvalid``
+     - east
+     - M4
+     - 194.892
+   * - ``eth_tdata[127:123,119]``
+     - east
+     - M4
+     - 194.988 to 195.948
+   * - ``eth_tkeep[17,15:14,11:8,5,3,1:0]``
+     - east
+     - M4
+     - 214.188 to 220.332
    * - ``eth_tdata[63:0]``
      - east
      - M4
-     - 223.884 to 232.044
-   * - ``ring_out_data[31:20,15]``
-     - north
-     - M5
-     - 34.764 to 51.372
-   * - ``ring_out_addr[3]``
-     - north
-     - M5
-     - 52.716
-   * - ``ring_out_data[14]``
-     - north
-     - M5
-     - 55.212
-   * - ``ring_in_hop[0]``
-     - north
-     - M5
-     - 55.308
-   * - ``ring_out_data[13:12]``
-     - north
-     - M5
-     - 55.404 to 55.500
-   * - ``ring_in_hop[1]``
-     - north
-     - M5
-     - 55.596
-   * - ``ring_out_hop[2]``
-     - north
-     - M5
-     - 56.172
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 56.268
-   * - ``ring_out_data[11]``
-     - north
-     - M5
-     - 56.460
-   * - ``ring_in_hop[2]``
-     - north
-     - M5
-     - 56.556
-   * - ``ring_out_hop[0]``
-     - north
-     - M5
-     - 56.940
-   * - ``ring_out_data[10:9]``
-     - north
-     - M5
-     - 57.036 to 57.132
-   * - ``ring_in_done``
-     - north
-     - M5
-     - 57.228
-   * - ``ring_out_hop[1]``
-     - north
-     - M5
-     - 57.324
-   * - ``ring_out_data[2]``
-     - north
-     - M5
-     - 57.420
-   * - ``ring_out_valid``
-     - north
-     - M5
-     - 57.516
-   * - ``ring_out_data[7]``
-     - north
-     - M5
-     - 57.708
-   * - ``ring_in_write``
-     - north
-     - M5
-     - 57.804
-   * - ``ring_out_write``
-     - north
-     - M5
-     - 57.900
-   * - ``ring_out_done``
-     - north
-     - M5
-     - 58.188
-   * - ``ring_out_data[8,6:3,1:0]``
-     - north
-     - M5
-     - 58.284 to 59.148
-   * - ``ring_out_addr[5]``
-     - north
-     - M5
-     - 59.340
+     - 223.788 to 232.140
    * - ``clk_ring``
      - north
      - M5
-     - 59.436
-   * - ``ring_out_addr[7:6,4,2:0]``
+     - 60.204
+   * - ``ring_out_addr[3:0]``
      - north
      - M5
-     - 59.820 to 62.700
-   * - ``ring_out_data[19:16]``
+     - 60.876 to 62.412
+   * - ``ring_out_data[15]``
      - north
      - M5
-     - 74.892 to 83.052
+     - 63.372
+   * - ``ring_out_addr[7:6]``
+     - north
+     - M5
+     - 64.044 to 64.140
+   * - ``ring_out_data[3]``
+     - north
+     - M5
+     - 64.332
+   * - ``ring_out_addr[5:4]``
+     - north
+     - M5
+     - 64.428 to 64.716
+   * - ``ring_out_data[26,14:9,2:0]``
+     - north
+     - M5
+     - 65.004 to 71.724
+   * - ``ring_out_write``
+     - north
+     - M5
+     - 72.492
+   * - ``ring_out_data[25,18]``
+     - north
+     - M5
+     - 72.780 to 72.972
+   * - ``ring_out_done``
+     - north
+     - M5
+     - 73.260
+   * - ``ring_out_data[29,8]``
+     - north
+     - M5
+     - 73.836 to 74.124
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 74.412
+   * - ``ring_in_hop[2]``
+     - north
+     - M5
+     - 74.700
+   * - ``ring_out_hop[2]``
+     - north
+     - M5
+     - 74.796
+   * - ``ring_out_valid``
+     - north
+     - M5
+     - 74.892
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 74.988
+   * - ``ring_in_hop[1]``
+     - north
+     - M5
+     - 75.180
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 75.276
+   * - ``ring_in_hop[0]``
+     - north
+     - M5
+     - 75.372
+   * - ``ring_out_data[31:30,28:27,24:19,17:16,7:4]``
+     - north
+     - M5
+     - 75.756 to 80.076
+   * - ``ring_out_hop[1:0]``
+     - north
+     - M5
+     - 80.172 to 80.556
    * - ``ring_in_addr[7:5]``
      - north
      - M5
-     - 125.676 to 126.348
+     - 126.636 to 127.404
    * - ``clk_core``
      - north
      - M5
-     - 144.396
+     - 143.724
    * - ``ring_in_addr[4:0]``
      - north
      - M5
-     - 178.380 to 186.924
+     - 175.788 to 187.404
    * - ``ring_in_data[31:0]``
      - north
      - M5
-     - 189.996 to 199.116
+     - 190.956 to 198.924
    * - ``scan_mode``
      - south
      - M5
-     - 51.180
-   * - ``rst_smp_n``
-     - south
-     - M5
-     - 67.884
-   * - ``clk_scan``
-     - south
-     - M5
-     - 72.876
+     - 49.356
    * - ``rst_ring_n``
      - south
      - M5
-     - 73.644
+     - 55.308
+   * - ``rst_smp_n``
+     - south
+     - M5
+     - 67.212
+   * - ``clk_scan``
+     - south
+     - M5
+     - 73.164
    * - ``scan_en``
      - south
      - M5
-     - 86.892
+     - 86.412
    * - ``scan_in[72,48,24,0]``
      - south
      - M5
-     - 86.988 to 87.276
+     - 96.492 to 96.780
    * - ``scan_out[72,48,24,0]``
      - south
      - M5
-     - 87.372 to 87.660
+     - 96.876 to 97.164
    * - ``scan_in[73,49,25,1]``
      - south
      - M5
-     - 87.756 to 88.044
+     - 97.260 to 97.548
    * - ``scan_out[73,49,25,1]``
      - south
      - M5
-     - 88.140 to 88.428
+     - 97.644 to 97.932
    * - ``scan_in[74,50,26,2]``
      - south
      - M5
-     - 88.524 to 88.812
+     - 98.028 to 98.316
    * - ``scan_out[74,50,26,2]``
      - south
      - M5
-     - 88.908 to 89.196
+     - 98.412 to 98.700
    * - ``scan_in[75,51,27,3]``
      - south
      - M5
-     - 89.292 to 89.580
+     - 98.796 to 99.084
    * - ``scan_out[75,51,27,3]``
      - south
      - M5
-     - 89.676 to 89.964
+     - 99.180 to 99.468
    * - ``scan_in[76,52,28,4]``
      - south
      - M5
-     - 90.060 to 90.348
+     - 99.564 to 99.852
    * - ``scan_out[76,52,28,4]``
      - south
      - M5
-     - 90.444 to 90.732
+     - 99.948 to 100.236
    * - ``scan_in[77,53,29,5]``
      - south
      - M5
-     - 90.828 to 91.116
+     - 100.332 to 100.620
    * - ``scan_out[77,53,29,5]``
      - south
      - M5
-     - 91.212 to 91.500
+     - 100.716 to 101.004
    * - ``scan_in[78,54,30,6]``
      - south
      - M5
-     - 91.596 to 91.884
+     - 101.100 to 101.388
    * - ``scan_out[78,54,30,6]``
      - south
      - M5
-     - 91.980 to 92.268
+     - 101.484 to 101.772
    * - ``scan_in[79,55,31,7]``
      - south
      - M5
-     - 92.364 to 92.652
+     - 101.868 to 102.156
    * - ``scan_out[79,55,31,7]``
      - south
      - M5
-     - 92.748 to 93.036
+     - 102.252 to 102.540
    * - ``scan_in[80,56,32,8]``
      - south
      - M5
-     - 93.132 to 93.420
+     - 102.636 to 102.924
    * - ``scan_out[80,56,32,8]``
      - south
      - M5
-     - 93.516 to 93.804
+     - 103.020 to 103.308
    * - ``scan_in[81,57,33,9]``
      - south
      - M5
-     - 93.900 to 94.188
+     - 103.404 to 103.692
    * - ``scan_out[81,57,33,9]``
      - south
      - M5
-     - 94.284 to 94.572
+     - 103.788 to 104.076
    * - ``scan_in[82,58,34,10]``
      - south
      - M5
-     - 94.668 to 94.956
+     - 104.172 to 104.460
    * - ``scan_out[82,58,34,10]``
      - south
      - M5
-     - 95.052 to 95.340
+     - 104.556 to 104.844
    * - ``scan_in[83,59,35,11]``
      - south
      - M5
-     - 95.436 to 95.724
+     - 104.940 to 105.228
    * - ``scan_out[83,59,35,11]``
      - south
      - M5
-     - 95.820 to 96.108
+     - 105.324 to 105.612
    * - ``scan_in[84,60,36,12]``
      - south
      - M5
-     - 96.204 to 96.492
+     - 105.708 to 105.996
    * - ``scan_out[84,60,36,12]``
      - south
      - M5
-     - 96.588 to 96.876
+     - 106.092 to 106.380
    * - ``scan_in[85,61,37,13]``
      - south
      - M5
-     - 96.972 to 97.260
+     - 106.476 to 106.764
    * - ``scan_out[85,61,37,13]``
      - south
      - M5
-     - 97.356 to 97.644
+     - 106.860 to 107.148
    * - ``scan_in[86,62,38,14]``
      - south
      - M5
-     - 97.740 to 98.028
+     - 107.244 to 107.532
    * - ``scan_out[86,62,38,14]``
      - south
      - M5
-     - 98.124 to 98.412
+     - 107.628 to 107.916
    * - ``scan_in[87,63,39,15]``
      - south
      - M5
-     - 98.508 to 98.796
+     - 108.012 to 108.300
    * - ``scan_out[87,63,39,15]``
      - south
      - M5
-     - 98.892 to 99.180
+     - 108.396 to 108.684
    * - ``scan_in[88,64,40,16]``
      - south
      - M5
-     - 99.276 to 99.564
+     - 108.780 to 109.068
    * - ``scan_out[88,64,40,16]``
      - south
      - M5
-     - 99.660 to 99.948
+     - 109.164 to 109.452
    * - ``scan_in[89,65,41,17]``
      - south
      - M5
-     - 100.044 to 100.332
+     - 109.548 to 109.836
    * - ``scan_out[89,65,41,17]``
      - south
      - M5
-     - 100.428 to 100.716
+     - 109.932 to 110.220
    * - ``scan_in[90,66,42,18]``
      - south
      - M5
-     - 100.812 to 101.100
+     - 110.316 to 110.604
    * - ``scan_out[90,66,42,18]``
      - south
      - M5
-     - 101.196 to 101.484
+     - 110.700 to 110.988
    * - ``scan_in[91,67,43,19]``
      - south
      - M5
-     - 101.580 to 101.868
+     - 111.084 to 111.372
    * - ``scan_out[91,67,43,19]``
      - south
      - M5
-     - 101.964 to 102.252
+     - 111.468 to 111.756
    * - ``scan_in[92,68,44,20]``
      - south
      - M5
-     - 102.348 to 102.636
+     - 111.852 to 112.140
    * - ``scan_out[92,68,44,20]``
      - south
      - M5
-     - 102.732 to 103.020
+     - 112.236 to 112.524
    * - ``scan_in[93,69,45,21]``
      - south
      - M5
-     - 103.116 to 103.404
+     - 112.620 to 112.908
    * - ``scan_out[93,69,45,21]``
      - south
      - M5
-     - 103.500 to 103.788
+     - 113.004 to 113.292
    * - ``scan_in[94,70,46,22]``
      - south
      - M5
-     - 103.884 to 104.172
+     - 113.388 to 113.676
    * - ``scan_out[94,70,46,22]``
      - south
      - M5
-     - 104.268 to 104.556
+     - 113.772 to 114.060
    * - ``scan_in[95,71,47,23]``
      - south
      - M5
-     - 104.652 to 104.940
+     - 114.156 to 114.444
    * - ``scan_out[95,71,47,23]``
      - south
      - M5
-     - 105.036 to 105.324
+     - 114.540 to 114.828
    * - ``rst_core_n``
      - south
      - M5
-     - 109.740
+     - 120.684
    * - ``scan_in[96]``
      - south
      - M5
-     - 168.780
+     - 166.284
    * - ``scan_out[96]``
      - south
      - M5
-     - 168.876
+     - 166.380
    * - ``scan_in[97]``
      - south
      - M5
-     - 168.972
+     - 166.476
    * - ``scan_out[97]``
      - south
      - M5
-     - 169.068
+     - 166.572
    * - ``scan_in[98]``
      - south
      - M5
-     - 169.164
+     - 166.668
    * - ``scan_out[98]``
      - south
      - M5
-     - 169.260
+     - 166.764
    * - ``scan_in[99]``
      - south
      - M5
-     - 169.356
+     - 166.860
    * - ``scan_out[99]``
      - south
      - M5
-     - 169.452
+     - 166.956
    * - ``scan_in[100]``
      - south
      - M5
-     - 169.548
+     - 167.052
    * - ``scan_out[100]``
      - south
      - M5
-     - 169.644
+     - 167.148
    * - ``scan_in[101]``
      - south
      - M5
-     - 169.740
+     - 167.244
    * - ``scan_out[101]``
      - south
      - M5
-     - 169.836
+     - 167.340
    * - ``scan_in[102]``
      - south
      - M5
-     - 169.932
+     - 167.436
    * - ``scan_out[102]``
      - south
      - M5
-     - 170.028
+     - 167.532
    * - ``scan_in[103]``
      - south
      - M5
-     - 170.124
+     - 167.628
    * - ``scan_out[103]``
      - south
      - M5
-     - 170.220
+     - 167.724
    * - ``scan_in[104]``
      - south
      - M5
-     - 170.316
+     - 167.820
    * - ``scan_out[104]``
      - south
      - M5
-     - 170.412
+     - 167.916
    * - ``scan_in[105]``
      - south
      - M5
-     - 170.508
+     - 168.012
    * - ``scan_out[105]``
      - south
      - M5
-     - 170.604
+     - 168.108
    * - ``scan_in[106]``
      - south
      - M5
-     - 170.700
+     - 168.204
    * - ``scan_out[106]``
      - south
      - M5
-     - 170.796
+     - 168.300
    * - ``scan_in[107]``
      - south
      - M5
-     - 170.892
+     - 168.396
    * - ``scan_out[107]``
      - south
      - M5
-     - 170.988
+     - 168.492
    * - ``scan_in[108]``
      - south
      - M5
-     - 171.084
+     - 168.588
    * - ``scan_out[108]``
      - south
      - M5
-     - 171.180
+     - 168.684
    * - ``scan_in[109]``
      - south
      - M5
-     - 171.276
+     - 168.780
    * - ``scan_out[109]``
      - south
      - M5
-     - 171.372
+     - 168.876
    * - ``scan_in[110]``
      - south
      - M5
-     - 171.468
+     - 168.972
    * - ``scan_out[110]``
      - south
      - M5
-     - 171.564
+     - 169.068
    * - ``scan_in[111]``
      - south
      - M5
-     - 171.660
+     - 169.164
    * - ``scan_out[111]``
      - south
      - M5
-     - 171.756
+     - 169.260
    * - ``scan_in[112]``
      - south
      - M5
-     - 171.852
+     - 169.356
    * - ``scan_out[112]``
      - south
      - M5
-     - 171.948
+     - 169.452
    * - ``scan_in[113]``
      - south
      - M5
-     - 172.044
+     - 169.548
    * - ``scan_out[113]``
      - south
      - M5
-     - 172.140
+     - 169.644
    * - ``scan_in[114]``
      - south
      - M5
-     - 172.236
+     - 169.740
    * - ``scan_out[114]``
      - south
      - M5
-     - 172.332
+     - 169.836
    * - ``scan_in[115]``
      - south
      - M5
-     - 172.428
+     - 169.932
    * - ``scan_out[115]``
      - south
      - M5
-     - 172.524
+     - 170.028
    * - ``scan_in[116]``
      - south
      - M5
-     - 172.620
+     - 170.124
    * - ``scan_out[116]``
      - south
      - M5
-     - 172.716
+     - 170.220
    * - ``scan_in[117]``
      - south
      - M5
-     - 172.812
+     - 170.316
    * - ``scan_out[117]``
      - south
      - M5
-     - 172.908
+     - 170.412
    * - ``scan_in[118]``
      - south
      - M5
-     - 173.004
+     - 170.508
    * - ``scan_out[118]``
      - south
      - M5
-     - 173.100
+     - 170.604
    * - ``scan_in[119]``
      - south
      - M5
-     - 173.196
+     - 170.700
    * - ``scan_out[119]``
      - south
      - M5
-     - 173.292
+     - 170.796
    * - ``scan_in[120]``
      - south
      - M5
-     - 173.388
+     - 170.892
    * - ``scan_out[120]``
      - south
      - M5
-     - 173.484
+     - 170.988
    * - ``scan_in[121]``
      - south
      - M5
-     - 173.580
+     - 171.084
    * - ``scan_out[121]``
      - south
      - M5
-     - 173.676
+     - 171.180
    * - ``scan_in[122]``
      - south
      - M5
-     - 173.772
+     - 171.276
    * - ``scan_out[122]``
      - south
      - M5
-     - 173.868
+     - 171.372
    * - ``scan_in[123]``
      - south
      - M5
-     - 173.964
+     - 171.468
    * - ``scan_out[123]``
      - south
      - M5
-     - 174.060
+     - 171.564
    * - ``scan_in[124]``
      - south
      - M5
-     - 174.156
+     - 171.660
    * - ``scan_out[124]``
      - south
      - M5
-     - 174.252
+     - 171.756
    * - ``scan_in[125]``
      - south
      - M5
-     - 174.348
+     - 171.852
    * - ``scan_out[125]``
      - south
      - M5
-     - 174.444
+     - 171.948
    * - ``scan_in[126]``
      - south
      - M5
-     - 174.540
+     - 172.044
    * - ``scan_out[126]``
      - south
      - M5
-     - 174.636
+     - 172.140
    * - ``scan_in[127]``
      - south
      - M5
-     - 174.732
+     - 172.236
    * - ``scan_out[127]``
      - south
      - M5
-     - 174.828
+     - 172.332
    * - ``scan_in[128]``
      - south
      - M5
-     - 174.924
+     - 172.428
    * - ``scan_out[128]``
      - south
      - M5
-     - 175.020
+     - 172.524
    * - ``scan_in[129]``
      - south
      - M5
-     - 175.116
+     - 172.620
    * - ``scan_out[129]``
      - south
      - M5
-     - 175.212
+     - 172.716
    * - ``scan_in[130]``
      - south
      - M5
-     - 175.308
+     - 172.812
    * - ``scan_out[130]``
      - south
      - M5
-     - 175.404
+     - 172.908
    * - ``scan_in[131]``
      - south
      - M5
-     - 175.500
+     - 173.004
    * - ``scan_out[131]``
      - south
      - M5
-     - 175.596
+     - 173.100
    * - ``scan_in[132]``
      - south
      - M5
-     - 175.692
+     - 173.196
    * - ``scan_out[132]``
      - south
      - M5
-     - 175.788
+     - 173.292
    * - ``scan_in[133]``
      - south
      - M5
-     - 175.884
+     - 173.388
    * - ``scan_out[133]``
      - south
      - M5
-     - 175.980
+     - 173.484
    * - ``scan_in[134]``
      - south
      - M5
-     - 176.076
+     - 173.580
    * - ``scan_out[134]``
      - south
      - M5
-     - 176.172
+     - 173.676
    * - ``scan_in[135]``
      - south
      - M5
-     - 176.268
+     - 173.772
    * - ``scan_out[135]``
      - south
      - M5
-     - 176.364
+     - 173.868
    * - ``rst_eth_n``
      - south
      - M5
-     - 228.684
+     - 228.972
 
 .. pin order of iqc_top ends
 
@@ -1253,809 +1277,853 @@ a group is in the DEF. Supply pins are left out.
      - edge
      - layer
      - position (um)
-   * - ``smp_tdata[31:0]``
-     - west
-     - M4
-     - 2.028 to 18.828
    * - ``smp_tuser[3:0]``
      - west
      - M4
-     - 21.612 to 21.996
+     - 17.676 to 18.252
    * - ``smp_tvalid``
      - west
      - M4
-     - 24.588
+     - 19.788
    * - ``smp_active``
      - west
      - M4
-     - 27.276
-   * - ``clk_smp``
-     - west
-     - M4
-     - 30.828
+     - 22.572
    * - ``clk_sel_b``
      - west
      - M4
-     - 30.924
-   * - ``fifo_word0[27]``
+     - 22.668
+   * - ``clk_smp``
+     - west
+     - M4
+     - 34.572
+   * - ``smp_tdata[31:0]``
+     - west
+     - M4
+     - 48.588 to 60.588
+   * - ``fifo_samples[5,1]``
      - east
      - M4
-     - 2.124
-   * - ``fifo_step[3]``
-     - east
-     - M4
-     - 2.220
-   * - ``fifo_word0[54,25]``
-     - east
-     - M4
-     - 2.316 to 2.412
-   * - ``fifo_word1[43:42,38,27:26]``
-     - east
-     - M4
-     - 2.508 to 2.892
-   * - ``fifo_word0[58]``
-     - east
-     - M4
-     - 2.988
-   * - ``fifo_word1[2]``
-     - east
-     - M4
-     - 3.084
-   * - ``fifo_coef_id[0]``
-     - east
-     - M4
-     - 3.180
-   * - ``fifo_word0[18]``
-     - east
-     - M4
-     - 3.276
-   * - ``fifo_word1[22,10]``
-     - east
-     - M4
-     - 3.372 to 3.468
-   * - ``fifo_step[2]``
-     - east
-     - M4
-     - 3.564
-   * - ``fifo_word1[9]``
-     - east
-     - M4
-     - 3.660
-   * - ``fifo_word0[22]``
-     - east
-     - M4
-     - 3.756
-   * - ``fifo_word1[0]``
-     - east
-     - M4
-     - 3.948
-   * - ``fifo_step[0]``
-     - east
-     - M4
-     - 4.812
-   * - ``fifo_word1[6]``
-     - east
-     - M4
-     - 5.484
-   * - ``fifo_coef_id[2]``
-     - east
-     - M4
-     - 5.580
-   * - ``fifo_word0[43,41,9]``
-     - east
-     - M4
-     - 5.676 to 5.868
-   * - ``fifo_word1[29,1]``
-     - east
-     - M4
-     - 5.964 to 6.252
+     - 4.524 to 4.620
    * - ``fifo_coef_id[1]``
      - east
      - M4
-     - 6.348
-   * - ``fifo_word0[11]``
+     - 4.716
+   * - ``fifo_samples[7]``
      - east
      - M4
-     - 6.444
-   * - ``fifo_word1[59,50]``
+     - 4.812
+   * - ``fifo_first[0]``
      - east
      - M4
-     - 6.828 to 6.924
-   * - ``fifo_word0[42,38,2]``
+     - 4.908
+   * - ``fifo_coef_id[0]``
      - east
      - M4
-     - 7.020 to 7.212
-   * - ``fifo_step[1]``
+     - 5.004
+   * - ``fifo_samples[0]``
      - east
      - M4
-     - 7.692
-   * - ``fifo_word1[54,41,18,11]``
+     - 5.100
+   * - ``fifo_index[3]``
      - east
      - M4
-     - 7.788 to 8.844
-   * - ``fifo_word0[34,10,6]``
+     - 5.196
+   * - ``fifo_coef_id[2]``
      - east
      - M4
-     - 8.940 to 9.612
-   * - ``fifo_word1[61,34]``
+     - 5.292
+   * - ``fifo_samples[2]``
      - east
      - M4
-     - 10.188 to 10.476
-   * - ``fifo_word0[61,29,21]``
+     - 5.388
+   * - ``fifo_word1[0]``
      - east
      - M4
-     - 10.956 to 12.204
-   * - ``fifo_word1[21]``
+     - 5.484
+   * - ``fifo_index[4,2]``
      - east
      - M4
-     - 12.396
-   * - ``fifo_word0[53]``
+     - 5.580 to 6.156
+   * - ``fifo_first[3]``
      - east
      - M4
-     - 12.876
-   * - ``fifo_word1[57]``
+     - 6.252
+   * - ``fifo_word1[2]``
      - east
      - M4
-     - 13.644
-   * - ``fifo_word0[59]``
+     - 6.732
+   * - ``fifo_axc[0]``
      - east
      - M4
-     - 13.740
-   * - ``fifo_word1[53]``
+     - 7.980
+   * - ``fifo_samples[4]``
      - east
      - M4
-     - 14.220
-   * - ``fifo_word0[57,50]``
+     - 8.076
+   * - ``fifo_first[1]``
      - east
      - M4
-     - 14.604 to 14.700
-   * - ``fifo_word1[25]``
+     - 8.172
+   * - ``fifo_samples[3]``
      - east
      - M4
-     - 15.084
-   * - ``fifo_word0[26,1]``
+     - 8.556
+   * - ``fifo_word1[1]``
      - east
      - M4
-     - 15.852 to 16.332
-   * - ``fifo_word1[33]``
+     - 9.036
+   * - ``fifo_samples[6]``
      - east
      - M4
-     - 17.004
-   * - ``fifo_word0[45,33]``
+     - 9.228
+   * - ``fifo_first[7,5:4,2]``
      - east
      - M4
-     - 17.100 to 17.484
-   * - ``fifo_word1[45,13]``
+     - 9.324 to 10.572
+   * - ``fifo_index[0]``
      - east
      - M4
-     - 18.252 to 18.828
-   * - ``fifo_word0[37,13,5]``
+     - 10.764
+   * - ``fifo_first[8,6]``
      - east
      - M4
-     - 19.020 to 19.980
-   * - ``fifo_word1[49,37,17,5]``
+     - 11.820 to 12.204
+   * - ``fifo_index[1]``
      - east
      - M4
-     - 20.652 to 21.804
-   * - ``fifo_word0[49,17]``
+     - 12.492
+   * - ``fifo_first[13,11:9]``
      - east
      - M4
-     - 22.380 to 22.956
-   * - ``fifo_word1[58,47,15]``
+     - 13.740 to 15.564
+   * - ``fifo_words[1]``
      - east
      - M4
-     - 23.052 to 24.300
-   * - ``fifo_word0[15]``
+     - 16.332
+   * - ``fifo_urgent``
      - east
      - M4
-     - 24.396
-   * - ``fifo_word1[39]``
+     - 16.716
+   * - ``fifo_first[15,12]``
      - east
      - M4
-     - 24.684
-   * - ``fifo_word0[47,39]``
+     - 16.908 to 17.484
+   * - ``fifo_close``
      - east
      - M4
-     - 25.068 to 25.836
-   * - ``fifo_word1[35]``
+     - 17.580
+   * - ``fifo_words[0]``
      - east
      - M4
-     - 26.316
-   * - ``fifo_pop``
+     - 18.252
+   * - ``fifo_bad``
      - east
      - M4
-     - 26.604
+     - 18.444
+   * - ``fifo_table``
+     - east
+     - M4
+     - 18.732
+   * - ``fifo_seq[1]``
+     - east
+     - M4
+     - 18.924
+   * - ``fifo_axc[2:1]``
+     - east
+     - M4
+     - 19.692 to 19.884
+   * - ``fifo_word1[10]``
+     - east
+     - M4
+     - 20.076
+   * - ``fifo_first[14]``
+     - east
+     - M4
+     - 20.460
    * - ``fifo_restart``
      - east
      - M4
-     - 26.700
+     - 20.940
+   * - ``fifo_pop``
+     - east
+     - M4
+     - 21.036
+   * - ``fifo_word1[55]``
+     - east
+     - M4
+     - 21.132
    * - ``fifo_valid``
      - east
      - M4
-     - 26.796
-   * - ``fifo_word1[7]``
-     - east
-     - M4
-     - 26.892
-   * - ``fifo_word0[35]``
-     - east
-     - M4
-     - 27.084
+     - 21.324
    * - ``core_active``
      - east
      - M4
-     - 27.180
-   * - ``fifo_word0[55,31,7,3]``
+     - 22.092
+   * - ``fifo_word0[62]``
      - east
      - M4
-     - 27.468 to 28.812
-   * - ``fifo_word1[31]``
+     - 22.284
+   * - ``fifo_word1[39,30]``
      - east
      - M4
-     - 29.292
-   * - ``clk_core``
+     - 22.380 to 23.052
+   * - ``fifo_word0[7]``
      - east
      - M4
-     - 29.388
-   * - ``fifo_word1[3]``
+     - 23.436
+   * - ``fifo_word1[14]``
      - east
      - M4
-     - 29.484
+     - 23.628
+   * - ``fifo_axc[3]``
+     - east
+     - M4
+     - 24.396
+   * - ``fifo_word0[42,32,30]``
+     - east
+     - M4
+     - 24.684 to 24.876
    * - ``fifo_seq[0]``
      - east
      - M4
-     - 29.964
+     - 24.972
+   * - ``fifo_word1[7]``
+     - east
+     - M4
+     - 25.452
+   * - ``fifo_word0[63,54,46,39,10,0]``
+     - east
+     - M4
+     - 26.028 to 26.796
+   * - ``fifo_word1[63:62,22,6]``
+     - east
+     - M4
+     - 27.276 to 28.236
+   * - ``fifo_word0[14]``
+     - east
+     - M4
+     - 28.332
    * - ``fifo_word1[23]``
      - east
      - M4
-     - 30.252
+     - 29.100
+   * - ``fifo_word0[40,22]``
+     - east
+     - M4
+     - 29.196 to 29.580
+   * - ``fifo_word1[46]``
+     - east
+     - M4
+     - 30.156
+   * - ``fifo_word0[6]``
+     - east
+     - M4
+     - 30.348
+   * - ``fifo_word1[32]``
+     - east
+     - M4
+     - 30.444
    * - ``fifo_word0[23]``
      - east
      - M4
      - 30.540
-   * - ``fifo_word1[55]``
+   * - ``fifo_word1[54,40]``
      - east
      - M4
-     - 30.924
-   * - ``fifo_seq[1]``
+     - 31.116 to 31.692
+   * - ``fifo_word0[55]``
      - east
      - M4
-     - 31.308
-   * - ``fifo_word0[51,19]``
+     - 32.076
+   * - ``fifo_word1[57]``
      - east
      - M4
-     - 31.404 to 31.788
-   * - ``fifo_word1[51,19]``
+     - 32.364
+   * - ``fifo_word0[31]``
      - east
      - M4
-     - 32.172 to 32.748
-   * - ``fifo_bad``
+     - 32.460
+   * - ``fifo_word1[38,31]``
      - east
      - M4
-     - 32.844
-   * - ``fifo_close``
+     - 32.652 to 33.324
+   * - ``clk_core``
      - east
      - M4
-     - 33.228
-   * - ``fifo_word1[63,56]``
-     - east
-     - M4
-     - 33.324 to 33.420
-   * - ``fifo_urgent``
+     - 33.420
+   * - ``fifo_word0[38]``
      - east
      - M4
      - 33.612
-   * - ``fifo_word0[63,40,24]``
+   * - ``fifo_step[1]``
      - east
      - M4
-     - 33.996 to 34.764
-   * - ``fifo_axc[3]``
+     - 34.188
+   * - ``fifo_word0[1]``
      - east
      - M4
-     - 35.244
-   * - ``fifo_word1[24]``
+     - 34.284
+   * - ``fifo_word1[42,15]``
      - east
      - M4
-     - 35.436
-   * - ``fifo_word0[28]``
+     - 34.572 to 34.764
+   * - ``fifo_word0[15,3]``
      - east
      - M4
-     - 35.532
-   * - ``fifo_axc[2:1]``
+     - 34.860 to 35.436
+   * - ``fifo_word1[3]``
      - east
      - M4
-     - 35.628 to 36.396
-   * - ``fifo_word1[28]``
+     - 36.012
+   * - ``fifo_word0[19]``
      - east
      - M4
-     - 36.492
-   * - ``fifo_word0[60]``
+     - 36.396
+   * - ``fifo_word1[51,47]``
      - east
      - M4
-     - 36.588
-   * - ``fifo_word1[40]``
+     - 37.068 to 37.356
+   * - ``fifo_word0[8]``
      - east
      - M4
-     - 36.972
-   * - ``fifo_word0[44]``
+     - 37.452
+   * - ``fifo_word1[19,8]``
      - east
      - M4
-     - 37.740
-   * - ``fifo_word1[60,44]``
+     - 37.644 to 37.836
+   * - ``fifo_word0[51,35]``
      - east
      - M4
-     - 37.836 to 38.220
-   * - ``fifo_word0[48,12]``
+     - 38.316 to 38.796
+   * - ``fifo_word1[35]``
      - east
      - M4
-     - 38.892 to 39.564
-   * - ``fifo_word1[48,12]``
+     - 39.084
+   * - ``fifo_step[2]``
      - east
      - M4
-     - 39.756 to 40.428
-   * - ``fifo_word0[52]``
+     - 39.180
+   * - ``fifo_word0[47]``
      - east
      - M4
-     - 40.908
-   * - ``fifo_word1[52]``
+     - 39.372
+   * - ``fifo_word1[48]``
      - east
      - M4
-     - 41.100
-   * - ``fifo_word0[4]``
+     - 40.236
+   * - ``fifo_step[3]``
      - east
      - M4
-     - 41.196
-   * - ``fifo_table``
+     - 40.524
+   * - ``fifo_word1[33,26]``
      - east
      - M4
-     - 41.388
-   * - ``fifo_word0[16,0]``
+     - 40.812 to 40.908
+   * - ``fifo_word0[48,16]``
      - east
      - M4
-     - 42.444 to 42.732
-   * - ``fifo_word1[16,4]``
+     - 41.292 to 41.964
+   * - ``fifo_word1[16]``
      - east
      - M4
-     - 42.828 to 43.500
-   * - ``fifo_word0[62,36,32,20,8]``
+     - 42.156
+   * - ``fifo_word0[33,26]``
      - east
      - M4
-     - 43.788 to 45.708
-   * - ``fifo_word1[62,46,36,32,30,20]``
+     - 42.252 to 43.116
+   * - ``fifo_word1[49]``
      - east
      - M4
-     - 46.380 to 48.204
-   * - ``fifo_word0[46,14]``
+     - 43.596
+   * - ``fifo_word0[58:57,18]``
      - east
      - M4
-     - 48.300 to 48.876
-   * - ``fifo_word1[14,8]``
+     - 43.692 to 44.844
+   * - ``fifo_word1[58,18]``
      - east
      - M4
-     - 49.644 to 50.028
-   * - ``fifo_word0[30]``
+     - 45.228 to 45.516
+   * - ``fifo_word0[17]``
      - east
      - M4
-     - 50.604
-   * - ``fifo_axc[0]``
+     - 46.092
+   * - ``fifo_word1[34,17]``
+     - east
+     - M4
+     - 46.476 to 46.764
+   * - ``fifo_word0[49]``
+     - east
+     - M4
+     - 47.148
+   * - ``fifo_word1[9]``
+     - east
+     - M4
+     - 47.628
+   * - ``fifo_word0[50,34]``
+     - east
+     - M4
+     - 47.916 to 48.300
+   * - ``fifo_word1[50]``
+     - east
+     - M4
+     - 48.396
+   * - ``fifo_word0[60,41,9]``
+     - east
+     - M4
+     - 49.260 to 50.316
+   * - ``fifo_word1[25]``
      - east
      - M4
      - 50.796
-   * - ``fifo_words[1]``
+   * - ``fifo_word0[2]``
      - east
      - M4
-     - 51.276
-   * - ``fifo_index[2]``
+     - 50.892
+   * - ``fifo_word1[60,41]``
      - east
      - M4
-     - 51.948
-   * - ``fifo_first[13]``
+     - 51.276 to 51.372
+   * - ``fifo_word0[28]``
      - east
      - M4
-     - 53.676
-   * - ``fifo_index[1]``
+     - 51.468
+   * - ``fifo_word1[45,43,28]``
+     - east
+     - M4
+     - 51.564 to 52.332
+   * - ``fifo_word0[43,36]``
+     - east
+     - M4
+     - 53.004 to 53.484
+   * - ``fifo_word1[36]``
+     - east
+     - M4
+     - 53.868
+   * - ``fifo_word0[12]``
      - east
      - M4
      - 54.348
-   * - ``fifo_word0[56]``
+   * - ``fifo_word1[4]``
      - east
      - M4
-     - 54.636
-   * - ``fifo_first[12:11]``
+     - 54.444
+   * - ``fifo_word0[45,4]``
      - east
      - M4
-     - 54.924 to 55.884
-   * - ``fifo_samples[4,2:1]``
+     - 54.828 to 55.692
+   * - ``fifo_word1[12]``
      - east
      - M4
-     - 56.364 to 57.804
-   * - ``fifo_first[15:14,8]``
+     - 55.884
+   * - ``fifo_word0[11]``
      - east
      - M4
-     - 58.092 to 59.820
-   * - ``fifo_index[3]``
+     - 56.652
+   * - ``fifo_word1[44]``
      - east
      - M4
-     - 59.916
-   * - ``fifo_first[10]``
+     - 57.228
+   * - ``fifo_word0[52,44]``
      - east
      - M4
-     - 60.492
-   * - ``fifo_index[4,0]``
+     - 57.420 to 57.516
+   * - ``fifo_word1[61,56,52]``
+     - east
+     - M4
+     - 58.092 to 59.532
+   * - ``fifo_word0[29]``
+     - east
+     - M4
+     - 59.724
+   * - ``fifo_word1[13]``
+     - east
+     - M4
+     - 60.300
+   * - ``fifo_word0[27,20]``
      - east
      - M4
      - 60.588 to 60.780
-   * - ``fifo_first[1]``
+   * - ``fifo_word1[59,29,27,11]``
      - east
      - M4
-     - 60.876
-   * - ``fifo_words[0]``
+     - 60.876 to 61.740
+   * - ``fifo_word0[37,13,5]``
      - east
      - M4
-     - 60.972
-   * - ``fifo_first[6:5,0]``
+     - 61.932 to 62.508
+   * - ``fifo_word1[53,20,5]``
      - east
      - M4
-     - 61.068 to 61.260
-   * - ``fifo_samples[6]``
+     - 63.084 to 63.276
+   * - ``fifo_word0[56]``
      - east
      - M4
-     - 61.356
-   * - ``fifo_first[9,3]``
+     - 63.372
+   * - ``fifo_word1[37]``
      - east
      - M4
-     - 61.452 to 61.548
-   * - ``fifo_samples[0]``
+     - 63.468
+   * - ``fifo_word0[61,59]``
      - east
      - M4
-     - 61.644
-   * - ``fifo_first[4]``
+     - 63.564 to 63.660
+   * - ``fifo_word1[21]``
      - east
      - M4
-     - 61.740
-   * - ``fifo_samples[7,5,3]``
+     - 63.756
+   * - ``fifo_word0[25:24]``
      - east
      - M4
-     - 61.836 to 62.028
-   * - ``fifo_first[7,2]``
+     - 63.852 to 63.948
+   * - ``fifo_word1[24]``
      - east
      - M4
-     - 62.124 to 62.220
-   * - ``ring_in_data[31:20,15,3:1]``
+     - 64.044
+   * - ``fifo_word0[53,21]``
+     - east
+     - M4
+     - 64.140 to 64.236
+   * - ``fifo_step[0]``
+     - east
+     - M4
+     - 64.332
+   * - ``ring_in_data[14:13,11:10,7,3]``
      - north
      - M5
-     - 21.708 to 37.740
-   * - ``ring_in_addr[3:2]``
+     - 43.788 to 46.092
+   * - ``ring_in_addr[3,1]``
      - north
      - M5
-     - 39.660 to 41.100
-   * - ``ring_in_data[5,0]``
+     - 46.668 to 46.764
+   * - ``ring_in_data[8]``
      - north
      - M5
-     - 41.196 to 41.964
+     - 46.860
+   * - ``ring_in_addr[2]``
+     - north
+     - M5
+     - 46.956
+   * - ``ring_in_data[2,0]``
+     - north
+     - M5
+     - 47.052 to 47.628
    * - ``clk_ring``
      - north
      - M5
-     - 42.060
-   * - ``ring_in_valid``
+     - 48.012
+   * - ``ring_in_addr[0]``
      - north
      - M5
-     - 42.540
-   * - ``ring_in_hop[2:0]``
+     - 48.492
+   * - ``ring_in_data[15,1]``
      - north
      - M5
-     - 42.636 to 42.828
-   * - ``ring_in_done``
+     - 48.588 to 48.972
+   * - ``ring_in_addr[7:4]``
      - north
      - M5
-     - 42.924
+     - 49.932 to 50.316
+   * - ``ring_in_data[26,18:16,9,6:4]``
+     - north
+     - M5
+     - 51.180 to 57.420
    * - ``ring_in_write``
      - north
      - M5
-     - 43.308
-   * - ``ring_in_data[18,12]``
+     - 58.380
+   * - ``ring_in_data[25]``
      - north
      - M5
-     - 43.884 to 44.172
-   * - ``ring_in_addr[5]``
+     - 58.860
+   * - ``ring_in_done``
      - north
      - M5
-     - 44.460
-   * - ``ring_in_data[17]``
+     - 59.052
+   * - ``ring_in_data[12]``
      - north
      - M5
-     - 44.556
-   * - ``ring_in_addr[7:6,4,0]``
+     - 59.820
+   * - ``ring_in_hop[2]``
      - north
      - M5
-     - 45.132 to 45.420
-   * - ``ring_in_data[16,9,6]``
+     - 59.916
+   * - ``ring_in_valid``
      - north
      - M5
-     - 45.612 to 46.764
-   * - ``ring_in_addr[1]``
+     - 60.108
+   * - ``ring_in_data[31:27,24:19]``
      - north
      - M5
-     - 47.244
-   * - ``ring_in_data[19,14:13,11:10,8:7,4]``
+     - 60.300 to 64.428
+   * - ``ring_in_hop[1:0]``
      - north
      - M5
-     - 49.548 to 57.900
+     - 65.580 to 65.676
    * - ``scan_en``
      - south
      - M5
      - 2.028
-   * - ``ring_out_data[31:20,15]``
-     - south
-     - M5
-     - 20.844 to 38.316
-   * - ``ring_out_addr[3]``
-     - south
-     - M5
-     - 39.660
-   * - ``ring_out_data[14:12]``
-     - south
-     - M5
-     - 42.156 to 42.540
-   * - ``ring_out_valid``
-     - south
-     - M5
-     - 43.020
-   * - ``ring_out_hop[2]``
-     - south
-     - M5
-     - 43.212
-   * - ``ring_out_data[11]``
-     - south
-     - M5
-     - 43.404
-   * - ``ring_out_hop[0]``
-     - south
-     - M5
-     - 43.788
-   * - ``ring_out_data[10:9]``
-     - south
-     - M5
-     - 43.884 to 43.980
-   * - ``ring_out_hop[1]``
-     - south
-     - M5
-     - 44.076
-   * - ``ring_out_data[7,2]``
-     - south
-     - M5
-     - 44.172 to 44.268
-   * - ``ring_out_write``
-     - south
-     - M5
-     - 44.460
-   * - ``ring_out_data[1]``
-     - south
-     - M5
-     - 44.748
-   * - ``ring_out_done``
-     - south
-     - M5
-     - 44.844
-   * - ``ring_out_data[8,6:3,0]``
-     - south
-     - M5
-     - 44.940 to 45.708
-   * - ``ring_out_addr[7:4,2:0]``
-     - south
-     - M5
-     - 45.900 to 49.644
    * - ``rst_ring_n``
      - south
      - M5
-     - 61.548
-   * - ``ring_out_data[19:17]``
+     - 42.444
+   * - ``ring_out_addr[3:0]``
      - south
      - M5
-     - 61.932 to 66.924
+     - 47.052 to 49.452
+   * - ``ring_out_data[15]``
+     - south
+     - M5
+     - 50.412
+   * - ``ring_out_addr[7:6]``
+     - south
+     - M5
+     - 50.892 to 50.988
+   * - ``ring_out_data[3]``
+     - south
+     - M5
+     - 51.180
+   * - ``ring_out_addr[5:4]``
+     - south
+     - M5
+     - 51.276 to 51.468
+   * - ``ring_out_data[26,14:9,2:0]``
+     - south
+     - M5
+     - 51.852 to 58.668
+   * - ``ring_out_write``
+     - south
+     - M5
+     - 59.436
+   * - ``ring_out_data[25,18]``
+     - south
+     - M5
+     - 59.724 to 60.012
+   * - ``ring_out_done``
+     - south
+     - M5
+     - 60.300
+   * - ``ring_out_data[29,8]``
+     - south
+     - M5
+     - 60.876 to 61.260
+   * - ``ring_out_valid``
+     - south
+     - M5
+     - 61.740
+   * - ``ring_out_hop[2]``
+     - south
+     - M5
+     - 61.836
+   * - ``ring_out_data[31:30,28:27,24:19,17:16,7:4]``
+     - south
+     - M5
+     - 62.700 to 66.924
+   * - ``ring_out_hop[1:0]``
+     - south
+     - M5
+     - 67.116 to 67.500
    * - ``rst_smp_n``
      - south
      - M5
-     - 69.516
-   * - ``ring_out_data[16]``
-     - south
-     - M5
-     - 70.092
+     - 68.172
    * - ``scan_in[0]``
      - south
      - M5
-     - 81.804
+     - 91.308
    * - ``scan_out[0]``
      - south
      - M5
-     - 81.900
+     - 91.404
    * - ``scan_in[1]``
      - south
      - M5
-     - 81.996
+     - 91.500
    * - ``scan_out[1]``
      - south
      - M5
-     - 82.092
+     - 91.596
    * - ``scan_in[2]``
      - south
      - M5
-     - 82.188
+     - 91.692
    * - ``scan_out[2]``
      - south
      - M5
-     - 82.284
+     - 91.788
    * - ``scan_in[3]``
      - south
      - M5
-     - 82.380
+     - 91.884
    * - ``scan_out[3]``
      - south
      - M5
-     - 82.476
+     - 91.980
    * - ``scan_in[4]``
      - south
      - M5
-     - 82.572
+     - 92.076
    * - ``scan_out[4]``
      - south
      - M5
-     - 82.668
+     - 92.172
    * - ``scan_in[5]``
      - south
      - M5
-     - 82.764
+     - 92.268
    * - ``scan_out[5]``
      - south
      - M5
-     - 82.860
+     - 92.364
    * - ``scan_in[6]``
      - south
      - M5
-     - 82.956
+     - 92.460
    * - ``scan_out[6]``
      - south
      - M5
-     - 83.052
+     - 92.556
    * - ``scan_in[7]``
      - south
      - M5
-     - 83.148
+     - 92.652
    * - ``scan_out[7]``
      - south
      - M5
-     - 83.244
+     - 92.748
    * - ``scan_in[8]``
      - south
      - M5
-     - 83.340
+     - 92.844
    * - ``scan_out[8]``
      - south
      - M5
-     - 83.436
+     - 92.940
    * - ``scan_in[9]``
      - south
      - M5
-     - 83.532
+     - 93.036
    * - ``scan_out[9]``
      - south
      - M5
-     - 83.628
+     - 93.132
    * - ``scan_in[10]``
      - south
      - M5
-     - 83.724
+     - 93.228
    * - ``scan_out[10]``
      - south
      - M5
-     - 83.820
+     - 93.324
    * - ``scan_in[11]``
      - south
      - M5
-     - 83.916
+     - 93.420
    * - ``scan_out[11]``
      - south
      - M5
-     - 84.012
+     - 93.516
    * - ``scan_in[12]``
      - south
      - M5
-     - 84.108
+     - 93.612
    * - ``scan_out[12]``
      - south
      - M5
-     - 84.204
+     - 93.708
    * - ``scan_in[13]``
      - south
      - M5
-     - 84.300
+     - 93.804
    * - ``scan_out[13]``
      - south
      - M5
-     - 84.396
+     - 93.900
    * - ``scan_in[14]``
      - south
      - M5
-     - 84.492
+     - 93.996
    * - ``scan_out[14]``
      - south
      - M5
-     - 84.588
+     - 94.092
    * - ``scan_in[15]``
      - south
      - M5
-     - 84.684
+     - 94.188
    * - ``scan_out[15]``
      - south
      - M5
-     - 84.780
+     - 94.284
    * - ``scan_in[16]``
      - south
      - M5
-     - 84.876
+     - 94.380
    * - ``scan_out[16]``
      - south
      - M5
-     - 84.972
+     - 94.476
    * - ``scan_in[17]``
      - south
      - M5
-     - 85.068
+     - 94.572
    * - ``scan_out[17]``
      - south
      - M5
-     - 85.164
+     - 94.668
    * - ``scan_in[18]``
      - south
      - M5
-     - 85.260
+     - 94.764
    * - ``scan_out[18]``
      - south
      - M5
-     - 85.356
+     - 94.860
    * - ``scan_in[19]``
      - south
      - M5
-     - 85.452
+     - 94.956
    * - ``scan_out[19]``
      - south
      - M5
-     - 85.548
+     - 95.052
    * - ``scan_in[20]``
      - south
      - M5
-     - 85.644
+     - 95.148
    * - ``scan_out[20]``
      - south
      - M5
-     - 85.740
+     - 95.244
    * - ``scan_in[21]``
      - south
      - M5
-     - 85.836
+     - 95.340
    * - ``scan_out[21]``
      - south
      - M5
-     - 85.932
+     - 95.436
    * - ``scan_in[22]``
      - south
      - M5
-     - 86.028
+     - 95.532
    * - ``scan_out[22]``
      - south
      - M5
-     - 86.124
+     - 95.628
    * - ``scan_in[23]``
      - south
      - M5
-     - 86.220
+     - 95.724
    * - ``scan_out[23]``
      - south
      - M5
-     - 86.316
+     - 95.820
    * - ``rst_core_n``
      - south
      - M5
-     - 88.620
+     - 103.692
 
 .. pin order of iqc_lane ends

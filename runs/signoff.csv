@@ -66,16 +66,16 @@ iqc_top,bench_recovery_ring_ns,2073.9
 iqc_top,bench_recovery_sample_ns,920.9
 iqc_top,bench_switch_a_to_b_ns,1122.2
 iqc_top,bench_switch_b_to_a_ns,793.4
-iqc_top,cell_area_um2,10746.5
+iqc_top,cell_area_um2,10722.5
 iqc_top,core_area_um2,102020
 iqc_top,die_area_um2,104822
 iqc_top,excepted_endpoints,3028
 iqc_top,exceptions,17
-iqc_top,hold_slack_ns,0.013333
+iqc_top,hold_slack_ns,0.012936
 iqc_top,max_delays_ns,14.933
 iqc_top,period_ns,1
-iqc_top,power_mw,110.14
-iqc_top,setup_slack_ns,0.105057
+iqc_top,power_mw,110.142
+iqc_top,setup_slack_ns,0.115363
 iqc_top,synth_cells,44239
 iqc_top,timed_endpoints,82683
-iqc_top,wire_length_um,683371
+iqc_top,wire_length_um,683575
