@@ -216,7 +216,10 @@ nets. They are the only early registers of the sample domains and are left
 out of the skew. Where one tree buffer drives the gates of several units, as
 the tree builder does for the four leg gates of a sample clock, each such
 gate and its unit's flops hang on a buffer of their own beside the gate, so
-that the shared net does not run along the strip to reach them. Each memory's
+that the shared net does not run along the strip to reach them. The units
+of one sample clock then sit at different depths of its tree, so the early
+units get delay buffers ahead of their leg gates until every lane's port
+registers arrive within the port skew limit of that clock. Each memory's
 clock pin has a buffer of its own beside it, driven from the same net as the
 nearest leaf buffer of the memory's domain.
 
