@@ -120,8 +120,17 @@ this run's build in 32 s. Its manifest names commit 5ae54ac as dirty,
 because the sign-off command's ``--record`` had rewritten
 ``runs/signoff.csv``, which is committed with this record.
 
-Not run
--------
+Release run
+-----------
 
-The release run of the sign-off command (``--release``) was not run on
-either level.
+The sign-off command's release run was then made on the lane, in the same
+clone and build (commit 5ae54ac with this run's recorded figures, which
+commit 6116f54 holds):
+
+.. code-block:: text
+
+   PASS  record       42 of 42 items passed
+   SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+The top's release run was not run.
