@@ -11,14 +11,22 @@ METALS = [19, 20, 30, 40, 50, 60, 70, 80, 90]
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# The reader takes a relative LEF path from the DEF's folder, and skips one
+# that it can't find with a warning only.
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(design, options)
 top_name = [cell.name for cell in layout.top_cells()][0]
+# A hardened block's stream holds the kit cells and vias again, under the
+# same names and with the same shapes. Each later stream replaces a cell of
+# its name, so that no cell holds its shapes twice, and the block's stream
+# fills the empty cell that the DEF made for it.
+stream_options = pya.LoadLayoutOptions()
+stream_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for file in gds.split():
-    layout.read(file)
+    layout.read(file, stream_options)
 
 # MISSING CELLS
 # A cell that no GDS filled is still empty, and the stream would lack it.
