@@ -393,9 +393,10 @@ Framer order
 The framer takes ready chunks one at a time. Urgent chunks go first. Among
 the rest it takes the chunk whose AxC's open half-buffer holds the most
 words, an AxC without an open chunk counting as zero. Ties go to the
-lowest 12 x L + a. The egress queue accepts a message only when 9 rows
-are free, so the framer waits for room, and its half-buffer is freed when
-its last row has been read.
+lowest 12 x L + a. The framer starts a message only while the egress
+queue holds fewer than 14 messages (it counts whole messages, not rows), so
+it waits for room, and the chunk's half-buffer is freed when its last row
+has been read.
 
 Message
 -------

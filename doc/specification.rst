@@ -145,7 +145,13 @@ depend on the mode. All muxes, gates and synchronizers are wrappers
 - The sample gate opens while the lane's ``smp_active`` is high and while the
   lane's sample reset is asserted.
 - ``clk_core`` feeds one gate per lane, opened by the lane's ``core_active``,
-  and gates by function at the top (crossbar, framer, counters).
+  and two gates at the top: one for the datapath (crossbar, framer, counters
+  and the egress queue's write side), opened while a lane FIFO holds an entry
+  or restarts, while the datapath is busy, and while the queue's write side
+  works or is asked to restart; and one for the core-side copies at the
+  ring's crossing (the counters' snapshot that the ring reads and the
+  configuration's copy that the datapath reads), opened while a copy is
+  asked for and in reset.
 - ``clk_eth`` is gated at the read side of the egress queue.
 - ``clk_ring`` is never gated.
 - In ``scan_mode`` each mux is held on its A leg and ``scan_en`` opens every
@@ -608,9 +614,14 @@ queue paces it. The chunk's half-buffer is freed when its last row has been
 read. The chunk sits at a fixed 26-byte offset in the message's 9 rows, so
 the framer needs no barrel shifter.
 
-The egress queue holds 128 rows, 14 whole messages. It accepts a message only
-when 9 rows are free, and its read side starts a message only when all of it
-is present, so ``eth_tvalid`` never falls inside a message.
+The egress queue holds 128 rows, 14 whole messages. It counts messages, not
+rows: the framer may start a message while the messages that the write side
+has begun, less those whose last beat the read side has issued (seen through
+a Gray-coded two-flop crossing), number fewer than 14. The room flag is a
+register, so it follows each write by one ``clk_core`` cycle and each read by
+the crossing's delay; both only hold the framer back longer. Its read side
+starts a message only when all of it is present, so ``eth_tvalid`` never
+falls inside a message.
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
