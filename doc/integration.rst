@@ -375,7 +375,8 @@ Hand-off views
 ``make handoff`` builds every view from the final results of both levels
 into ``build/handoff/``, and builds those results first on a clean checkout.
 The files are ``gds/``, ``netlist/`` and ``lef/`` with one file a level,
-``lib/`` and ``spef/`` with one a level and corner (``iqc_top_ss.lib``),
+``lib/`` and ``spef/`` with one a level and corner (``iqc_top_ss.lib``,
+and the top's ``mode_b`` views),
 ``sdc/`` with one a level and mode, and ``scan/`` with one chain table a
 level (CSV, one row a flop in shift order). ``MANIFEST`` lists every file
 with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
@@ -404,9 +405,13 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      -
    * - Liberty
      - each level at SS, TT and FF, from the ``mode_a`` constraints without
-       driving cells, with the routed trees' latency at the clock pins
-     - The top's view has no arcs from ``clk_sb`` at the sample ports
-       (``mode_b``), and neither view has test timing (``shift``).
+       driving cells, with the routed trees' latency at the clock pins; the
+       top also at each corner from the ``mode_b`` constraints
+       (``iqc_top_ss_mode_b.lib``), whose sample ports are timed against
+       ``clk_sb``
+     - Neither level has a view of test timing (``shift``). The views leave
+       out the exceptions that name a ``-through`` or ``-to`` point, so
+       they may be tighter than the block.
    * - SPEF
      - extracted parasitics of each level at SS, TT and FF
      - The three come from the kit's one set of extraction rules and differ

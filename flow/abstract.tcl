@@ -1,6 +1,8 @@
 source flow/common.tcl
 
 set corner $::env(ABSTRACT_CORNER)
+# A view of another mode than the level's own gets a suffix to its name.
+set view ${design}_$corner[env_or ABSTRACT_SUFFIX ""]
 set kit_corners {slow SS typical TT fast FF}
 if {$corner ne "lef"} {
   set ::env(LIB_FILES) $::env(LIB_FILES_[dict get $kit_corners $corner])
@@ -33,6 +35,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # SPEF is written and read before the view. Without the wires the fast view
 # put a sample input's hold 26 ps short (run r08), and the top's repair left
 # hold misses that only flat timing showed.
-write_spef $results/${design}_$corner.spef
-read_spef $results/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+write_spef $results/$view.spef
+read_spef $results/$view.spef
+write_timing_model -library_name $view $results/$view.lib

@@ -16,10 +16,16 @@ HANDOFF_CORNERS = ss:slow tt:typical ff:fast
 corner_kit  = $(word 1,$(subst :, ,$(1)))
 corner_view = $(word 2,$(subst :, ,$(1)))
 
+# The level's own Liberty views are written in mode_a. The top's sample
+# ports are timed against clk_sa there and against clk_sb in mode_b, so the
+# top also gets views of mode_b. The lane's views do not depend on the mode.
+HANDOFF_LIB_MODES_$(TOP) = mode_b
+
 # $(call handoff_files,DESIGN)
 handoff_files = gds/$(1).gds netlist/$(1).v lef/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/$(1)_$(call corner_kit,$(corner)).lib \
-    spef/$(1)_$(call corner_kit,$(corner)).spef) \
+    spef/$(1)_$(call corner_kit,$(corner)).spef \
+    $(foreach mode,$(HANDOFF_LIB_MODES_$(1)),lib/$(1)_$(call corner_kit,$(corner))_$(mode).lib)) \
   $(foreach mode,$(call handoff_modes,$(1)),sdc/$(1)_$(mode).sdc) \
   scan/$(1)_chains.csv
 
@@ -64,6 +70,23 @@ $(foreach corner,$(HANDOFF_CORNERS),\
     $(BUILD)/$(DESIGN_NAME)_$(call corner_view,$(corner)).lib))\
   $(eval $(call handoff_copy,spef/$(DESIGN_NAME)_$(call corner_kit,$(corner)).spef,\
     $(BUILD)/$(DESIGN_NAME)_$(call corner_view,$(corner)).spef)))
+
+# A view of another mode is written as the level's own views are, one
+# session a corner, from that mode's constraints, under a name with the
+# mode's suffix.
+# $(call handoff_lib_mode,MODE,CORNER)
+define handoff_lib_mode
+$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(call corner_kit,$(2))_$(1).lib: constraints/$(DESIGN_NAME)_$(1).sdc \
+    $(BUILD)/final.odb $(SDC_DEPS) flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $$(@D) $(LOGS)
+	@RESULTS_DIR=$(BUILD) ABSTRACT_CORNER=$(call corner_view,$(2)) ABSTRACT_SUFFIX=_$(1) SDC_FILE=$$< \
+	  $(call PNR_RUN,$(LOGS)/handoff_lib_$(1)_$(call corner_view,$(2)).log,flow/abstract.tcl) > /dev/null \
+	  || { tail -20 $(LOGS)/handoff_lib_$(1)_$(call corner_view,$(2)).log; exit 1; }
+	@cp $(BUILD)/$(DESIGN_NAME)_$(call corner_view,$(2))_$(1).lib $$@
+endef
+
+$(foreach mode,$(HANDOFF_LIB_MODES_$(DESIGN_NAME)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_lib_mode,$(mode),$(corner)))))
 
 # Each mode file is read on the final layout and written back by the timer,
 # so the file stands alone, without the shared parts and helpers it sources.
