@@ -51,5 +51,10 @@ for metal in METALS:
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top_name).copy_tree(top)
-merged.write(out)
+# Without the time of writing in the library and cell headers, a build
+# from the same DEF gives the same bytes, and hand-off checksums repeat.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"wrote {out}: {len(list(merged.each_cell()))} cells")
