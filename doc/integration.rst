@@ -157,7 +157,7 @@ A clock takes at most 590 ps at SS from its port to any register, muxes and
 gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
 carries the functional latency at the clock pins, and the chip times the
 ports against it. The figures below are the latest register of each clock,
-measured flat across both levels in run r12.
+measured flat across both levels in run r13.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ be driven by a ``BUFx4_ASAP7_75t_R`` and every output to load 5 fF.
      - static
      - held by case analysis in every mode
 
-In run r12 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
+In run r13 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
 and FF, with the top's worst setup slack at +115.4 ps and its worst hold
 slack at +12.9 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
 (see Hand-off views), so at rate B the chip times its side of those ports
@@ -307,7 +307,7 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 136 scan inputs and reads
 136 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 135 the top's. Each chain holds the flops of one
-functional clock domain. In run r12 the lanes' chains held at most 324
+functional clock domain. In run r13 the lanes' chains held at most 324
 flops and the top's at most 356, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
@@ -347,7 +347,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r12.
+All figures are at TT, from run r13.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r12 come from a block that passed the sign-off command at
+The views of run r13 come from a block that passed the sign-off command at
 both levels (SIGNOFF PASS) and every check of the project's own.
 
 Open items

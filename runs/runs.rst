@@ -236,9 +236,36 @@ not counted. Area is standard-cell area without macros.
      - 76,084 placed
      - 10,722
 
+   * - `r13 <r13_release.rst>`_
+     - 52ac120
+     - lane
+     - release 1.0: whole sign-off from a clean checkout, SIGNOFF PASS;
+       release run SIGNOFF PASS
+     - +50.9 (clk_smp, mode A)
+     - 0
+     - +17.6 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 29,660 placed
+     - 5,060
+
+   * - `r13 <r13_release.rst>`_
+     - 52ac120
+     - top
+     - release 1.0: whole sign-off from a clean checkout, SIGNOFF PASS;
+       release run not finished at this commit
+     - +115.4 (mode A)
+     - 0
+     - +12.9 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 76,084 placed
+     - 10,722
+
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
 b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the routed lane
-and top of run r12 (commit 5ae54ac). The sign-off command's recorded
-figures of run r12 are in ``signoff.csv``, which it writes itself.
+and top of run r12 (commit 5ae54ac); run r13's DEFs and pictures are the
+same, byte for byte. The sign-off command's recorded figures of run r13
+are in ``signoff.csv``, which it writes itself; they equal run r12's.
