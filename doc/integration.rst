@@ -432,8 +432,12 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r13 come from a block that passed the sign-off command at
-both levels (SIGNOFF PASS) and every check of the project's own.
+The views of run r13 (release 1.0, commit 52ac120) come from a block that
+passed the sign-off command at both levels (SIGNOFF PASS), its release
+run, and every check of the project's own. ``make handoff`` from a clean
+checkout gives the same DEFs, netlists, LEFs, Liberty and SPEF, byte for
+byte, and GDS files with the same shapes; from then on the GDS repeats
+byte for byte too, as the stream carries no time of writing.
 
 Open items
 ----------

@@ -122,8 +122,25 @@ The sign-off command's release run then ran on the lane (10 minutes):
 A first release run of the top stopped when the build disk filled: its
 ``drc`` and ``mutants`` checks could not write their files and ended in
 errors. The run was stopped, space was freed, and the top's release run
-started again from the same build; its result is not part of this
-commit.
+was made again from the same build (83 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       42 of 42 items passed
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+Its figures equal those of the run above (setup +115.4 ps, hold +12.9 ps,
+clock slew 22.8 ps, IR drop 0.44%, mutants 93.3%). Release 1.0 is made:
+both levels pass the sign-off command's release bars with nothing open
+that fails. The one row of ``signoff/pending`` is the project's own
+finding on the lane FIFO's depth, under which no check of the command
+fails.
 
 Hand-off views
 --------------

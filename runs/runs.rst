@@ -253,7 +253,7 @@ not counted. Area is standard-cell area without macros.
      - 52ac120
      - top
      - release 1.0: whole sign-off from a clean checkout, SIGNOFF PASS;
-       release run not finished at this commit
+       release run SIGNOFF PASS (second attempt; the first ended at a full disk)
      - +115.4 (mode A)
      - 0
      - +12.9 at FF (shift)
