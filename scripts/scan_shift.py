@@ -278,7 +278,7 @@ def read_report(path):
     return lengths
 
 
-def write_testbench(path, top, module, chains, clocks, holds, scan_in, scan_out):
+def write_testbench(path, top, module, chains, clocks, holds, scan_in, scan_out, partitions):
     lengths = [chain["length"] for chain in chains]
     inversions = [chain["invert"] for chain in chains]
     lines = [
@@ -317,8 +317,12 @@ def write_testbench(path, top, module, chains, clocks, holds, scan_in, scan_out)
             connections.append(f".{port}('0)" if width else f".{port}(1'b0)")
         else:
             connections.append(f".{port}()")
-    lines += [f"    {text}," for text in connections[:-1]] + [f"    {connections[-1]}", "  );", "",
-                                                           "endmodule", ""]
+    lines += [f"    {text}," for text in connections[:-1]] + [f"    {connections[-1]}", "  );", ""]
+    lines += ["  // Nets of the level and of each partition in it, for a power dump.",
+              "  task automatic dump_nets();",
+              "    $dumpvars(1, dut);"]
+    lines += [f"    $dumpvars(1, dut.{name});" for name in partitions]
+    lines += ["  endtask", "", "endmodule", ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -390,8 +394,9 @@ def main():
                 print(f"chain {index}: {chain['fault']}")
                 faults += 1
     holds = dict(hold.split("=", 1) for hold in args.hold)
+    partitions = [name for master, name, _ in top.instances if master in netlists]
     write_testbench(args.testbench, args.top, top, chains, set(args.clock), holds,
-                    args.scan_in, args.scan_out)
+                    args.scan_in, args.scan_out, partitions)
     print(f"{count} chains traced, {faults} with a fault; longest {max(c['length'] for c in chains)} flops")
     return 1 if faults else 0
 

@@ -5,6 +5,8 @@ module scan_shift_tb;
 
   localparam int CYCLES = 2 * LONGEST + 100;
   localparam realtime HALF = 5.0;           // 100 MHz scan clock
+  localparam int SETTLE = LONGEST + 10;     // first cycle of the power window
+  localparam int WINDOW = 200;              // cycles in the power window
 
   logic              clk_scan = 0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -22,17 +24,49 @@ module scan_shift_tb;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
 
+  // With +alternate each input toggles on every cycle from a random phase,
+  // so once the chains are full every flop toggles on every cycle.
+  // +activity=FILE then dumps the nets over the window of that steady shift.
+  bit                alternate;
+  string             activity;
+  logic [CHAINS-1:0] phase;
+
   initial begin
+    alternate = $test$plusargs("alternate");
+    if (!$value$plusargs("activity=%s", activity)) begin
+      activity = "";
+    end
+    if (activity != "" && (!alternate || SETTLE + WINDOW >= CYCLES)) begin
+      $fatal(1, "a power dump needs +alternate and %0d cycles", SETTLE + WINDOW + 1);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      phase[chain] = 1'($urandom);
+    end
+
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       #(HALF) clk_scan = 1;
       #(HALF) clk_scan = 0;
       seen[cycle] = scan_out;
+      if (activity != "" && cycle == SETTLE) begin
+        $dumpfile(activity);
+        dut.dump_nets();
+        $display("FIGURE shift_start_ns %0.1f", $realtime);
+      end
+      if (activity != "" && cycle == SETTLE + WINDOW) begin
+        $display("FIGURE shift_end_ns %0.1f", $realtime);
+      end
+      if (activity != "" && cycle == SETTLE + WINDOW + 1) begin
+        $dumpoff;
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = 1'($urandom);
+        scan_in[chain] = alternate ? phase[chain] ^ 1'(cycle) : 1'($urandom);
       end
       sent[cycle] = scan_in;
     end
     report();
+    if (alternate) begin
+      report_toggles();
+    end
     $finish;
   end
 
@@ -97,6 +131,15 @@ module scan_shift_tb;
     end else begin
       $display("PASS: %0d scan chains shifted %0d cycles, longest %0d flops", CHAINS, CYCLES, LONGEST);
     end
+  endtask
+
+  // Share of chain outputs that changed on each cycle of the power window.
+  task automatic report_toggles();
+    int toggles = 0;
+    for (int cycle = SETTLE + 1; cycle <= SETTLE + WINDOW; cycle++) begin
+      toggles += $countones(seen[cycle] ^ seen[cycle - 1]);
+    end
+    $display("FIGURE shift_toggle_pct %0.2f", 100.0 * toggles / (CHAINS * WINDOW));
   endtask
 
 endmodule
