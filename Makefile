@@ -312,6 +312,7 @@ include mk/checks.mk
 include mk/layout_checks.mk
 include mk/requirements.mk
 include mk/handoff.mk
+include mk/shift_power.mk
 
 # Both levels are judged, and the target fails if either does.
 early:
@@ -357,6 +358,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) xcheck-netlist $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory req6 req7 || status=1; \
+	$(MAKE) --no-print-directory shift-power || status=1; \
 	exit $$status
 
 clean-level:
