@@ -299,3 +299,162 @@ Limits
   full load than at idle, so the ratio errs high.
 - Each window's power is its average. The idle window is 1 us long.
 - Drivers without parasitics are counted in the summary but not judged.
+
+
+Power and IR drop in shift
+--------------------------
+
+The sign-off command measures power and static IR drop in ``mode_a`` on the
+testbench's functional workload. ``make shift-power``
+(``mk/shift_power.mk``) measures both in scan shift at TT, on the final
+netlists and layouts of both levels, and holds the drops to the limits that
+sign-off applies. ``make signoff`` runs it after requirements 6 and 7. It
+takes about a minute and a half. Logs, the dump, the power reports and the
+voltage files go to ``build/shift_power/``.
+
+Workload
+~~~~~~~~
+
+The top's final netlist runs with the lane's final netlist in every lane,
+the kit's cell models and our two memory models, as in requirement 7.
+``scripts/scan_shift.py`` traces the chains and writes the shift wrapper, as
+for ``scan-shift``, with ``scan_mode`` and ``scan_en`` held high and
+``clk_scan`` at 100 MHz. The shift testbench then runs with two options:
+
+- ``+alternate`` toggles each chain's input on every cycle from a random
+  phase, so once the chains are full every flop toggles on every cycle.
+  This is the most a shift pattern can toggle the flops.
+- ``+activity=FILE`` dumps the nets of the top and of each lane, but not the
+  internals of the cell models, over 200 cycles (2 us) that start 10 cycles
+  after the longest chain has filled.
+
+The run prints the window's bounds (``shift_start_ns``, ``shift_end_ns``)
+and the share of chain outputs that changed on every cycle of the window
+(``shift_toggle_pct``), which must be 100%. The run must also pass the
+shift check itself. The memories stay enabled in shift, so they read and
+write whenever the shifted bits set their enables.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+``flow/shift_power.tcl`` runs in the router twice. The lane session reads
+the lane's final database with the kit's TT libraries and the lane's TT
+parasitics, takes each lane's part of the dump in turn, and reports that
+lane's power and solves its grid. The top session reads the top's final
+database with the memories' and the lane's TT views, the top's parasitics
+and the top's part of the dump.
+
+=======================  ==================================================
+setting                  value
+=======================  ==================================================
+sources                  every supply pin of the level (M6 straps in a
+                         lane, M7 straps at the top), at an ideal 0.7 V,
+                         the shapes that sign-off feeds
+layer resistance         the kit's RC script: wire resistance per um times
+                         the layer's width, via resistance per cut
+cell power               the router's power at TT with the dump's activity
+lane macros at the top   the power measured for that lane
+memories                 Liberty power with the dump's activity, plus the
+                         fixed estimate of the top's limits file
+                         (``[power.macro_mw]``, 3 mW a bank and 2 mW a
+                         queue memory), as sign-off counts them
+drop                     worst voltage at a cell's supply pin, as a share
+                         of 0.7 V
+=======================  ==================================================
+
+``scripts/shift_power.py`` reads the reports and prints a table with each
+lane, the top and its parts, and these figures:
+
+====================================  ==========================================
+figure                                content
+====================================  ==========================================
+``shift_power_mw_lane``               the highest of the four lanes
+``shift_power_mw_lanes``              the four lanes together
+``shift_power_mw_top_cells``          the top's own standard cells
+``shift_power_mw_memories``           the 16 memories, from Liberty
+``shift_power_mw_memory_estimate``    the memories' fixed estimate
+``shift_power_mw_top``                the whole block: the top's cells, the
+                                      memories with their estimate and the
+                                      four lanes
+``shift_ir_vdd_pct_lane``,            worst drop of any lane
+``shift_ir_vss_pct_lane``
+``shift_ir_vdd_pct_top``,             worst drop at the top, with the lanes
+``shift_ir_vss_pct_top``              and memories drawing their power as
+                                      macros
+====================================  ==========================================
+
+The check fails when a drop exceeds the level's ``ir_drop_pct`` in
+``signoff/iqc_lane.limits.toml`` or ``signoff/iqc_top.limits.toml`` (1% in a
+lane, 2% at the top). It also fails on a missing input, a failed or
+incomplete shift run, a toggle share below 100%, a missing or unreadable
+report or voltage file, a log that does not show one dump read for each
+part, memories whose power is not the report's whole macro group, and a
+grid that did not take the power it should have (each lane's own, or at the
+top the report's total with the estimate and the four lanes, within 1%).
+
+Inputs
+~~~~~~
+
+======================  ========================================  ======================
+variable                default                                   content
+======================  ========================================  ======================
+``LANE_NETLIST``,       ``build/iqc_lane/final.v``,               final netlists
+``TOP_NETLIST``         ``build/iqc_top/final.v``
+``LANE_ODB``,           ``build/iqc_lane/final.odb``,             final layouts
+``TOP_ODB``             ``build/iqc_top/final.odb``
+``LANE_SPEF``,          as for requirement 7                      TT parasitics
+``TOP_SPEF``
+``LANE_SHIFT_REPORT``,  ``reports/scan_chains.rpt`` of each       stitching reports
+``TOP_SHIFT_REPORT``    level
+``LANE_TIMING_LIB``     ``build/iqc_lane/iqc_lane_typical.lib``   the lane macro at TT
+``SHIFT_LANE_LIMITS``,  ``signoff/iqc_lane.limits.toml``,         IR drop limits and
+``SHIFT_TOP_LIMITS``    ``signoff/iqc_top.limits.toml``           memory estimates
+``SHIFT_POWER_DIR``     ``build/shift_power``                     logs and reports
+======================  ========================================  ======================
+
+The target has no prerequisites among the build's files and only checks
+that they exist, so it never starts a build. Another build's results are
+named by these variables.
+
+Results
+~~~~~~~
+
+On release 1.0's layouts (run r13), with the parasitics of both levels'
+sign-off runs:
+
+===========================  ========  ================  ================  =====
+part                         power     VDD drop          VSS drop          limit
+===========================  ========  ================  ================  =====
+lane, worst of four          4.00 mW   0.091% (0.64 mV)  0.054% (0.38 mV)  1%
+top with lanes and memories  77.46 mW  0.256% (1.79 mV)  0.504% (3.53 mV)  2%
+===========================  ========  ================  ================  =====
+
+The block's 77.46 mW are the top's own cells (9.97 mW), the memories
+(7.53 mW from Liberty and 44.0 mW of fixed estimate) and the four lanes
+(15.96 mW). The lanes differ by under 1% and share their worst places. The
+top's worst VDD and VSS drops are at the egress queue memories
+(``u_egress_q.u_queue3`` and ``u_queue2``). Without the memories' fixed
+estimate the top's drops were 0.110% and 0.127%.
+
+The check was seen to fail on a bad input. With a copy of the lane's limits
+file whose ``ir_drop_pct`` was 0.05, it reported
+``FAIL shift power: lane VDD drop 0.091% (at most 0.05%); lane VSS drop
+0.054% (at most 0.05%)``. With a top SPEF that did not exist it stopped at
+once with ``FAIL shift power: no`` and the file's name.
+
+Limits
+~~~~~~
+
+- The drop is static. The current peak at each edge of the scan clock, which
+  a dynamic analysis would show, is not measured, nor is capture.
+- Activity comes from a zero-delay run, so glitches are left out.
+- Every flop toggles on every cycle. A real pattern toggles about half as
+  often, so these figures are an upper bound for shift.
+- The grid is solved by the router, not by the sign-off command. On the
+  sign-off run's own mode A instance powers, the router gave 0.999 and
+  1.02 mV in the lane where sign-off gave 0.89 and 0.962 mV (VDD and VSS),
+  and 2.65 and 5.22 mV at the top against 2.82 and 3.09 mV. Its top VSS
+  drop reads high at the queue memories, so the top's VSS figure errs high.
+- The memories' power is an estimate, as in sign-off.
+- The chip's grid above M7 is not part of the figures, as in sign-off.
+- There is one run with one seed (``SHIFT_POWER_SEED``).
