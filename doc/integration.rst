@@ -327,7 +327,7 @@ their enables.
 Their contents are lost, their outputs are unknown to the pattern generator
 in capture and must be masked, and scan does not test them. The power-up
 reset after test is all that function needs, and no memory needs
-initialization. Power and IR drop in shift have not been measured.
+initialization. Shift power and IR drop are given under Power.
 
 Power
 -----
@@ -366,8 +366,20 @@ All figures are at TT, from run r13.
      - 2.13 mW, 2.53% of full load (limit 15%)
    * - memories, full load and idle
      - 48.5 mW and 2.1 mW
-   * - shift
-     - not measured
+   * - shift, every flop toggling at 100 MHz, whole block
+     - 77.5 mW: the top's cells 10.0 mW, memories 7.5 mW from Liberty and
+       44 mW of fixed estimate, four lanes at 4.0 mW each
+   * - static IR drop in shift, top (VDD, VSS)
+     - 0.26% and 0.50% (limit 2%)
+   * - static IR drop in shift, lane (VDD, VSS)
+     - 0.09% and 0.05% (limit 1%)
+
+The shift figures come from ``make shift-power`` on release 1.0's layouts
+(run r13), with an alternating pattern on every chain, so that each flop
+toggles on every shift cycle. A real pattern toggles about half as often.
+The router solves the grid there, not the sign-off command, and it reads the
+top's VSS drop at the queue memories high (Own checks, Power and IR drop in
+shift). The figures are taken again with each release.
 
 Hand-off views
 --------------
@@ -447,7 +459,6 @@ Open items
   followed by the three other lanes on the head's bank (8.2 entries against
   8, derived in the specification, Lane FIFO depth). The lost entry is
   counted in ``CHUNK_BAD`` and ``DROP_BAD[L]``.
-- Power and IR drop in shift are not measured.
 
 Pin order
 ---------
