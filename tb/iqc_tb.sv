@@ -553,6 +553,16 @@ module iqc_tb;
     return int'(value);
   endfunction
 
+  // A random sign and a magnitude from the floor up to full scale. At step 0
+  // with zero coefficients a floor of 16384 codes every value in category 15.
+  function automatic logic [15:0] wide_value(input int key, input int index, input int part, input int floor);
+    int unsigned draw;
+    int magnitude;
+    draw = mix(key, index, part);
+    magnitude = floor + int'((draw >> 1) % (32768 - floor));
+    return 16'(draw[0] ? -magnitude : magnitude);
+  endfunction
+
   function automatic logic [31:0] make_sample(input int lane, input int axc, input int index);
     int i;
     int q;
@@ -560,6 +570,10 @@ module iqc_tb;
     int unsigned span;
     if (gen_kind[lane][axc] == 0) begin
       return case_samples[(lane * AXCS + axc) * 1024 + index % 1024];
+    end
+    if (gen_kind[lane][axc] == 2) begin
+      return {wide_value(gen_key[lane][axc], index, 1, gen_noise[lane][axc]),
+              wide_value(gen_key[lane][axc], index, 2, gen_noise[lane][axc])};
     end
     angle = 6.283185307 * gen_freq[lane][axc] * index + 0.7 * axc;
     span = 2 * gen_noise[lane][axc] + 1;
@@ -689,6 +703,14 @@ module iqc_tb;
   function automatic void set_noise(input int lane, input int axc, input int noise, input int key);
     gen_kind[lane][axc] = 1;
     gen_noise[lane][axc] = noise;
+    gen_tone[lane][axc] = 0;
+    gen_freq[lane][axc] = 0.0;
+    gen_key[lane][axc] = key;
+  endfunction
+
+  function automatic void set_wide(input int lane, input int axc, input int floor, input int key);
+    gen_kind[lane][axc] = 2;
+    gen_noise[lane][axc] = floor;
     gen_tone[lane][axc] = 0;
     gen_freq[lane][axc] = 0.0;
     gen_key[lane][axc] = key;
@@ -1085,6 +1107,9 @@ module iqc_tb;
     ring_read(lane + 1, STATUS, status);
   endtask
 
+  // Messages of an earlier part of the run, which MSG_COUNT no longer counts
+  int received_base = 0;
+
   // Reset every domain, then take the table index from each lane.
   task automatic start_engine();
     logic [31:0] status;
@@ -1119,6 +1144,7 @@ module iqc_tb;
     rst_smp_n = 1;
     rst_eth_n = 1;
     rst_ring_n = 1;
+    received_base = u_eth.received;
     #(100);
     for (int lane = 0; lane < LANES; lane++) begin
       read_status(lane, status);
@@ -1210,7 +1236,7 @@ module iqc_tb;
       $display("lane %0d: DROP_INPUT %0d CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
                lane, drop_input[lane], chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]);
     end
-    $display("top: MSG_COUNT %0d DROP_QUEUE %0d, messages received %0d", msg_count, drop_queue, u_eth.received);
+    $display("top: MSG_COUNT %0d DROP_QUEUE %0d, messages received %0d", msg_count, drop_queue, u_eth.received - received_base);
   endfunction
 
   task automatic expect_no_drops(input logic [3:0] lanes);
@@ -1226,8 +1252,8 @@ module iqc_tb;
   endtask
 
   task automatic expect_message_count();
-    if (msg_count != u_eth.received) begin
-      error($sformatf("MSG_COUNT %0d, messages received %0d", msg_count, u_eth.received));
+    if (msg_count != u_eth.received - received_base) begin
+      error($sformatf("MSG_COUNT %0d, messages received %0d", msg_count, u_eth.received - received_base));
     end
   endtask
 
@@ -2484,6 +2510,171 @@ module iqc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // LANE FIFO
+  // ---------------------------------------------------------------------
+
+  // Bank set 0 holds AxCs 0, 3 and 6 of lanes 0 and 3, AxCs 2 and 5 of lane
+  // 1 and AxCs 1, 4 and 7 of lane 2.
+  function automatic logic [11:0] set0_axcs(input int lane);
+    logic [11:0] mask;
+    mask = '0;
+    for (int axc = 0; axc < 8; axc++) begin
+      mask[axc] = (axc + lane) % 3 == 0;
+    end
+    return mask;
+  endfunction
+
+  // Only the AxCs of set 0 run, all with one signal of about 56 bits per
+  // sample, so a lane with three of them writes 0.32 entries per ns, the
+  // envelope's rate. Their chunks close together, the framer reads set 0 in
+  // back-to-back messages, and after each read every lane's head wants the
+  // same bank, because the word indices of all chunks move in step.
+  task automatic run_fifo_worst();
+    start_engine();
+    write_header(48'h0200_0000_1a1a, 48'h0200_0000_1b1b, 16'h0100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = set0_axcs(lane);
+      for (int axc = 0; axc < 8; axc++) begin
+        set_wide(lane, axc, 4096, 500);
+      end
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+    #(3000);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // Lane 0 runs at rate B and codes all twelve AxCs in category 15 (58 bits
+  // per sample, 0.67 entries per ns, twice the envelope) while lanes 1 to 3
+  // keep set 0 busy at about 21 bits per sample, so lane 0 loses entries and
+  // the others must lose nothing. Rate B brings in AxCs 8 to 11, whose state
+  // exists apart from the others in the lane.
+  task automatic run_fifo_fill();
+    int lost;
+    int gaps;
+    int late;
+    int cut[AXCS];
+    longint write_ps;
+
+    start_engine();
+    write_header(48'h0200_0000_2a2a, 48'h0200_0000_2b2b, 16'h0140);
+    switch_rate(0, 1, write_ps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = lane == 0 ? 12'hfff : set0_axcs(lane);
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (lane == 0) begin
+          set_wide(lane, axc, 16384, 600);
+        end else begin
+          set_noise(lane, axc, 90, 600 + 12 * lane + axc);
+        end
+      end
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, lane != 0);
+      send_on[lane] = 1;
+    end
+    #(3000);
+
+    // DISABLE UNDER LOAD
+    // Lane 0 is disabled while its samples still flow and its FIFO is full,
+    // so that closing entries are lost too. Samples that reach the lane
+    // after the write has acted are dropped at its input.
+    late = 0;
+    for (int axc = 0; axc < AXCS; axc++) begin
+      cut[axc] = log_count[0][axc];
+      late -= log_count[0][axc];
+    end
+    void'(lane_write(0, ENABLE, 32'h0));
+    ring_sync();
+    for (int axc = 0; axc < AXCS; axc++) begin
+      late += log_count[0][axc];
+    end
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+
+    // LAST MESSAGES
+    // A short chunk of every AxC of lane 0 shows the final SEQ_ID, so that a
+    // chunk whose closing entry was lost leaves a visible gap.
+    for (int axc = 0; axc < AXCS; axc++) begin
+      set_noise(0, axc, 20, 650 + axc);
+    end
+    send_limit[0] = 32;
+    void'(lane_write(0, ENABLE, 32'hfff));
+    ring_sync();
+    #(150);
+    new_epochs(0, send_mask[0], 0, 1);
+    send_on[0] = 1;
+    #(400);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+
+    // LOSS ON LANE 0
+    // Each chunk that lost an entry is counted once at the lane and dropped
+    // once at the top, and no other chunk of lane 0 may go missing.
+    lost = 0;
+    for (int axc = 0; axc < AXCS; axc++) begin
+      if (seq_max[0][axc] >= 0) begin
+        lost += seq_max[0][axc] + 1 - message_count[0][axc];
+      end
+    end
+    gaps = 0;
+    for (int axc = 0; axc < AXCS; axc++) begin
+      bit missing;
+      missing = 0;
+      for (int k = 0; k < cut[axc]; k++) begin
+        if (log_hits[0][axc][k] == 0 && !missing) begin
+          gaps++;
+        end
+        missing = log_hits[0][axc][k] == 0;
+      end
+    end
+    $display("lane 0: %0d chunks lost by SEQ_ID gaps, %0d runs of samples never delivered before the disable", lost, gaps);
+    if (chunk_bad[0] == 0) begin
+      error("lane 0 FIFO refused no entry: CHUNK_BAD 0");
+    end
+    if (drop_bad[0] != chunk_bad[0]) begin
+      error($sformatf("lane 0 DROP_BAD %0d, CHUNK_BAD %0d", drop_bad[0], chunk_bad[0]));
+    end
+    if (lost != drop_bad[0] + drop_nobuf[0]) begin
+      error($sformatf("lane 0 lost %0d chunks, DROP_NOBUF %0d + DROP_BAD %0d", lost, drop_nobuf[0], drop_bad[0]));
+    end
+    if (gaps == 0 || gaps > drop_bad[0]) begin
+      error($sformatf("lane 0: %0d runs of samples never delivered for %0d chunks dropped", gaps, drop_bad[0]));
+    end
+    if (drop_nobuf[0] != 0) begin
+      error($sformatf("lane 0 DROP_NOBUF %0d", drop_nobuf[0]));
+    end
+    if (drop_input[0] > late) begin
+      error($sformatf("lane 0 DROP_INPUT %0d, but only %0d samples were sent after the disable", drop_input[0], late));
+    end
+    expect_no_drops(4'he);
+    expect_message_count();
+    $display("FIGURE fifo_fill_chunk_bad %0d", chunk_bad[0]);
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------
 
@@ -2588,6 +2779,7 @@ module iqc_tb;
     wait (started);
     if (test_name == "overflow") begin
       run_overflow();
+      run_fifo_fill();
       done = 1;
     end
   end
@@ -2610,7 +2802,24 @@ module iqc_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal"})) begin
+    if (test_name == "fifo_worst") begin
+      run_fifo_worst();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_fill") begin
+      run_fifo_fill();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
+                            "fifo_worst", "fifo_fill"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
