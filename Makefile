@@ -311,6 +311,7 @@ include tools/equivalence.mk
 include mk/checks.mk
 include mk/layout_checks.mk
 include mk/requirements.mk
+include mk/fifo_depth.mk
 include mk/handoff.mk
 include mk/shift_power.mk
 
