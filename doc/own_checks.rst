@@ -458,3 +458,90 @@ Limits
 - The memories' power is an estimate, as in sign-off.
 - The chip's grid above M7 is not part of the figures, as in sign-off.
 - There is one run with one seed (``SHIFT_POWER_SEED``).
+
+
+Lane FIFO depth
+---------------
+
+The specification's section Lane FIFO depth derives that a lane FIFO can
+lose an entry inside the bandwidth envelope, when the framer reads one bank
+set in back-to-back messages. The fill of a FIFO is not seen at the ports,
+so ``make fifo-depth`` (``mk/fifo_depth.mk``) binds the fill monitor
+``tb/iqc_tb_fifo_monitor.sv`` into every ``iqc_fifo`` and runs the
+testbench on the RTL. Logs and file lists go to ``build/fifo_depth/``.
+
+The monitor takes the write side's view, which is also what the full flag
+sees: the write pointer less the read pointer after its synchronizer, in
+``clk_smp`` cycles of the run state. The flag compares against the read
+pointer of the cycle before, so a set flag counts as 8. The monitor prints
+``FIGURE fifo_peak_laneN`` each time the peak of lane N rises, and at the end
+of the run the number of writes and of writes refused while full.
+
+``scripts/fifo_depth_report.py`` tabulates the peak of each lane in each run
+and prints the highest over the runs inside the envelope as
+``FIGURE fifo_peak_laneN``. The target fails when:
+
+- a run inside the envelope reaches the limit, 8 entries
+  (``FIFO_DEPTH_LIMIT``),
+- the ``overflow`` run, whose ``fifo_fill`` part is above the envelope,
+  leaves lane 0's FIFO below the limit,
+- a run fails, has no log or exit status, or a lane has no peak figure.
+
+The runs are ``fifo_worst`` and every run of the design description but
+``overflow`` inside the envelope, and ``overflow`` above it
+(``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). The monitor reaches inside
+the design, so it stays out of the design description, as the clock monitor
+does.
+
+Results
+~~~~~~~
+
+Peak occupancy with seed 1, on the release 1.0 RTL and on the same RTL with
+a framer pace of 20 cycles between message starts:
+
+===============  ===============  ===============
+run              release 1.0      20-cycle pace
+                 (lanes 0 to 3)   (lanes 0 to 3)
+===============  ===============  ===============
+``fifo_worst``   8 3 8 8          8 2 6 8
+``workload``     6 6 6 6          6 6 6 6
+``workload_b``   5 5 8 5          6 5 5 5
+``tables``       4 4 4 4          4 4 4 4
+``lowlevel``     6 5 6 6          6 5 6 6
+``switch``       6 6 6 6          6 6 6 6
+``resets``       6 6 6 6          6 6 6 6
+``config``       6 6 5 8          6 6 6 6
+``framer``       6 6 5 6          6 6 5 6
+``same_signal``  7 6 8 6          6 6 6 6
+``overflow``     8 8 6 6          8 8 6 6
+===============  ===============  ===============
+
+The target fails on both. On release 1.0 ``fifo_worst`` loses entries on
+lanes 0, 2 and 3 (``CHUNK_BAD`` 18, 7 and 8). With the 20-cycle pace it still
+loses one entry of lane 0, and lane 3 reaches 8 without a loss. Three runs
+of the design description also reach 8 on release 1.0, without a loss:
+``workload_b`` (lane 2), ``config`` (lane 3) and ``same_signal`` (lane 2).
+With the 20-cycle pace none of them passes 6. The target passed on that RTL
+with ``workload`` and ``workload_b`` alone, and failed there with
+``FIFO_DEPTH_LIMIT=6``.
+
+In ``fifo_worst`` the chunks of all enabled AxCs start together and fill at
+the same rate, so their word indices move in step. A lane's backlog after a
+framer read then holds runs of entries for one bank, one from each of its
+AxCs, and the four lanes' heads want that bank together. The round robin
+serves one entry a cycle among them, so the backlog drains at about a
+quarter of the rate that the derivation assumes. With the framer's reads
+held off in a scratch run, the peak was 3 on every lane. With the AxCs of
+each lane started one sample period (8 ns) apart, so that their word indices
+differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
+still lost entries in some of the variants.
+
+Limits
+~~~~~~
+
+- The runs are on the RTL only. The monitor reads the FIFO's pointers by
+  name, and the lane's netlist has none.
+- Each run is made with one seed.
+- The peak is an upper bound of the entries stored, because the read
+  pointer reaches the write side two ``clk_smp`` cycles late.
+
