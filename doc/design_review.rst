@@ -2,8 +2,9 @@ Design review
 =============
 
 The specification's review worked concrete cases through it before design
-work. Rows DR-1 to DR-13 are the first round's findings, and rows R2-1 to
-R2-6 the cases of a second round on the changed design. Every fix below is part of the specification. Runs named
+work. Rows DR-1 to DR-13 are the first round's findings, rows R2-1 to
+R2-6 the cases of a second round on the changed design, and row R3-1 a
+finding against release 1.0. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
 ``make signoff`` (run r10).
@@ -207,3 +208,20 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        16-bit count of the AxC's accepted samples.
      - ``+test=overflow``, samples placed by first sample number after drops
        (passes)
+   * - R3-1
+     - Messages start 15 cycles apart, and a lane's FIFO is read in order,
+       so reads can close the head's set for 8 cycles in every 15. With the
+       same signal on the AxCs of one set and their chunks in step, the four
+       lanes' heads also want one bank after each read. A lane FIFO then
+       loses entries inside the envelope (8.2 entries derived; 39 entries
+       lost on three lanes in ``fifo_worst``).
+     - serious
+     - Message starts at least 20 cycles apart, and word w of lane L in bank
+       (w + L) mod 4 of its set. Weighed against the framer order's per-AxC
+       limit (DR-3: the ``framer`` run delivers every chunk; 23 cycles lost
+       one), the egress pace (the queue still fills, since it drains one
+       message per 23.04 ns), requirements 6 and 7, and throughput (no
+       change in the workload runs). Each change alone still filled a FIFO.
+     - ``+test=fifo_worst`` (fails on release 1.0, passes with the fix) and
+       ``make fifo-depth``: highest occupancy 6 of 8 inside the envelope,
+       3 in ``fifo_worst``

@@ -375,8 +375,8 @@ the same half-buffer again with its next chunk.
 
 AxC a of lane L is stored in set (a + L) mod 3 of the banks. Its
 half-buffer h starts at row 16 x (4 x L + a div 3) + 8 x h. Word w of a
-chunk is in bank 4 x set + (w mod 4), at the half-buffer's row plus w div
-4. A framer read takes one row of all four banks of a set.
+chunk is in bank 4 x set + ((w + L) mod 4), at the half-buffer's row plus
+w div 4. A framer read takes one row of all four banks of a set.
 
 Bank access
 ~~~~~~~~~~~
@@ -396,7 +396,8 @@ words, an AxC without an open chunk counting as zero. Ties go to the
 lowest 12 x L + a. The framer starts a message only while the egress
 queue holds fewer than 14 messages (it counts whole messages, not rows), so
 it waits for room, and the chunk's half-buffer is freed when its last row
-has been read.
+has been read. A message starts at least 20 ``clk_core`` cycles after the
+one before it.
 
 Message
 -------

@@ -591,7 +591,9 @@ Top
 Each AxC owns 512 bytes, two half-buffers of 256 bytes used in turn. The bank
 map is in Interface, Lane to top. It puts AxC a of lane L in set
 (a + L) mod 3, which spreads the same AxC of the four lanes over all three
-sets. With the same signal on every lane those chunks close together, and an
+sets, and word w of a chunk of lane L in bank (w + L) mod 4 of its set,
+which spreads lanes whose chunks fill in step over the four banks (Lane FIFO
+depth). With the same signal on every lane those chunks close together, and an
 earlier map that put them all in one set made the framer hold that set for 32
 cycles or more (DR-2).
 
@@ -604,13 +606,13 @@ A message keeps the framer busy for the 14 ``clk_core`` cycles after the
 cycle in which it starts. The framer takes the chunk in the first of them,
 reads the chunk's 8 rows from its set in the next 8 consecutive cycles and
 writes the 9 message rows to the queue in the last 9. The next message can
-start in the following cycle, so messages start at least 15 cycles apart,
-and two messages in a row may read the same set. The framer has no other
-pacing. It starts a message only while the egress queue has room for it,
-and the queue drains at most one message per 23.04 ns (nine beats of
-``clk_eth``). From an empty queue with ``eth_tready`` high, the framer
-therefore keeps the 15-cycle pace for about 40 messages (600 ns) before the
-queue paces it. The chunk's half-buffer is freed when its last row has been
+start 20 cycles after the last one started, so a read closes a set to the
+lanes for at most 8 cycles in 20 (Lane FIFO depth). Two messages in a row
+may read the same set. The framer starts a message only while the egress
+queue has room for it, and the queue drains at most one message per
+23.04 ns (nine beats of ``clk_eth``). From an empty queue with
+``eth_tready`` high, the framer therefore keeps the 20-cycle pace for about
+106 messages (2.1 us) before the queue paces it. The chunk's half-buffer is freed when its last row has been
 read. The chunk sits at a fixed 26-byte offset in the message's 9 rows, so
 the framer needs no barrel shifter.
 
@@ -665,63 +667,121 @@ A single worst wait leaves 3.4 of the 8 entries free in the envelope, and up
 to about twice the envelope's rate (41 bits per sample at A, 55 at B) fits
 over the 11 ns of the wait.
 
-Waits can stack, however. Messages start 15 cycles apart and two in a row
-may read the same set (see Top), so a set can stay closed to the lanes for 8
-cycles in every 15 for as long as the framer keeps that pace. After the worst
-wait only 15 - 11 = 4 free cycles remain before the next read of the same
-set, while the backlog of 4.6 entries needs 4.6 / (1 - 0.33) = 7 cycles to
-drain. The backlog at the end of each wait, at the envelope's rate
-(0.33 entries per ns at A and at B), is then:
+Waits would stack if reads came close together. A lane's FIFO is read in
+order, so a lane whose head entry lies in the set being read waits for the
+whole read, whatever sets the entries behind it use, and the head's set
+changes from one AxC to the next. At the 15-cycle pace of release 1.0,
+reads of one set in a row, or reads of other sets that each find the head
+in their set, closed the head's set for 8 cycles in every 15. With the
+three other lanes served first after every read, the lane wrote the banks
+in only 4 of every 15 cycles, 0.27 entries per ns against the 0.33 that it
+writes at the envelope, and its backlog grew by 0.9 entries with each read
+to 8.2 entries at the end of the fifth read in a row. More depth only
+moves such a loss to a longer run.
+
+Message starts are therefore at least 20 cycles apart. In any 20 cycles a
+read then closes the head's set for at most 8 cycles, the three other lanes
+take the head's bank for at most 3 more, and the lane writes the banks in at
+least 9:
 
 .. list-table::
    :header-rows: 1
 
-   * - reads of one set in a row
-     - three lanes first after the first read only
-     - three lanes first after every read
-   * - 1
-     - 4.6
-     - 4.6
-   * - 2
-     - 4.5
-     - 5.5
-   * - 3
-     - 2.6
-     - 6.4
-   * - 4
-     - 2.6
-     - 7.3
-   * - 5
-     - 2.6
-     - 8.2
+   * - figure
+     - 15-cycle starts (release 1.0)
+     - 20-cycle starts
+   * - cycles in which the head waits for a read
+     - 8
+     - 8
+   * - cycles taken by the three other lanes
+     - 3
+     - 3
+   * - cycles left to the lane
+     - 4
+     - 9
+   * - worst-case share of the banks
+     - 0.27 entries per ns
+     - 0.45 entries per ns
+   * - margin over 0.33 entries per ns
+     - -0.06 (-18%)
+     - +0.12 (+36%)
 
-Where the three other lanes come first after the first read only, a later
-read adds 8 x 0.33 = 2.6 entries and the 7 free cycles that follow remove up
-to 7 x 0.67 = 4.7, so the backlog never passes 4.6 entries. Where they come
-first after every read, the lane writes the banks in only 4 of every 15
-cycles, 0.27 entries per ns against the 0.33 that it writes at the envelope.
-The backlog grows by 0.9 entries with each read and reaches 8.2 entries at
-the end of the fifth read in a row. The framer can keep its pace for about
-40 messages, so such a run is not excluded.
+After the worst wait the backlog of 4.6 entries drains at 1 - 0.33 = 0.67
+entries per cycle, so it needs 7 cycles, and 9 remain before the next read
+can start. The backlog is back below one entry before every wait and never
+passes 4.6 entries. A pace on repeats of one set alone would not be enough,
+because reads of other sets can each find the head in their set.
 
-Eight entries are therefore not enough in the worst case that this
-derivation assumes. At the envelope's rate a lane loses an entry after five
-reads of one set in a row, each followed by the three other lanes on the
-head's bank. Counting the whole path does not change this. The FIFO's output
-register and the crossbar's write queue hold 4 entries more, but an entry
-also takes about 6 ``clk_core`` cycles from its write to the crossbar's head
-(the write pointer's synchronizer, the output register, the crossbar's take
-register and queue), about 2 entries at the envelope, and longer where the
-lane's core clock gate has to open first. The 12 entries of the whole path
-are then reached at the seventh read in a row instead of the fifth. More depth
-only moves the loss to a longer run, because the lane's worst-case share of
-the bank, 0.27 entries per ns, is below its write rate. This is an open
-finding against the frozen RTL.
+The pace costs no throughput. The egress queue drains one message per
+23.04 ns, so 20-cycle starts still fill it, in about 106 messages from
+empty instead of 40, and the per-AxC limit below, which counts 24.48 ns a
+message, is unchanged. In trials of the bench's ``framer`` run (DR-3), a
+pace of 15 to 22 cycles delivered every chunk and 23 cycles lost one chunk
+of the fast AxC, so 20 cycles keep 3 cycles from that edge.
+
+The derivation counts the three other lanes on the head's bank once after
+each read. The bench's ``fifo_worst`` run found a worse order. It runs only
+the AxCs of one set, with one signal of about 56 bits per sample on each, so
+that every lane writes at the envelope's rate and the framer reads that set
+in back-to-back messages. The chunks of all AxCs start together and fill at
+the same rate, so their word indices move in step. A lane's backlog then
+holds runs of entries for one bank, one from each AxC, and after a read the
+four lanes' heads want that bank together. The round robin serves one entry
+a cycle among them, and with 20-cycle starts alone lane 0 still lost an
+entry. Lane L therefore writes word w of a chunk to bank (w + L) mod 4 of
+its set, so that four lanes in step want four different banks (Interface,
+Lane to top). The framer turns the words of a row back into order.
+
+Neither change is enough alone. Each lane FIFO's highest occupancy, from
+``make fifo-depth`` with seed 1 (lanes 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0
+     - 20-cycle starts
+     - banks by lane
+     - both
+   * - ``fifo_worst``
+     - 8 3 8 8, 39 entries lost
+     - 8 2 6 8, 1 entry lost
+     - 3 2 5 3
+     - 3 2 3 3
+   * - ``workload_b``
+     - 5 5 8 5
+     - 6 5 5 5
+     - 5 5 8 5
+     - 6 5 5 5
+   * - ``config``
+     - 6 6 5 8
+     - 6 6 6 6
+     - 6 6 5 8
+     - 6 6 6 6
+   * - ``same_signal``
+     - 7 6 8 6
+     - 6 6 6 6
+     - 6 6 8 6
+     - 6 6 6 6
+   * - every other run inside the envelope
+     - 6 or less
+     - 6 or less
+     - 6 or less
+     - 6 or less
+
+With both, no run inside the envelope takes a lane FIFO above 6 of its 8
+entries, and ``fifo_worst`` peaks at 3 with its AxCs in any of the three
+sets. The monitor counts from the write side, as the full flag does, and
+the workload runs reach 6 on every RTL. The derivation's figures still
+assume the other lanes on the head's bank once after a read. A workload
+that keeps lanes on one bank for longer, with word indices that differ by
+exactly their lane offset, is not excluded by it and was not built in the
+bench.
 
 Above the envelope the lane loses entries sooner. A lane coding every AxC at
 62 bits per sample writes 0.95 words per ns, while the banks guarantee it
-only 7 free cycles in 15 (0.47 entries per ns), or 4 in 15 where three lanes
-come first after every read. An entry that finds the FIFO full is lost, the
+only 12 free cycles in 20 (0.6 entries per ns), or 9 in 20 where three lanes
+come first after a read. An entry that finds the FIFO full is lost, the
 AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD`` at the
 lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
 entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,

@@ -100,15 +100,18 @@ module iqc_framer (
 
   // MESSAGE SEQUENCE
   // Cycle 0 takes the chunk, cycles 1 to 8 read its rows, and rows 0 to 8
-  // of the message leave in cycles 5 to 13. A message starts at least 14
-  // cycles after the last, so the four-stage selection never offers a
-  // chunk that was already taken.
+  // of the message leave in cycles 5 to 13. Starts are at least 20 cycles
+  // apart, so a read closes a set to the lanes for at most 8 cycles in 20
+  // and a lane whose head waits on it keeps its share of the banks. The gap
+  // also keeps the four-stage selection from offering a chunk that was
+  // already taken.
   logic       active;
   logic [3:0] cycle;
+  logic [4:0] pace;                 // cycles left before the next start
   logic       start;
   logic       abandon;
 
-  assign start = !active & pick3.score[7] & q_wr_room;
+  assign start = !active & (pace == 5'd0) & pick3.score[7] & q_wr_room;
   assign abandon = active & q_wr_restart & (cycle >= 4'd5);
 
   always_ff @(posedge clk) begin
@@ -118,10 +121,16 @@ module iqc_framer (
       chunk_take <= 1'b0;
       chunk_free <= 1'b0;
       read_valid <= 1'b0;
+      pace <= '0;
     end else begin
       chunk_take <= start;
       chunk_free <= active & ((cycle == 4'd7) | (abandon & (cycle < 4'd7)));
       read_valid <= active & !abandon & (cycle <= 4'd7);
+      if (start) begin
+        pace <= 5'd19;
+      end else if (pace != 5'd0) begin
+        pace <= pace - 5'd1;
+      end
       if (start) begin
         active <= 1'b1;
         cycle <= '0;
@@ -198,13 +207,16 @@ module iqc_framer (
     header[25] = hdr_first[7:0];
   end
 
+  // Word k of a row of lane L sits in bank k + L of the set.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic keep;
+      logic        keep;
+      logic [63:0] word;
 
       keep = {1'b0, data_row, 2'(k)} < hdr_words;
+      word = row_words[2'(k) + chunk_lane];
       for (int i = 0; i < 8; i++) begin
-        row_byte[8 * k + i] = keep ? row_words[k][63 - 8 * i -: 8] : 8'd0;
+        row_byte[8 * k + i] = keep ? word[63 - 8 * i -: 8] : 8'd0;
       end
     end
   end

@@ -60,6 +60,8 @@ module iqc_xbar (
   end
 
   // SLOT OF THE TAKEN ENTRY
+  // Lane L writes word w to bank (w + L) mod 4 of its set, so lanes whose
+  // word indices move in step want different banks.
   slot_t [3:0] incoming;
   logic  [3:0] capture;
 
@@ -71,6 +73,7 @@ module iqc_xbar (
       logic [1:0] set;
       logic [1:0] group;
       logic [2:0] next_quad;
+      logic [1:0] first_bank;
       logic [1:0] second_bank;
       logic       odd_first;
 
@@ -80,14 +83,15 @@ module iqc_xbar (
       set = 2'((32'(axc) + 32'(lane)) % 3);
       group = 2'(32'(axc) / 3);
       next_quad = index[4:2] + 3'(index[1:0] == 2'd3);
-      second_bank = index[1:0] + 2'd1;
-      odd_first = index[0];
+      first_bank = index[1:0] + 2'(lane);
+      second_bank = first_bank + 2'd1;
+      odd_first = first_bank[0];
 
       incoming[lane].set = set;
-      incoming[lane].want = ((words != 2'd0) ? (4'b0001 << index[1:0]) : 4'b0000)
+      incoming[lane].want = ((words != 2'd0) ? (4'b0001 << first_bank) : 4'b0000)
                           | ((words == 2'd2) ? (4'b0001 << second_bank) : 4'b0000);
-      incoming[lane].row_even = {2'(lane), group, entry_half[lane], next_quad};
-      incoming[lane].row_odd = {2'(lane), group, entry_half[lane], index[4:2]};
+      incoming[lane].row_even = {2'(lane), group, entry_half[lane], odd_first ? next_quad : index[4:2]};
+      incoming[lane].row_odd = {2'(lane), group, entry_half[lane], odd_first ? index[4:2] : next_quad};
       incoming[lane].word_even = odd_first ? take[lane].word1 : take[lane].word0;
       incoming[lane].word_odd = odd_first ? take[lane].word0 : take[lane].word1;
       incoming[lane].ready = entry_ready[lane];
