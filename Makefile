@@ -338,6 +338,7 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory fifo-depth
 
 # SIGN-OFF
 # Both levels are built to GDS and judged whole by the sign-off command, the
@@ -359,6 +360,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) xcheck-netlist $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory req6 req7 || status=1; \
+	$(MAKE) --no-print-directory fifo-depth || status=1; \
 	$(MAKE) --no-print-directory shift-power || status=1; \
 	exit $$status
 
