@@ -38,6 +38,8 @@ CTS_BRANCH_SPLIT =
 CTS_UNIT_BALANCE =
 CTS_UNIT_REGISTERS =
 SCAN_MUX_PINS =
+ECO_START_DIR =
+ECO_START_RTL =
 
 include flow/$(LEVEL)/settings.mk
 
@@ -78,7 +80,12 @@ endif
 # Mode files source shared parts, so every constraint file of the level counts.
 SDC_DEPS   = $(wildcard constraints/$(DESIGN_NAME)_*.sdc)
 
-RTL_FILES := $(shell python3 scripts/rtl_files.py $(DESIGN_NAME) --rtl $(RTL_DIR) --stop $(RTL_STOP) $(MEMORY_MASTERS))
+# Files of RTL_SWAP stand in for their namesakes in RTL_DIR, so that a
+# released layout can be built again from the files it was made of.
+RTL_SWAP ?=
+RTL_FILES := $(strip $(foreach file,\
+  $(shell python3 scripts/rtl_files.py $(DESIGN_NAME) --rtl $(RTL_DIR) --stop $(RTL_STOP) $(MEMORY_MASTERS)),\
+  $(or $(filter %/$(notdir $(file)),$(RTL_SWAP)),$(file))))
 LIB_FILES  = $(LIB_FILES_SS)
 
 export DESIGN_NAME RTL_FILES SDC_FILE LIB_FILES LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF MACRO_LIB_FILES DONT_USE_CELLS THREADS
@@ -308,6 +315,7 @@ ci-place:
 	$(MAKE) --no-print-directory LEVEL=$(LANE) place checks
 
 include tools/equivalence.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/layout_checks.mk
 include mk/requirements.mk

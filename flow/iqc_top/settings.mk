@@ -122,3 +122,12 @@ CTS_MAX_SLEW     = 60
 # Test clock inputs of the scan muxes, which are balanced to the latest.
 SCAN_MUX_PINS    = u_scan_mux_core.u_mux/B1 u_scan_mux_sa.u_mux/B1 u_scan_mux_sb.u_mux/B1 \
                    u_scan_mux_eth.u_mux/B1 u_scan_mux_ring.u_mux/B1
+
+# ECO
+# Release 1.0's layout is the start of the framer's ECO. It is built again
+# through the unchanged flow from rtl/ with the release's framer in place of
+# the current one, at the thread count of its run, since placement depends
+# on it.
+ECO_START_DIR     = build/iqc_top_start
+ECO_START_RTL     = eco/release_1.0/iqc_framer.sv
+ECO_START_THREADS = 6
