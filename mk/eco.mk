@@ -1,9 +1,13 @@
-.PHONY: eco-start
+.PHONY: eco-start eco-netlist
 
 # ECO OF A RELEASED LAYOUT
 # The start database is the released layout, built again through the
-# unchanged flow from the release's RTL into a folder of its own.
+# unchanged flow from the release's RTL into a folder of its own. The ECO
+# then brings the cones of the changed registers from the new synthesis into
+# it and adds spare cells.
 ifneq ($(ECO_START_DIR),)
+export ECO_PREFIX SPARE_CELLS SPARE_TIE SPARE_GRID
+
 ECO_START    = $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/1_synth.v $(ECO_START_DIR)/reports/scan_chains.rpt
 
 # The lane is brought up to date first, because the start's own make would
@@ -17,4 +21,29 @@ endif
 
 $(ECO_START): eco-start
 	@test -f $@
+
+$(eval $(call stamp,12_eco_netlist,$(ECO_START) $(BUILD)/1_synth.v scripts/eco_cones.py \
+  flow/12_eco_netlist.tcl $(FLOW_COMMON) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES_SS),\
+  ECO_PREFIX SCAN_SWAP SPARE_CELLS SPARE_TIE SPARE_GRID MACRO_HALO))
+# Each stage runs at the ECO's own thread count, which its prerequisites
+# do not inherit.
+$(BUILD)/12_eco_netlist.odb: private THREADS = $(ECO_THREADS)
+
+# The cones are found in the two synthesized netlists, where registers keep
+# their names, and applied to the start database.
+$(BUILD)/12_eco_netlist.odb: $(BUILD)/.12_eco_netlist.sum
+	@echo "$(LEVEL): 12_eco_netlist"
+	@python3 scripts/eco_cones.py --old $(ECO_START_DIR)/1_synth.v --new $(BUILD)/1_synth.v \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --liberty $(LIB_FILES_SS) --prefix $(ECO_PREFIX) \
+	  --patch $(BUILD)/eco_patch.tcl --report $(REPORTS)/eco_cones.rpt > $(LOGS)/eco_cones.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_cones.log; exit 1; }
+	@RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) ECO_START=$(ECO_START_DIR) ECO_PATCH=$(BUILD)/eco_patch.tcl \
+	  $(call PNR_RUN,$(LOGS)/12_eco_netlist.log,flow/12_eco_netlist.tcl) > /dev/null \
+	  || { tail -20 $(LOGS)/12_eco_netlist.log; exit 1; }
+	@cat $(REPORTS)/12_eco_netlist.rpt
+
+$(BUILD)/12_eco_netlist.def: $(BUILD)/12_eco_netlist.odb
+	@test -f $@
+
+eco-netlist: $(BUILD)/12_eco_netlist.odb
 endif

@@ -131,3 +131,13 @@ SCAN_MUX_PINS    = u_scan_mux_core.u_mux/B1 u_scan_mux_sa.u_mux/B1 u_scan_mux_sb
 ECO_START_DIR     = build/iqc_top_start
 ECO_START_RTL     = eco/release_1.0/iqc_framer.sv
 ECO_START_THREADS = 6
+ECO_THREADS       = 8
+ECO_PREFIX        = eco_
+# Spare cells stand in groups on a grid over the standard-cell area, each
+# group with a tie cell that holds all its inputs low. The kit has no mux
+# cell, so an AO22 with an inverter serves as one.
+SPARE_CELLS       = NAND2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R \
+                    INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+                    OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+SPARE_TIE         = TIELOx1_ASAP7_75t_R
+SPARE_GRID        = 5 6
