@@ -252,12 +252,17 @@ STAGE_SCRIPT_10_eco      = 10_eco.tcl
 $(BUILD)/9_groute.def $(BUILD)/10_route.def $(BUILD)/10_eco.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# The last stage writes the final views under their own names.
+# The last stage writes the final views under their own names. A level
+# with an ECO start takes its final views from the ECO (mk/eco.mk).
+ifeq ($(ECO_START_DIR),)
+FINAL_REPORT = $(REPORTS)/11_final.rpt
+
 $(BUILD)/final.odb: $(BUILD)/.11_final.sum
 	@echo "$(LEVEL): 11_final"
 	@RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) \
 	  $(call PNR_RUN,$(LOGS)/11_final.log,flow/11_final.tcl) > /dev/null \
 	  || { tail -20 $(LOGS)/11_final.log; exit 1; }
+endif
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 	@test -f $@
@@ -290,7 +295,7 @@ eco: $(BUILD)/10_eco.odb
 	@cat $(REPORTS)/10_eco.rpt
 
 final: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/layout_final.png
-	@cat $(REPORTS)/11_final.rpt
+	@cat $(FINAL_REPORT)
 
 # TARGETS
 synth:     $(BUILD)/1_synth.v
