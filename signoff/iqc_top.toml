@@ -7,6 +7,28 @@ synth = "build/iqc_top/1_synth.v"
 def = "build/iqc_top/final.def"
 gds = "build/iqc_top/final.gds"
 
+# ECO
+[frozen]
+start = "build/iqc_top_start/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Removed: the framer's old next-state logic of the registers whose input
+# changed, with the buffers that repair had put in it, once nothing read it.
+# Added to the clock tree: the pace counter's five flops on the framer's
+# clock leaf, and the spare flops, whose clock pins are tied low.
+except = [
+  "_052810_", "_052811_", "_052812_", "_052813_", "_052814_", "_052815_", "_052816_",
+  "_052817_", "_052818_", "_052819_", "_052820_", "_052821_", "_052822_", "_052823_",
+  "_055024_", "_055025_", "_055026_", "_055027_", "_055028_", "_055029_", "_055030_",
+  "_055031_", "_055032_", "_055033_", "_055034_", "_055035_", "_055036_", "_055037_",
+  "_055038_", "_055039_", "_070807_", "_070812_", "_070813_", "_070814_", "_070815_",
+  "_070816_", "_070817_", "_070818_", "_076716_", "_076717_", "_076718_", "_076719_",
+  "_076757_", "_076758_", "load_slew36745", "max_length36099", "rebuffer10012",
+  "rebuffer11048", "rebuffer18657", "rebuffer18794", "rebuffer9027", "remap26873",
+  "u_framer.pace*",
+  "spare_*",
+]
+reason = "functional ECO of the framer's start pace: the old logic of the changed registers goes, and the new registers and the spare flops join the clock tree"
+
 # MODES
 [[mode]]
 name = "mode_a"
