@@ -20,7 +20,8 @@ ifeq ($(LANE_REFRESH),1)
 	@$(MAKE) --no-print-directory LEVEL=$(LANE) abstract
 endif
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) BUILD=$(ECO_START_DIR) RTL_SWAP="$(ECO_START_RTL)" \
-	  THREADS=$(ECO_START_THREADS) ECO_START_DIR= LANE_REFRESH=0 final
+	  THREADS=$(ECO_START_THREADS) ECO_START_DIR= LANE_REFRESH=0 \
+	  $(ECO_START_DIR)/final.v $(ECO_START_DIR)/final.gds
 
 $(ECO_START): eco-start
 	@test -f $@
