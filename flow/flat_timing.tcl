@@ -125,6 +125,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
+  # Spare flops hold no state: their clock is tied low until an ECO uses them.
+  set spare 0
+  foreach pattern $::env(FLAT_SPARE_CELLS) {
+    if {[string match $pattern $name]} {
+      set spare 1
+    }
+  }
+  if {$spare} {
+    continue
+  }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set clocked 0
   foreach line [split $text \n] {

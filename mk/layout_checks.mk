@@ -41,6 +41,8 @@ FLAT_SHIFT_PIN  = SI
 # mux must move its select inside a low phase, so its registers take the
 # clock ahead of the mux, and the gate synchronizers sit ahead of the gate.
 FLAT_EARLY_REGISTERS = u_clk_unit*
+# The ECO's spare flops, whose clocks are tied low, are no registers here.
+FLAT_SPARE_CELLS = spare_*
 # In shift one clock drives every tree of a level, but the trees are only
 # balanced within each functional domain, and no chain crosses domains. Shift
 # skew is therefore printed and not judged, and shift hold is judged by slack.
@@ -85,7 +87,8 @@ define flat_run
 rm -f $(FLAT_DIR)/$(call flat_mode,$(1))_$(2).rpt; \
 echo "flat timing: $(call flat_mode,$(1)) at $(2)"; \
 FLAT_TOP=$(TOP) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
-FLAT_LANE_INSTANCES="$(LANE_INSTANCES)" FLAT_EARLY_REGISTERS="$(FLAT_EARLY_REGISTERS)" FLAT_CORNER=$(2) FLAT_SDC=$(1) \
+FLAT_LANE_INSTANCES="$(LANE_INSTANCES)" FLAT_EARLY_REGISTERS="$(FLAT_EARLY_REGISTERS)" \
+FLAT_SPARE_CELLS="$(FLAT_SPARE_CELLS)" FLAT_CORNER=$(2) FLAT_SDC=$(1) \
 FLAT_LIBS="$(LIB_FILES_$(2)) $(MEMORY_LIBS)" FLAT_MEMORY_CELLS="$(MEMORY_MASTERS)" \
 FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(2).spef FLAT_LANE_SPEF=$(LANE_SIGNOFF_OUT)/parasitics/$(2).spef \
 FLAT_SHIFT_PIN=$(if $(filter shift%,$(call flat_mode,$(1))),$(FLAT_SHIFT_PIN)) \
