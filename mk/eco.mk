@@ -72,8 +72,10 @@ $(BUILD)/12_eco_netlist.def $(BUILD)/13_eco_place.def: $(BUILD)/%.def: $(BUILD)/
 eco-netlist: $(BUILD)/12_eco_netlist.odb
 eco-place: $(BUILD)/13_eco_place.odb
 
-# The scan shift of the final netlist follows the chains as the ECO left them.
+# The scan shift of the final netlist and the hand-off's chain table follow
+# the chains as the ECO left them.
+FINAL_CHAINS_REPORT = $(REPORTS)/eco_scan_chains.rpt
 ifeq ($(STITCHED_NETLIST),$(BUILD)/final.v)
-STITCH_REPORT = $(REPORTS)/eco_scan_chains.rpt
+STITCH_REPORT = $(FINAL_CHAINS_REPORT)
 endif
 endif
