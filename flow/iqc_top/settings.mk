@@ -129,7 +129,7 @@ SCAN_MUX_PINS    = u_scan_mux_core.u_mux/B1 u_scan_mux_sa.u_mux/B1 u_scan_mux_sb
 # the current one, at the thread count of its run, since placement depends
 # on it.
 ECO_START_DIR     = build/iqc_top_start
-ECO_START_RTL     = eco/release_1.0/iqc_framer.sv
+ECO_START_RTL     = eco/release_1.0/iqc_framer.sv eco/release_1.0/iqc_xbar.sv
 ECO_START_THREADS = 6
 ECO_THREADS       = 8
 ECO_PREFIX        = eco_
