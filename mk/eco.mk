@@ -13,11 +13,11 @@ export ECO_PREFIX SPARE_CELLS SPARE_TIE SPARE_GRID
 
 ECO_START    = $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/1_synth.v $(ECO_START_DIR)/reports/scan_chains.rpt
 
-# The lane is brought up to date first, because the start's own make would
+# The lane is brought up to date first, GDS included, because the start's own make would
 # pass its build folder on to the lane's.
 eco-start:
 ifeq ($(LANE_REFRESH),1)
-	@$(MAKE) --no-print-directory LEVEL=$(LANE) abstract
+	@$(MAKE) --no-print-directory LEVEL=$(LANE) final abstract
 endif
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) BUILD=$(ECO_START_DIR) RTL_SWAP="$(ECO_START_RTL)" \
 	  THREADS=$(ECO_START_THREADS) ECO_START_DIR= LANE_REFRESH=0 \
