@@ -216,12 +216,12 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        loses entries inside the envelope (8.2 entries derived; 39 entries
        lost on three lanes in ``fifo_worst``).
      - serious
-     - Message starts at least 20 cycles apart, and word w of lane L in bank
-       (w + L) mod 4 of its set. Weighed against the framer order's per-AxC
+     - Message starts at least 20 cycles apart, and word w of an odd lane
+       in bank (w + 2) mod 4 of its set. Weighed against the framer order's per-AxC
        limit (DR-3: the ``framer`` run delivers every chunk; 23 cycles lost
        one), the egress pace (the queue still fills, since it drains one
        message per 23.04 ns), requirements 6 and 7, and throughput (no
        change in the workload runs). Each change alone still filled a FIFO.
      - ``+test=fifo_worst`` (fails on release 1.0, passes with the fix) and
        ``make fifo-depth``: highest occupancy 6 of 8 inside the envelope,
-       3 in ``fifo_worst``
+       4 in ``fifo_worst``

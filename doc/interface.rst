@@ -375,8 +375,8 @@ the same half-buffer again with its next chunk.
 
 AxC a of lane L is stored in set (a + L) mod 3 of the banks. Its
 half-buffer h starts at row 16 x (4 x L + a div 3) + 8 x h. Word w of a
-chunk is in bank 4 x set + ((w + L) mod 4), at the half-buffer's row plus
-w div 4. A framer read takes one row of all four banks of a set.
+chunk is in bank 4 x set + ((w + 2 x (L mod 2)) mod 4), at the
+half-buffer's row plus w div 4. A framer read takes one row of all four banks of a set.
 
 Bank access
 ~~~~~~~~~~~

@@ -591,9 +591,9 @@ Top
 Each AxC owns 512 bytes, two half-buffers of 256 bytes used in turn. The bank
 map is in Interface, Lane to top. It puts AxC a of lane L in set
 (a + L) mod 3, which spreads the same AxC of the four lanes over all three
-sets, and word w of a chunk of lane L in bank (w + L) mod 4 of its set,
-which spreads lanes whose chunks fill in step over the four banks (Lane FIFO
-depth). With the same signal on every lane those chunks close together, and an
+sets, and word w of a chunk of an odd lane in bank (w + 2) mod 4 of its
+set, which puts lanes whose chunks fill in step on two banks instead of one
+(Lane FIFO depth). With the same signal on every lane those chunks close together, and an
 earlier map that put them all in one set made the framer hold that set for 32
 cycles or more (DR-2).
 
@@ -728,9 +728,14 @@ the same rate, so their word indices move in step. A lane's backlog then
 holds runs of entries for one bank, one from each AxC, and after a read the
 four lanes' heads want that bank together. The round robin serves one entry
 a cycle among them, and with 20-cycle starts alone lane 0 still lost an
-entry. Lane L therefore writes word w of a chunk to bank (w + L) mod 4 of
-its set, so that four lanes in step want four different banks (Interface,
-Lane to top). The framer turns the words of a row back into order.
+entry. Odd lanes therefore write word w of a chunk to bank (w + 2) mod 4 of
+its set, so that lanes in step want two banks instead of one (Interface,
+Lane to top). The offset is even, so an entry's two words still go to one
+even and one odd bank, and the framer swaps the halves of a row of an odd
+lane back into order. An offset of L for lane L would spread four lanes in
+step over four banks, but it moves words between the even and odd banks,
+which changes 1,111 registers' inputs instead of 280 and did not route as
+an ECO of release 1.0 (run r14).
 
 Neither change is enough alone. Each lane FIFO's highest occupancy, from
 ``make fifo-depth`` with seed 1 (lanes 0 to 3):
@@ -741,13 +746,13 @@ Neither change is enough alone. Each lane FIFO's highest occupancy, from
    * - run
      - release 1.0
      - 20-cycle starts
-     - banks by lane
+     - odd lanes 2 banks on
      - both
    * - ``fifo_worst``
      - 8 3 8 8, 39 entries lost
      - 8 2 6 8, 1 entry lost
-     - 3 2 5 3
-     - 3 2 3 3
+     - 5 2 8 6, 72 samples lost
+     - 3 2 4 3
    * - ``workload_b``
      - 5 5 8 5
      - 6 5 5 5
@@ -757,11 +762,11 @@ Neither change is enough alone. Each lane FIFO's highest occupancy, from
      - 6 6 5 8
      - 6 6 6 6
      - 6 6 5 8
-     - 6 6 6 6
+     - 6 6 5 5
    * - ``same_signal``
      - 7 6 8 6
      - 6 6 6 6
-     - 6 6 8 6
+     - 7 6 8 6
      - 6 6 6 6
    * - every other run inside the envelope
      - 6 or less
@@ -770,13 +775,14 @@ Neither change is enough alone. Each lane FIFO's highest occupancy, from
      - 6 or less
 
 With both, no run inside the envelope takes a lane FIFO above 6 of its 8
-entries, and ``fifo_worst`` peaks at 3 with its AxCs in any of the three
+entries, and ``fifo_worst`` peaks at 4 with its AxCs in any of the three
 sets. The monitor counts from the write side, as the full flag does, and
 the workload runs reach 6 on every RTL. The derivation's figures still
-assume the other lanes on the head's bank once after a read. A workload
-that keeps lanes on one bank for longer, with word indices that differ by
-exactly their lane offset, is not excluded by it and was not built in the
-bench.
+assume the other lanes on the head's bank once after a read. Lanes 0 and 2,
+and lanes 1 and 3, still share banks when in step, and a workload whose
+word indices differ by exactly the offset of 2 puts all four lanes on one
+bank again. Neither is excluded by the derivation, and the second was not
+built in the bench.
 
 Above the envelope the lane loses entries sooner. A lane coding every AxC at
 62 bits per sample writes 0.95 words per ns, while the banks guarantee it

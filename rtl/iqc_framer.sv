@@ -207,14 +207,14 @@ module iqc_framer (
     header[25] = hdr_first[7:0];
   end
 
-  // Word k of a row of lane L sits in bank k + L of the set.
+  // Word k of a row of an odd lane sits in bank k + 2 of the set.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic        keep;
       logic [63:0] word;
 
       keep = {1'b0, data_row, 2'(k)} < hdr_words;
-      word = row_words[2'(k) + chunk_lane];
+      word = row_words[2'(k) + {chunk_lane[0], 1'b0}];
       for (int i = 0; i < 8; i++) begin
         row_byte[8 * k + i] = keep ? word[63 - 8 * i -: 8] : 8'd0;
       end

@@ -60,8 +60,9 @@ module iqc_xbar (
   end
 
   // SLOT OF THE TAKEN ENTRY
-  // Lane L writes word w to bank (w + L) mod 4 of its set, so lanes whose
-  // word indices move in step want different banks.
+  // Odd lanes write word w to bank (w + 2) mod 4 of the set, so that lanes
+  // whose word indices move in step want two banks instead of one. The
+  // offset is even, so an entry's words keep one even and one odd bank.
   slot_t [3:0] incoming;
   logic  [3:0] capture;
 
@@ -83,15 +84,15 @@ module iqc_xbar (
       set = 2'((32'(axc) + 32'(lane)) % 3);
       group = 2'(32'(axc) / 3);
       next_quad = index[4:2] + 3'(index[1:0] == 2'd3);
-      first_bank = index[1:0] + 2'(lane);
+      first_bank = index[1:0] + 2'(2 * (lane % 2));
       second_bank = first_bank + 2'd1;
-      odd_first = first_bank[0];
+      odd_first = index[0];
 
       incoming[lane].set = set;
       incoming[lane].want = ((words != 2'd0) ? (4'b0001 << first_bank) : 4'b0000)
                           | ((words == 2'd2) ? (4'b0001 << second_bank) : 4'b0000);
-      incoming[lane].row_even = {2'(lane), group, entry_half[lane], odd_first ? next_quad : index[4:2]};
-      incoming[lane].row_odd = {2'(lane), group, entry_half[lane], odd_first ? index[4:2] : next_quad};
+      incoming[lane].row_even = {2'(lane), group, entry_half[lane], next_quad};
+      incoming[lane].row_odd = {2'(lane), group, entry_half[lane], index[4:2]};
       incoming[lane].word_even = odd_first ? take[lane].word1 : take[lane].word0;
       incoming[lane].word_odd = odd_first ? take[lane].word0 : take[lane].word1;
       incoming[lane].ready = entry_ready[lane];
