@@ -2513,27 +2513,32 @@ module iqc_tb;
   // LANE FIFO
   // ---------------------------------------------------------------------
 
-  // Bank set 0 holds AxCs 0, 3 and 6 of lanes 0 and 3, AxCs 2 and 5 of lane
-  // 1 and AxCs 1, 4 and 7 of lane 2.
-  function automatic logic [11:0] set0_axcs(input int lane);
+  // AxC a of lane L uses bank set (a + L) mod 3 at rate A. Set 0 holds AxCs
+  // 0, 3 and 6 of lanes 0 and 3, AxCs 2 and 5 of lane 1 and AxCs 1, 4 and 7
+  // of lane 2.
+  function automatic logic [11:0] set_axcs(input int lane, input int set);
     logic [11:0] mask;
     mask = '0;
     for (int axc = 0; axc < 8; axc++) begin
-      mask[axc] = (axc + lane) % 3 == 0;
+      mask[axc] = (axc + lane) % 3 == set;
     end
     return mask;
   endfunction
 
-  // Only the AxCs of set 0 run, all with one signal of about 56 bits per
+  int fifo_worst_set = 0;                   // bank set of the fifo_worst AxCs
+
+  // Only the AxCs of one set run, all with one signal of about 56 bits per
   // sample, so a lane with three of them writes 0.32 entries per ns, the
-  // envelope's rate. Their chunks close together, the framer reads set 0 in
-  // back-to-back messages, and after each read every lane's head wants the
-  // same bank, because the word indices of all chunks move in step.
+  // envelope's rate. Their chunks close together, the framer reads the set
+  // in back-to-back messages, and after each read every lane's head wants
+  // the same word index, because the word indices of all chunks move in
+  // step.
   task automatic run_fifo_worst();
+    $display("fifo_worst: bank set %0d", fifo_worst_set);
     start_engine();
     write_header(48'h0200_0000_1a1a, 48'h0200_0000_1b1b, 16'h0100);
     for (int lane = 0; lane < LANES; lane++) begin
-      send_mask[lane] = set0_axcs(lane);
+      send_mask[lane] = set_axcs(lane, fifo_worst_set);
       for (int axc = 0; axc < 8; axc++) begin
         set_wide(lane, axc, 4096, 500);
       end
@@ -2573,7 +2578,7 @@ module iqc_tb;
     write_header(48'h0200_0000_2a2a, 48'h0200_0000_2b2b, 16'h0140);
     switch_rate(0, 1, write_ps);
     for (int lane = 0; lane < LANES; lane++) begin
-      send_mask[lane] = lane == 0 ? 12'hfff : set0_axcs(lane);
+      send_mask[lane] = lane == 0 ? 12'hfff : set_axcs(lane, 0);
       for (int axc = 0; axc < AXCS; axc++) begin
         if (lane == 0) begin
           set_wide(lane, axc, 16384, 600);
@@ -2683,6 +2688,11 @@ module iqc_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("bank_set=%d", fifo_worst_set)) begin
+      if (fifo_worst_set < 0 || fifo_worst_set > 2) begin
+        error($sformatf("bank set %0d does not exist", fifo_worst_set));
+      end
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       core_half = period / 2.0;
@@ -2796,6 +2806,7 @@ module iqc_tb;
     wait (started);
     if (test_name == "same_signal") begin
       run_same_signal();
+      run_fifo_worst();
       done = 1;
     end
   end
