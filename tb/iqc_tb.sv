@@ -2505,6 +2505,54 @@ module iqc_tb;
         end
       end
     end
+
+    // CLOSES IN A CORE RESET
+    // Every AxC is disabled at the start of a core reset, so its chunk closes
+    // while the lane FIFO restarts and the closing entry is refused. A
+    // refused close ends the chunk, so the chunks sent after the reset must
+    // all arrive.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 90, 1000 + 12 * lane + axc);
+      end
+      void'(lane_write(lane, ENABLE, 32'hfff));
+    end
+    ring_sync();
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = 12'hfff;
+      new_epochs(lane, 12'hfff, 0, 0);
+      send_on[lane] = 1;
+    end
+    #(300);
+    seq_check = 0;
+    core_reset_from.push_back(now_ps());
+    rst_core_n = 0;
+    stop_traffic();
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(lane_write(lane, ENABLE, 32'h0));
+    end
+    #(RESET_NS - 20.0);
+    rst_core_n = 1;
+    core_reset_to.push_back(now_ps());
+    ring_sync();
+    #(60);
+    clear_seq();
+    seq_check = 1;
+    drain(300, 3000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(lane_write(lane, ENABLE, 32'hfff));
+    end
+    ring_sync();
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, 12'hfff, 0, 1);
+      send_on[lane] = 1;
+    end
+    #(300);
+    stop_traffic();
+    disable_all();
+    drain(300, 3000);
     check_complete();
     print_bits();
   endtask
