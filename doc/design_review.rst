@@ -222,6 +222,7 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        one), the egress pace (the queue still fills, since it drains one
        message per 23.04 ns), requirements 6 and 7, and throughput (no
        change in the workload runs). Each change alone still filled a FIFO.
-     - ``+test=fifo_worst`` (fails on release 1.0, passes with the fix) and
+     - ``+test=fifo_worst`` (fails on release 1.0, passes with the fix),
+       also the last part of ``+test=same_signal`` in the sign-off list, and
        ``make fifo-depth``: highest occupancy 6 of 8 inside the envelope,
        4 in ``fifo_worst``

@@ -489,41 +489,46 @@ and prints the highest over the runs inside the envelope as
 
 The runs are ``fifo_worst`` and every run of the design description but
 ``overflow`` inside the envelope, and ``overflow`` above it
-(``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). The monitor reaches inside
-the design, so it stays out of the design description, as the clock monitor
-does.
+(``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). ``same_signal`` ends with the
+``fifo_worst`` part, so its peak is the higher of the two parts, and
+``fifo_worst`` is also run alone to show its own. ``FIFO_DEPTH_PLUSARGS`` is
+passed to every run, for example ``+bank_set=1`` to run ``fifo_worst`` on
+another bank set. The monitor reaches inside the design, so it stays out of
+the design description, as the clock monitor does.
 
 Results
 ~~~~~~~
 
-Peak occupancy with seed 1, on the release 1.0 RTL and on the same RTL with
-a framer pace of 20 cycles between message starts:
+Peak occupancy with seed 1, on the release 1.0 RTL, on the same RTL with a
+framer pace of 20 cycles between message starts, and on the current RTL,
+which adds the lane's bank rotation to the pace. The first two columns were
+taken before ``same_signal`` carried the ``fifo_worst`` part.
 
-===============  ===============  ===============
-run              release 1.0      20-cycle pace
-                 (lanes 0 to 3)   (lanes 0 to 3)
-===============  ===============  ===============
-``fifo_worst``   8 3 8 8          8 2 6 8
-``workload``     6 6 6 6          6 6 6 6
-``workload_b``   5 5 8 5          6 5 5 5
-``tables``       4 4 4 4          4 4 4 4
-``lowlevel``     6 5 6 6          6 5 6 6
-``switch``       6 6 6 6          6 6 6 6
-``resets``       6 6 6 6          6 6 6 6
-``config``       6 6 5 8          6 6 6 6
-``framer``       6 6 5 6          6 6 5 6
-``same_signal``  7 6 8 6          6 6 6 6
-``overflow``     8 8 6 6          8 8 6 6
-===============  ===============  ===============
+===============  ===============  ===============  ===============
+run              release 1.0      20-cycle pace    current RTL
+                 (lanes 0 to 3)   (lanes 0 to 3)   (lanes 0 to 3)
+===============  ===============  ===============  ===============
+``fifo_worst``   8 3 8 8          8 2 6 8          3 2 3 3
+``workload``     6 6 6 6          6 6 6 6          6 6 6 6
+``workload_b``   5 5 8 5          6 5 5 5          6 5 5 5
+``tables``       4 4 4 4          4 4 4 4          4 4 4 4
+``lowlevel``     6 5 6 6          6 5 6 6          6 5 6 6
+``switch``       6 6 6 6          6 6 6 6          6 6 6 6
+``resets``       6 6 6 6          6 6 6 6          6 6 6 6
+``config``       6 6 5 8          6 6 6 6          6 6 6 6
+``framer``       6 6 5 6          6 6 5 6          6 6 5 6
+``same_signal``  7 6 8 6          6 6 6 6          6 6 6 6
+``overflow``     8 8 6 6          8 8 6 6          8 8 6 6
+===============  ===============  ===============  ===============
 
-The target fails on both. On release 1.0 ``fifo_worst`` loses entries on
-lanes 0, 2 and 3 (``CHUNK_BAD`` 18, 7 and 8). With the 20-cycle pace it still
-loses one entry of lane 0, and lane 3 reaches 8 without a loss. Three runs
-of the design description also reach 8 on release 1.0, without a loss:
-``workload_b`` (lane 2), ``config`` (lane 3) and ``same_signal`` (lane 2).
-With the 20-cycle pace none of them passes 6. The target passed on that RTL
-with ``workload`` and ``workload_b`` alone, and failed there with
-``FIFO_DEPTH_LIMIT=6``.
+The target fails on the first two. On release 1.0 ``fifo_worst`` loses
+entries on lanes 0, 2 and 3 (``CHUNK_BAD`` 18, 7 and 8). With the 20-cycle
+pace it still loses one entry of lane 0, and lane 3 reaches 8 without a
+loss. Three runs of the design description also reach 8 on release 1.0,
+without a loss: ``workload_b`` (lane 2), ``config`` (lane 3) and
+``same_signal`` (lane 2). With the 20-cycle pace none of them passes 6. The
+target passed on that RTL with ``workload`` and ``workload_b`` alone, and
+failed there with ``FIFO_DEPTH_LIMIT=6``.
 
 In ``fifo_worst`` the chunks of all enabled AxCs start together and fill at
 the same rate, so their word indices move in step. A lane's backlog after a
@@ -535,6 +540,36 @@ held off in a scratch run, the peak was 3 on every lane. With the AxCs of
 each lane started one sample period (8 ns) apart, so that their word indices
 differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
 still lost entries in some of the variants.
+
+The target passes on the current RTL. Every run inside the envelope stays
+at 6 or below, and ``fifo_worst`` peaks at 3, with no write refused. The
+``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its monitor
+also counts one refused write of lane 1, a closing entry refused in the
+cycle in which the second core reset starts the FIFO restart, which the run
+provokes on purpose.
+
+``fifo_worst`` in each bank set (``FIFO_DEPTH_PLUSARGS=+bank_set=N``), peak
+occupancy of lanes 0 to 3 and ``CHUNK_BAD`` per lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - release 1.0
+     - current RTL
+   * - 0
+     - 8 3 8 8, ``CHUNK_BAD`` 18 0 7 8
+     - 3 2 3 3, none
+   * - 1
+     - 8 8 2 8, ``CHUNK_BAD`` 9 14 0 4
+     - 3 3 2 3, none
+   * - 2
+     - 2 6 8 2, ``CHUNK_BAD`` 0 0 7 0
+     - 2 3 3 2, none
+
+A lane that has only two AxCs in the set (lane 1 in set 0, lane 2 in set 1,
+lanes 0 and 3 in set 2) writes two thirds of the envelope's rate and peaks
+at 2.
 
 Limits
 ~~~~~~
