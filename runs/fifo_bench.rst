@@ -75,10 +75,91 @@ RTLs and its checks pass. It catches the lane draw's mutants of the FIFO's
 write accept and of the lost entry's bad flag, so the lane's score rose from
 28 to 29 of 30, and from 17 to 18 of 20 in control logic.
 
+Current RTL
+-----------
+
+The current RTL keeps message starts at least 20 cycles apart and has lane L
+write word w of a chunk to bank (w + L) mod 4 of its set, so four lanes in
+step want four different banks (see the specification's section Lane FIFO
+depth). ``fifo_worst`` passes there in each bank set, with no write refused.
+Peak occupancy of lanes 0 to 3 from ``make fifo-depth`` with
+``FIFO_DEPTH_PLUSARGS=+bank_set=N``, seed 1:
+
+=====  ==============================  ===================
+set    release 1.0                     current RTL
+=====  ==============================  ===================
+0      8 3 8 8, CHUNK_BAD 18 0 7 8     3 2 3 3, no drop
+1      8 8 2 8, CHUNK_BAD 9 14 0 4     3 3 2 3, no drop
+2      2 6 8 2, CHUNK_BAD 0 0 7 0      2 3 3 2, no drop
+=====  ==============================  ===================
+
+With the 20-cycle pace alone, set 1 still lost one entry. ``make fifo-depth``
+passes on the current RTL, with no run inside the envelope above 6 and
+``overflow`` at 8 on lanes 0 and 1.
+
+The sign-off list still holds 12 runs, so ``fifo_worst`` now runs as the last
+part of ``same_signal``, after a fresh reset of the engine. On release 1.0
+that run fails by the loss itself, and the 11 other runs pass. The sign-off
+command's simulator gave:
+
+::
+
+    fifo_worst: bank set 0
+    ERROR 27681.500 ns: lane 0 AxC 0 epoch 0: 180 of 368 samples never delivered, first at 32
+    ERROR 27681.500 ns: lane 0 AxC 3 epoch 0: 180 of 368 samples never delivered, first at 32
+    ERROR 27681.500 ns: lane 2 AxC 1 epoch 0: 121 of 369 samples never delivered, first at 32
+    ERROR 27681.500 ns: lane 3 AxC 0 epoch 0: 108 of 369 samples never delivered, first at 32
+    lane 0: DROP_INPUT 0 CHUNK_BAD 14 DROP_NOBUF 0 DROP_BAD 14
+    lane 1: DROP_INPUT 0 CHUNK_BAD 0 DROP_NOBUF 0 DROP_BAD 0
+    lane 2: DROP_INPUT 0 CHUNK_BAD 11 DROP_NOBUF 0 DROP_BAD 11
+    lane 3: DROP_INPUT 0 CHUNK_BAD 8 DROP_NOBUF 0 DROP_BAD 8
+    ERROR 29041.500 ns: lane 0 dropped: DROP_INPUT 0 CHUNK_BAD 14 DROP_NOBUF 0 DROP_BAD 14
+    BENCH FAIL
+
+Nine AxCs of lanes 0, 2 and 3 lost samples. The project's simulator gave
+``CHUNK_BAD`` 11, 0, 5 and 15 for the same run.
+
+With ``fifo_worst`` folded in, ``fifo_fill`` on the current RTL lost no closing
+entry, and in the sign-off command's simulator no chunk lost more than one
+entry. The lane draw's mutant that sets the bad flag for a refused close
+instead of a refused data entry then survived (29 of 30, 17 of 20 in control
+logic). ``same_signal`` now also disables every AxC at the start of a core
+reset, so that their closes are refused while the FIFOs restart, and requires
+every chunk after the reset. That catches the mutant again.
+
+Sign-off figures of the current RTL with the bench of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - current RTL
+   * - lane lines, branches
+     - 99.66%, 95.72%
+     - 99.66%, 95.72%
+   * - top lines, branches
+     - 99.84%, 97.03%
+     - 99.84%, 97.05%
+   * - lane mutants, control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+   * - top mutants, control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The bench check passed on both levels, all 12 runs, in about 9 s of
+simulation. The survivors are the ones that the document Testbench lists,
+two at the top (the crossbar's write request of lane 2 held on, the lane core
+gate request held on) and three in the lane (bit 15 of the next sample
+number, the table release count, the counter copy in the mux phase).
+
 Not checked
 -----------
 
-- ``fifo_worst`` is not in the sign-off list, which holds its 12 runs.
-- The worst case was built for bank set 0 and one signal. Sets 1 and 2 also
-  lost entries on release 1.0, and set 1 lost one with the 20-cycle pace.
-- Only seed 1 was run.
+- The worst case was built for one signal, with the AxCs of one set started
+  together.
+- Only seed 1 was run, for ``fifo_worst`` and for the sign-off bench.
+- The ``fifo_worst`` part of ``same_signal`` shows no peak of its own in
+  ``make fifo-depth``, because the first part of the run reaches 6. Its peak
+  comes from ``fifo_worst`` run alone.
