@@ -762,7 +762,7 @@ Neither change is enough alone. Each lane FIFO's highest occupancy, from
      - 6 6 5 8
      - 6 6 6 6
      - 6 6 5 8
-     - 6 6 5 5
+     - 6 6 6 6
    * - ``same_signal``
      - 7 6 8 6
      - 6 6 6 6
