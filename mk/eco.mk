@@ -11,7 +11,7 @@ ifneq ($(ECO_START_DIR),)
 FINAL_REPORT = $(REPORTS)/14_eco_route.rpt
 export ECO_PREFIX SPARE_CELLS SPARE_TIE SPARE_GRID
 
-ECO_START    = $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/1_synth.v $(ECO_START_DIR)/reports/scan_chains.rpt
+ECO_START    = $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.v $(ECO_START_DIR)/1_synth.v $(ECO_START_DIR)/reports/scan_chains.rpt
 
 # The lane is brought up to date first, GDS included, because the start's own make would
 # pass its build folder on to the lane's.
@@ -43,7 +43,7 @@ $(BUILD)/12_eco_netlist.odb $(BUILD)/13_eco_place.odb $(BUILD)/final.odb: privat
 # their names, and applied to the start database.
 $(BUILD)/12_eco_netlist.odb: $(BUILD)/.12_eco_netlist.sum
 	@echo "$(LEVEL): 12_eco_netlist"
-	@python3 scripts/eco_cones.py --old $(ECO_START_DIR)/1_synth.v --new $(BUILD)/1_synth.v \
+	@python3 scripts/eco_cones.py --old $(ECO_START_DIR)/1_synth.v --new $(BUILD)/1_synth.v --start $(ECO_START_DIR)/final.v \
 	  --lef $(SC_LEFS) $(MACRO_LEFS) --liberty $(LIB_FILES_SS) --prefix $(ECO_PREFIX) \
 	  --patch $(BUILD)/eco_patch.tcl --report $(REPORTS)/eco_cones.rpt > $(LOGS)/eco_cones.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_cones.log; exit 1; }

@@ -8,6 +8,7 @@ import os
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 def read_lef(paths):
@@ -172,7 +173,11 @@ def read_functions(paths):
                     continue
                 match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
                 if match and cell and pin:
-                    text = match.group(1)
+                    text = match.group(1).strip()
+                    if text in ("0", "1"):
+                        text = "mask" if text == "1" else "0"
+                        functions.setdefault(cell, {})[pin] = compile(text, cell, "eval")
+                        continue
                     text = text.replace("!", "~").replace("*", "&").replace("+", "|")
                     text = re.sub(r"\b([A-Za-z_]\w*)\b", r"value['\1']", text)
                     functions.setdefault(cell, {})[pin] = compile(f"({text}) & mask", cell, "eval")
@@ -267,8 +272,9 @@ def before_buffers(netlist, net):
         net = pins["A"]
 
 
-def cone_cells(netlist, nets):
-    """Cells between the nets and the leaves behind them, buffers left out."""
+def cone_cells(netlist, nets, reused):
+    """Cells between the nets and the leaves behind them, buffers left out.
+    A net that reused() finds in the start layout ends the cone too."""
     cells = set()
     pending = list(nets)
     seen = set()
@@ -277,6 +283,8 @@ def cone_cells(netlist, nets):
         if net in seen:
             continue
         seen.add(net)
+        if reused(net):
+            continue
         driver = netlist.driver.get(net)
         if driver is None or driver[0] in ("port", "const") or netlist.is_leaf(driver[0]):
             continue
@@ -301,6 +309,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="netlist of the start layout's synthesis")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--start", required=True, help="final netlist of the start layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
@@ -326,7 +335,8 @@ def main():
     # check of the final netlist against the new synthesis then proves.
     functions = read_functions(args.liberty)
     old_ends = Simulation(old, functions, args.patterns, args.seed).endpoints()
-    new_ends = Simulation(new, functions, args.patterns, args.seed).endpoints()
+    new_simulation = Simulation(new, functions, args.patterns, args.seed)
+    new_ends = new_simulation.endpoints()
     old_by_base = {register_base(n): n for n in old.cells}
     new_by_base = {register_base(n): n for n in new.cells}
     new_registers = sorted(b for b in new_by_base if b not in old_by_base and new.is_leaf(new_by_base[b]))
@@ -335,6 +345,43 @@ def main():
         sys.exit(f"{len(gone)} registers or blocks are gone, such as {gone[:5]}")
     changed = [end for end, key in sorted(new_ends.items())
                if end[0] in new_registers or old_ends.get(end) != key]
+
+    # NETS OF THE START
+    # A net of the new netlist whose values equal those of a net in the start
+    # layout's final netlist, or their complement, is taken from the layout
+    # and ends the cone, so that placed and sized logic is used again. The
+    # equivalence check of the final netlist proves each such match. Of equal
+    # nets the one ahead of buffers is taken, and constant values match none.
+    start = Netlist(args.start, library)
+    start_simulation = Simulation(start, functions, args.patterns, args.seed)
+    mask = start_simulation.mask
+    in_start = {}
+
+    def buffered(net):
+        name = start.driver[net][0]
+        return (name in start.cells and is_buffer(start.cells[name][0]), net)
+
+    for net in sorted(start.driver, key=buffered):
+        name, pin = start.driver[net]
+        if name in ("port", "const"):
+            continue
+        value = start_simulation.value(net)
+        if value not in (0, mask):
+            in_start.setdefault(value, (name, pin, net))
+    matches = {}
+
+    def reused(net):
+        """(start driver, start pin, start net, inverted) for a net that the layout has."""
+        if net not in matches:
+            matches[net] = None
+            driver = new.driver.get(net)
+            if driver and driver[0] not in ("port", "const") and not new.is_leaf(driver[0]):
+                value = new_simulation.value(net)
+                if value in in_start:
+                    matches[net] = in_start[value] + (False,)
+                elif value ^ mask in in_start:
+                    matches[net] = in_start[value ^ mask] + (True,)
+        return matches[net]
 
     # CELLS TO BRING
     end_nets = []
@@ -347,16 +394,33 @@ def main():
         master, pins = new.cells[new_by_base[base]]
         directions = library[master][0]
         end_nets.extend(n for p, n in pins.items() if n is not None and directions.get(p) != "OUTPUT")
-    brought = sorted(cone_cells(new, end_nets))
+    brought = sorted(cone_cells(new, end_nets, reused))
 
     # NET REFERENCES
     # A net driven by a brought cell or a new register is new; any other is
-    # found in the layout at its driver's pin or port.
+    # found in the layout at its driver's pin or port. A net that the start
+    # has only in the other polarity comes through a new inverter.
     new_names = {name: args.prefix + str(index) for index, name in enumerate(brought)}
     net_names = {}
+    inverters = {}
+    used = set()
+    inverter = Counter(m for m, p in new.cells.values() if re.match(r"INVx\d", m)).most_common(1)[0][0]
+    inverter_in, inverter_out = (sorted(p for p, d in library[inverter][0].items() if d == kind)[0]
+                                 for kind in ("INPUT", "OUTPUT"))
 
     def reference(net):
         net = before_buffers(new, net)
+        match = reused(net)
+        if match:
+            name, pin, start_net, inverted = match
+            used.add(net)
+            found = f"pin {tcl_word(db_name(name))} {pin}"
+            if not inverted:
+                return found
+            if net not in inverters:
+                inverters[net] = (f"{args.prefix}inv{len(inverters)}", found)
+                net_names[net] = f"{args.prefix}net{len(net_names)}"
+            return f"new {net_names[net]}"
         driver = new.driver.get(net)
         if driver is None:
             sys.exit(f"net {net} of a brought cell has no driver")
@@ -379,6 +443,8 @@ def main():
         connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())
                                if net is not None)
         lines.append(f"  {{{new_names[name]} {master} {{{connections}}}}}")
+    for net, (name, found) in sorted(inverters.items(), key=lambda item: item[1][0]):
+        lines.append(f"  {{{name} {inverter} {{{inverter_in} {{{found}}} {inverter_out} {{new {net_names[net]}}}}}}}")
     lines.append("}")
 
     # New registers take their clock from an existing register on the same
@@ -429,13 +495,18 @@ def main():
         report.write(f"endpoints       {len(new_ends)} in the new netlist, {len(old_ends)} in the old\n")
         report.write(f"new registers   {len(new_registers)}\n")
         report.write(f"changed inputs  {len(changed) - sum(1 for o, p in changed if o in new_registers)}\n")
-        report.write(f"cone cells      {len(brought)}\n\n")
+        report.write(f"cone cells      {len(brought)}\n")
+        report.write(f"reused nets     {len(used)}, {len(inverters)} of them through an inverter\n\n")
         for owner, pin in changed:
             kind = "new" if owner in new_registers else "changed"
             report.write(f"{kind:8s} {owner}/{pin}\n")
         report.write("\n")
         for master in sorted(masters):
             report.write(f"{masters[master]:4d} {master}\n")
+        report.write("\n")
+        for net in sorted(used):
+            name, pin, start_net, inverted = matches[net]
+            report.write(f"reused   {net} = {'~' if inverted else ''}{start_net} ({name}/{pin})\n")
     print(Path(args.report).read_text(), end="")
 
 
