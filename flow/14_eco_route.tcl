@@ -84,19 +84,53 @@ lappend summary [format "drc            %d violations after detailed routing" $v
 set setup [worst max]
 set hold [worst min]
 set slew [worst_clock_slew]
-lappend summary [format "routed         setup %.1f ps, hold %.1f ps, clock slew %.1f ps" $setup $hold $slew]
+set over [sta::max_slew_violation_count]
+lappend summary [format "routed         setup %.1f ps, hold %.1f ps, clock slew %.1f ps, %d pins over their slew limit" \
+  $setup $hold $slew $over]
 
 # REPAIR
 # Only where the routed ECO fails, and then as the flow's own repair of a
-# routed layout: new and resized cells move, every other cell stays.
-if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 || $slew > [env_or CTS_MAX_SLEW 1e9]} {
+# routed layout: new and resized cells move, every other cell stays. The
+# slew limits come first, because a copied select can drive hundreds of bits.
+if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 || $slew > [env_or CTS_MAX_SLEW 1e9] || $over > 0} {
   remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # The repairs would also buffer and size the start wherever its own
+  # margins are not met, so the start's cells and untouched nets are held
+  # for both, and no start cell is resized or moved. Spare cells keep their
+  # own dont_touch.
+  set held {}
+  set pinned {}
+  foreach inst [$block getInsts] {
+    if {![string match $::env(ECO_PREFIX)* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend pinned $inst
+      }
+    }
+  }
+  set routed {}
+  foreach net $nets {
+    dict set routed [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $routed [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design
   repair_timing -setup -setup_margin 0 -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -111,7 +145,7 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 || $slew > [env_or CTS_MAX_SLE
     }
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $pinned] {
     $inst setPlacementStatus PLACED
   }
   set repaired {}
@@ -128,8 +162,8 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 || $slew > [env_or CTS_MAX_SLE
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   lappend summary [format "repair         %d new or resized cells, %d nets routed again, %d violations" \
     [llength $changed] [llength $repaired] [violations $reports/14_eco_repair_drc.rpt]]
-  lappend summary [format "repaired       setup %.1f ps, hold %.1f ps, clock slew %.1f ps" \
-    [worst max] [worst min] [worst_clock_slew]]
+  lappend summary [format "repaired       setup %.1f ps, hold %.1f ps, clock slew %.1f ps, %d pins over their slew limit" \
+    [worst max] [worst min] [worst_clock_slew] [sta::max_slew_violation_count]]
 } else {
   lappend summary "no repair"
 }

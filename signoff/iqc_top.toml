@@ -15,9 +15,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # with the buffers that repair had put in it, once nothing read it. These
 # 461 names are the "removed" lines of the ECO netlist stage's report
 # (build/iqc_top/reports/12_eco_netlist.rpt), sorted.
-# Moved: repair of the routed ECO gives u_framer.chunk_lane[0], which selects
-# the row half for 256 data bits, a larger flop, and legalization shifts it
-# by 0.324 um.
 # Added to the clock tree: the pace counter's five flops on the framer's
 # clock leaf, and the spare flops, whose clock pins are tied low.
 except = [
@@ -95,7 +92,6 @@ except = [
   "rebuffer3015", "rebuffer3016", "rebuffer3019", "rebuffer3021", "rebuffer9027", "remap26745",
   "remap26838", "remap26873", "remap26895", "remap26932", "remap26933", "remap26983",
   "remap26984", "remap26985", "remap27034", "remap27058",
-  "u_framer.chunk_lane[0]$_DFFE_PP_",
   "u_framer.pace*",
   "spare_*",
 ]
