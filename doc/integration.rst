@@ -381,6 +381,21 @@ The router solves the grid there, not the sign-off command, and it reads the
 top's VSS drop at the queue memories high (Own checks, Power and IR drop in
 shift). The figures are taken again with each release.
 
+Spare cells
+-----------
+
+The top carries 360 spare cells for later fixes in metal only, placed by
+the ECO of release 1.1 in free space without moving any other cell. They
+stand in 30 groups (``spare_0`` to ``spare_29``) on a grid of 5 by 6 over
+the standard-cell area, and each group holds a NAND2, a NAND3, a NOR2, a
+NOR3, two inverters, a buffer, an AOI22, an OAI22, an AO22 (a mux with one
+of the inverters), a DFFHQN and a scan flop, all of the R flavour. Every
+input is tied to the group's own tie-low cell, every output is open, and
+the flops' clocks are tied low, so they toggle nothing and carry no clock
+tree. Together with the 30 tie cells they take 54.24 um2. They are
+dont_touch in the flow, and the ECO's repair keeps them. A fix that uses
+them must connect a flop's clock to a leaf of the tree and time it again.
+
 Hand-off views
 --------------
 
