@@ -470,7 +470,7 @@ def main():
                                and library[master][0].get(pin) != "OUTPUT")
         outputs = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())
                            if net is not None and library[master][0].get(pin) == "OUTPUT")
-        lines.append(f"  {{{db_name(name)} {master} {{{connections} {outputs}}} {{{peer}}}}}")
+        lines.append(f"  {{{tcl_word(db_name(name))} {master} {{{connections} {outputs}}} {{{peer}}}}}")
     lines.append("}")
 
     lines.append("# Pins of the layout that are connected anew")
