@@ -48,7 +48,13 @@ Attempts
    hold +16.4 ps, clock slew 38.1 ps and no pin over its slew limit, and
    the sign-off command passed frozen (7 of 7) and equiv (6 of 6).
 
-Attempt 5 is commit e211736, which run r15 builds from a clean checkout.
+Run r15 built attempt 5 (commit e211736) from a clean checkout. Its top
+failed the sign-off command's parasitics check on 15 nets, every one of
+them on a pin of the new pace flops. The ECO had named those flops
+``u_framer.pace[0]$_DFFE_PP_``, with bare brackets, where every other flop
+of the layout has escaped ones, so the extracted parasitics did not reach
+their pins. With the names escaped (commit a87af2f) the layout is otherwise
+the same, and run r16 builds it from a clean checkout.
 
 .. list-table::
    :header-rows: 1
