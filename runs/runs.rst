@@ -261,6 +261,31 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 76,084 placed
      - 10,722
+   * - `r14 <r14_eco.rst>`_
+     - 4c491ea to e211736
+     - top, ECO of release 1.0
+     - five ECO attempts on release 1.0's routed top; the last passed frozen
+       and equiv
+     - +61.0 (stage report, mode A)
+     - 0
+     - +16.4
+     - not run
+     - 0 (router)
+     - 352 cone cells, 461 swept, 360 spare
+     - not run
+   * - `r15 <r14_eco.rst>`_
+     - e211736
+     - both levels
+     - ``make signoff`` from a clean checkout: lane SIGNOFF PASS; the top
+       failed parasitics on the 15 nets of the new flops and the run was
+       stopped
+     - +88.1 (mode A; sign-off's slack check of the same layout in r14)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0 (router and kit deck)
+     - not counted
+     - not counted
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
