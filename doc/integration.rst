@@ -459,21 +459,25 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r13 (release 1.0, commit 52ac120) come from a block that
-passed the sign-off command at both levels (SIGNOFF PASS), its release
-run, and every check of the project's own. ``make handoff`` from a clean
-checkout gives the same DEFs, netlists, LEFs, Liberty and SPEF, byte for
-byte, and GDS files with the same shapes; from then on the GDS repeats
-byte for byte too, as the stream carries no time of writing.
+The views of run r16 (release 1.1, commit 5e7910c) come from a block that
+passed the sign-off command at both levels (SIGNOFF PASS), the top's
+``frozen`` check against release 1.0's layout included, and every check of
+the project's own. ``make handoff HANDOFF_RUN=r16`` from a clean checkout
+of commit 0a2b224, which differs from 5e7910c in documents only, built 29
+files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r16's,
+byte for byte. The lane's views are release 1.0's.
 
 Open items
 ----------
 
-- A lane FIFO can overflow inside the bandwidth envelope in a worst case
-  that the framer's pace allows, five reads of one set 15 cycles apart, each
-  followed by the three other lanes on the head's bank (8.2 entries against
-  8, derived in the specification, Lane FIFO depth). The lost entry is
-  counted in ``CHUNK_BAD`` and ``DROP_BAD[L]``.
+- The lane FIFO's derivation still assumes the other lanes on a lane's bank
+  once after a read. Lanes 0 and 2, and lanes 1 and 3, share banks when
+  their chunks fill in step, and a workload whose word indices differ by
+  exactly the odd lanes' offset of two banks was not built in the bench
+  (specification, Lane FIFO depth). The bench's worst case reaches 4 of the
+  8 entries, and no run inside the envelope passes 6.
+- Shift power and IR drop come from the router's grid solver and the
+  memories' fixed estimate (see Power).
 
 Pin order
 ---------
