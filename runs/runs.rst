@@ -286,11 +286,36 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - not counted
      - not counted
+   * - `r16 <r16_release.rst>`_
+     - 5e7910c
+     - lane
+     - release 1.1: whole sign-off from a clean checkout, SIGNOFF PASS;
+       layout equal to release 1.0's
+     - +50.9 (clk_smp, mode A)
+     - 0
+     - +17.6 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 29,660 placed
+     - 5,060
+   * - `r16 <r16_release.rst>`_
+     - 5e7910c
+     - top
+     - release 1.1: whole sign-off from a clean checkout of the ECO of
+       release 1.0, frozen included, SIGNOFF PASS
+     - +85.5 (mode A)
+     - 0
+     - +14.0 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 77,290 placed
+     - 10,836
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
-b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the routed lane
-and top of run r12 (commit 5ae54ac); run r13's DEFs and pictures are the
-same, byte for byte. The sign-off command's recorded figures of run r13
-are in ``signoff.csv``, which it writes itself; they equal run r12's.
+b067303). ``iqc_lane_routed.png`` shows the routed lane of run r12 (commit
+5ae54ac), whose DEF runs r13 and r16 repeat byte for byte, and
+``iqc_top_routed.png`` the routed top of run r16 (commit 5e7910c). The
+sign-off command's recorded figures of run r16 are in ``signoff.csv``,
+which it writes itself.

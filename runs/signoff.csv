@@ -1,13 +1,14 @@
 name,figure,value
-iqc_lane,bench_chunk_bad,9
+iqc_lane,bench_chunk_bad,6
 iqc_lane,bench_cycles,10282
 iqc_lane,bench_delivered_fraction_tables,1
-iqc_lane,bench_drop_bad,4
+iqc_lane,bench_drop_bad,5
 iqc_lane,bench_drop_nobuf,117
 iqc_lane,bench_drops_lane0,0
 iqc_lane,bench_drops_lane1,0
 iqc_lane,bench_drops_lane2,0
 iqc_lane,bench_drops_lane3,0
+iqc_lane,bench_fifo_fill_chunk_bad,51
 iqc_lane,bench_idle_end_ns,9811.5
 iqc_lane,bench_idle_start_ns,8811.5
 iqc_lane,bench_lane_samples_per_cycle,1
@@ -34,20 +35,21 @@ iqc_lane,exceptions,14
 iqc_lane,hold_slack_ns,0.017567
 iqc_lane,max_delays_ns,12.373
 iqc_lane,period_ns,1
-iqc_lane,power_mw,6.6815
+iqc_lane,power_mw,6.68137
 iqc_lane,setup_slack_ns,0.05085
 iqc_lane,synth_cells,26209
 iqc_lane,timed_endpoints,46476
 iqc_lane,wire_length_um,150477
-iqc_top,bench_chunk_bad,9
+iqc_top,bench_chunk_bad,6
 iqc_top,bench_cycles,10282
 iqc_top,bench_delivered_fraction_tables,1
-iqc_top,bench_drop_bad,4
+iqc_top,bench_drop_bad,5
 iqc_top,bench_drop_nobuf,117
 iqc_top,bench_drops_lane0,0
 iqc_top,bench_drops_lane1,0
 iqc_top,bench_drops_lane2,0
 iqc_top,bench_drops_lane3,0
+iqc_top,bench_fifo_fill_chunk_bad,51
 iqc_top,bench_idle_end_ns,9811.5
 iqc_top,bench_idle_start_ns,8811.5
 iqc_top,bench_lane_samples_per_cycle,1
@@ -66,16 +68,16 @@ iqc_top,bench_recovery_ring_ns,2073.9
 iqc_top,bench_recovery_sample_ns,920.9
 iqc_top,bench_switch_a_to_b_ns,1122.2
 iqc_top,bench_switch_b_to_a_ns,793.4
-iqc_top,cell_area_um2,10722.5
+iqc_top,cell_area_um2,10836.2
 iqc_top,core_area_um2,102020
 iqc_top,die_area_um2,104822
 iqc_top,excepted_endpoints,3028
 iqc_top,exceptions,17
-iqc_top,hold_slack_ns,0.012936
+iqc_top,hold_slack_ns,0.013985
 iqc_top,max_delays_ns,14.933
 iqc_top,period_ns,1
-iqc_top,power_mw,110.142
-iqc_top,setup_slack_ns,0.115363
-iqc_top,synth_cells,44239
-iqc_top,timed_endpoints,82683
-iqc_top,wire_length_um,683575
+iqc_top,power_mw,110.359
+iqc_top,setup_slack_ns,0.085508
+iqc_top,synth_cells,45076
+iqc_top,timed_endpoints,82713
+iqc_top,wire_length_um,715981
