@@ -461,8 +461,7 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
 
 The views of run r16 (release 1.1, commit 5e7910c) come from a block that
 passed the sign-off command at both levels (SIGNOFF PASS), the top's
-``frozen`` check against release 1.0's layout included, and every check of
-the project's own. ``make handoff HANDOFF_RUN=r16`` from a clean checkout
+``frozen`` check against release 1.0's layout included. ``make handoff HANDOFF_RUN=r16`` from a clean checkout
 of commit 0a2b224, which differs from 5e7910c in documents only, built 29
 files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r16's,
 byte for byte. The lane's views are release 1.0's.
