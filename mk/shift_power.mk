@@ -7,7 +7,8 @@ SHIFT_POWER_DIR   ?= build/shift_power
 LANE_ODB          ?= build/$(LANE)/final.odb
 TOP_ODB           ?= build/$(TOP)/final.odb
 LANE_SHIFT_REPORT ?= $(LANE_DIR)/reports/scan_chains.rpt
-TOP_SHIFT_REPORT  ?= build/$(TOP)/reports/scan_chains.rpt
+# The top's chains are those of its ECO where the top is one.
+TOP_SHIFT_REPORT  ?= $(if $(wildcard build/$(TOP)/reports/eco_scan_chains.rpt),build/$(TOP)/reports/eco_scan_chains.rpt,build/$(TOP)/reports/scan_chains.rpt)
 LANE_TIMING_LIB   ?= $(LANE_DIR)/$(LANE)_typical.lib
 SHIFT_LANE_LIMITS ?= signoff/$(LANE).limits.toml
 SHIFT_TOP_LIMITS  ?= signoff/$(TOP).limits.toml
