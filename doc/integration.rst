@@ -157,7 +157,8 @@ A clock takes at most 590 ps at SS from its port to any register, muxes and
 gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
 carries the functional latency at the clock pins, and the chip times the
 ports against it. The figures below are the latest register of each clock,
-measured flat across both levels in run r13.
+measured flat across both levels in run r13. Run r16, after the top's
+ECO, gave the same worst figures (517.5 ps and 737.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +232,9 @@ be driven by a ``BUFx4_ASAP7_75t_R`` and every output to load 5 fF.
      - static
      - held by case analysis in every mode
 
-In run r13 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
-and FF, with the top's worst setup slack at +115.4 ps and its worst hold
-slack at +12.9 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
+In run r16 every budget was met in ``mode_a``, ``mode_b`` and ``shift`` at SS
+and FF, with the top's worst setup slack at +85.5 ps and its worst hold
+slack at +14.0 ps. The Liberty view has no arcs from ``clk_sb`` at the sample ports
 (see Hand-off views), so at rate B the chip times its side of those ports
 against the budget in the table.
 
@@ -307,8 +308,8 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 136 scan inputs and reads
 136 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 135 the top's. Each chain holds the flops of one
-functional clock domain. In run r13 the lanes' chains held at most 324
-flops and the top's at most 356, and a shift through every chain of both
+functional clock domain. In run r16 the lanes' chains held at most 324
+flops and the top's at most 360, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
 hand-off list each chain's flops in order.
@@ -347,7 +348,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r13.
+All figures are at TT, from run r16.
 
 .. list-table::
    :header-rows: 1
@@ -359,23 +360,23 @@ All figures are at TT, from run r13.
    * - static IR drop, lane
      - 0.14% (limit 1%)
    * - whole block, mode A workload of the testbench, averaged over the run
-     - 110.1 mW, each lane counted at 6.68 mW
+     - 110.4 mW, each lane counted at 6.68 mW
    * - standard cells, mode A full load
-     - 84.4 mW
+     - 84.75 mW
    * - standard cells, every AxC disabled and all clocks running
-     - 2.13 mW, 2.53% of full load (limit 15%)
+     - 2.14 mW, 2.52% of full load (limit 15%)
    * - memories, full load and idle
      - 48.5 mW and 2.1 mW
    * - shift, every flop toggling at 100 MHz, whole block
-     - 77.5 mW: the top's cells 10.0 mW, memories 7.5 mW from Liberty and
+     - 77.6 mW: the top's cells 10.1 mW, memories 7.5 mW from Liberty and
        44 mW of fixed estimate, four lanes at 4.0 mW each
    * - static IR drop in shift, top (VDD, VSS)
      - 0.26% and 0.50% (limit 2%)
    * - static IR drop in shift, lane (VDD, VSS)
      - 0.09% and 0.05% (limit 1%)
 
-The shift figures come from ``make shift-power`` on release 1.0's layouts
-(run r13), with an alternating pattern on every chain, so that each flop
+The shift figures come from ``make shift-power`` on release 1.1's layouts
+(run r16), with an alternating pattern on every chain, so that each flop
 toggles on every shift cycle. A real pattern toggles about half as often.
 The router solves the grid there, not the sign-off command, and it reads the
 top's VSS drop at the queue memories high (Own checks, Power and IR drop in
