@@ -90,9 +90,51 @@ and collected 29 files (696 MB) in 13.6 minutes, and its DEFs, netlists,
 LEFs, Liberty views, parasitics and GDS files equal run r16's, byte for
 byte. The lane's GDS equals release 1.0's hand-off GDS.
 
-Not yet recorded
-----------------
+Own checks
+----------
 
-The project's own checks of this run and the sign-off command's release
-runs (``--release``) on both levels were still running when this record
-was written.
+.. code-block:: text
+
+   PASS: 24 scan chains shifted 748 cycles, longest 324 flops
+   PASS: 136 scan chains shifted 820 cycles, longest 360 flops
+   PASS: no control output of the lane was unknown in 4000 ns after reset
+   PASS: no control output of the top was unknown in 4000 ns after reset
+   PASS SLVT share of iqc_top: 3.9% of 77290 cells (at most 35%)
+   PASS utilization of iqc_top: 55.0% against 52% (within 4 points)
+   PASS flat setup slack: worst 50.8 ps (mode_a SS)
+   PASS flat hold slack: worst 15.2 ps (mode_a FF)
+   PASS insertion delay: 517.5 ps (clk_sa, mode_a SS), at most 590
+   PASS shift insertion delay: 737.4 ps (clk_scan, shift SS), at most 1000
+   PASS skew within a level: 29.5 ps in top (clk_core, mode_b SS), at most 80
+   PASS clk_core skew across levels: 29.5 ps over 5 levels, at most 100
+   PASS requirement 6 on the rtl
+   PASS requirement 6 on the netlist
+   PASS requirement 7: idle standard-cell power is 2.52% of mode A full load
+   PASS fifo depth: no lane FIFO reached 8 inside the envelope
+   FAIL shift power: no build/iqc_top/reports/scan_chains.rpt
+
+Every lane FIFO peaked at 6 entries over the runs inside the envelope.
+Requirement 6 gave 1,122.2 ns from A to B, 793.4 ns from B to A and a
+shortest mux output phase of 509 ps, as in release 1.0; requirement 7
+took 84.75 mW at full load and 2.14 mW idle.
+
+The shift power check looked for the full flow's chain report of the top,
+which an ECO'd top does not have. With the check pointed at the ECO's
+chain report (commit after 5e7910c, in ``mk/shift_power.mk`` only), it ran
+again on the same build and passed:
+
+.. code-block:: text
+
+   FIGURE shift_power_mw_top 77.635
+   PASS shift power: worst drop on VDD and VSS 0.091% and 0.054% in a lane
+   (at most 1%), 0.256% and 0.504% at the top (at most 2%)
+
+So ``make signoff`` at 5e7910c itself exits with a failure, on this
+check's input path alone; every other part passed.
+
+Release runs
+------------
+
+The sign-off command's release runs (``--release``) on the lane and then
+the top started on this build after the sign-off runs; their results are
+added below when they end.
