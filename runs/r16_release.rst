@@ -120,7 +120,7 @@ took 84.75 mW at full load and 2.14 mW idle.
 
 The shift power check looked for the full flow's chain report of the top,
 which an ECO'd top does not have. With the check pointed at the ECO's
-chain report (commit after 5e7910c, in ``mk/shift_power.mk`` only), it ran
+chain report (commit 517b8b8, in ``mk/shift_power.mk`` only), it ran
 again on the same build and passed:
 
 .. code-block:: text
