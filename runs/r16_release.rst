@@ -135,6 +135,14 @@ check's input path alone; every other part passed.
 Release runs
 ------------
 
-The sign-off command's release runs (``--release``) on the lane and then
-the top started on this build after the sign-off runs; their results are
-added below when they end.
+The sign-off command's release runs (``--release``) ran on this build
+after the sign-off runs, the lane first (14 minutes, beside the own
+checks):
+
+.. code-block:: text
+
+   PASS  record       43 of 43 items passed
+   SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+The top's release run was still running when this was written.
