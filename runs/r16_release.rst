@@ -79,7 +79,7 @@ Against release 1.0 (run r13) the top's setup slack fell from +115.4 to
 +14.0 ps. The lane's draw caught two more mutants than in release 1.0
 (the ``fifo_fill`` part). The top's draw caught one fewer: mutant 6, which
 release 1.0's draw proved equivalent, was neither caught nor proved here
-(``tb/pending``).
+(``signoff/pending``).
 
 Hand-off views
 --------------
