@@ -145,4 +145,14 @@ checks):
    SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, faults
 
-The top's release run was still running when this was written.
+Then the top (84 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  record       43 of 43 items passed
+   SIGNOFF PASS iqc_top: 31 passed; not applicable: antenna, rebuilt,
+   faults
+
+Release 1.1 is made: both levels pass the sign-off command's release bars
+on run r16's build.

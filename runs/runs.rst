@@ -290,7 +290,7 @@ not counted. Area is standard-cell area without macros.
      - 5e7910c
      - lane
      - release 1.1: whole sign-off from a clean checkout, SIGNOFF PASS;
-       layout equal to release 1.0's
+       release run SIGNOFF PASS; layout equal to release 1.0's
      - +50.9 (clk_smp, mode A)
      - 0
      - +17.6 at FF
@@ -302,7 +302,7 @@ not counted. Area is standard-cell area without macros.
      - 5e7910c
      - top
      - release 1.1: whole sign-off from a clean checkout of the ECO of
-       release 1.0, frozen included, SIGNOFF PASS
+       release 1.0, frozen included, SIGNOFF PASS; release run SIGNOFF PASS
      - +85.5 (mode A)
      - 0
      - +14.0 at FF (shift)
