@@ -13,7 +13,7 @@ module iqc_tb;
   localparam longint CONFIG_AFTER_PS = 20_000;
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
   localparam int ORDER = 1;                 // predictor order of the lane
-  localparam realtime WATCHDOG_NS = 40_000.0;
+  localparam realtime WATCHDOG_NS = 60_000.0;
   localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch
 
   // LANE REGISTERS
@@ -513,6 +513,7 @@ module iqc_tb;
   bit          send_on[LANES];
   logic [11:0] send_mask[LANES];
   int          send_limit[LANES];
+  int          send_stride[LANES];          // an AxC is sent in one of this many of its slots
   longint      lane_cycle[LANES];
   longint      last_sent[LANES][AXCS];
 
@@ -660,7 +661,7 @@ module iqc_tb;
       end
     end
 
-    if (!send_mask[lane][axc]) begin
+    if (!send_mask[lane][axc] || (lane_cycle[lane] / slots) % send_stride[lane] != 0) begin
       return;
     end
     if (send_limit[lane] != 0 && epoch_sent(lane, axc) >= send_limit[lane]) begin
@@ -1121,6 +1122,7 @@ module iqc_tb;
       send_on[lane] = 0;
       send_mask[lane] = '0;
       send_limit[lane] = 0;
+      send_stride[lane] = 1;
       inject_kind[lane] = 0;
       inject_gap[lane] = 3;
       injected[lane] = 0;
@@ -2106,6 +2108,63 @@ module iqc_tb;
     print_bits();
   endtask
 
+  // Every lane sends AxC 0 alone in every other slot, so its samples come
+  // 16 cycles apart with idle slots between them, and the writes below land
+  // inside its chunks. A chunk's last sample must still be coded with the
+  // step, coefficients and table that the chunk started with, even where
+  // the notice of its end reaches the predictor before the sample does.
+  task automatic run_config_sparse();
+    int steps[6] = '{3, 0, 2, 4, 1, 3};
+
+    start_engine();
+    make_tables();
+    write_header(48'h0200_0000_3a3a, 48'h0200_0000_3b3b, 16'h0180);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_noise(lane, 0, 2000, 900 + lane);
+      void'(lane_write(lane, STEP, 32'h1));
+      write_table(lane, table_b_length, table_b_code);
+      send_mask[lane] = 12'h001;
+      send_stride[lane] = 2;
+      void'(lane_write(lane, ENABLE, 32'h001));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 1);
+      send_on[lane] = 1;
+    end
+
+    // WRITES INSIDE CHUNKS
+    for (int round = 0; round < 6; round++) begin
+      #($urandom_range(500, 900));
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(lane_write(lane, STEP, 32'(steps[(round + lane) % 6])));
+      end
+      if (round % 2 == 1) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          write_coef(lane, 0, round / 2 + 1, 6000 * (round / 2) - 4000, 3000 - 2000 * lane, 0);
+        end
+      end
+      ring_sync();
+      if (round == 2) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          commit_with_refusals(lane);
+        end
+      end
+    end
+
+    #(400);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
   // ---------------------------------------------------------------------
   // OVERFLOW AND BACK-PRESSURE
   // ---------------------------------------------------------------------
@@ -2829,6 +2888,7 @@ module iqc_tb;
     wait (started);
     if (test_name == "config") begin
       run_config();
+      run_config_sparse();
       done = 1;
     end
   end
@@ -2861,6 +2921,14 @@ module iqc_tb;
 
   initial begin
     wait (started);
+    if (test_name == "config_sparse") begin
+      run_config_sparse();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "fifo_worst") begin
       run_fifo_worst();
       done = 1;
@@ -2878,7 +2946,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_fill"})) begin
+                            "fifo_worst", "fifo_fill", "config_sparse"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
