@@ -2633,6 +2633,38 @@ module iqc_tb;
   endfunction
 
   int fifo_worst_set = 0;                   // bank set of the fifo_worst AxCs
+  int odd_lead = 0;                         // lane cycles by which lanes 1 and 3 lead
+  int upper_lead = 0;                       // lane cycles by which lanes 2 and 3 lead
+
+  // A lane that leads by N lane cycles starts N cycles early and counts its
+  // slots N cycles ahead, so each of its samples comes exactly N cycles
+  // before the same sample of a lane without a lead. Starts are taken at a
+  // rising edge because the sources drive at the falling one.
+  task automatic start_led_lanes();
+    int lead[LANES];
+    int most;
+    most = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead[lane] = (lane % 2) * odd_lead + (lane / 2) * upper_lead;
+      lane_cycle[lane] += lead[lane];
+      most = lead[lane] > most ? lead[lane] : most;
+    end
+    if (most > 0) begin
+      $display("fifo_worst: lanes lead by %0d %0d %0d %0d lane cycles", lead[0], lead[1], lead[2], lead[3]);
+      @(posedge clk_sa);
+    end
+    for (int cycle = most; cycle >= 0; cycle--) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lead[lane] == cycle) begin
+          new_epochs(lane, send_mask[lane], 0, 1);
+          send_on[lane] = 1;
+        end
+      end
+      if (cycle > 0) begin
+        @(posedge clk_sa);
+      end
+    end
+  endtask
 
   // Only the AxCs of one set run, all with one signal of about 56 bits per
   // sample, so a lane with three of them writes 0.32 entries per ns, the
@@ -2653,10 +2685,7 @@ module iqc_tb;
     end
     ring_sync();
     #(200);
-    for (int lane = 0; lane < LANES; lane++) begin
-      new_epochs(lane, send_mask[lane], 0, 1);
-      send_on[lane] = 1;
-    end
+    start_led_lanes();
     #(3000);
     stop_traffic();
     disable_all();
@@ -2799,6 +2828,18 @@ module iqc_tb;
     if ($value$plusargs("bank_set=%d", fifo_worst_set)) begin
       if (fifo_worst_set < 0 || fifo_worst_set > 2) begin
         error($sformatf("bank set %0d does not exist", fifo_worst_set));
+      end
+    end
+    if ($value$plusargs("odd_lead=%d", odd_lead)) begin
+      if (odd_lead < 0) begin
+        error($sformatf("odd lanes cannot lead by %0d cycles", odd_lead));
+        odd_lead = 0;
+      end
+    end
+    if ($value$plusargs("upper_lead=%d", upper_lead)) begin
+      if (upper_lead < 0) begin
+        error($sformatf("upper lanes cannot lead by %0d cycles", upper_lead));
+        upper_lead = 0;
       end
     end
     if ($value$plusargs("period_ns=%f", period)) begin
