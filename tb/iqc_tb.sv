@@ -2636,6 +2636,11 @@ module iqc_tb;
   int odd_lead = 0;                         // lane cycles by which lanes 1 and 3 lead
   int upper_lead = 0;                       // lane cycles by which lanes 2 and 3 lead
 
+  // The lead of the odd lanes that lost the most entries over a sweep of 0
+  // to 300 lane cycles in every bank set.
+  localparam int WORST_LEAD = 207;
+  localparam int WORST_LEAD_SET = 1;
+
   // A lane that leads by N lane cycles starts N cycles early and counts its
   // slots N cycles ahead, so each of its samples comes exactly N cycles
   // before the same sample of a lane without a lead. Starts are taken at a
@@ -2978,6 +2983,20 @@ module iqc_tb;
 
   initial begin
     wait (started);
+    if (test_name == "fifo_lead") begin
+      if (!$test$plusargs("odd_lead=")) begin
+        odd_lead = WORST_LEAD;
+      end
+      if (!$test$plusargs("bank_set=")) begin
+        fifo_worst_set = WORST_LEAD_SET;
+      end
+      run_fifo_worst();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "fifo_fill") begin
       run_fifo_fill();
       done = 1;
@@ -2987,7 +3006,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_fill", "config_sparse"})) begin
+                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
