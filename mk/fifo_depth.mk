@@ -7,7 +7,7 @@
 # to every run, for example +bank_set=1 to move fifo_worst to another set.
 FIFO_DEPTH_DIR    ?= build/fifo_depth
 FIFO_DEPTH_LIMIT  ?= 8
-FIFO_DEPTH_INSIDE ?= fifo_worst workload workload_b tables lowlevel switch resets config framer same_signal
+FIFO_DEPTH_INSIDE ?= fifo_worst fifo_lead workload workload_b tables lowlevel switch resets config framer same_signal
 FIFO_DEPTH_ABOVE  ?= overflow
 FIFO_DEPTH_PLUSARGS ?=
 FIFO_DEPTH_RTL     = $(KIT_CELLS) $(MEMORY_MODEL) $(call rtl_of,$(TOP)) $(BENCH_FILES) tb/iqc_tb_fifo_monitor.sv
