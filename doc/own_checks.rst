@@ -487,8 +487,8 @@ and prints the highest over the runs inside the envelope as
   leaves lane 0's FIFO below the limit,
 - a run fails, has no log or exit status, or a lane has no peak figure.
 
-The runs are ``fifo_worst`` and every run of the design description but
-``overflow`` inside the envelope, and ``overflow`` above it
+The runs are ``fifo_worst``, ``fifo_lead`` and every run of the design
+description but ``overflow`` inside the envelope, and ``overflow`` above it
 (``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). ``same_signal`` ends with the
 ``fifo_worst`` part, so its peak is the higher of the two parts, and
 ``fifo_worst`` is also run alone to show its own. ``FIFO_DEPTH_PLUSARGS`` is
@@ -508,7 +508,8 @@ taken before ``same_signal`` carried the ``fifo_worst`` part.
 run              release 1.0      20-cycle pace    current RTL
                  (lanes 0 to 3)   (lanes 0 to 3)   (lanes 0 to 3)
 ===============  ===============  ===============  ===============
-``fifo_worst``   8 3 8 8          8 2 6 8          3 2 3 3
+``fifo_worst``   8 3 8 8          8 2 6 8          3 2 4 3
+``fifo_lead``    not run          not run          7 8 2 8
 ``workload``     6 6 6 6          6 6 6 6          6 6 6 6
 ``workload_b``   5 5 8 5          6 5 5 5          6 5 5 5
 ``tables``       4 4 4 4          4 4 4 4          4 4 4 4
@@ -541,12 +542,13 @@ each lane started one sample period (8 ns) apart, so that their word indices
 differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
 still lost entries in some of the variants.
 
-The target passes on the current RTL. Every run inside the envelope stays
-at 6 or below, and ``fifo_worst`` peaks at 3, with no write refused. The
-``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its monitor
-also counts one refused write of lane 1, a closing entry refused in the
-cycle in which the second core reset starts the FIFO restart, which the run
-provokes on purpose.
+The target fails on the current RTL, on ``fifo_lead`` alone (see Lanes out
+of step below). Every run of the design description inside the envelope
+stays at 6 or below, and ``fifo_worst`` peaks at 4, with no write refused.
+The ``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its
+monitor also counts one refused write of lane 1, a closing entry refused in
+the cycle in which the second core reset starts the FIFO restart, which the
+run provokes on purpose.
 
 ``fifo_worst`` in each bank set (``FIFO_DEPTH_PLUSARGS=+bank_set=N``), peak
 occupancy of lanes 0 to 3 and ``CHUNK_BAD`` per lane:
@@ -559,7 +561,7 @@ occupancy of lanes 0 to 3 and ``CHUNK_BAD`` per lane:
      - current RTL
    * - 0
      - 8 3 8 8, ``CHUNK_BAD`` 18 0 7 8
-     - 3 2 3 3, none
+     - 3 2 4 3, none
    * - 1
      - 8 8 2 8, ``CHUNK_BAD`` 9 14 0 4
      - 3 3 2 3, none
@@ -571,6 +573,168 @@ A lane that has only two AxCs in the set (lane 1 in set 0, lane 2 in set 1,
 lanes 0 and 3 in set 2) writes two thirds of the envelope's rate and peaks
 at 2.
 
+Lanes out of step
+~~~~~~~~~~~~~~~~~
+
+In ``fifo_worst`` the four lanes run in step. Lanes 0 and 2 then want one
+bank and lanes 1 and 3 another, because the odd lanes write word w to bank
+(w + 2) mod 4. If the odd lanes' word indices lead the even lanes' by 2
+words (or any lead of 2 modulo 4), all four lanes want one bank again, as
+on release 1.0. The derivation does not exclude this, so ``fifo_worst``
+takes ``+odd_lead=N`` (lanes 1 and 3) and ``+upper_lead=N`` (lanes 2 and 3),
+which start those lanes N lane cycles early. Every sample of a leading lane
+then comes exactly N cycles before the same sample of the others.
+
+The bench's signal codes at 55.8 bits per sample and an AxC sends one sample
+in 8 lane cycles at rate A, so a chunk's word index advances by one in
+8 x 64 / 55.8 = 9.17 lane cycles (9.3 ns). A quarter word is about 2.3
+cycles. We ran, with seed 1 and in each of the three bank sets:
+
+- lanes 1 and 3 ahead by 0 to 300 lane cycles in steps of one (0 to 32.7
+  words, about one chunk, so the leads near 300 are also small trails),
+- lanes 2 and 3 ahead by 0 to 40 cycles in steps of one,
+- both at once, the odd lanes 0 to 38 and the upper lanes 2 to 38 cycles
+  ahead in steps of two. This includes lanes 1, 2 and 3 ahead by 2, 4 and
+  6 words, which puts all four lanes on one bank at different words of
+  their chunks.
+
+Of the 2,166 runs, 307 lost entries and 221 more reached 8 without a loss.
+Every run that lost entries had a lead of the odd lanes. With the upper
+lanes alone ahead no run passed 6. The first 4 words of the odd lanes'
+lead, peak occupancy of lanes 0 to 3 and ``CHUNK_BAD`` where it is not
+zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead (words)
+     - lead (cycles)
+     - set 0
+     - set 1
+     - set 2
+   * - 0
+     - 0
+     - 3 2 4 3
+     - 3 3 2 3
+     - 2 3 3 2
+   * - 0.25
+     - 2
+     - 4 2 3 3
+     - 3 3 2 4
+     - 2 3 3 2
+   * - 0.5
+     - 5
+     - 3 2 5 3
+     - 3 3 2 4
+     - 2 3 3 2
+   * - 0.75
+     - 7
+     - 4 2 7 4
+     - 4 3 2 4
+     - 2 4 3 2
+   * - 1
+     - 9
+     - 4 2 7 6
+     - 5 6 2 5
+     - 2 4 3 2
+   * - 1.25
+     - 11
+     - 5 3 7 6
+     - 6 6 2 5
+     - 2 4 7 3
+   * - 1.5
+     - 14
+     - 4 2 7 8
+     - 8 7 2 7
+     - 2 6 8 2
+   * - 1.75
+     - 16
+     - 8 2 7 7, ``CHUNK_BAD`` 4 0 0 0
+     - 7 7 2 6
+     - 2 5 6 2
+   * - 2
+     - 18
+     - 8 2 8 8, ``CHUNK_BAD`` 1 0 0 0
+     - 8 8 3 6
+     - 2 6 6 2
+   * - 2.25
+     - 21
+     - 7 3 8 8, ``CHUNK_BAD`` 0 0 1 0
+     - 7 8 2 7
+     - 2 7 6 3
+   * - 2.5
+     - 23
+     - 7 2 5 7
+     - 5 8 3 8, ``CHUNK_BAD`` 0 1 0 0
+     - 2 6 5 2
+   * - 2.75
+     - 25
+     - 7 2 5 8, ``CHUNK_BAD`` 0 0 0 1
+     - 5 7 2 7
+     - 2 7 5 2
+   * - 3
+     - 28
+     - 4 2 4 5
+     - 5 8 2 6
+     - 2 6 4 3
+   * - 3.25
+     - 30
+     - 4 3 4 3
+     - 4 3 2 7
+     - 2 6 3 2
+   * - 3.5
+     - 32
+     - 4 2 4 3
+     - 3 5 2 7
+     - 2 5 3 2
+   * - 3.75
+     - 34
+     - 3 2 3 3
+     - 3 5 2 4
+     - 2 5 3 2
+   * - 4
+     - 37
+     - 7 2 4 4
+     - 3 3 2 4
+     - 2 3 4 2
+
+In the first 4 words the runs lose entries at leads from 0.9 to 3.4 words,
+most of them between 1.75 and 2.75. Over the whole sweep, taking the lead
+modulo 4 words, none of the 171 runs between 3.4 and 4.14 words lost an
+entry, that is with the odd lanes from 0.6 words behind to 0.14 words ahead
+of being in step with the even lanes. Between 0.14 and 3 words 26 to 36% of
+the runs lost entries, and between 3 and 3.4 words 10%. Leads beyond the first 4 words lose more entries in a run than the
+first 4 words do. The most entries lost in one run were 10 in set 0 (44
+cycles, 4.8 words), 13 in set 1 (207 cycles, 22.6 words) and 4 in set 2 (84
+cycles), and 12 with both leads (set 0, odd lanes 38 and upper lanes 2
+cycles ahead). Set 2, where lanes 0 and 3 have only two AxCs, loses least.
+
+``fifo_lead`` is the case with 13 entries lost. It gives the same counts
+with seeds 2 and 3. Its lines:
+
+.. code-block:: text
+
+   fifo_worst: bank set 1
+   fifo_worst: lanes lead by 0 207 0 207 lane cycles
+   fifo monitor lane3: first write refused at 1632.654 ns
+   fifo monitor lane1: first write refused at 1634.690 ns
+   ERROR 5191.500 ns: lane 1 AxC 6 epoch 0: 108 of 394 samples never delivered, first at 68
+   ERROR 5191.500 ns: lane 3 AxC 4 epoch 0: 108 of 394 samples never delivered, first at 68
+   lane 1: DROP_INPUT 0 CHUNK_BAD 6 DROP_NOBUF 0 DROP_BAD 6
+   lane 3: DROP_INPUT 0 CHUNK_BAD 7 DROP_NOBUF 0 DROP_BAD 7
+   top: MSG_COUNT 114 DROP_QUEUE 0, messages received 114
+   BENCH FAIL
+   fifo monitor lane0: peak 7 at 1849.5 ns, 955 writes, 0 refused, 0 of them closing
+   fifo monitor lane1: peak 8 at 1632.7 ns, 1014 writes, 6 refused, 1 of them closing
+   fifo monitor lane2: peak 2 at 1250.9 ns, 637 writes, 0 refused, 0 of them closing
+   fifo monitor lane3: peak 8 at 1617.4 ns, 1013 writes, 8 refused, 0 of them closing
+
+All AxCs of lanes 1 and 3 lose samples, 468 in all. The 8 entries and the
+bank offset therefore hold the envelope only while the lanes' word indices
+stay close to in step, and a workload whose lanes are a few words apart
+loses entries inside it. ``fifo_lead`` stays in ``make fifo-depth`` so that
+the target fails until the RTL holds such a workload.
+
 Limits
 ~~~~~~
 
@@ -579,4 +743,7 @@ Limits
 - Each run is made with one seed.
 - The peak is an upper bound of the entries stored, because the read
   pointer reaches the write side two ``clk_smp`` cycles late.
+- The lead sweeps run one signal on every AxC, so that a lead holds for
+  the whole run. With different signals the lanes' word indices drift
+  apart and pass through every lead. Each case ran for 3 us with one seed.
 
