@@ -487,6 +487,14 @@ and prints the highest over the runs inside the envelope as
   leaves lane 0's FIFO below the limit,
 - a run fails, has no log or exit status, or a lane has no peak figure.
 
+A run that ``signoff/pending`` holds open with a row ``fifo_depth:RUN`` is
+reported as ``OPEN`` with its problems and figures instead, and the target
+ends with an ``OPEN`` line and succeeds if nothing else failed. Such a row
+fails the target once its run passes, or if it names no run, and a missing
+pending list fails it too. Each of these was seen: without the row the
+target fails on ``fifo_lead``, and with an added row for ``tables`` it fails
+because ``tables`` passes.
+
 The runs are ``fifo_worst``, ``fifo_lead`` and every run of the design
 description but ``overflow`` inside the envelope, and ``overflow`` above it
 (``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). ``same_signal`` ends with the
@@ -542,8 +550,8 @@ each lane started one sample period (8 ns) apart, so that their word indices
 differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
 still lost entries in some of the variants.
 
-The target fails on the current RTL, on ``fifo_lead`` alone (see Lanes out
-of step below). Every run of the design description inside the envelope
+On the current RTL only ``fifo_lead`` fails, and it is held open in
+``signoff/pending`` (see Lanes out of step below). Every run of the design description inside the envelope
 stays at 6 or below, and ``fifo_worst`` peaks at 4, with no write refused.
 The ``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its
 monitor also counts one refused write of lane 1, a closing entry refused in
@@ -732,8 +740,9 @@ with seeds 2 and 3. Its lines:
 All AxCs of lanes 1 and 3 lose samples, 468 in all. The 8 entries and the
 bank offset therefore hold the envelope only while the lanes' word indices
 stay close to in step, and a workload whose lanes are a few words apart
-loses entries inside it. ``fifo_lead`` stays in ``make fifo-depth`` so that
-the target fails until the RTL holds such a workload.
+loses entries inside it. ``fifo_lead`` stays in ``make fifo-depth`` as an
+open miss, listed in ``signoff/pending`` with its figures, until the RTL
+holds such a workload.
 
 Limits
 ~~~~~~

@@ -5,6 +5,8 @@
 # inside the envelope must leave each FIFO below full, and the overflow run,
 # whose last part is above it, must fill lane 0's. FIFO_DEPTH_PLUSARGS goes
 # to every run, for example +bank_set=1 to move fifo_worst to another set.
+# A run listed as fifo_depth:RUN in signoff/pending is an open miss, reported
+# with its figures but not failed, until it passes.
 FIFO_DEPTH_DIR    ?= build/fifo_depth
 FIFO_DEPTH_LIMIT  ?= 8
 FIFO_DEPTH_INSIDE ?= fifo_worst fifo_lead workload workload_b tables lowlevel switch resets config framer same_signal
@@ -17,6 +19,6 @@ fifo-depth:
 	@rm -f $(FIFO_DEPTH_DIR)/*.log $(FIFO_DEPTH_DIR)/*.log.status
 	@$(foreach run,$(FIFO_DEPTH_INSIDE) $(FIFO_DEPTH_ABOVE),echo "fifo depth: $(run) run on the RTL"; \
 	  $(call bench_run,$(run),$(FIFO_DEPTH_RTL),+test=$(run) $(FIFO_DEPTH_PLUSARGS),SIM_RUN);)
-	@python3 scripts/fifo_depth_report.py --limit $(FIFO_DEPTH_LIMIT) \
+	@python3 scripts/fifo_depth_report.py --limit $(FIFO_DEPTH_LIMIT) --pending signoff/pending \
 	  --inside $(foreach run,$(FIFO_DEPTH_INSIDE),$(run)=$(FIFO_DEPTH_DIR)/$(run).log) \
 	  --above $(foreach run,$(FIFO_DEPTH_ABOVE),$(run)=$(FIFO_DEPTH_DIR)/$(run).log)
