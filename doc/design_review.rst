@@ -3,8 +3,8 @@ Design review
 
 The specification's review worked concrete cases through it before design
 work. Rows DR-1 to DR-13 are the first round's findings, rows R2-1 to
-R2-6 the cases of a second round on the changed design, and row R3-1 a
-finding against release 1.0. Every fix below is part of the specification. Runs named
+R2-6 the cases of a second round on the changed design, row R3-1 a
+finding against release 1.0 and row R3-2 one against release 1.1. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
 ``make signoff`` (run r10).
@@ -226,3 +226,16 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        also the last part of ``+test=same_signal`` in the sign-off list, and
        ``make fifo-depth``: highest occupancy 6 of 8 inside the envelope,
        4 in ``fifo_worst``
+   * - R3-2
+     - R3-1's fix with the lanes out of step: lanes 1 and 3 whose chunks
+       lead those of lanes 0 and 2 by about two words (modulo 4) want their
+       bank again, and all twelve chunks of a set can write one bank for a
+       word period. 13 entries lost on lanes 1 and 3 at a lead of 207
+       cycles on bank set 1.
+     - serious
+     - Open. A fixed bank offset per lane or AxC only moves the case to
+       another lead. The bank of a word must stop following its index, or
+       a lane's writes must stop waiting in order (a write queue per bank),
+       which calls for the top to be implemented again.
+     - ``+test=fifo_lead`` and the ``+odd_lead`` sweep of ``fifo_worst``
+       (fail on release 1.1), in ``make fifo-depth`` as an open miss

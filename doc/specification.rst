@@ -774,15 +774,35 @@ Neither change is enough alone. Each lane FIFO's highest occupancy, from
      - 6 or less
      - 6 or less
 
-With both, no run inside the envelope takes a lane FIFO above 6 of its 8
+With both, every run of the design description stays at 6 of the 8
 entries, and ``fifo_worst`` peaks at 4 with its AxCs in any of the three
 sets. The monitor counts from the write side, as the full flag does, and
-the workload runs reach 6 on every RTL. The derivation's figures still
-assume the other lanes on the head's bank once after a read. Lanes 0 and 2,
-and lanes 1 and 3, still share banks when in step, and a workload whose
-word indices differ by exactly the offset of 2 puts all four lanes on one
-bank again. Neither is excluded by the derivation, and the second was not
-built in the bench.
+the workload runs reach 6 on every RTL.
+
+This holds only while the lanes' word indices stay close to in step. The
+derivation counts the other lanes on the head's bank once after a read, but
+a lane whose chunks lead another's by about two words wants that lane's
+bank again. ``fifo_worst`` with lanes 1 and 3 started some cycles ahead of
+lanes 0 and 2 (``+odd_lead``) loses entries at leads of 0.9 to 3.4 words
+modulo 4, and the worst lead found, 207 cycles (22.6 words) on bank set 1,
+loses 13 entries of lanes 1 and 3 (``fifo_lead``, 307 of 2,166 runs of the
+sweep lost entries). This is an open defect of the current RTL inside the
+envelope, listed in ``signoff/pending``.
+
+The cause is the bank of a word. It follows from the word's index in its
+chunk and a fixed offset per lane, and with one signal on the AxCs of a set
+their chunks fill at one rate. Twelve chunks (three AxCs on each of four
+lanes) can then write to one bank for a whole word period (9.2 cycles), or
+12 words in a period in which the bank takes at most 9, fewer while the
+framer reads the set. Each
+lane's writes are in order, so the lanes that wait for that bank also hold
+back their words for the next one. A fixed offset per lane or per AxC only
+moves this to another lead, which a workload can choose. A fix therefore
+has to break the tie between the word index and the bank, or the in-order
+wait of a lane's writes, for example with a write queue per bank at the
+top. Either changes far more of the top than the ECO of release 1.1, which
+changed the inputs of 280 registers, so it calls for the top to be
+implemented again from its RTL.
 
 Above the envelope the lane loses entries sooner. A lane coding every AxC at
 62 bits per sample writes 0.95 words per ns, while the banks guarantee it
