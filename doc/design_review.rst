@@ -236,6 +236,8 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - Open. A fixed bank offset per lane or AxC only moves the case to
        another lead. The bank of a word must stop following its index, or
        a lane's writes must stop waiting in order (a write queue per bank),
-       which calls for the top to be implemented again.
+       which calls for the top to be implemented again. Queues per lane and
+       bank position passed the lead sweep on the RTL (a study, not yet in
+       the design).
      - ``+test=fifo_lead`` and the ``+odd_lead`` sweep of ``fifo_worst``
        (fail on release 1.1), in ``make fifo-depth`` as an open miss

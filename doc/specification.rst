@@ -800,7 +800,12 @@ back their words for the next one. A fixed offset per lane or per AxC only
 moves this to another lead, which a workload can choose. A fix therefore
 has to break the tie between the word index and the bank, or the in-order
 wait of a lane's writes, for example with a write queue per bank at the
-top. Either changes far more of the top than the ECO of release 1.1, which
+top. A study on the RTL gave each lane four queues of four words,
+one per bank position, with a fence per closing entry so that a chunk lands
+only after all its words. It passed ``fifo_lead`` and the whole lead sweep
+with a highest occupancy of 3, for 4,608 more flops and 7.6% more cell area
+at synthesis (run record Study: bank queues between the lane FIFOs and the
+banks). Either changes far more of the top than the ECO of release 1.1, which
 changed the inputs of 280 registers, so it calls for the top to be
 implemented again from its RTL.
 
