@@ -7,8 +7,8 @@ of lane 1, bit 7 of the close flag held at 1 in the term
 line 254). Release 1.0's draw proved it equivalent, but run r16's proof
 ran out of time and it counted as a survivor.
 
-It is not equivalent. The packer's notice that an AxC's next sample closes
-its chunk sets ``end_pending``. With the mutant, any later cycle in which
+In AxC 0's copy of the term the change is not equivalent. The packer's
+notice that an AxC's next sample closes its chunk sets ``end_pending``. With the mutant, any later cycle in which
 stage 7 holds an idle slot tagged with that AxC (idle slots carry AxC 0)
 copies the configuration into the chunk's settings. The closing sample
 then reads the new step, coefficients or table, while the header names
@@ -24,7 +24,7 @@ Results
 -------
 
 Both builds use the testbench of this commit and the simulator of the
-sign-off bench (seed 1). The mutant was applied to lane 1 only, in a
+sign-off bench (seed 1). The change was applied to lane 1 only, in a
 scratch copy of ``rtl/`` that was not committed.
 
 .. list-table::
@@ -42,7 +42,7 @@ scratch copy of ``rtl/`` that was not committed.
      - ``config_sparse``
      - BENCH PASS, 28 messages, 1,516 samples
      - 10 us
-   * - mutant 6 on lane 1
+   * - term held at 1 in every AxC's copy, lane 1 only
      - ``config``
      - BENCH FAIL, six errors on lane 1
      - 30 us
@@ -60,5 +60,23 @@ Lines of the failing run::
 The ``config`` run now ends at 32 us of simulated time, so the watchdog of
 the runs other than ``framer`` moved from 40 us to 60 us. The other eleven
 runs were repeated on the committed RTL and pass with their old simulated
-times. Whether the sign-off command's own draw now catches mutant 6 is
-recorded with the next ``make signoff`` run.
+times. The runs other than ``resets``, whose seeds 2 and 3 are in the
+design description, also pass with bench seeds 2, 3 and 4.
+
+The sign-off command's draw in run r19 still lists mutant 6 as a survivor.
+The tracker's term is built once per AxC, twelve copies, and the mutant
+holds one of them. The scratch copy above held the term in every copy, so
+AxC 0's copy was among them, while the draw's mutant passes ``config`` in
+the command's own run of it::
+
+  run config, seed 1
+  ...
+  BENCH PASS
+
+So the draw's mutant sits in the copy of another AxC. A slot with neither
+a sample nor a close is tagged with AxC 0 by the input stage, except in
+the first cycle of a sample reset, which also clears the pending end
+notices, so for any AxC other than 0 the held term changes no reachable
+cycle. Release 1.0's draw proved the mutant equivalent; in runs r16 and
+r19 the proof ran out of time. The new part still closes a gap of the bench
+for AxC 0, which no run had reached before.
