@@ -470,12 +470,20 @@ byte for byte. The lane's views are release 1.0's.
 Open items
 ----------
 
-- The lane FIFO's derivation still assumes the other lanes on a lane's bank
-  once after a read. Lanes 0 and 2, and lanes 1 and 3, share banks when
-  their chunks fill in step, and a workload whose word indices differ by
-  exactly the odd lanes' offset of two banks was not built in the bench
-  (specification, Lane FIFO depth). The bench's worst case reaches 4 of the
-  8 entries, and no run inside the envelope passes 6.
+- A lane FIFO can lose entries inside the bandwidth envelope when the
+  lanes' chunks are out of step. With one signal on the AxCs of a bank set
+  and lanes 1 and 3 about two words ahead of lanes 0 and 2, their words
+  want the even lanes' bank again. The bench's ``fifo_lead`` case (lead of
+  207 lane cycles, bank set 1) loses 13 entries of lanes 1 and 3, counted
+  in ``CHUNK_BAD`` and ``DROP_BAD[L]``, and 307 of 2,166 runs of a sweep of
+  leads lost entries (specification, Lane FIFO depth; design review row
+  R3-2). This holds for release 1.1 and the current design. The runs of
+  the design description, with lanes in step or with different signals,
+  stay at 6 of the 8 entries, but lanes whose signals drift pass through
+  such leads, and how long a lead must hold to lose an entry was not
+  measured. A candidate
+  fix, write queues per lane and bank position, was studied on the RTL only
+  (run record Study: bank queues between the lane FIFOs and the banks).
 - Shift power and IR drop come from the router's grid solver and the
   memories' fixed estimate (see Power).
 
