@@ -4,7 +4,8 @@ Design review
 The specification's review worked concrete cases through it before design
 work. Rows DR-1 to DR-13 are the first round's findings, rows R2-1 to
 R2-6 the cases of a second round on the changed design, row R3-1 a
-finding against release 1.0 and row R3-2 one against release 1.1. Every fix below is part of the specification. Runs named
+finding against release 1.0 and rows R3-2 and R3-3 findings against
+release 1.1. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
 ``make signoff`` (run r10).
@@ -241,3 +242,17 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        the design).
      - ``+test=fifo_lead`` and the ``+odd_lead`` sweep of ``fifo_worst``
        (fail on release 1.1), in ``make fifo-depth`` as an open miss
+   * - R3-3
+     - A chunk that opens during a lane FIFO restart must be aborted. The
+       packer marks every open chunk bad in the cycle after the restart
+       ends, but its state update for a sample writes back the chunk state
+       that it read a cycle earlier. A sample of that AxC in the next cycle
+       therefore clears the mark, and the chunk is delivered.
+     - minor (its entries after the restart are whole, and an entry lost
+       in the restart makes the top drop the chunk by its word count)
+     - Open. The fix is in the lane's packer (merge the restart and loss
+       marks into the written-back state), so it waits for the next
+       release of the lane.
+     - ``+test=same_signal +seed=15`` (also seeds 22, 25 and 28 of 1 to
+       30): the first chunk of AxC 4, started 40 ns into a core reset, is
+       delivered on every lane
