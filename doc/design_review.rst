@@ -248,8 +248,9 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        ends, but its state update for a sample writes back the chunk state
        that it read a cycle earlier. A sample of that AxC in the next cycle
        therefore clears the mark, and the chunk is delivered.
-     - minor (its entries after the restart are whole, and an entry lost
-       in the restart makes the top drop the chunk by its word count)
+     - minor (the delivered chunk's entries were all written after the
+       restart; a chunk that lost an entry should still be dropped by the
+       top's word count, which is reasoned from the RTL and not run)
      - Open. The fix is in the lane's packer (merge the restart and loss
        marks into the written-back state), so it waits for the next
        release of the lane.
