@@ -310,6 +310,30 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 77,290 placed
      - 10,836
+   * - `r19 <r19_signoff.rst>`_
+     - 1cc86a8
+     - lane
+     - whole sign-off from a clean checkout after bench changes, SIGNOFF
+       PASS; layout equal to run r16's
+     - +50.9 (clk_smp, mode A)
+     - 0
+     - +17.6 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 29,660 placed
+     - 5,060
+   * - `r19 <r19_signoff.rst>`_
+     - 1cc86a8
+     - top
+     - whole sign-off from a clean checkout, frozen included, SIGNOFF
+       PASS; layout equal to run r16's; the lane FIFO's lead case open
+     - +85.5 (mode A)
+     - 0
+     - +14.0 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 77,290 placed
+     - 10,836
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
@@ -317,5 +341,5 @@ DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 b067303). ``iqc_lane_routed.png`` shows the routed lane of run r12 (commit
 5ae54ac), whose DEF runs r13 and r16 repeat byte for byte, and
 ``iqc_top_routed.png`` the routed top of run r16 (commit 5e7910c). The
-sign-off command's recorded figures of run r16 are in ``signoff.csv``,
-which it writes itself.
+sign-off command's recorded figures of runs r16 and r19, which are equal,
+are in ``signoff.csv``, which it writes itself.
