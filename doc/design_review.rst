@@ -253,7 +253,8 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        top's word count, which is reasoned from the RTL and not run)
      - Open. The fix is in the lane's packer (merge the restart and loss
        marks into the written-back state), so it waits for the next
-       release of the lane.
+       release of the lane. Studied on the RTL on the branch
+       ``study/restart-mark``: seeds 15, 22, 25 and 28 then pass.
      - ``+test=same_signal +seed=15`` (also seeds 22, 25 and 28 of 1 to
        30): the first chunk of AxC 4, started 40 ns into a core reset, is
        delivered on every lane

@@ -76,5 +76,22 @@ the same figures as in run r16.
 Not run
 -------
 
+Release runs
+------------
+
+The sign-off command's release runs ran on run r19's build, each with its
+own output folder, one after the other.
+
+.. code-block:: text
+
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+The lane's took 11.5 minutes. TOP_RELEASE_PLACEHOLDER
+
+Not run
+-------
+
 ``make handoff`` was not run for this commit, because the layouts equal
-run r16's. The release runs follow in this record once they end.
+run r16's.
