@@ -88,7 +88,19 @@ own output folder, one after the other.
    SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, faults
 
-The lane's took 11.5 minutes. TOP_RELEASE_PLACEHOLDER
+The lane's took 11.5 minutes. The top's took 78 minutes, most of it in
+its clock and routing checks:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4710 s
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS iqc_top: 31 passed; not applicable: antenna, rebuilt,
+   faults
+
+The release bars judge the sign-off command's own checks. The open items
+of ``signoff/pending`` are the project's own rows, so they do not enter
+them, and they stay open.
 
 Not run
 -------

@@ -314,7 +314,7 @@ not counted. Area is standard-cell area without macros.
      - 1cc86a8
      - lane
      - whole sign-off from a clean checkout after bench changes, SIGNOFF
-       PASS; layout equal to run r16's
+       PASS; release run SIGNOFF PASS; layout equal to run r16's
      - +50.9 (clk_smp, mode A)
      - 0
      - +17.6 at FF
@@ -326,7 +326,8 @@ not counted. Area is standard-cell area without macros.
      - 1cc86a8
      - top
      - whole sign-off from a clean checkout, frozen included, SIGNOFF
-       PASS; layout equal to run r16's; the lane FIFO's lead case open
+       PASS; release run SIGNOFF PASS; layout equal to run r16's; the lane
+       FIFO's lead case open
      - +85.5 (mode A)
      - 0
      - +14.0 at FF (shift)
