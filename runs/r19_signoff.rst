@@ -98,9 +98,10 @@ its clock and routing checks:
    SIGNOFF PASS iqc_top: 31 passed; not applicable: antenna, rebuilt,
    faults
 
-The release bars judge the sign-off command's own checks. The open items
-of ``signoff/pending`` are the project's own rows, so they do not enter
-them, and they stay open.
+The checkout of run r19 listed one row in ``signoff/pending``,
+``fifo_depth:fifo_lead``, a key of the project's own, which the command
+does not judge. That item, and the two rows added after the run, stay
+open.
 
 Not run
 -------
