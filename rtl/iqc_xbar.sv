@@ -27,8 +27,10 @@ module iqc_xbar (
   output logic                            busy
 );
 
-  // Words are kept by bank parity: an entry's two words always go to one
-  // even and one odd bank, so each bank chooses among four lanes only.
+  localparam int QUEUE_DEPTH = 4;    // words per lane and bank position
+  localparam int FENCE_DEPTH = 4;    // kept chunks per lane waiting to land, a ring of 2-bit index
+
+  // An entry's two words always go to one even and one odd bank.
   typedef struct packed {
     logic [1:0]  set;
     logic [3:0]  want;          // banks of word0 and word1 within the set
@@ -40,6 +42,20 @@ module iqc_xbar (
     logic [3:0]  axc;
     logic        half;
   } slot_t;
+
+  // QUEUED WORD
+  // The lane's own bits of the row come from the queue's lane.
+  typedef struct packed {
+    logic [1:0]  set;
+    logic [5:0]  row;
+    logic [63:0] word;
+  } word_t;
+
+  typedef struct packed {
+    logic [3:0]      axc;
+    logic            half;
+    logic [3:0][2:0] ahead;     // words up to the close in each queue
+  } fence_t;
 
   // LANE INPUT REGISTERS
   // The entry is registered before it is used, as in the chunk controller,
@@ -103,22 +119,23 @@ module iqc_xbar (
 
   assign capture = take_valid & entry_store;
 
-  // WRITE QUEUES
-  // Three slots per lane, of which the head competes for the banks. The pop
-  // is registered and the entry is registered once more before it lands,
-  // so a pop is raised only while the slots have room for the entry in
-  // flight and for the one popped now.
+  // LANE SLOTS
+  // Three slots per lane hold entries in lane order. The head moves on to
+  // the bank queues once the queues of its words have room. The pop is
+  // registered and the entry is registered once more before it lands, so a
+  // pop is raised only while the slots have room for the entry in flight and
+  // for the one popped now.
   slot_t [3:0] head;
   slot_t [3:0] second;
   slot_t [3:0] third;
   logic  [3:0] head_valid;
   logic  [3:0] second_valid;
   logic  [3:0] third_valid;
-  logic  [3:0] granted;
+  logic  [3:0] moved;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (granted[lane]) begin
+      if (moved[lane]) begin
         head[lane] <= second_valid[lane] ? second[lane] : incoming[lane];
         second[lane] <= third_valid[lane] ? third[lane] : incoming[lane];
       end else begin
@@ -129,7 +146,7 @@ module iqc_xbar (
           second[lane] <= incoming[lane];
         end
       end
-      if (granted[lane] || !third_valid[lane]) begin
+      if (moved[lane] || !third_valid[lane]) begin
         third[lane] <= incoming[lane];
       end
     end
@@ -147,7 +164,7 @@ module iqc_xbar (
         logic second_next;
         logic third_next;
 
-        if (granted[lane]) begin
+        if (moved[lane]) begin
           head_next = second_valid[lane] | capture[lane];
           second_next = third_valid[lane] | (second_valid[lane] & capture[lane]);
           third_next = third_valid[lane] & capture[lane];
@@ -178,72 +195,62 @@ module iqc_xbar (
     end
     if (reset_seen && !rst) begin
       for (int lane = 0; lane < 4; lane++) begin
-        assert (!(capture[lane] && third_valid[lane] && !granted[lane]));
+        assert (!(capture[lane] && third_valid[lane] && !moved[lane]));
       end
     end
   end
 
-  // BANK ARBITRATION
-  // Framer reads block the whole set. Lanes are then served in a priority
-  // order that starts after the last lane that won a bank. The four orders
-  // are solved side by side from pairwise conflicts to keep the path short.
-  logic [11:0]          blocked;
-  logic [3:0]           first_lane;     // one-hot
-  logic [3:0]           free_to_go;
-  logic [3:0][3:0]      conflict;
-  logic [3:0]           writes;
-  logic [3:0][3:0]      order_grant;
-  logic [3:0]           next_first;
+  // BANK QUEUES
+  // Each lane has one queue per bank position of a set, shared by the three
+  // sets. A queue is written in lane order and drains from its head, so two
+  // writes of one lane to one bank word keep their order. Positions 0 and 2
+  // take even words and 1 and 3 odd words.
+  word_t [3:0][3:0][QUEUE_DEPTH-1:0] queue;
+  logic  [3:0][3:0][2:0]             queue_count;
+  logic  [3:0][3:0][2:0]             queue_count_next;
+  logic  [3:0][3:0]                  push;
+  logic  [3:0][3:0]                  pop;
+  word_t [3:0][3:0]                  push_word;
+  logic  [3:0]                       fence_room;
 
   always_comb begin
-    blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
     for (int lane = 0; lane < 4; lane++) begin
-      writes[lane] = head[lane].want != '0;
-      free_to_go[lane] = head_valid[lane]
-                         && !(read_valid && read_set == head[lane].set && writes[lane]);
-      for (int other = 0; other < 4; other++) begin
-        conflict[lane][other] = head[lane].set == head[other].set
-                                && (head[lane].want & head[other].want) != '0;
-      end
-    end
-  end
+      logic room;
 
-  always_comb begin
-    for (int start = 0; start < 4; start++) begin
-      for (int step = 0; step < 4; step++) begin
-        int lane;
-
-        lane = (start + step) % 4;
-        order_grant[start][lane] = free_to_go[lane];
-        for (int earlier = 0; earlier < step; earlier++) begin
-          logic [1:0] other;
-
-          other = 2'((start + earlier) % 4);
-          if (conflict[lane][other] && order_grant[start][other]) begin
-            order_grant[start][lane] = 1'b0;
-          end
+      room = 1'b1;
+      for (int position = 0; position < 4; position++) begin
+        if (head[lane].want[position] && queue_count[lane][position] == 3'(QUEUE_DEPTH)) begin
+          room = 1'b0;
         end
       end
-    end
-  end
-
-  always_comb begin
-    granted = '0;
-    for (int start = 0; start < 4; start++) begin
-      if (first_lane[start]) begin
-        granted = granted | order_grant[start];
+      moved[lane] = head_valid[lane] & room & (fence_room[lane] | !head[lane].ready);
+      for (int position = 0; position < 4; position++) begin
+        push[lane][position] = moved[lane] & head[lane].want[position];
+        push_word[lane][position].set = head[lane].set;
+        if (position % 2 == 0) begin
+          push_word[lane][position].row = head[lane].row_even[5:0];
+          push_word[lane][position].word = head[lane].word_even;
+        end else begin
+          push_word[lane][position].row = head[lane].row_odd[5:0];
+          push_word[lane][position].word = head[lane].word_odd;
+        end
+        queue_count_next[lane][position] = queue_count[lane][position]
+                                           + 3'(push[lane][position]) - 3'(pop[lane][position]);
       end
     end
   end
 
-  // The next order starts after the first lane in this order that wrote.
-  always_comb begin
-    next_first = first_lane;
-    for (int start = 0; start < 4; start++) begin
-      if (first_lane[start]) begin
-        for (int step = 3; step >= 0; step--) begin
-          if (granted[(start + step) % 4] && writes[(start + step) % 4]) begin
-            next_first = 4'b0001 << ((start + step + 1) % 4);
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [2:0] tail;
+
+        tail = queue_count[lane][position] - 3'(pop[lane][position]);
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (push[lane][position] && tail == 3'(slot)) begin
+            queue[lane][position][slot] <= push_word[lane][position];
+          end else if (pop[lane][position] && slot < QUEUE_DEPTH - 1) begin
+            queue[lane][position][slot] <= queue[lane][position][slot + 1];
           end
         end
       end
@@ -252,9 +259,70 @@ module iqc_xbar (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_lane <= 4'b0001;
+      queue_count <= '0;
     end else begin
-      first_lane <= next_first;
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // BANK ARBITRATION
+  // A framer read blocks the whole set. Each bank serves the queue heads
+  // that want it round robin, starting after the lane it served last.
+  logic [11:0]      blocked;
+  logic [11:0][3:0] request;
+  logic [11:0][3:0] grant;
+  logic [11:0][1:0] last_lane;
+
+  always_comb begin
+    blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
+    for (int bank = 0; bank < 12; bank++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        request[bank][lane] = !blocked[bank] && queue_count[lane][bank % 4] != 3'd0
+                              && queue[lane][bank % 4][0].set == 2'(bank / 4);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 12; bank++) begin
+      logic found;
+
+      grant[bank] = '0;
+      found = 1'b0;
+      for (int step = 1; step <= 4; step++) begin
+        logic [1:0] lane;
+
+        lane = last_lane[bank] + 2'(step);
+        if (!found && request[bank][lane]) begin
+          grant[bank][lane] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int bank = 0; bank < 12; bank++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (grant[bank][lane]) begin
+          pop[lane][bank % 4] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_lane <= '0;
+    end else begin
+      for (int bank = 0; bank < 12; bank++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (grant[bank][lane]) begin
+            last_lane[bank] <= 2'(lane);
+          end
+        end
+      end
     end
   end
 
@@ -263,39 +331,92 @@ module iqc_xbar (
     for (int bank = 0; bank < 12; bank++) begin
       logic [7:0]  addr;
       logic [63:0] data;
-      logic        lane_write;
 
       addr = '0;
       data = '0;
-      lane_write = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (granted[lane] && head[lane].set == 2'(bank / 4) && head[lane].want[bank % 4]) begin
-          lane_write = 1'b1;
-          if (bank % 2 == 0) begin
-            addr = addr | head[lane].row_even;
-            data = data | head[lane].word_even;
-          end else begin
-            addr = addr | head[lane].row_odd;
-            data = data | head[lane].word_odd;
-          end
+        if (grant[bank][lane]) begin
+          addr = addr | {2'(lane), queue[lane][bank % 4][0].row};
+          data = data | queue[lane][bank % 4][0].word;
         end
       end
-      bank_access[bank] = blocked[bank] | lane_write;
-      bank_write[bank] = lane_write;
+      bank_access[bank] = blocked[bank] | (grant[bank] != '0);
+      bank_write[bank] = grant[bank] != '0;
       bank_addr[bank] = blocked[bank] ? read_row : addr;
       bank_wdata[bank] = data;
     end
   end
 
   // LANDED CHUNKS
+  // A kept chunk's closing entry leaves a fence that counts the words in
+  // each of the lane's queues up to and including its own. The lane's
+  // earlier words of the chunk sit in those queues ahead of it, so the chunk
+  // has landed once every count has reached zero. Fences reach zero in the
+  // order they were set, so they are kept in a ring and land one a cycle.
+  fence_t [3:0][FENCE_DEPTH-1:0] fence;
+  logic   [3:0][1:0]             fence_first;
+  logic   [3:0][2:0]             fence_count;
+  logic   [3:0]                  fence_add;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      landed[lane] = granted[lane] & head[lane].ready;
-      landed_axc[lane] = head[lane].axc;
-      landed_half[lane] = head[lane].half;
+      fence_room[lane] = fence_count[lane] != 3'(FENCE_DEPTH);
+      fence_add[lane] = moved[lane] & head[lane].ready;
+      landed[lane] = fence_count[lane] != 3'd0 && fence[lane][fence_first[lane]].ahead == '0;
+      landed_axc[lane] = fence[lane][fence_first[lane]].axc;
+      landed_half[lane] = fence[lane][fence_first[lane]].half;
     end
   end
 
-  assign busy = |head_valid;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] last;
+
+      last = fence_first[lane] + 2'(fence_count[lane]);
+      for (int index = 0; index < FENCE_DEPTH; index++) begin
+        if (fence_add[lane] && last == 2'(index)) begin
+          fence[lane][index].axc <= head[lane].axc;
+          fence[lane][index].half <= head[lane].half;
+          fence[lane][index].ahead <= queue_count_next[lane];
+        end else begin
+          for (int position = 0; position < 4; position++) begin
+            if (pop[lane][position] && fence[lane][index].ahead[position] != 3'd0) begin
+              fence[lane][index].ahead[position] <= fence[lane][index].ahead[position] - 3'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_first <= '0;
+      fence_count <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        fence_first[lane] <= fence_first[lane] + 2'(landed[lane]);
+        fence_count[lane] <= fence_count[lane] + 3'(fence_add[lane]) - 3'(landed[lane]);
+      end
+    end
+  end
+
+  // A framer read must find no word of its rows still queued, since the
+  // chunk has landed before the framer can take it.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && read_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int position = 0; position < 4; position++) begin
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            assert (!(3'(slot) < queue_count[lane][position]
+                      && queue[lane][position][slot].set == read_set
+                      && {2'(lane), queue[lane][position][slot].row} == read_row));
+          end
+        end
+      end
+    end
+  end
+
+  assign busy = (|head_valid) | (|queue_count) | (|fence_count);
 
 endmodule
