@@ -65,6 +65,8 @@ module iqc_pack (
   chunk_t      cur;
   logic [1:0]  seq1;
   logic        axc_valid;    // 12 to 15 only after power-up, and read as zero
+  logic [11:0] restart_bad;
+  logic [11:0] lost_bad;
 
   assign axc_valid = in_axc < 4'd12;
 
@@ -78,7 +80,8 @@ module iqc_pack (
     end
   end
 
-  // A close slot carries no bits, so its field is cleared ahead of the merge.
+  // A close slot carries no bits, so its field is cleared ahead of the merge. A bad mark set at
+  // the edge that reads the state is copied into cur too, or the write-back would clear it.
   always_ff @(posedge clk) begin
     axc1 <= in_axc;
     field1 <= in_sample ? in_field : 62'd0;
@@ -88,6 +91,7 @@ module iqc_pack (
     table1 <= in_table;
     coef_id1 <= in_coef_id;
     cur <= axc_valid ? chunk[in_axc] : '0;
+    cur.bad <= axc_valid & (chunk[in_axc].bad | restart_bad[in_axc] | lost_bad[in_axc]);
     seq1 <= axc_valid ? seq[in_axc] : 2'd0;
   end
 
@@ -157,8 +161,6 @@ module iqc_pack (
   // Flags and counts are reset and cleared at a close. The partial word is not, because the
   // merge masks it by the fill count.
   logic        lost;
-  logic [11:0] restart_bad;
-  logic [11:0] lost_bad;
 
   assign lost = wr_valid & wr_full;
 
