@@ -558,6 +558,16 @@ monitor also counts one refused write of lane 1, a closing entry refused in
 the cycle in which the second core reset starts the FIFO restart, which the
 run provokes on purpose.
 
+The ``overflow`` run reaches 8 on lanes 0 and 1 already in its first part,
+so its row does not show that the ``fifo_fill`` part fills lane 0. Run alone
+(``FIFO_DEPTH_ABOVE=fifo_fill``, with ``fifo_lead`` and ``tables`` inside),
+that part reaches 8 on lane 0 and 6 on
+lanes 1 to 3, with 145 of lane 0's 1,932 writes refused, 6 of them closing
+entries. Lanes 1 to 3 send AxCs 0 to 7 in it, so that the framer reads every
+bank set. With lanes 1 to 3 on bank set 0 alone the part also filled lane 0
+on this RTL, but not always on a crossbar that queues words per bank
+position (Fill case with bank queues below).
+
 ``fifo_worst`` in each bank set (``FIFO_DEPTH_PLUSARGS=+bank_set=N``), peak
 occupancy of lanes 0 to 3 and ``CHUNK_BAD`` per lane:
 
@@ -743,6 +753,35 @@ stay close to in step, and a workload whose lanes are a few words apart
 loses entries inside it. ``fifo_lead`` stays in ``make fifo-depth`` as an
 open miss, listed in ``signoff/pending`` with its figures, until the RTL
 holds such a workload.
+
+Fill case with bank queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossbar that queues each lane's words per bank position drains a lane's
+words for free banks while its words for a read set wait. With lanes 1 to 3
+on bank set 0 alone, such a crossbar left lane 0's FIFO below full in the
+``fifo_fill`` part on two of seeds 1 to 8, and the part then failed. With
+lanes 1 to 3 on AxCs 0 to 7 the framer reads every set, and the part fills
+lane 0 on both crossbars. Entries refused on lane 0 over the ``overflow``
+run, seeds 1 to 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulator
+     - current RTL
+     - bank queues
+   * - the project's
+     - 152 to 182
+     - 14 to 36
+   * - the sign-off command's
+     - 148 to 180
+     - 14 to 36
+
+On both crossbars the part fails, with the FIFO's assertions removed, on a
+FIFO that accepts a write while full and on a packer that leaves a chunk
+good when one of its entries is lost (seeds 1 to 3). The runs are recorded
+in the record Study: a lane FIFO fill case that also fills with bank queues.
 
 Limits
 ~~~~~~

@@ -2705,9 +2705,11 @@ module iqc_tb;
 
   // Lane 0 runs at rate B and codes all twelve AxCs in category 15 (58 bits
   // per sample, 0.67 entries per ns, twice the envelope) while lanes 1 to 3
-  // keep set 0 busy at about 21 bits per sample, so lane 0 loses entries and
+  // send AxCs 0 to 7 at about 21 bits per sample, so lane 0 loses entries and
   // the others must lose nothing. Rate B brings in AxCs 8 to 11, whose state
-  // exists apart from the others in the lane.
+  // exists apart from the others in the lane. The other lanes' messages keep
+  // the framer reading every set, so lane 0's words wait for their banks
+  // whichever set they go to.
   task automatic run_fifo_fill();
     int lost;
     int gaps;
@@ -2719,7 +2721,7 @@ module iqc_tb;
     write_header(48'h0200_0000_2a2a, 48'h0200_0000_2b2b, 16'h0140);
     switch_rate(0, 1, write_ps);
     for (int lane = 0; lane < LANES; lane++) begin
-      send_mask[lane] = lane == 0 ? 12'hfff : set_axcs(lane, 0);
+      send_mask[lane] = lane == 0 ? 12'hfff : 12'h0ff;
       for (int axc = 0; axc < AXCS; axc++) begin
         if (lane == 0) begin
           set_wide(lane, axc, 16384, 600);
