@@ -38,8 +38,9 @@ CTS_BRANCH_SPLIT =
 CTS_UNIT_BALANCE =
 CTS_UNIT_REGISTERS =
 SCAN_MUX_PINS =
-ECO_START_DIR =
-ECO_START_RTL =
+SPARE_CELLS =
+SPARE_TIE =
+SPARE_GRID =
 
 include flow/$(LEVEL)/settings.mk
 
@@ -96,6 +97,7 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH
 export SCAN_SWAP SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST SCAN_MAX_LENGTH SCAN_CLOCKS SCAN_TEST_CLOCK SYNC_FIRST_STAGE
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STRIP_CELLS NORTH_WEST_CELLS
+export SPARE_CELLS SPARE_TIE SPARE_GRID
 export LANE_MASTER BANK_MASTER QUEUE_MASTER LANE_PORTS STRIP_WIDTH LANE_CHANNEL MACRO_HALO BANK_OFFSET BANK_CHANNEL BANK_GAP QUEUE_OFFSET EGRESS_WIDTH
 
 # CONTENT STAMPS
@@ -128,8 +130,9 @@ $(eval $(call stamp,5_taps,$(BUILD)/4_scan.odb flow/5_taps.tcl $(FLOW_COMMON),\
   TAP_CELL TAP_DISTANCE MACRO_HALO))
 $(eval $(call stamp,6_place,$(BUILD)/5_taps.odb $(SDC_DEPS) flow/6_place.tcl $(FLOW_COMMON),\
   LANE_CHANNEL PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER STRIP_CELLS NORTH_WEST_CELLS))
-$(eval $(call stamp,7_stitch,$(BUILD)/6_place.odb flow/7_scan_stitch.tcl $(FLOW_COMMON),\
-  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST SCAN_MAX_LENGTH SCAN_CLOCKS SCAN_TEST_CLOCK SYNC_FIRST_STAGE))
+$(eval $(call stamp,7_stitch,$(BUILD)/6_place.odb flow/7_scan_stitch.tcl flow/spare_cells.tcl $(FLOW_COMMON),\
+  SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_CHAIN_FIRST SCAN_MAX_LENGTH SCAN_CLOCKS SCAN_TEST_CLOCK SYNC_FIRST_STAGE \
+  SPARE_CELLS SPARE_TIE SPARE_GRID MACRO_HALO))
 $(eval $(call stamp,report,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/report.tcl $(FLOW_COMMON),\
   SDC_REPORT_FILES))
 $(eval $(call stamp,checks,$(BUILD)/7_stitch.odb $(SDC_DEPS) flow/checks.tcl $(FLOW_COMMON),CHECK_SDC_FILES))
@@ -252,9 +255,7 @@ STAGE_SCRIPT_10_eco      = 10_eco.tcl
 $(BUILD)/9_groute.def $(BUILD)/10_route.def $(BUILD)/10_eco.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# The last stage writes the final views under their own names. A level
-# with an ECO start takes its final views from the ECO (mk/eco.mk).
-ifeq ($(ECO_START_DIR),)
+# The last stage writes the final views under their own names.
 FINAL_REPORT = $(REPORTS)/11_final.rpt
 
 $(BUILD)/final.odb: $(BUILD)/.11_final.sum
@@ -262,7 +263,6 @@ $(BUILD)/final.odb: $(BUILD)/.11_final.sum
 	@RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) \
 	  $(call PNR_RUN,$(LOGS)/11_final.log,flow/11_final.tcl) > /dev/null \
 	  || { tail -20 $(LOGS)/11_final.log; exit 1; }
-endif
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 	@test -f $@
@@ -320,7 +320,6 @@ ci-place:
 	$(MAKE) --no-print-directory LEVEL=$(LANE) place checks
 
 include tools/equivalence.mk
-include mk/eco.mk
 include mk/checks.mk
 include mk/layout_checks.mk
 include mk/requirements.mk

@@ -285,6 +285,10 @@ dict for {name net} $tie_nets {
 
 puts "stitched [llength $chains] chains"
 
+if {[env_or SPARE_CELLS ""] ne ""} {
+  source flow/spare_cells.tcl
+}
+
 # LEGALIZE
 # Cells that timing-driven placement added late can sit over macros until
 # they are put on rows. Slew and length repair is left to the next stage:

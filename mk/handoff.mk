@@ -100,11 +100,10 @@ $(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(BUIL
 
 # The top's chains run through the lanes, so its table reads the lane's
 # netlist too, and each level's lengths are held to its stitching report.
-FINAL_CHAINS_REPORT ?= $(REPORTS)/scan_chains.rpt
 ifeq ($(LEVEL),$(TOP))
 HANDOFF_NETLISTS = $(LANE_DIR)/final.v $(BUILD)/final.v
 HANDOFF_MODELS   = $(CELL_MODELS) $(MEMORY_MODELS)
-HANDOFF_REPORTS  = $(LANE)=$(LANE_DIR)/reports/scan_chains.rpt $(TOP)=$(FINAL_CHAINS_REPORT)
+HANDOFF_REPORTS  = $(LANE)=$(LANE_DIR)/reports/scan_chains.rpt $(TOP)=$(REPORTS)/scan_chains.rpt
 else
 HANDOFF_NETLISTS = $(BUILD)/final.v
 HANDOFF_MODELS   = $(CELL_MODELS)

@@ -7,7 +7,10 @@
 SLVT_MAX_PCT          = 35
 LANE_UTILIZATION_PCT  = 56
 LANE_ASPECT           = 2:1
-TOP_UTILIZATION_PCT   = 52
+# The top's outline is held from RTL freeze, where its scan-swapped netlist
+# filled 52.0% of the core. The bank queues of design review row R3-2 came
+# later and bring the same netlist stage to 55.1% of that core.
+TOP_UTILIZATION_PCT   = 55.1
 TOP_ASPECT            = 1:1.3
 CHANNEL_MAX_UM        = 10
 INSERTION_MAX_PS      = 590
@@ -41,7 +44,7 @@ FLAT_SHIFT_PIN  = SI
 # mux must move its select inside a low phase, so its registers take the
 # clock ahead of the mux, and the gate synchronizers sit ahead of the gate.
 FLAT_EARLY_REGISTERS = u_clk_unit*
-# The ECO's spare flops, whose clocks are tied low, are no registers here.
+# Spare flops, whose clocks are tied low, are no registers here.
 FLAT_SPARE_CELLS = spare_*
 # In shift one clock drives every tree of a level, but the trees are only
 # balanced within each functional domain, and no chain crosses domains. Shift

@@ -123,19 +123,10 @@ CTS_MAX_SLEW     = 60
 SCAN_MUX_PINS    = u_scan_mux_core.u_mux/B1 u_scan_mux_sa.u_mux/B1 u_scan_mux_sb.u_mux/B1 \
                    u_scan_mux_eth.u_mux/B1 u_scan_mux_ring.u_mux/B1
 
-# ECO
-# Release 1.0's layout is the start of the framer's ECO. It is built again
-# through the unchanged flow from rtl/ with the release's framer in place of
-# the current one, at the thread count of its run, since placement depends
-# on it.
-ECO_START_DIR     = build/iqc_top_start
-ECO_START_RTL     = eco/release_1.0/iqc_framer.sv eco/release_1.0/iqc_xbar.sv
-ECO_START_THREADS = 6
-ECO_THREADS       = 8
-ECO_PREFIX        = eco_
-# Spare cells stand in groups on a grid over the standard-cell area, each
-# group with a tie cell that holds all its inputs low. The kit has no mux
-# cell, so an AO22 with an inverter serves as one.
+# SPARE CELLS
+# Added after stitching, in groups on a grid over the standard-cell area,
+# each group with a tie cell that holds all its inputs low. The kit has no
+# mux cell, so an AO22 with an inverter serves as one.
 SPARE_CELLS       = NAND2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R \
                     INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
                     OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
