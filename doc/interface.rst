@@ -102,11 +102,11 @@ and test inputs are asynchronous.
      - test mode and shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 136 each
+     - 144 each
      - ``clk_scan``
      - south
      - chains 0 to 95 belong to the lanes (24 each, lane L from 24 x L),
-       96 to 135 to the top
+       96 to 143 to the top
 
 Lane ports
 ----------
@@ -382,10 +382,12 @@ Bank access
 ~~~~~~~~~~~
 
 A bank does one access a cycle. A framer read wins over every lane write.
-The lanes that want the same bank in a cycle are served round robin. An
-entry with two words is written only in a cycle in which both of its
-banks are granted. A lane whose entry is not written keeps it at the head
-of its FIFO.
+Each lane queues its words in four queues of four words, one per bank
+position (bank mod 4), and an entry leaves the lane's FIFO once the queues
+of its words have room. The two words of an entry go to an even and an odd
+queue and are written independently. The lanes' queues that want the same
+bank in a cycle are served round robin. A chunk is ready for the framer
+once every word queued up to its closing entry has been written.
 
 Framer order
 ~~~~~~~~~~~~

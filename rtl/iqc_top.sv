@@ -49,9 +49,9 @@ module iqc_top (
   input  logic         scan_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [135:0] scan_in,         // 96 to 135 are stitched in the layout
+  input  logic [143:0] scan_in,         // 96 to 143 are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [135:0] scan_out
+  output logic [143:0] scan_out
 );
 
   // SCAN CLOCK MUXES
@@ -471,7 +471,7 @@ module iqc_top (
   );
 
   // The top's own chains are stitched in the layout.
-  assign scan_out[135:96] = 40'd0;
+  assign scan_out[143:96] = 48'd0;
 
   // RING NODE
   logic [47:0]      mac_dst;

@@ -59,8 +59,8 @@ module iqc_tb;
   logic rst_ring_n = 0;
   logic scan_mode = 0;
   logic scan_en = 0;
-  logic [135:0] scan_in = '0;
-  logic [135:0] scan_out;
+  logic [143:0] scan_in = '0;
+  logic [143:0] scan_out;
 
   // SAMPLE PORTS
   logic [31:0] smp_tdata[LANES];

@@ -58,7 +58,7 @@ module iqc_top_xcheck_tb;
   logic [7:0]                 ring_out_addr;
   logic [31:0]                ring_out_data;
   logic                       ring_out_done;
-  logic [135:0]               scan_out;
+  logic [143:0]               scan_out;
 
   iqc_top dut (
     .smp0_tdata     (smp_tdata[0]),
@@ -102,7 +102,7 @@ module iqc_top_xcheck_tb;
     .rst_ring_n     (rst_ring_n),
     .scan_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (136'd0),
+    .scan_in        (144'd0),
     .scan_out       (scan_out)
   );
 
