@@ -5,7 +5,7 @@ The specification's review worked concrete cases through it before design
 work. Rows DR-1 to DR-13 are the first round's findings, rows R2-1 to
 R2-6 the cases of a second round on the changed design, row R3-1 a
 finding against release 1.0 and rows R3-2 and R3-3 findings against
-release 1.1. Every fix below is part of the specification. Runs named
+release 1.1, fixed in release 1.2. Every fix below is part of the specification. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
 ``make signoff`` (run r10).
@@ -234,14 +234,20 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        word period. 13 entries lost on lanes 1 and 3 at a lead of 207
        cycles on bank set 1.
      - serious
-     - Open. A fixed bank offset per lane or AxC only moves the case to
-       another lead. The bank of a word must stop following its index, or
-       a lane's writes must stop waiting in order (a write queue per bank),
-       which calls for the top to be implemented again. Queues per lane and
-       bank position passed the lead sweep on the RTL (a study, not yet in
-       the design).
+     - A fixed bank offset per lane or AxC only moves the case to another
+       lead, so the crossbar stops writing a lane's entries in order: four
+       queues of four words per lane, one per bank position, with a fence
+       per closing entry so that a chunk is ready only once all its words
+       are written. Weighed against the per-AxC limit (the ``framer`` run
+       delivers every chunk, a chunk lands up to 34 cycles after its last
+       word), area (4,608 queue flops, the top at 58.6% of its held
+       outline), the core clock tree (16,657 sinks, insertion within the
+       budget), scan (8 more top chains) and throughput (no change in the
+       workload runs). The top is implemented again from its RTL on the
+       released floorplan.
      - ``+test=fifo_lead`` and the ``+odd_lead`` sweep of ``fifo_worst``
-       (fail on release 1.1), in ``make fifo-depth`` as an open miss
+       (fail on release 1.1, pass with the queues: peaks 3 3 2 3 and
+       nothing lost in 2,103 runs), and ``make fifo-depth``
    * - R3-3
      - A chunk that opens during a lane FIFO restart must be aborted. The
        packer marks every open chunk bad in the cycle after the restart
@@ -251,10 +257,13 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - minor (the delivered chunk's entries were all written after the
        restart; a chunk that lost an entry should still be dropped by the
        top's word count, which is reasoned from the RTL and not run)
-     - Open. The fix is in the lane's packer (merge the restart and loss
-       marks into the written-back state), so it waits for the next
-       release of the lane. Studied on the RTL on the branch
-       ``study/restart-mark``: seeds 15, 22, 25 and 28 then pass.
+     - The state read takes a mark set at the same edge into the state
+       that it writes back, so both the write-back and the slot's entry
+       keep it. The lane is implemented again with the fix, because the
+       bank queues move the cycles in which samples meet the restart: with
+       release 1.1's lane and the queues, the sign-off command's own
+       ``same_signal`` run (simulator seed 1) fails on this case (run
+       record Trial: the bank queue crossbar through the flow).
      - ``+test=same_signal +seed=15`` (also seeds 22, 25 and 28 of 1 to
-       30): the first chunk of AxC 4, started 40 ns into a core reset, is
-       delivered on every lane
+       30; fail on release 1.1, pass with the fix, as do seeds 1 to 30 and
+       simulator seeds 1 to 48 with the bank queues)

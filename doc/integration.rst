@@ -305,9 +305,9 @@ Test
 
 In function ``scan_mode`` and ``scan_en`` are held low. In test the chip
 holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
-100 MHz, raises ``scan_en`` for shift, and drives 136 scan inputs and reads
-136 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
-24 x L) and 96 to 135 the top's. Each chain holds the flops of one
+100 MHz, raises ``scan_en`` for shift, and drives 144 scan inputs and reads
+144 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
+24 x L) and 96 to 143 the top's. Each chain holds the flops of one
 functional clock domain. In run r16 the lanes' chains held at most 324
 flops and the top's at most 360, and a shift through every chain of both
 levels passed. Every flop inverts, so the
@@ -385,16 +385,15 @@ shift). The figures are taken again with each release.
 Spare cells
 -----------
 
-The top carries 360 spare cells for later fixes in metal only, placed by
-the ECO of release 1.1 in free space without moving any other cell. They
-stand in 30 groups (``spare_0`` to ``spare_29``) on a grid of 5 by 6 over
+The top carries 360 spare cells for later fixes in metal only, added in
+the stitch stage and legalized with the rest of the placement. They stand in 30 groups (``spare_0`` to ``spare_29``) on a grid of 5 by 6 over
 the standard-cell area, and each group holds a NAND2, a NAND3, a NOR2, a
 NOR3, two inverters, a buffer, an AOI22, an OAI22, an AO22 (a mux with one
 of the inverters), a DFFHQN and a scan flop, all of the R flavour. Every
 input is tied to the group's own tie-low cell, every output is open, and
 the flops' clocks are tied low, so they toggle nothing and carry no clock
 tree. Together with the 30 tie cells they take 54.24 um2. They are
-dont_touch in the flow, and the ECO's repair keeps them. A fix that uses
+dont_touch in the flow, so the clock tree and every repair keep them. A fix that uses
 them must connect a flop's clock to a leaf of the tree and time it again.
 
 Hand-off views

@@ -508,27 +508,28 @@ Results
 ~~~~~~~
 
 Peak occupancy with seed 1, on the release 1.0 RTL, on the same RTL with a
-framer pace of 20 cycles between message starts, and on the current RTL,
-which adds the lane's bank rotation to the pace. The first two columns were
-taken before ``same_signal`` carried the ``fifo_worst`` part.
+framer pace of 20 cycles between message starts, on the release 1.1 RTL,
+which adds the lane's bank rotation to the pace, and on the current RTL,
+whose crossbar queues each lane's words per bank position. The first two
+columns were taken before ``same_signal`` carried the ``fifo_worst`` part.
 
-===============  ===============  ===============  ===============
-run              release 1.0      20-cycle pace    current RTL
-                 (lanes 0 to 3)   (lanes 0 to 3)   (lanes 0 to 3)
-===============  ===============  ===============  ===============
-``fifo_worst``   8 3 8 8          8 2 6 8          3 2 4 3
-``fifo_lead``    not run          not run          7 8 2 8
-``workload``     6 6 6 6          6 6 6 6          6 6 6 6
-``workload_b``   5 5 8 5          6 5 5 5          6 5 5 5
-``tables``       4 4 4 4          4 4 4 4          4 4 4 4
-``lowlevel``     6 5 6 6          6 5 6 6          6 5 6 6
-``switch``       6 6 6 6          6 6 6 6          6 6 6 6
-``resets``       6 6 6 6          6 6 6 6          6 6 6 6
-``config``       6 6 5 8          6 6 6 6          6 6 6 6
-``framer``       6 6 5 6          6 6 5 6          6 6 5 6
-``same_signal``  7 6 8 6          6 6 6 6          6 6 6 6
-``overflow``     8 8 6 6          8 8 6 6          8 8 6 6
-===============  ===============  ===============  ===============
+===============  =============  =============  =============  =============
+run              release 1.0    20-cycle pace  release 1.1    current RTL
+                 (lanes 0 to 3) (lanes 0 to 3) (lanes 0 to 3) (lanes 0 to 3)
+===============  =============  =============  =============  =============
+``fifo_worst``   8 3 8 8        8 2 6 8        3 2 4 3        3 2 3 3
+``fifo_lead``    not run        not run        7 8 2 8        3 3 2 3
+``workload``     6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
+``workload_b``   5 5 8 5        6 5 5 5        6 5 5 5        5 5 5 5
+``tables``       4 4 4 4        4 4 4 4        4 4 4 4        4 4 4 4
+``lowlevel``     6 5 6 6        6 5 6 6        6 5 6 6        6 5 6 6
+``switch``       6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
+``resets``       6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
+``config``       6 6 5 8        6 6 6 6        6 6 6 6        6 6 5 5
+``framer``       6 6 5 6        6 6 5 6        6 6 5 6        6 6 5 6
+``same_signal``  7 6 8 6        6 6 6 6        6 6 6 6        6 6 6 6
+``overflow``     8 8 6 6        8 8 6 6        8 8 6 6        8 6 6 6
+===============  =============  =============  =============  =============
 
 The target fails on the first two. On release 1.0 ``fifo_worst`` loses
 entries on lanes 0, 2 and 3 (``CHUNK_BAD`` 18, 7 and 8). With the 20-cycle
@@ -550,15 +551,16 @@ each lane started one sample period (8 ns) apart, so that their word indices
 differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
 still lost entries in some of the variants.
 
-On the current RTL only ``fifo_lead`` fails, and it is held open in
-``signoff/pending`` (see Lanes out of step below). Every run of the design description inside the envelope
-stays at 6 or below, and ``fifo_worst`` peaks at 4, with no write refused.
+On release 1.1 only ``fifo_lead`` failed (see Lanes out of step below).
+On the current RTL every run passes, every run of the design description
+inside the envelope stays at 6 or below, and ``fifo_worst`` and
+``fifo_lead`` peak at 3, with no write refused.
 The ``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its
 monitor also counts one refused write of lane 1, a closing entry refused in
 the cycle in which the second core reset starts the FIFO restart, which the
 run provokes on purpose.
 
-The ``overflow`` run reaches 8 on lanes 0 and 1 already in its first part,
+On release 1.1 the ``overflow`` run reaches 8 on lanes 0 and 1 already in its first part,
 so its row does not show that the ``fifo_fill`` part fills lane 0. Run alone
 (``FIFO_DEPTH_ABOVE=fifo_fill``, with ``fifo_lead`` and ``tables`` inside),
 that part reaches 8 on lane 0 and 6 on
@@ -748,11 +750,13 @@ with seeds 2 and 3. Its lines:
    fifo monitor lane3: peak 8 at 1617.4 ns, 1013 writes, 8 refused, 0 of them closing
 
 All AxCs of lanes 1 and 3 lose samples, 468 in all. The 8 entries and the
-bank offset therefore hold the envelope only while the lanes' word indices
-stay close to in step, and a workload whose lanes are a few words apart
-loses entries inside it. ``fifo_lead`` stays in ``make fifo-depth`` as an
-open miss, listed in ``signoff/pending`` with its figures, until the RTL
-holds such a workload.
+bank offset therefore held the envelope only while the lanes' word indices
+stayed close to in step, and a workload whose lanes were a few words apart
+lost entries inside it. On the current RTL, whose crossbar queues each
+lane's words per bank position, ``fifo_lead`` passes with peaks of 3 3 2 3,
+and the same sweep of leads (2,103 runs on seed 1, run record Study: bank
+queues between the lane FIFOs and the banks) lost no entry in any run.
+``fifo_lead`` stays in ``make fifo-depth`` as a case inside the envelope.
 
 Fill case with bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

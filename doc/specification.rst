@@ -570,8 +570,9 @@ Top
    * - ``iqc_clk_unit`` (4)
      - lane clock units
    * - ``iqc_xbar``
-     - pops one entry a cycle from each lane FIFO and writes its words to
-       the banks
+     - pops one entry a cycle from each lane FIFO into the lane's bank
+       queues, writes the banks from the queues and marks a chunk landed
+       once all its words are written
    * - ``iqc_bank`` (12)
      - wrapper of ``fakeram_256x64``, three sets of four banks
    * - ``iqc_chunk_ctl``
@@ -598,9 +599,10 @@ earlier map that put them all in one set made the framer hold that set for 32
 cycles or more (DR-2).
 
 Bank access follows Interface, Bank access. A bank does one access a cycle,
-a framer read wins over every lane write, and the lanes that want one bank
-are served round robin. The round robin moves past a lane only when its entry
-is written, so a two-word entry keeps its turn on the bank it has won.
+and a framer read wins over every lane write. Each lane's words wait in
+queues of their own, one per bank position, so a lane's words for a free
+bank pass its words for a busy one, and the lanes' queues that want one bank
+are served round robin (Lane FIFO depth).
 
 A message keeps the framer busy for the 14 ``clk_core`` cycles after the
 cycle in which it starts. The framer takes the chunk in the first of them,
@@ -628,195 +630,139 @@ falls inside a message.
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
-The crossbar pops one entry per ``clk_core`` cycle from each lane while the
-entry's banks are granted. A lane writes at most one entry per lane cycle, and
-one word each, except at a close. The head entry waits longest when the
-framer has just started reading the head's set and the three other lanes
-then want the head's bank.
+A lane writes at most one entry per lane cycle, and one word each except at
+a close, so at the envelope it writes 0.33 entries per ns. The crossbar takes
+one entry a cycle from each lane FIFO into the lane's bank queues, and the
+banks are written from the queues:
 
-- framer read of the set: 8 cycles
-- three other lanes served first on the bank: 3 cycles
-- worst wait: 11 ``clk_core`` cycles, 11 ns
+- Each lane has four queues of four words, one per bank position of a set
+  (bank mod 4), shared by the three sets. A queued word holds its set, its
+  row within the lane's part of the bank, and its data, 72 bits.
+- An entry's two words go to an even and an odd queue and are written
+  independently.
+- Each bank serves the heads of the four lanes' queues of its position that
+  want it, round robin from the lane it served last. A framer read blocks
+  the whole set.
+- Three slots per lane still set the FIFO pops. The head slot moves on in
+  one cycle once the queues of its words have room.
 
-The FIFO must hold the head entry and the words that arrive in 11 ns. At b
-coded bits per sample these are 11 ns x f_lane x b / 64.
+A FIFO entry therefore waits only while a queue that one of its words needs
+is full, or while a closing entry finds the lane's fences in use. Two writes
+of one lane to one bank word pass through one queue and stay in order, so a
+word of a dropped chunk never lands on a later chunk's word in the same
+half-buffer.
 
-.. list-table::
-   :header-rows: 1
+A kept chunk's closing entry sets a fence when it moves on. The fence holds,
+for each of the lane's four queues, the number of words queued up to and
+including the close. Every word of the chunk was queued before its close and
+the queues drain in order, so the chunk has landed once all four counts
+reach zero, and ``landed`` is raised then. Fences reach zero in the order in
+which they are set, so each lane keeps four of them in a ring and lands one
+a cycle. A closing entry waits in the head slot while the ring is full. An
+assertion in the crossbar checks that no framer read finds a word of its row
+still queued.
 
-   * - case
-     - words in 11 ns
-     - entries held
-   * - rate A at the envelope, 21.3 bits per sample
-     - 11 x 0.983 x 21.3 / 64 = 3.6
-     - 4.6
-   * - rate B at the envelope, 28.4 bits per sample
-     - 11 x 0.737 x 28.4 / 64 = 3.6
-     - 4.6
-   * - rate A, every AxC at 41 bits per sample
-     - 7.0
-     - 8.0
-   * - rate B, every AxC at 55 bits per sample
-     - 7.0
-     - 8.0
-   * - rate A, every AxC at worst-case coding (62 bits)
-     - 10.5
-     - 11.5
+The queues are sized from the worst burst. A word period at the envelope is
+9.2 cycles, message starts are at least 20 cycles apart, and a read closes a
+set for 8 cycles.
 
-A single worst wait leaves 3.4 of the 8 entries free in the envelope, and up
-to about twice the envelope's rate (41 bits per sample at A, 55 at B) fits
-over the 11 ns of the wait.
+- With one signal on the AxCs of a set, all twelve chunks of the set write
+  one bank position in one word period, three words from each lane (four at
+  rate B, where a lane has four AxCs in a set). A read can take 8 of those
+  9.2 cycles, so nearly all of a lane's burst is still queued when the burst
+  moves on to the next position. A queue holds one lane's whole burst, so 4
+  words.
+- The same position is wanted again four word periods (36.7 cycles) later.
+  In that time at most two reads start, so the bank is free for at least 20
+  cycles and drains the 12 words before the next burst.
+- A lane closes the chunks of AxCs in step within a few samples. Four fences
+  cover the three AxCs of a set at rate A. At rate B a closing entry can
+  wait for a fence while earlier chunks land.
 
-Waits would stack if reads came close together. A lane's FIFO is read in
-order, so a lane whose head entry lies in the set being read waits for the
-whole read, whatever sets the entries behind it use, and the head's set
-changes from one AxC to the next. At the 15-cycle pace of release 1.0,
-reads of one set in a row, or reads of other sets that each find the head
-in their set, closed the head's set for 8 cycles in every 15. With the
-three other lanes served first after every read, the lane wrote the banks
-in only 4 of every 15 cycles, 0.27 entries per ns against the 0.33 that it
-writes at the envelope, and its backlog grew by 0.9 entries with each read
-to 8.2 entries at the end of the fifth read in a row. More depth only
-moves such a loss to a longer run.
-
-Message starts are therefore at least 20 cycles apart. In any 20 cycles a
-read then closes the head's set for at most 8 cycles, the three other lanes
-take the head's bank for at most 3 more, and the lane writes the banks in at
-least 9:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 15-cycle starts (release 1.0)
-     - 20-cycle starts
-   * - cycles in which the head waits for a read
-     - 8
-     - 8
-   * - cycles taken by the three other lanes
-     - 3
-     - 3
-   * - cycles left to the lane
-     - 4
-     - 9
-   * - worst-case share of the banks
-     - 0.27 entries per ns
-     - 0.45 entries per ns
-   * - margin over 0.33 entries per ns
-     - -0.06 (-18%)
-     - +0.12 (+36%)
-
-After the worst wait the backlog of 4.6 entries drains at 1 - 0.33 = 0.67
-entries per cycle, so it needs 7 cycles, and 9 remain before the next read
-can start. The backlog is back below one entry before every wait and never
-passes 4.6 entries. A pace on repeats of one set alone would not be enough,
-because reads of other sets can each find the head in their set.
-
-The pace costs no throughput. The egress queue drains one message per
-23.04 ns, so 20-cycle starts still fill it, in about 106 messages from
-empty instead of 40, and the per-AxC limit below, which counts 24.48 ns a
-message, is unchanged. In trials of the bench's ``framer`` run (DR-3), a
-pace of 15 to 22 cycles delivered every chunk and 23 cycles lost one chunk
-of the fast AxC, so 20 cycles keep 3 cycles from that edge.
-
-The derivation counts the three other lanes on the head's bank once after
-each read. The bench's ``fifo_worst`` run found a worse order. It runs only
-the AxCs of one set, with one signal of about 56 bits per sample on each, so
-that every lane writes at the envelope's rate and the framer reads that set
-in back-to-back messages. The chunks of all AxCs start together and fill at
-the same rate, so their word indices move in step. A lane's backlog then
-holds runs of entries for one bank, one from each AxC, and after a read the
-four lanes' heads want that bank together. The round robin serves one entry
-a cycle among them, and with 20-cycle starts alone lane 0 still lost an
-entry. Odd lanes therefore write word w of a chunk to bank (w + 2) mod 4 of
-its set, so that lanes in step want two banks instead of one (Interface,
-Lane to top). The offset is even, so an entry's two words still go to one
-even and one odd bank, and the framer swaps the halves of a row of an odd
-lane back into order. An offset of L for lane L would spread four lanes in
-step over four banks, but it moves words between the even and odd banks,
-which changes 1,111 registers' inputs instead of 280 and did not route as
-an ECO of release 1.0 (run r14).
-
-Neither change is enough alone. Each lane FIFO's highest occupancy, from
-``make fifo-depth`` with seed 1 (lanes 0 to 3):
+Each lane FIFO's highest occupancy, from ``make fifo-depth`` with seed 1
+(lanes 0 to 3), beside the in-order crossbar of release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - release 1.0
-     - 20-cycle starts
-     - odd lanes 2 banks on
-     - both
-   * - ``fifo_worst``
-     - 8 3 8 8, 39 entries lost
-     - 8 2 6 8, 1 entry lost
-     - 5 2 8 6, 72 samples lost
+     - release 1.1
+     - bank queues
+   * - ``fifo_worst``, set 0
      - 3 2 4 3
-   * - ``workload_b``
-     - 5 5 8 5
-     - 6 5 5 5
-     - 5 5 8 5
-     - 6 5 5 5
-   * - ``config``
-     - 6 6 5 8
+     - 3 2 3 3
+   * - ``fifo_lead`` (odd lanes 207 cycles ahead, set 1)
+     - 7 8 2 8, 13 entries lost
+     - 3 3 2 3
+   * - ``workload``, ``switch``, ``resets``, ``same_signal``
      - 6 6 6 6
-     - 6 6 5 8
-     - 6 6 6 6
-   * - ``same_signal``
-     - 7 6 8 6
-     - 6 6 6 6
-     - 7 6 8 6
      - 6 6 6 6
    * - every other run inside the envelope
      - 6 or less
      - 6 or less
-     - 6 or less
-     - 6 or less
 
-With both, every run of the design description stays at 6 of the 8
-entries, and ``fifo_worst`` peaks at 4 with its AxCs in any of the three
-sets. The monitor counts from the write side, as the full flag does, and
-the workload runs reach 6 on every RTL.
+A sweep of ``fifo_worst`` in each bank set, with lanes 1 and 3 ahead by 0
+to 300 lane cycles and with the odd and upper lanes ahead by 0 to 38 cycles
+each (2,103 runs, seed 1), lost no entry, and every lane's peak stayed at
+the figure of the lanes in step (run record Study: bank queues between the
+lane FIFOs and the banks). In scratch runs a probe bound into the crossbar
+saw a queue peak of 3 in ``fifo_worst``, ``fifo_lead`` and the worst leads,
+and 4 in the workload runs. Inside the envelope the head never waited for
+queue room, and it waited for a fence in at most 34 cycles of a run
+(``switch``, ``same_signal``).
 
-This holds only while the lanes' word indices stay close to in step. The
-derivation counts the other lanes on the head's bank once after a read, but
-a lane whose chunks lead another's by about two words wants that lane's
-bank again. ``fifo_worst`` with lanes 1 and 3 started some cycles ahead of
-lanes 0 and 2 (``+odd_lead``) loses entries at leads of 0.9 to 3.4 words
-modulo 4, and the worst lead found, 207 cycles (22.6 words) on bank set 1,
-loses 13 entries of lanes 1 and 3 (``fifo_lead``, 307 of 2,166 runs of the
-sweep lost entries). This is an open defect of the current RTL inside the
-envelope, listed in ``signoff/pending``.
+Two cases rest on these runs and are not derived. A queue is shared by the
+three sets, so a head held by a read of its set also holds the lane's words
+for that position in the other sets, for up to 8 cycles. A chunk can land
+some cycles after its last word, while words ahead of its fence drain, and
+the per-AxC limit below counts the framer's service from the chunk being
+ready.
 
-The cause is the bank of a word. It follows from the word's index in its
-chunk and a fixed offset per lane, and with one signal on the AxCs of a set
-their chunks fill at one rate. Twelve chunks (three AxCs on each of four
-lanes) can then write to one bank for a whole word period (9.2 cycles), or
-12 words in a period in which the bank takes at most 9, fewer while the
-framer reads the set. Each
-lane's writes are in order, so the lanes that wait for that bank also hold
-back their words for the next one. A fixed offset per lane or per AxC only
-moves this to another lead, which a workload can choose. A fix therefore
-has to break the tie between the word index and the bank, or the in-order
-wait of a lane's writes, for example with a write queue per bank at the
-top. A study on the RTL gave each lane four queues of four words,
-one per bank position, with a fence per closing entry so that a chunk lands
-only after all its words. It passed ``fifo_lead`` and the whole lead sweep
-with a highest occupancy of 3, for 4,608 more flops and 7.6% more cell area
-at synthesis (run record Study: bank queues between the lane FIFOs and the
-banks). Either changes far more of the top than the ECO of release 1.1, which
-changed the inputs of 280 registers, so it calls for the top to be
-implemented again from its RTL.
+The framer's pace and the odd lanes' bank offset came with release 1.1 and
+stay in the design. Release 1.0 started messages every 15 cycles and wrote a
+lane's entries in order, with the head waiting for both its banks. Reads of
+one set in a row, or reads of other sets that each found the head in their
+set, closed the head's set for 8 cycles in every 15, and with the three
+other lanes served first after each read the lane wrote the banks in only 4
+of 15 cycles, 0.27 entries per ns against the 0.33 that it writes. Its
+backlog grew by 0.9 entries a read and passed 8 entries after five reads in
+a row. Starts at least 20 cycles apart leave the lane at least 9 cycles in
+20 (0.45 entries per ns, a margin of 36%), and the queue sizing above counts
+on the same pace. The pace costs no throughput. The egress queue drains one
+message per 23.04 ns, so 20-cycle starts still fill it, in about 106
+messages from empty instead of 40, and the per-AxC limit below, which
+counts 24.48 ns a message, is unchanged. In trials of the bench's
+``framer`` run (DR-3), a pace of 15 to 22 cycles delivered every chunk and
+23 cycles lost one chunk of the fast AxC, so 20 cycles keep 3 cycles from
+that edge.
 
-Above the envelope the lane loses entries sooner. A lane coding every AxC at
-62 bits per sample writes 0.95 words per ns, while the banks guarantee it
-only 12 free cycles in 20 (0.6 entries per ns), or 9 in 20 where three lanes
-come first after a read. An entry that finds the FIFO full is lost, the
-AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD`` at the
-lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
-entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,
-about 1,400 flops a lane.
+The odd lanes write word w of a chunk to bank (w + 2) mod 4 of its set, so
+that lanes in step want two bank positions instead of one (Interface, Lane
+to top). The offset is even, so an entry's two words still go to one even
+and one odd bank, and the framer swaps the halves of a row of an odd lane
+back into order. With the in-order crossbar both changes held only while
+the lanes' word indices stayed close to in step (design review R3-2). A
+lane whose chunks led another's by about two words wanted that lane's bank
+again, ``fifo_lead`` lost 13 entries of lanes 1 and 3, and 307 of 2,166
+runs of the sweep of leads lost entries. The cause was the bank of a word,
+which follows from the word's index in its chunk and a fixed offset per
+lane. With one signal on the AxCs of a set their chunks fill at one rate,
+so twelve chunks can write to one bank for a whole word period, and each
+lane's writes were in order, so the lanes that waited for that bank also
+held back their words for the next one. Any fixed offset per lane or per
+AxC only moves this to another lead, which a workload can choose, so the
+queues break the in-order wait instead.
+
+Above the envelope the lane loses entries sooner. A lane coding every AxC
+at 62 bits per sample writes 0.95 words per ns, while a bank is free to the
+lanes for at least 12 cycles in 20. An entry that finds the FIFO full is
+lost, the AxC's open chunk is marked bad, and it is counted in
+``CHUNK_BAD`` at the lane and dropped and counted in ``DROP_BAD[L]`` at the
+top. A lost closing entry is caught by the chunk sequence. The FIFO is
+8 x 176 bits of flops, about 1,400 flops a lane. The bench's ``fifo_fill``
+part of ``overflow`` drives lane 0 at twice the envelope while lanes 1 to 3
+send AxCs 0 to 7, so that the framer reads every set and lane 0's words
+wait for their banks whichever set they go to, and lane 0 loses entries.
 
 Framer order and the per-AxC limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1135,6 +1081,14 @@ is 284.418 x 368.550 um (104,822 um2).
 - East of the banks the four queue memories form a column of 134 um, mirrored
   so that their pins face the egress logic and the east edge.
 
+The bank queues of design review R3-2 came after the freeze, and the top
+was implemented again from its RTL on the held outline and floorplan. The
+scan-swapped netlist now holds 10,890 um2 of cells beside the macros, 55.1%
+of the core, and the layout checks hold the routed top to that figure
+within 4 points. Thirty groups of spare cells on a grid of 5 by 6 over the
+standard-cell area (each a tie cell and 12 gates and flops, 390 cells and
+54.24 um2 in all) are added after stitching, for later fixes in metal only.
+
 The top's ports follow the data flow.
 
 =========  ===============================================================
@@ -1202,14 +1156,16 @@ domain and level, and a chain has at most about 400 flops. ASAP7's scan flops
 have only a QN output, so every chain inverts at each flop, and the shift
 simulation expects that parity.
 
-A lane has 24 chains (room for about 9,600 flops) and the top 40 (about
-16,000). The top's first synthesis held 10,569 flops, more than the 8
-chains first planned could take. The top's ``scan_in`` and ``scan_out``
-carry 136 chains, lane L's on 24 x L to 24 x L + 23 and the top's on 96 to
-135. The top's pipelining for timing closure brought it to about 12,850
-flops, 11,720 of them on clk_core. The split of a level's
-chains between its domains is set from the flop counts of the first
-synthesis.
+A lane has 24 chains (room for about 9,600 flops) and the top 48 (about
+19,200). The top's first synthesis held 10,569 flops, more than the 8
+chains first planned could take, and its pipelining for timing closure
+brought it to about 12,850. The bank queues (design review R3-2) brought it
+to 17,793 flops, 16,657 of them on ``clk_core``, which took the 40 chains of
+releases 1.0 and 1.1 to 490 flops, so the top gained 8 chains. The top's
+``scan_in`` and ``scan_out`` carry 144 chains, lane L's on 24 x L to
+24 x L + 23 and the top's on 96 to 143. The stitch stage gives every clock
+domain one chain and each further chain to the domain whose chains are
+longest.
 
 Memories in shift
 ~~~~~~~~~~~~~~~~~
