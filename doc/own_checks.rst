@@ -137,8 +137,8 @@ session runs for each mode (``mode_a``, ``mode_b``, ``shift``) and corner
   balanced against each other.
 - The clock arrival is taken at every register clock pin, for the rising
   edge at the clock's port, midway between early and late so that the
-  derates cancel. Clock gates, memories and the spare flops of the top's
-  ECO (``spare_*``, clocks tied low) are not registers here. A register
+  derates cancel. Clock gates, memories and the top's spare flops
+  (``spare_*``, clocks tied low) are not registers here. A register
   that no clock reaches fails the check, as its arrival can't be measured.
 - The insertion delay is the latest arrival of any clock in a functional
   run, at a register of either level. The shift insertion delay is the
