@@ -2703,6 +2703,93 @@ module iqc_tb;
     print_bits();
   endtask
 
+  // Lane 2 sends all eight AxCs at about 34 bits per sample in bursts of 80
+  // to 160 ns, each closed by a disable, while AxC 0 of the other lanes keeps
+  // the framer reading. At the end of a burst lane 2's last entries can wait
+  // in the crossbar for some cycles after its FIFO has gone empty, and the
+  // lane's core clock must stay on until they are taken. Every sample of a
+  // burst must arrive before lane 2 sends again, because its closing entries
+  // need nothing more from the lane.
+  localparam int STOP_BURSTS = 6;
+  localparam realtime STOP_DELIVERY_NS = 1000.0;
+
+  task automatic wait_lane_delivered(input int lane, input realtime timeout, output int missing);
+    realtime limit;
+    limit = $realtime + timeout;
+    do begin
+      #(10);
+      missing = 0;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        int e;
+        e = epoch_count[lane][axc] - 1;
+        if (!send_mask[lane][axc] || e < 0) begin
+          continue;
+        end
+        for (int k = epoch_first[lane][axc][e]; k < log_count[lane][axc]; k++) begin
+          missing += log_hits[lane][axc][k] == 0;
+        end
+      end
+    end while (missing > 0 && $realtime < limit);
+  endtask
+
+  task automatic run_fifo_stop();
+    int missing;
+    realtime stop_ns;
+
+    start_engine();
+    write_header(48'h0200_0000_4a4a, 48'h0200_0000_4b4b, 16'h01c0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = lane == 2 ? 12'h0ff : 12'h001;
+      for (int axc = 0; axc < 8; axc++) begin
+        if (lane == 2) begin
+          set_noise(lane, axc, 1000, 800 + axc);
+        end else begin
+          set_wide(lane, axc, 4096, 800);
+        end
+      end
+      void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 2) begin
+        new_epochs(lane, send_mask[lane], 0, 1);
+        send_on[lane] = 1;
+      end
+    end
+    #(300);
+
+    // BURSTS OF LANE 2
+    for (int burst = 0; burst < STOP_BURSTS; burst++) begin
+      new_epochs(2, send_mask[2], 0, 1);
+      send_on[2] = 1;
+      #($urandom_range(80, 160));
+      send_on[2] = 0;
+      void'(lane_write(2, ENABLE, 32'h0));
+      ring_sync();
+      stop_ns = $realtime;
+      wait_lane_delivered(2, STOP_DELIVERY_NS, missing);
+      if (missing > 0) begin
+        error($sformatf("lane 2 burst %0d: %0d samples not delivered %0.0f ns after the disable", burst, missing, STOP_DELIVERY_NS));
+      end else begin
+        $display("lane 2 burst %0d delivered %0.1f ns after the disable", burst, $realtime - stop_ns);
+      end
+      void'(lane_write(2, ENABLE, {20'h0, send_mask[2]}));
+      ring_sync();
+      #(50);
+    end
+
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
   // Lane 0 runs at rate B and codes all twelve AxCs in category 15 (58 bits
   // per sample, 0.67 entries per ns, twice the envelope) while lanes 1 to 3
   // send AxCs 0 to 7 at about 21 bits per sample, so lane 0 loses entries and
@@ -2920,6 +3007,7 @@ module iqc_tb;
     wait (started);
     if (test_name == "switch") begin
       run_switch();
+      run_fifo_stop();
       done = 1;
     end
   end
@@ -2999,6 +3087,14 @@ module iqc_tb;
 
   initial begin
     wait (started);
+    if (test_name == "fifo_stop") begin
+      run_fifo_stop();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "fifo_fill") begin
       run_fifo_fill();
       done = 1;
@@ -3008,7 +3104,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse"})) begin
+                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
