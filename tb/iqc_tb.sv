@@ -2710,7 +2710,7 @@ module iqc_tb;
   // lane's core clock must stay on until they are taken. Every sample of a
   // burst must arrive before lane 2 sends again, because its closing entries
   // need nothing more from the lane.
-  localparam int STOP_BURSTS = 6;
+  localparam int STOP_BURSTS = 12;
   localparam realtime STOP_DELIVERY_NS = 1000.0;
 
   task automatic wait_lane_delivered(input int lane, input realtime timeout, output int missing);
