@@ -2703,14 +2703,15 @@ module iqc_tb;
     print_bits();
   endtask
 
-  // Lane 2 sends all eight AxCs at about 34 bits per sample in bursts of 80
-  // to 160 ns, each closed by a disable, while AxC 0 of the other lanes keeps
-  // the framer reading. At the end of a burst lane 2's last entries can wait
-  // in the crossbar for some cycles after its FIFO has gone empty, and the
-  // lane's core clock must stay on until they are taken. Every sample of a
-  // burst must arrive before lane 2 sends again, because its closing entries
-  // need nothing more from the lane.
-  localparam int STOP_BURSTS = 12;
+  // Lane 2 sends all eight AxCs in bursts of 250 to 400 ns, each closed by
+  // a disable, while AxCs 0 to 7 of the other lanes keep the banks and the
+  // framer busy. The eight closing entries of a burst need more fences than
+  // the crossbar keeps, so the last of them can still wait in lane 2's FIFO
+  // output after the write side has seen the FIFO empty, and the lane's core
+  // clock must stay on until it is taken. Every sample of a burst must arrive
+  // before lane 2 sends again, because its closing entries need nothing more
+  // from the lane.
+  localparam int STOP_BURSTS = 16;
   localparam realtime STOP_DELIVERY_NS = 1000.0;
 
   task automatic wait_lane_delivered(input int lane, input realtime timeout, output int missing);
@@ -2739,12 +2740,12 @@ module iqc_tb;
     start_engine();
     write_header(48'h0200_0000_4a4a, 48'h0200_0000_4b4b, 16'h01c0);
     for (int lane = 0; lane < LANES; lane++) begin
-      send_mask[lane] = lane == 2 ? 12'h0ff : 12'h001;
+      send_mask[lane] = 12'h0ff;
       for (int axc = 0; axc < 8; axc++) begin
         if (lane == 2) begin
-          set_noise(lane, axc, 1000, 800 + axc);
+          set_noise(lane, axc, 500, 800 + axc);
         end else begin
-          set_wide(lane, axc, 4096, 800);
+          set_noise(lane, axc, 60, 900 + axc + 12 * lane);
         end
       end
       void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
@@ -2763,7 +2764,7 @@ module iqc_tb;
     for (int burst = 0; burst < STOP_BURSTS; burst++) begin
       new_epochs(2, send_mask[2], 0, 1);
       send_on[2] = 1;
-      #($urandom_range(80, 160));
+      #($urandom_range(250, 400));
       send_on[2] = 0;
       void'(lane_write(2, ENABLE, 32'h0));
       ring_sync();
@@ -2776,7 +2777,7 @@ module iqc_tb;
       end
       void'(lane_write(2, ENABLE, {20'h0, send_mask[2]}));
       ring_sync();
-      #(50);
+      #(200);
     end
 
     stop_traffic();
