@@ -2705,10 +2705,11 @@ module iqc_tb;
 
   // Lane 2 sends all eight AxCs in bursts of 250 to 400 ns, each closed by
   // a disable, while AxCs 0 to 7 of the other lanes keep the banks and the
-  // framer busy. The eight closing entries of a burst need more fences than
-  // the crossbar keeps, so the last of them can still wait in lane 2's FIFO
-  // output after the write side has seen the FIFO empty, and the lane's core
-  // clock must stay on until it is taken. Every sample of a burst must arrive
+  // framer busy. Lane 2's entries then wait for full bank queues, and the
+  // eight closing entries of a burst need more fences than the crossbar
+  // keeps, so an entry can still be offered at lane 2's FIFO output after
+  // the write side has seen the FIFO empty. The lane's core clock must stay
+  // on until it is taken. Every sample of a burst must arrive
   // before lane 2 sends again, because its closing entries need nothing more
   // from the lane.
   localparam int STOP_BURSTS = 16;
