@@ -467,9 +467,11 @@ passed the sign-off command at both levels (SIGNOFF PASS). ``make handoff
 HANDOFF_RUN=r20`` from a second clean checkout of commit b4e1537 built 29
 files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r20's,
 byte for byte. Both levels were implemented again for release 1.2, so no
-view equals release 1.1's. The top's pins are those of release 1.1 with
-eight more scan inputs and outputs (``scan_in`` and ``scan_out`` 136 to
-143).
+view equals release 1.1's. The top has eight more scan inputs and outputs
+(``scan_in`` and ``scan_out`` 136 to 143). Its pins keep their edges, but
+their positions moved with the new placement, by 6.7 um at the median and
+60.6 um at most against release 1.1 (792 of its 815 pins), so the chip's
+routing to the block must follow the pin tables below.
 
 Open items
 ----------
