@@ -313,7 +313,9 @@ place: $(BUILD)/7_stitch.odb $(REPORTS)/place.rpt $(BUILD)/layout.png
 	@echo "$(LEVEL): floorplan and scan targets"
 	@python3 scripts/check_floorplan.py --level $(LEVEL) \
 	  --settings flow/platform.mk flow/$(LEVEL)/settings.mk --def $(BUILD)/7_stitch.def \
-	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --report $(REPORTS)/floorplan_targets.rpt
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --report $(REPORTS)/floorplan_targets.rpt \
+	  --utilization $(if $(filter $(TOP),$(LEVEL)),$(TOP_UTILIZATION_PCT),$(LANE_UTILIZATION_PCT)) \
+	  --spare $(SPARE_INSTANCES)
 
 # The CI path places the lane and fails on its checks.
 ci-place:

@@ -45,7 +45,8 @@ FLAT_SHIFT_PIN  = SI
 # clock ahead of the mux, and the gate synchronizers sit ahead of the gate.
 FLAT_EARLY_REGISTERS = u_clk_unit*
 # Spare flops, whose clocks are tied low, are no registers here.
-FLAT_SPARE_CELLS = spare_*
+SPARE_INSTANCES  = spare_*
+FLAT_SPARE_CELLS = $(SPARE_INSTANCES)
 # In shift one clock drives every tree of a level, but the trees are only
 # balanced within each functional domain, and no chain crosses domains. Shift
 # skew is therefore printed and not judged, and shift hold is judged by slack.

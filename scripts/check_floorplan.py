@@ -161,7 +161,7 @@ def layer_number(layer):
     return int(match.group(1)) if match else 0
 
 
-def check_outline(design, macros, settings, checker):
+def check_outline(design, macros, settings, checker, target):
     left, bottom, right, top = design["die"]
     margin = float(settings.get("CORE_MARGIN", "0"))
     core = (left + margin, bottom + margin, right - margin, top - margin)
@@ -171,9 +171,8 @@ def check_outline(design, macros, settings, checker):
         w, h = macros.get(component["master"], {"size": (0, 0)})["size"]
         area += w * h
     utilization = 100.0 * area / (width * height)
-    target = float(settings["CORE_UTILIZATION"])
     checker.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {utilization:.1f}% against {target:.0f}% "
+                  f"utilization {utilization:.1f}% against {target:g}% "
                   f"(within {UTILIZATION_TOLERANCE:.0f} points)")
     aspect = height / width
     wanted = float(settings["CORE_ASPECT"])
@@ -328,15 +327,22 @@ def check_layers(design, settings, level, checker):
     checker.check(not high_pins, f"{len(high_pins)} pins above {limit}")
 
 
-def check_scan(design, macros, settings, checker):
+def check_scan(design, macros, settings, checker, spares):
     pairs = dict(pair.split(":") for pair in settings["SCAN_SWAP"].split())
     scan_kinds = set(pairs.values())
     plain_kinds = set(pairs)
+
+    # Spare flops stay off the chains, with their clocks tied low.
+    spare = {name for name in design["components"] if name_matches(name, spares)}
     flops = {name for name, c in design["components"].items()
-             if c["master"].split("_")[0] in scan_kinds}
+             if c["master"].split("_")[0] in scan_kinds and name not in spare}
     plain = [name for name, c in design["components"].items()
-             if c["master"].split("_")[0] in plain_kinds]
+             if c["master"].split("_")[0] in plain_kinds and name not in spare]
     checker.check(not plain, f"{len(flops)} scan flops, {len(plain)} flops left unswapped")
+    spare_flops = [name for name in spare
+                   if design["components"][name]["master"].split("_")[0] in scan_kinds | plain_kinds]
+    if spare:
+        checker.lines.append(f"note {len(spare_flops)} spare flops left out of the scan checks")
 
     # Pin lookups
     net_of = {}
@@ -458,6 +464,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--utilization", type=float,
+                        help="target in percent, else the settings' CORE_UTILIZATION")
+    parser.add_argument("--spare", nargs="*", default=[], help="instance patterns of spare cells")
     args = parser.parse_args()
 
     settings = {}
@@ -467,12 +476,13 @@ def main():
     design = read_def(args.def_file)
     checker = Checker()
 
-    core = check_outline(design, macros, settings, checker)
+    target = args.utilization if args.utilization is not None else float(settings["CORE_UTILIZATION"])
+    core = check_outline(design, macros, settings, checker, target)
     check_pins(design, settings, checker)
     if settings.get("LANE_MASTER"):
         check_top_macros(design, macros, settings, core, checker)
     check_layers(design, settings, args.level, checker)
-    check_scan(design, macros, settings, checker)
+    check_scan(design, macros, settings, checker, args.spare)
 
     text = "\n".join(checker.lines + [f"{len(checker.failures)} failed"])
     print(text)
