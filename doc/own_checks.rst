@@ -519,23 +519,23 @@ which adds the lane's bank rotation to the pace, and on the current RTL,
 whose crossbar queues each lane's words per bank position. The first two
 columns were taken before ``same_signal`` carried the ``fifo_worst`` part.
 
-===============  =============  =============  =============  =============
-run              release 1.0    20-cycle pace  release 1.1    current RTL
-                 (lanes 0 to 3) (lanes 0 to 3) (lanes 0 to 3) (lanes 0 to 3)
-===============  =============  =============  =============  =============
-``fifo_worst``   8 3 8 8        8 2 6 8        3 2 4 3        3 2 3 3
-``fifo_lead``    not run        not run        7 8 2 8        3 3 2 3
-``workload``     6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
-``workload_b``   5 5 8 5        6 5 5 5        6 5 5 5        5 5 5 5
-``tables``       4 4 4 4        4 4 4 4        4 4 4 4        4 4 4 4
-``lowlevel``     6 5 6 6        6 5 6 6        6 5 6 6        6 5 6 6
-``switch``       6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
-``resets``       6 6 6 6        6 6 6 6        6 6 6 6        6 6 6 6
-``config``       6 6 5 8        6 6 6 6        6 6 6 6        6 6 5 5
-``framer``       6 6 5 6        6 6 5 6        6 6 5 6        6 6 5 6
-``same_signal``  7 6 8 6        6 6 6 6        6 6 6 6        6 6 6 6
-``overflow``     8 8 6 6        8 8 6 6        8 8 6 6        8 6 6 6
-===============  =============  =============  =============  =============
+===============  ==============  ==============  ==============  ==============
+run              release 1.0     20-cycle pace   release 1.1     current RTL
+                 (lanes 0 to 3)  (lanes 0 to 3)  (lanes 0 to 3)  (lanes 0 to 3)
+===============  ==============  ==============  ==============  ==============
+``fifo_worst``   8 3 8 8         8 2 6 8         3 2 4 3         3 2 3 3
+``fifo_lead``    not run         not run         7 8 2 8         3 3 2 3
+``workload``     6 6 6 6         6 6 6 6         6 6 6 6         6 6 6 6
+``workload_b``   5 5 8 5         6 5 5 5         6 5 5 5         5 5 5 5
+``tables``       4 4 4 4         4 4 4 4         4 4 4 4         4 4 4 4
+``lowlevel``     6 5 6 6         6 5 6 6         6 5 6 6         6 5 6 6
+``switch``       6 6 6 6         6 6 6 6         6 6 6 6         6 6 6 6
+``resets``       6 6 6 6         6 6 6 6         6 6 6 6         6 6 6 6
+``config``       6 6 5 8         6 6 6 6         6 6 6 6         6 6 5 5
+``framer``       6 6 5 6         6 6 5 6         6 6 5 6         6 6 5 6
+``same_signal``  7 6 8 6         6 6 6 6         6 6 6 6         6 6 6 6
+``overflow``     8 8 6 6         8 8 6 6         8 8 6 6         8 6 6 6
+===============  ==============  ==============  ==============  ==============
 
 The target fails on the first two. On release 1.0 ``fifo_worst`` loses
 entries on lanes 0, 2 and 3 (``CHUNK_BAD`` 18, 7 and 8). With the 20-cycle
