@@ -335,12 +335,37 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 77,290 placed
      - 10,836
+   * - `r20 <r20_release.rst>`_
+     - b4e1537
+     - lane
+     - release 1.2: implemented again with the packer's restart mark,
+       whole sign-off from a clean checkout, SIGNOFF PASS; release run
+       SIGNOFF PASS (record 43 of 43)
+     - +56.1 (mode A)
+     - 0
+     - +12.6 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,106 placed
+     - 5,084
+   * - `r20 <r20_release.rst>`_
+     - b4e1537
+     - top
+     - release 1.2: the bank queues, implemented again from the RTL on the
+       released floorplan, whole sign-off from a clean checkout, SIGNOFF
+       PASS; release run SIGNOFF PASS (record 43 of 43)
+     - +31.4 (mode A)
+     - 0
+     - +5.1 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 109,936 placed
+     - 14,801
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
-b067303). ``iqc_lane_routed.png`` shows the routed lane of run r12 (commit
-5ae54ac), whose DEF runs r13 and r16 repeat byte for byte, and
-``iqc_top_routed.png`` the routed top of run r16 (commit 5e7910c). The
-sign-off command's recorded figures of runs r16 and r19, which are equal,
-are in ``signoff.csv``, which it writes itself.
+b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the
+routed levels of run r20 (release 1.2, commit b4e1537). The sign-off
+command's recorded figures of run r20 are in ``signoff.csv``, which it
+writes itself.
