@@ -60,8 +60,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["eth_tkeep[*]"]
-reason = "a message is 282 bytes, so every beat keeps at least its first 26 bytes and eth_tkeep[25:0] is held at 1"
+names = ["eth_tkeep[0]", "eth_tkeep[1]", "eth_tkeep[2]", "eth_tkeep[3]",
+         "eth_tkeep[4]", "eth_tkeep[5]", "eth_tkeep[6]", "eth_tkeep[7]",
+         "eth_tkeep[8]", "eth_tkeep[9]", "eth_tkeep[10]", "eth_tkeep[11]",
+         "eth_tkeep[12]", "eth_tkeep[13]", "eth_tkeep[14]", "eth_tkeep[15]",
+         "eth_tkeep[16]", "eth_tkeep[17]", "eth_tkeep[18]", "eth_tkeep[19]",
+         "eth_tkeep[20]", "eth_tkeep[21]", "eth_tkeep[22]", "eth_tkeep[23]",
+         "eth_tkeep[24]", "eth_tkeep[25]"]
+reason = "a message is 282 bytes, so every beat keeps at least its first 26 bytes and eth_tkeep[25:0] is held at 1; bits 31:26 fall on the last beat of every message and stay under the check"
 
 # CROSSINGS
 # Scan chain ends come first, so that no later entry takes them. The flop
