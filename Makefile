@@ -53,7 +53,7 @@ LANE_DIR ?= build/$(LANE)
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: run eco synth floorplan pdn scan taps place stitch report picture abstract checks \
-        ci ci-place equivalence early signoff clean-level FORCE
+        ci ci-flow ci-place equivalence early signoff clean-level FORCE
 .PHONY: cts groute route final
 
 # SOURCES AND VIEWS
@@ -339,20 +339,28 @@ early:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The sign-off command runs its own checks of the sources and the bench; the
-# flow then places the lane and the top and holds them to the floorplan and
-# scan targets, proves the lane equal to the RTL, and holds both levels'
+# The sign-off command runs its own checks of the sources and the bench, with
+# coverage and mutants, on both levels side by side; meanwhile the flow
+# places the lane and the top and holds them to the floorplan and scan
+# targets, proves the lane equal to the RTL, and holds both levels'
 # constraints to their limits before routing.
+CI_SIGNOFF_ONLY = lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= 4
+
 ci:
 	python3 -m unittest discover model
-	$(SIGNOFF) run signoff/$(LANE).toml --only lock,design,bench --out build/signoff/ci_$(LANE)
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_$(TOP)
-	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory LEVEL=$(TOP) place
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory fifo-depth
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-signoff-$(LANE) ci-signoff-$(TOP) ci-flow
+
+ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_$*
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 ci-place
+	$(MAKE) --no-print-directory -j 1 LEVEL=$(TOP) place
+	$(MAKE) --no-print-directory -j 1 equivalence
+	$(MAKE) --no-print-directory -j 1 early
+	$(MAKE) --no-print-directory -j 1 xcheck
+	$(MAKE) --no-print-directory -j 1 fifo-depth
 
 # SIGN-OFF
 # Both levels are built to GDS and judged whole by the sign-off command, the
