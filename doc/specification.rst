@@ -479,8 +479,9 @@ while the others run.
 Drops and counters
 ~~~~~~~~~~~~~~~~~~
 
-Lanes never stall, so every loss is a drop that is counted. The rules are in
-Interface, Samples, Chunks, Lane to top and the register tables.
+Lanes never stall, so every loss outside a reset is a drop that is counted.
+The rules are in Interface, Samples, Chunks, Lane to top and the register
+tables.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +498,7 @@ Interface, Samples, Chunks, Lane to top and the register tables.
        during a switch belong to no rate
    * - ``CHUNK_BAD``
      - lane sample side
-     - chunk that lost an entry to a full FIFO
+     - chunk that lost an entry to a full FIFO outside a restart
      - a short chunk must never go out as intact (DR-11)
    * - ``DROP_BAD[L]``
      - top, ``clk_core``
@@ -523,7 +524,8 @@ side reads a copy that is at most 8 ring cycles old, so a ring reset alone
 clears no counter. A lane whose sample gate is closed (every AxC disabled and
 drained) does not see its sample port at all, and its samples are not
 counted. Samples offered while the sample side is in reset are not counted
-either.
+either, nor are the chunks and samples that a lane FIFO restart aborts (see
+Two-clock structures).
 
 ``MSG_COUNT`` (32 bits) and ``DROP_QUEUE`` (16 bits) count on the core clock
 and are cleared only by ``rst_core_n``. An Ethernet reset or a ring reset
@@ -881,9 +883,26 @@ synchronizer on the ungated clock.
 
 A lane FIFO restart aborts every chunk that is open at any time during the
 restart. The lane writes no further entry for an aborted chunk and starts the
-AxC's next chunk from a cleared history with the next sequence number. At
-``fifo_restart`` the top drops every open chunk of the lane, frees its
-half-buffer and counts it in ``DROP_BAD[L]``.
+AxC's next chunk from a cleared history with the next sequence number. The
+sample side sees the restart from the first cycle in which the FIFO write
+side refuses entries for it to the cycle in which it accepts them again. In
+each of these cycles the packer aborts every open chunk and the predictor
+clears every AxC's history. A sample or close slot that is anywhere from the
+predictor's history read to the packer's merge in one of these cycles is
+dropped. The samples that enter the predictor from 10 lane cycles before the
+restart to its last cycle are therefore lost, and the AxC's next chunk starts
+with the first sample that enters the predictor after the restart.
+
+The dropped samples keep their sample numbers, so the numbering runs on
+across the restart. A first chunk that is aborted, or whose first sample is
+dropped, is followed by another first chunk of 32 samples (urgent). Entries
+refused during the restart are not losses to a full FIFO and are not counted
+in ``CHUNK_BAD``.
+
+At ``fifo_restart`` the top drops every open chunk of the lane, frees its
+half-buffer and counts it in ``DROP_BAD[L]``. After a core reset the top has
+no chunk open at that point, so a core reset leaves ``DROP_BAD[L]`` at 0 and
+the first message of each AxC after it has SEQ_ID 0.
 
 The egress queue restarts only at a message boundary, so no frame starts with
 payload. A read side that is sending a message when the write side is reset
@@ -920,9 +939,10 @@ Each reset alone
      - the top's core domain (crossbar, chunk state, half-buffers, SEQ_ID
        counts, framer, drop counters, ``MSG_COUNT``, queue write side) and
        every lane FIFO read side
-     - Each lane FIFO restarts and each lane aborts its open chunks. The egress
-       queue restarts after the message being sent. The sample sides keep
-       running and keep their configuration. SEQ_ID counts restart at 0.
+     - Each lane FIFO restarts and each lane aborts its open chunks, which no
+       counter counts. The egress queue restarts after the message being
+       sent. The sample sides keep running and keep their configuration.
+       SEQ_ID counts restart at 0.
    * - ``rst_eth_n``
      - the queue read side and the AXI4-Stream master
      - ``eth_tvalid`` is low during the reset, even inside a message, so the

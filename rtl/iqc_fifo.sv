@@ -8,7 +8,7 @@ module iqc_fifo #(
   input  iqc_pkg::fifo_entry_t wr_entry,
   output logic                 wr_full,
   output logic                 wr_empty,
-  output logic                 wr_restart,
+  output logic                 wr_restarting,
   output logic                 need_smp_clock,
   input  logic                 clk_core,
   input  logic                 core_rst,
@@ -53,6 +53,7 @@ module iqc_fifo #(
   pointer_t  wr_gray;
   pointer_t  wr_gray_seen;          // write pointer on the read side
   logic      wr_accept;
+  logic      wr_restarting_next;
   logic      wr_full_next;
   logic      wr_empty_next;
   logic      flush_seen;
@@ -161,8 +162,10 @@ module iqc_fifo #(
   // WRITE FLAGS
   // Full and empty compare the next pointer with the synchronized read
   // pointer, so both are flops that the packer can use in the same cycle.
-  // Full stays set in the cycle of wr_restart, so the packer sees the restart
-  // before its first write lands.
+  // wr_restarting covers every cycle in which a write is refused for the
+  // restart, the first cycle in the run state included, and full is set
+  // with it.
+  assign wr_restarting_next = (wr_state != WR_RUN) || (wr_state_next != WR_RUN);
   assign wr_full_next = to_gray(wr_binary_next) ==
                         {~rd_gray_seen[POINTER_BITS-1 -: 2], rd_gray_seen[POINTER_BITS-3:0]};
 
@@ -176,13 +179,13 @@ module iqc_fifo #(
 
   always_ff @(posedge clk_smp) begin
     if (smp_rst) begin
-      wr_full    <= 1'b1;
-      wr_empty   <= 1'b1;
-      wr_restart <= 1'b0;
+      wr_full       <= 1'b1;
+      wr_empty      <= 1'b1;
+      wr_restarting <= 1'b1;
     end else begin
-      wr_full    <= (wr_state != WR_RUN) || (wr_state_next != WR_RUN) || wr_full_next;
-      wr_empty   <= wr_empty_next;
-      wr_restart <= (wr_state == WR_ACK) && (wr_state_next == WR_RUN);
+      wr_full       <= wr_restarting_next || wr_full_next;
+      wr_empty      <= wr_empty_next;
+      wr_restarting <= wr_restarting_next;
     end
   end
 

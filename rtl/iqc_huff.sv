@@ -9,6 +9,8 @@ module iqc_huff (
   input  logic [15:0]             in_qi,
   input  logic [15:0]             in_qq,
   input  logic                    in_restart,
+  input  logic                    in_abort,
+  input  logic                    restarting,
   input  logic [3:0]              in_step,
   input  logic                    in_table,
   input  logic [2:0]              in_coef_id,
@@ -21,6 +23,7 @@ module iqc_huff (
   output logic [61:0]             out_field,    // left-aligned, zero below the length
   output logic [5:0]              out_length,
   output logic                    out_restart,
+  output logic                    out_abort,
   output logic [3:0]              out_step,
   output logic                    out_table,
   output logic [2:0]              out_coef_id,
@@ -50,6 +53,7 @@ module iqc_huff (
 
   logic [3:1] sample;
   logic [3:1] close;
+  logic [3:1] abort;            // slot met a lane FIFO restart
   tag_t       tag1, tag2, tag3;
 
   // STAGE 0: CATEGORY AND RAW BITS
@@ -112,9 +116,11 @@ module iqc_huff (
     if (rst) begin
       sample <= '0;
       close <= '0;
+      abort <= '0;
     end else begin
       sample <= {sample[2:1], in_sample};
       close <= {close[2:1], in_close};
+      abort <= {abort[2:1], in_abort} | {3{restarting}};
     end
   end
 
@@ -129,6 +135,7 @@ module iqc_huff (
   assign out_close = close[3];
   assign out_axc = tag3.axc;
   assign out_restart = tag3.restart;
+  assign out_abort = abort[3];
   assign out_step = tag3.step;
   assign out_table = tag3.table_sel;
   assign out_coef_id = tag3.coef_id;

@@ -158,12 +158,16 @@ module iqc_lane #(
   );
 
   // PREDICTOR
+  // The FIFO write side's restart reaches every stage from the predictor to the packer, so that
+  // each slot in flight during it is dropped and every history is cleared.
+  logic        restarting;
   logic        quant_sample;
   logic        quant_close;
   logic [3:0]  quant_axc;
   logic [15:0] quant_i;
   logic [15:0] quant_q;
   logic        quant_restart;
+  logic        quant_abort;
   logic [3:0]  quant_step;
   logic        quant_table;
   logic [2:0]  quant_coef_id;
@@ -183,6 +187,7 @@ module iqc_lane #(
     .in_i          (in_i),
     .in_q          (in_q),
     .in_restart    (in_restart),
+    .restarting    (restarting),
     .cfg_step      (cfg_step),
     .cfg_coef      (cfg_coef),
     .cfg_coef_id   (cfg_coef_id),
@@ -195,6 +200,7 @@ module iqc_lane #(
     .out_qi        (quant_i),
     .out_qq        (quant_q),
     .out_restart   (quant_restart),
+    .out_abort     (quant_abort),
     .out_step      (quant_step),
     .out_table     (quant_table),
     .out_coef_id   (quant_coef_id),
@@ -209,6 +215,7 @@ module iqc_lane #(
   logic [61:0] code_field;
   logic [5:0]  code_length;
   logic        code_restart;
+  logic        code_abort;
   logic [3:0]  code_step;
   logic        code_table;
   logic [2:0]  code_coef_id;
@@ -223,6 +230,8 @@ module iqc_lane #(
     .in_qi       (quant_i),
     .in_qq       (quant_q),
     .in_restart  (quant_restart),
+    .in_abort    (quant_abort),
+    .restarting  (restarting),
     .in_step     (quant_step),
     .in_table    (quant_table),
     .in_coef_id  (quant_coef_id),
@@ -233,6 +242,7 @@ module iqc_lane #(
     .out_field   (code_field),
     .out_length  (code_length),
     .out_restart (code_restart),
+    .out_abort   (code_abort),
     .out_step    (code_step),
     .out_table   (code_table),
     .out_coef_id (code_coef_id),
@@ -243,7 +253,6 @@ module iqc_lane #(
   logic                 wr_valid;
   iqc_pkg::fifo_entry_t wr_entry;
   logic                 wr_full;
-  logic                 wr_restart;
 
   iqc_pack u_pack (
     .clk            (clk_smp),
@@ -255,6 +264,7 @@ module iqc_lane #(
     .in_field       (code_field),
     .in_length      (code_length),
     .in_restart     (code_restart),
+    .in_abort       (code_abort),
     .in_step        (code_step),
     .in_table       (code_table),
     .in_coef_id     (code_coef_id),
@@ -267,7 +277,7 @@ module iqc_lane #(
     .wr_valid       (wr_valid),
     .wr_entry       (wr_entry),
     .wr_full        (wr_full),
-    .wr_restart     (wr_restart),
+    .wr_restarting  (restarting),
     .chunk_bad      (chunk_bad),
     .old_table_open (old_table_open),
     .smp_busy       (smp_busy)
@@ -287,7 +297,7 @@ module iqc_lane #(
     .wr_entry        (wr_entry),
     .wr_full         (wr_full),
     .wr_empty        (fifo_wr_empty),
-    .wr_restart      (wr_restart),
+    .wr_restarting   (restarting),
     .need_smp_clock  (fifo_need_smp_clock),
     .clk_core        (clk_core),
     .core_rst        (core_rst),

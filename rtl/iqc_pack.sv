@@ -10,6 +10,7 @@ module iqc_pack (
   input  logic [61:0] in_field,
   input  logic [5:0]  in_length,
   input  logic        in_restart,
+  input  logic        in_abort,          // the slot met a lane FIFO restart upstream
   input  logic [3:0]  in_step,
   input  logic        in_table,
   input  logic [2:0]  in_coef_id,
@@ -25,7 +26,7 @@ module iqc_pack (
   output logic        wr_valid,
   output iqc_pkg::fifo_entry_t wr_entry,
   input  logic        wr_full,
-  input  logic        wr_restart,
+  input  logic        wr_restarting,
 
   output logic        chunk_bad,
   output logic        old_table_open,
@@ -40,7 +41,7 @@ module iqc_pack (
     logic        open;
     logic        close_next;
     logic        bad;
-    logic        first;        // first chunk after a restart: 32 samples, urgent
+    logic        first;        // 32 samples, urgent; while closed, the next chunk is one
     logic        table_sel;
     logic [4:0]  index;        // words written
     logic [5:0]  fill;         // bits held in partial
@@ -59,13 +60,13 @@ module iqc_pack (
   logic [61:0] field1;
   logic [5:0]  length1;
   logic        restart1;
+  logic        abort1;
   logic [3:0]  step1;
   logic        table1;
   logic [2:0]  coef_id1;
   chunk_t      cur;
   logic [1:0]  seq1;
   logic        axc_valid;    // 12 to 15 only after power-up, and read as zero
-  logic [11:0] restart_bad;
   logic [11:0] lost_bad;
 
   assign axc_valid = in_axc < 4'd12;
@@ -74,9 +75,11 @@ module iqc_pack (
     if (rst) begin
       sample1 <= 1'b0;
       close1 <= 1'b0;
+      abort1 <= 1'b0;
     end else begin
       sample1 <= in_sample;
       close1 <= in_close;
+      abort1 <= in_abort | wr_restarting;
     end
   end
 
@@ -91,11 +94,16 @@ module iqc_pack (
     table1 <= in_table;
     coef_id1 <= in_coef_id;
     cur <= axc_valid ? chunk[in_axc] : '0;
-    cur.bad <= axc_valid & (chunk[in_axc].bad | restart_bad[in_axc] | lost_bad[in_axc]);
+    cur.bad <= axc_valid & (chunk[in_axc].bad | lost_bad[in_axc]);
     seq1 <= axc_valid ? seq[in_axc] : 2'd0;
   end
 
   // STAGE 1: MERGE
+  // A slot that met a FIFO restart anywhere from the predictor on is dropped. It writes no
+  // entry and opens no chunk, but it still counts its sample number and keeps a pending
+  // first chunk for the AxC.
+  logic         live;
+  logic         keep;
   logic         start;
   logic         first_now;
   logic [15:0]  number_base;
@@ -114,8 +122,9 @@ module iqc_pack (
   iqc_pkg::fifo_entry_t entry;
   logic         entry_valid;
 
-  assign start = sample1 & ~cur.open;
-  assign first_now = start ? restart1 : cur.first;
+  assign live = ~(abort1 | wr_restarting);
+  assign start = sample1 & live & ~cur.open;
+  assign first_now = cur.open ? cur.first : (cur.first | restart1);
   assign number_base = restart1 ? 16'd0 : cur.number;
   assign total = 7'(cur.fill) + 7'(length1);
   assign overflow = total[6];
@@ -125,10 +134,11 @@ module iqc_pack (
   assign samples_after = cur.samples + 8'd1;
   assign limit_before = first_now ? 8'd31 : (cfg_rate_b ? 8'd95 : 8'd191);
 
-  assign last = sample1 & cur.open & cur.close_next;
-  assign slot_close = close1 & cur.open;
+  assign last = sample1 & live & cur.open & cur.close_next;
+  assign slot_close = close1 & live & cur.open;
   assign closing = last | slot_close;
-  assign close_next_new = sample1 & ~last & ((used > 12'(CLOSE_USED)) | (samples_after == limit_before));
+  assign keep = live & ~closing;
+  assign close_next_new = sample1 & live & ~last & ((used > 12'(CLOSE_USED)) | (samples_after == limit_before));
   assign write_state = sample1 | slot_close;
 
   always_comb begin
@@ -155,18 +165,18 @@ module iqc_pack (
     end
   end
 
-  assign entry_valid = slot_close | (sample1 & (last | overflow));
+  assign entry_valid = slot_close | (sample1 & live & (last | overflow));
 
   // STATE WRITE
   // Flags and counts are reset and cleared at a close. The partial word is not, because the
-  // merge masks it by the fill count.
+  // merge masks it by the fill count. Every cycle of a FIFO restart aborts each open chunk, and
+  // the first flag stays, so an aborted first chunk is followed by another.
   logic        lost;
 
-  assign lost = wr_valid & wr_full;
+  assign lost = wr_valid & wr_full & ~wr_restarting;
 
   always_comb begin
     for (int a = 0; a < 12; a++) begin
-      restart_bad[a] = wr_restart & chunk[a].open & ~(write_state & closing & axc1 == 4'(a));
       lost_bad[a] = lost & ~wr_entry.close & wr_entry.axc == 4'(a);
     end
   end
@@ -177,19 +187,28 @@ module iqc_pack (
         chunk[a].open <= 1'b0;
         chunk[a].close_next <= 1'b0;
         chunk[a].bad <= 1'b0;
+        chunk[a].first <= 1'b0;
         chunk[a].index <= 5'd0;
         chunk[a].fill <= 6'd0;
         chunk[a].samples <= 8'd0;
       end else begin
         if (write_state && axc1 == 4'(a)) begin
-          chunk[a].open <= ~closing;
+          chunk[a].open <= keep;
           chunk[a].close_next <= close_next_new;
-          chunk[a].bad <= ~closing & cur.bad;
-          chunk[a].index <= closing ? 5'd0 : cur.index + 5'(overflow);
-          chunk[a].fill <= closing ? 6'd0 : (overflow ? 6'(total - 7'd64) : total[5:0]);
-          chunk[a].samples <= closing ? 8'd0 : samples_after;
+          chunk[a].bad <= keep & cur.bad;
+          chunk[a].first <= ~closing & first_now;
+          chunk[a].index <= keep ? cur.index + 5'(overflow) : 5'd0;
+          chunk[a].fill <= keep ? (overflow ? 6'(total - 7'd64) : total[5:0]) : 6'd0;
+          chunk[a].samples <= keep ? samples_after : 8'd0;
         end
-        if (lost_bad[a] || restart_bad[a]) begin
+        if (wr_restarting) begin
+          chunk[a].open <= 1'b0;
+          chunk[a].close_next <= 1'b0;
+          chunk[a].bad <= 1'b0;
+          chunk[a].index <= 5'd0;
+          chunk[a].fill <= 6'd0;
+          chunk[a].samples <= 8'd0;
+        end else if (lost_bad[a]) begin
           chunk[a].bad <= 1'b1;
         end
       end
@@ -199,7 +218,6 @@ module iqc_pack (
   always_ff @(posedge clk) begin
     for (int a = 0; a < 12; a++) begin
       if (write_state && axc1 == 4'(a)) begin
-        chunk[a].first <= first_now;
         chunk[a].table_sel <= start ? table1 : cur.table_sel;
         chunk[a].partial <= overflow ? merged[63:1] : merged[127:65];
         chunk[a].number <= sample1 ? number_base + 16'd1 : cur.number;
@@ -207,10 +225,13 @@ module iqc_pack (
     end
   end
 
+  // An aborted chunk takes its sequence number with it.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 12; a++) begin
       if (seq_rst) begin
         seq[a] <= 2'd0;
+      end else if (wr_restarting && chunk[a].open) begin
+        seq[a] <= seq[a] + 2'd1;
       end else if (write_state && closing && axc1 == 4'(a)) begin
         seq[a] <= seq1 + 2'd1;
       end

@@ -11,6 +11,7 @@ module iqc_pred #(
   input  logic [15:0]            in_i,
   input  logic [15:0]            in_q,
   input  logic                   in_restart,
+  input  logic                   restarting,    // lane FIFO write side restarting
 
   input  logic [11:0][3:0]       cfg_step,
   input  logic [11:0][2:0][15:0] cfg_coef,
@@ -26,6 +27,7 @@ module iqc_pred #(
   output logic [15:0]            out_qi,
   output logic [15:0]            out_qq,
   output logic                   out_restart,
+  output logic                   out_abort,     // the slot met a lane FIFO restart
   output logic [3:0]             out_step,
   output logic                   out_table,
   output logic [2:0]             out_coef_id,
@@ -66,6 +68,7 @@ module iqc_pred #(
   // PIPELINE REGISTERS
   logic [7:1]         sample;                 // slot kind per stage
   logic [7:1]         close;
+  logic [7:1]         abort;
   tag_t               tag1, tag2, tag3, tag4, tag5, tag6;
   logic [3:0]         axc7;
   logic               first7;
@@ -190,9 +193,11 @@ module iqc_pred #(
     if (rst) begin
       sample <= '0;
       close <= '0;
+      abort <= '0;
     end else begin
       sample <= {sample[6:1], in_sample};
       close <= {close[6:1], in_close};
+      abort <= {abort[6:1], 1'b0} | {7{restarting}};
     end
   end
 
@@ -212,13 +217,15 @@ module iqc_pred #(
 
   // A chunk's last sample or a close slot marks the AxC fresh, so the next read sees zeros.
   // The packer's end notice for sample n lands before sample n+1 reaches this stage.
+  // A FIFO restart marks every AxC fresh, and so does a slot that met it on its way here,
+  // because the packer drops that slot and aborts the AxC's chunk.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 12; a++) begin
-      if (rst) begin
+      if (rst || restarting) begin
         fresh[a] <= 1'b1;
         end_pending[a] <= 1'b0;
       end else if ((sample[7] | close[7]) && axc7 == 4'(a)) begin
-        fresh[a] <= close[7] | end_pending[a];
+        fresh[a] <= close[7] | end_pending[a] | abort[7];
         end_pending[a] <= 1'b0;
       end else begin
         if (in_sample && in_axc == 4'(a)) begin
@@ -276,6 +283,7 @@ module iqc_pred #(
   assign out_qi = q6_i;
   assign out_qq = q6_q;
   assign out_restart = tag6.restart;
+  assign out_abort = abort[6];
   assign out_step = tag6.step;
   assign out_table = tag6.table_sel;
   assign out_coef_id = tag6.coef_id;
