@@ -546,7 +546,11 @@ Lane registers
 Step, coefficient set and table take effect at the AxC's next chunk. An
 ``ENABLE`` bit that rises starts the AxC afresh: its sample number is 0
 and its first chunk holds 32 samples. An ``ENABLE`` bit that falls closes
-the AxC's open chunk.
+the AxC's open chunk. Every accepted ``ENABLE`` write acts in the order
+written, also in consecutive ring cycles. Writes to one ``STEP[a]`` or
+``COEF_HI[a]`` that follow each other within 4 ring cycles, or during a
+switch or a reload, can act as one, and a chunk then never starts with the
+earlier value.
 
 Top registers
 ~~~~~~~~~~~~~

@@ -410,6 +410,25 @@ acknowledge returns through a synchronizer to the ring side. A write that
 lands while the sample side is in reset is kept on the ring side and reaches
 the sample side with the reload after the reset.
 
+The toggle flips only while the sample side is known to be awake. Once the
+last flip has been acknowledged the ring side lets it sleep, and the next
+write first wakes it through a handshake of its own, which takes 3 or 4 ring
+cycles. Writes that land before the next flip (during the wake handshake, a
+switch or a reload) reach the sample side together in one copy:
+
+- Of several writes to one ``STEP[a]``, ``COEF_HI[a]`` or ``TABLE[e]`` only
+  the last one counts. A chunk that starts between two such writes can thus
+  take the later value. None of these values acts by itself, so nothing else
+  is lost.
+- ``CTRL`` and ``COMMIT`` cannot merge, because a second change is refused
+  until the first has reached the sample side.
+- For ``ENABLE`` the ring side also marks every AxC whose bit fell and rose,
+  or rose and fell, since the last flip. At the copy the sample side takes
+  the middle value of each marked bit for one cycle and the last value in the
+  next. Every fall then closes the AxC's open chunk and every rise restarts
+  the AxC, in the order written. Three or more changes of one bit act as the
+  last two.
+
 Disable and rate switch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -845,6 +864,26 @@ are in Interface, Configuration ring.
 write. The top's MAC addresses and ``PCID_BASE`` reach the framer as held data
 within 8 ring cycles, and the counters reach the ring side as copies at most
 8 ring cycles old.
+
+The counters cross by a request and acknowledge loop, the same in the top and
+in each lane. In the lane it runs as follows.
+
+1. The ring side flips ``count_request``.
+2. The sample side sees the flip through a two-flop synchronizer. At its next
+   edge it takes ``DROP_INPUT`` and ``CHUNK_BAD`` into the snapshot
+   (``drop_hold``, ``bad_hold``) and flips ``count_ack``.
+3. The ring side sees ``count_ack`` through a two-flop synchronizer. At the
+   next ring edge it copies the snapshot into ``drop_copy`` and ``bad_copy``,
+   which the ring reads, and flips the request again.
+
+A loop takes 3 or 4 ring cycles while the sample clock runs. The snapshot has
+then stood still for at least two ring cycles when it is copied, so a pause of
+the sample clock, as when the mux moves in a switch or in a sample reset,
+delays the copy but cannot tear it. The sample gate stays open until a
+snapshot has taken the last count. The loop runs through a ring reset or a
+sample reset alone, and a snapshot taken in a sample reset reads 0. The
+request is cleared only while both resets are asserted, which gives the loop
+its start value.
 
 Resets
 ------

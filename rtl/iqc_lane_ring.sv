@@ -72,6 +72,9 @@ module iqc_lane_ring (
   iqc_pkg::code_entry_t [1:0][ENTRIES-1:0] code_table;
   logic                                    table_cur;
   logic                                    table_busy;
+  logic [AXCS-1:0]                         enable_fell;
+  logic [AXCS-1:0]                         enable_rose;
+  logic [AXCS-1:0]                         enable_twice;    // fell and rose before the last send
   logic [15:0]                             drop_copy;
   logic [15:0]                             bad_copy;
 
@@ -84,6 +87,8 @@ module iqc_lane_ring (
   logic        update_toggle;
   logic        clear_flag;
   logic        count_request;
+  logic        count_ack_seen;
+  logic        count_copy;
   logic        send;
   logic        awake_ok;
   logic        want;
@@ -99,6 +104,7 @@ module iqc_lane_ring (
   logic        toggle_seen;
   logic        toggle_last;
   logic        copy;
+  logic [11:0] enable_again;
   logic        stop_seen;
   logic [2:0]  stop_history;
   logic        drained;
@@ -107,7 +113,7 @@ module iqc_lane_ring (
   logic [1:0]  table_age;
   logic        released;
   logic        request_seen;
-  logic        request_last;
+  logic        count_ack;
   logic        snapshot;
   logic        counts_pending;
   logic [15:0] drop_count;
@@ -129,6 +135,9 @@ module iqc_lane_ring (
   logic        is_coef_low;
   logic        is_coef_high;
   logic        is_table;
+  logic        enable_write;
+  logic [11:0] enable_falls;
+  logic [11:0] enable_rises;
   logic        switch_busy;
   logic [31:0] read_data;
 
@@ -146,6 +155,9 @@ module iqc_lane_ring (
                    (((ring_in.addr == ADDRESS_CTRL) && switch_busy) ||
                     (((ring_in.addr == ADDRESS_COMMIT) || is_table) && table_busy));
   assign accept_write = act && ring_in.write && !refused;
+  assign enable_write = accept_write && (ring_in.addr == ADDRESS_ENABLE);
+  assign enable_falls = enable_write ? (enable & ~ring_in.data[AXCS-1:0]) : '0;
+  assign enable_rises = enable_write ? (~enable & ring_in.data[AXCS-1:0]) : '0;
   assign config_write = accept_write &&
                         ((ring_in.addr == ADDRESS_ENABLE) || (ring_in.addr == ADDRESS_COMMIT) ||
                          is_step || is_coef_high || is_table);
@@ -345,21 +357,45 @@ module iqc_lane_ring (
     end
   end
 
+  // ENABLE EVENTS
+  // Writes between two sends reach the sample side in one copy. An AxC whose
+  // bit fell and rose, or rose and fell, in that time is marked, and the
+  // sample side holds the middle value for one cycle, so that the close and
+  // the restart still happen in order.
+  always_ff @(posedge clk_ring) begin
+    if (ring_rst) begin
+      enable_fell  <= '0;
+      enable_rose  <= '0;
+      enable_twice <= '0;
+    end else if (send) begin
+      enable_fell  <= '0;
+      enable_rose  <= '0;
+      enable_twice <= (enable_fell | enable_falls) & (enable_rose | enable_rises);
+    end else begin
+      enable_fell  <= enable_fell | enable_falls;
+      enable_rose  <= enable_rose | enable_rises;
+    end
+  end
+
   assign need_smp_clock = wake || awake_seen || dirty || stop_request || counts_pending;
 
   // COUNTER COPIES
-  // The sample side answers every flip of the request within one ring cycle.
-  // Copies are skipped while the mux moves, because the answer can be late.
+  // The ring side copies the snapshot only once the acknowledge that came
+  // with it has passed its synchronizer, and asks for the next one at the same
+  // edge, so a pause of the sample clock only delays the copy. The request is
+  // cleared only in a ring and sample reset together, which starts the loop.
+  assign count_copy = (count_ack_seen == count_request);
+
   always_ff @(posedge clk_ring) begin
-    if (ring_rst) begin
+    if (ring_rst && smp_reset_seen) begin
       count_request <= 1'b0;
     end else begin
-      count_request <= !count_request;
+      count_request <= !count_ack_seen;
     end
   end
 
   always_ff @(posedge clk_ring) begin
-    if (sequence_state != SEQ_MUX) begin
+    if (count_copy) begin
       drop_copy <= drop_hold;
       bad_copy  <= bad_hold;
     end
@@ -392,6 +428,13 @@ module iqc_lane_ring (
     .rst (1'b0),
     .d   (ack),
     .q   (ack_seen)
+  );
+
+  iqc_sync u_count_ack_sync (
+    .clk (clk_ring),
+    .rst (1'b0),
+    .d   (count_ack),
+    .q   (count_ack_seen)
   );
 
   iqc_sync u_released_sync (
@@ -454,14 +497,19 @@ module iqc_lane_ring (
       smp_clear  <= 1'b0;
       cfg_enable <= '0;
       cfg_rate_b <= 1'b0;
+      enable_again <= '0;
     end else begin
       loaded    <= loaded || copy;
       smp_stop  <= stop_seen || !(loaded || copy);
       smp_clear <= copy && clear_flag;
       if (copy) begin
-        ack        <= toggle_seen;
-        cfg_enable <= enable;
-        cfg_rate_b <= clk_sel_b;
+        ack          <= toggle_seen;
+        cfg_enable   <= enable ^ enable_twice;
+        cfg_rate_b   <= clk_sel_b;
+        enable_again <= enable_twice;
+      end else begin
+        cfg_enable   <= cfg_enable ^ enable_again;
+        enable_again <= '0;
       end
     end
   end
@@ -500,12 +548,13 @@ module iqc_lane_ring (
   // SAMPLE SIDE COUNTERS
   assign drop_next = smp_rst ? '0 : drop_count + 16'(drop_input);
   assign bad_next = smp_rst ? '0 : bad_count + 16'(chunk_bad);
-  assign snapshot = request_seen != request_last;
+  assign snapshot = request_seen != count_ack;
 
+  // The acknowledge flips at the same edge as the snapshot is taken.
   always_ff @(posedge clk_smp) begin
-    drop_count   <= drop_next;
-    bad_count    <= bad_next;
-    request_last <= request_seen;
+    drop_count <= drop_next;
+    bad_count  <= bad_next;
+    count_ack  <= request_seen;
     if (snapshot) begin
       drop_hold <= drop_next;
       bad_hold  <= bad_next;

@@ -115,18 +115,18 @@ reason = "the synchronized sample reset, which the ring side takes through a syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.rd_gray", "u_fifo.rd_state[0]", "u_fifo.wr_gray", "u_fifo.wr_state", "u_ring.ack", "u_ring.count_request", "u_ring.drained", "u_ring.loaded", "u_ring.released", "u_ring.stop_request", "u_ring.u_wake_sync.stage[1]", "u_ring.update_toggle", "u_ring.wake"]
-reason = "Gray pointers, restart states, toggles, requests and status flags, each bit into a two-flop synchronizer"
+from = ["u_fifo.rd_gray", "u_fifo.rd_state[0]", "u_fifo.wr_gray", "u_fifo.wr_state", "u_ring.ack", "u_ring.count_ack", "u_ring.count_request", "u_ring.drained", "u_ring.loaded", "u_ring.released", "u_ring.stop_request", "u_ring.u_wake_sync.stage[1]", "u_ring.update_toggle", "u_ring.wake"]
+reason = "Gray pointers, restart states, toggles, requests, acknowledges and status flags, each bit into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.clear_flag", "u_ring.table_cur", "u_ring.code_table", "u_ring.step", "u_ring.clk_sel_b", "u_ring.enable", "u_ring.coef_id", "u_ring.coef_set"]
+from = ["u_ring.clear_flag", "u_ring.table_cur", "u_ring.code_table", "u_ring.step", "u_ring.clk_sel_b", "u_ring.enable", "u_ring.enable_twice", "u_ring.coef_id", "u_ring.coef_set"]
 reason = "configuration held on the ring side and copied on the sample clock only after the synchronized update toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.drop_hold", "u_ring.bad_hold"]
-reason = "counter snapshots held on the sample side and copied on the ring clock after the synchronized acknowledge"
+reason = "counter snapshots taken on the sample clock at the edge where count_ack flips, and copied on the ring clock only while the synchronized count_ack matches count_request, which flips at that copy to ask for the next snapshot"
 
 [[crossing]]
 scheme = "qualified"
