@@ -283,12 +283,26 @@ MAC interface
 
 ``eth_*`` is a 256-bit AXI4-Stream master on ``clk_eth``. The MAC is across
 the die, and any pipeline on that path belongs to the chip. Each message is
-9 beats, and ``eth_tvalid`` stays high from its first beat to its last. The
-MAC must take messages at 100GbE line rate on average. The block's queue
-holds 14 messages. A MAC that holds ``eth_tready`` low for longer backs the
-chunks up into the block's buffers, and chunks are then dropped and counted
-in ``DROP_NOBUF``. The block's traffic fits the line only while the coded
-stream averages at most 21.3 bits per sample in mode A and 28.4 in mode B.
+9 beats, and ``eth_tvalid`` stays high from its first beat to its last.
+With the MAC stalled, up to 15 messages are framed and not yet taken: 14 in
+the queue and one whose last beat waits in the output registers.
+
+The block's traffic fits the line only while the coded stream averages at
+most 21.3 bits per sample in mode A and 28.4 in mode B. At these rates the
+per-AxC limit (specification, Framer order and the per-AxC limit) needs the
+MAC to take 32 messages in every 783 ns in mode A and 48 in every 1,175 ns
+in mode B, one per 24.48 ns of line time. With ``eth_tready`` high it takes
+them in 737 ns or 1,106 ns (23.04 ns a message), so within each such window
+``eth_tready`` may be low for at most 46 ns (18 ``clk_eth`` cycles) in mode
+A and 69 ns (27 cycles) in mode B, in one stall or spread out. After a
+stall of that length the MAC must take every beat for the rest of the
+window. This is no
+more than the idle time that line rate itself leaves (1.44 ns a message),
+so the MAC must keep line rate over every window, not only on average.
+Below the envelope the allowance grows to T - 737 ns (A) or T - 1,106 ns
+(B), where T is the chunk fill time of the fastest AxC. A MAC that stalls
+longer backs the chunks up into the half-buffers, and chunks are then
+dropped and counted in ``DROP_NOBUF``.
 
 Configuration ring
 ------------------

@@ -275,7 +275,8 @@ Code tables
 -----------
 
 There are two tables of 17 entries, one for each category. An entry holds
-a code length of 1 to 15 and the code, right-aligned. One table is
+a code length of 1 to 15 and the code, right-aligned. Code bits above the
+length are not sent, and ``TABLE[e]`` reads back as written. One table is
 current and the other is the staging table, which ``TABLE[e]`` reads and
 writes. A write to ``COMMIT`` makes the staging table current. Chunks that
 are open at the commit keep their table to their close. Until they have
@@ -346,6 +347,11 @@ A chunk also closes without a sample when its AxC is disabled, when the
 lane switches rate, and when the sample side stops for a reload. Its
 chunk sequence ``fifo_seq`` counts the AxC's chunks modulo 4.
 
+A chunk closes only in these ways. The open chunk of an enabled AxC whose
+samples stop therefore stays open until they resume or the AxC is
+disabled (or the lane switches or reloads), and if it was begun before a
+commit, ``TABLE_BUSY`` stays set as long.
+
 The closing entry carries the number of samples, step, table, coefficient
 set index and first sample number. ``fifo_urgent`` is set on a chunk that
 a disable or switch closed, and on the first chunk after an enable, a
@@ -392,14 +398,20 @@ once every word queued up to its closing entry has been written.
 Framer order
 ~~~~~~~~~~~~
 
-The framer takes ready chunks one at a time. Urgent chunks go first. Among
-the rest it takes the chunk whose AxC's open half-buffer holds the most
-words, an AxC without an open chunk counting as zero. Ties go to the
-lowest 12 x L + a. The framer starts a message only while the egress
-queue holds fewer than 14 messages (it counts whole messages, not rows), so
-it waits for room, and the chunk's half-buffer is freed when its last row
-has been read. A message starts at least 20 ``clk_core`` cycles after the
-one before it.
+The framer takes ready chunks one at a time, urgent chunks first. Among
+the urgent chunks, and among the rest, it takes the chunk whose AxC's open
+half-buffer holds the most words, an AxC without an open chunk, or whose
+open chunk is being dropped for want of a half-buffer, counting as zero.
+Ties go to the lowest 12 x L + a. An AxC's chunks are framed in the
+order in which they closed, and an AxC counts as urgent while either of
+its ready chunks is.
+
+The framer starts a message only while the egress queue holds fewer than
+14 messages (it counts whole messages, not rows), so it waits for room,
+and the chunk's half-buffer is freed when its last row has been read. With
+the MAC stalled, up to 15 messages are framed and not yet taken: 14 in the
+queue and one whose last beat waits in the output registers. A message
+starts at least 20 ``clk_core`` cycles after the one before it.
 
 Message
 -------
@@ -471,8 +483,10 @@ every word on one cycle later with hop decremented modulo 8.
 
 A node that acts on a read returns the register's value in ``data`` with
 done set. A write stores ``data`` and returns with done set. A refused
-write returns with done clear and changes nothing. Reserved addresses read
-0 and ignore writes, with done set. A word that finds the node's ring side
+write returns with done clear and changes nothing. Bits outside the listed
+fields are ignored on write and read 0. A write to a read-only register
+changes nothing and returns with done set. Reserved addresses read 0 and
+ignore writes, with done set. A word that finds the node's ring side
 in reset is lost, and ``ring_out_valid`` stays low during a ring reset.
 
 Lane registers
@@ -508,7 +522,9 @@ Lane registers
      - R
      -
      - [0] ``TABLE_CURRENT``, [1] ``TABLE_BUSY``, [2] ``SWITCH_BUSY``,
-       [3] ``RATE_B_RUNNING``
+       [3] ``RATE_B_RUNNING``. A ring reset clears ``TABLE_CURRENT`` and
+       sets ``TABLE_BUSY`` and ``SWITCH_BUSY``. ``RATE_B_RUNNING`` shows
+       the rate that the sample side runs at.
    * - 0x04
      - ``DROP_INPUT``
      - R
@@ -543,10 +559,22 @@ Lane registers
      - staging table entry e (0 to 16): [14:0] code, [19:16] length.
        Refused while ``TABLE_BUSY``.
 
-Step, coefficient set and table take effect at the AxC's next chunk. An
+Step, coefficient set and table take effect at the AxC's next chunk. A
+write reaches the sample side within 7 ``clk_ring`` cycles after its word
+returns, or, while ``SWITCH_BUSY`` is set, with the reload that ends the
+switch or reset sequence. A chunk that starts later takes it. An
 ``ENABLE`` bit that rises starts the AxC afresh: its sample number is 0
 and its first chunk holds 32 samples. An ``ENABLE`` bit that falls closes
 the AxC's open chunk.
+
+After a ring reset, and so at power-up, ``TABLE`` and ``COMMIT`` writes
+are refused until ``TABLE_BUSY`` clears, and ``CTRL`` writes until
+``SWITCH_BUSY`` clears. ``TABLE_BUSY`` clears once no chunk on the
+sample side uses table 1, but never for the first word that the lane acts
+on after the reset. Where the sample side used table 1 before the reset,
+this waits until it has taken the reset configuration and every chunk
+begun with table 1 has closed. ``SWITCH_BUSY`` clears after that reload
+(specification, Each reset alone).
 
 Top registers
 ~~~~~~~~~~~~~

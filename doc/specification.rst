@@ -213,8 +213,9 @@ the sample input registers beside it through two buffers, each at the centre
 of its half of the loads. The top's
 sample registers then take the clock about 180 ps before the lane's
 registers, which sit behind the lane's own tree. They only launch into the
-lane, over a short path, so the lane captures later and hold gains what
-setup loses. Skew is at most 80 ps per domain within a
+lane, over a short path, so the early launch gives setup what it takes from
+hold, and hold repair at the top covers these paths. Skew is at most 80 ps
+per domain within a
 level and 100 ps for ``clk_core`` across levels, measured on the flat
 design. The clock units' own flops cannot be delayed, because they must
 change the select inside a low phase, and they stay on their gates' clock
@@ -292,8 +293,9 @@ Lane
      - per-AxC partial word, chunk word and sample counts, 128-bit funnel
        shift, close decisions
    * - ``iqc_fifo``
-     - two-clock FIFO to the top, 8 entries of two words, Gray pointers, read
-       side on ``clk_core``
+     - two-clock FIFO to the top, 8 entries of two words, plus the one shown
+       at its outputs (a full FIFO gives up 9 entries back to back), Gray
+       pointers, read side on ``clk_core``
    * - ``iqc_lane_ring``
      - the lane's ring node and registers, the crossing of configuration to
        ``clk_smp``, the disable and switch sequences
@@ -437,9 +439,9 @@ Writes to other registers are accepted and reach the sample side with the
 reload.
 
 The rate-switch requirement is 2 us from the ring write of ``CTRL.RATE_B`` to
-the first message of each enabled AxC of that lane at ``eth_tdata``. The
-other lanes run clean throughout, and no mux output phase is shorter than the
-faster source's. We budget it as follows.
+the first beat of the first message of each enabled AxC of that lane at
+``eth_tdata``. The other lanes run clean throughout, and no mux output phase
+is shorter than the faster source's. We budget it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +473,16 @@ The framer and queue estimate is the worst case of one switched lane at B. A
 full egress queue holds 14 messages, which leave in 14 x 24.48 ns = 343 ns at
 line rate. The lane's 12 urgent first chunks follow at 24.48 ns each, 294 ns,
 so the last AxC's message leaves 0.64 us after its chunk closes. This is
-40 ns over its share, and the total still leaves 0.64 us of margin. When all
-four lanes switch at once, 48 urgent chunks share the egress, and the last
-first message can take about 2.3 us. The 2 us holds for one lane switched
-while the others run.
+40 ns over its share, and the total still leaves 0.64 us of margin. When
+several lanes switch at once, their urgent chunks share the egress. A
+switched AxC's first chunk can then be dropped for want of a half-buffer
+(counted in ``DROP_NOBUF``), because both its half-buffers still hold chunks
+from before the switch that wait among the other lanes' urgent chunks. Its
+first message then comes from a later chunk, which is not urgent and closes
+up to 1.5625 us after the first. With all four lanes switched and no first
+chunk dropped, 48 urgent first chunks share the egress, and the last first
+message can take about 2.3 us. The 2 us holds for one lane switched while
+the others run.
 
 Drops and counters
 ~~~~~~~~~~~~~~~~~~
@@ -523,7 +531,13 @@ side reads a copy that is at most 8 ring cycles old, so a ring reset alone
 clears no counter. A lane whose sample gate is closed (every AxC disabled and
 drained) does not see its sample port at all, and its samples are not
 counted. Samples offered while the sample side is in reset are not counted
-either.
+either, except that the one offered in the lane cycle before ``rst_smp_n``
+rises may or may not be, because the strip register has no reset and the
+lane's synchronizer releases two or three edges after the port. Every
+sample from the first lane cycle after the release is refused and counted
+until the reload is done. A lane at rate B samples its port on ``clk_sa`` from the
+reset to the reload's switch, so ``DROP_INPUT`` counts the samples seen on
+that clock, not those offered.
 
 ``MSG_COUNT`` (32 bits) and ``DROP_QUEUE`` (16 bits) count on the core clock
 and are cleared only by ``rst_core_n``. An Ethernet reset or a ring reset
@@ -534,8 +548,9 @@ last of a message's 9 rows to the egress queue, whether or not the queue
 keeps it. Only a message that the framer abandons, because a queue restart
 ends while it is writing, is not counted. A message is thus counted when it
 enters the queue, not when it leaves at ``eth_*``. With no Ethernet reset
-since the core reset, ``MSG_COUNT`` equals the messages sent once the queue
-has drained.
+since the core reset, ``MSG_COUNT`` equals, once the queue has drained, the
+messages sent after those that left from before the core reset (Each reset
+alone).
 
 ``DROP_QUEUE`` is the sum of the framer's count and the queue write side's
 count. It counts:
@@ -886,9 +901,13 @@ AxC's next chunk from a cleared history with the next sequence number. At
 half-buffer and counts it in ``DROP_BAD[L]``.
 
 The egress queue restarts only at a message boundary, so no frame starts with
-payload. A read side that is sending a message when the write side is reset
-finishes that message first, because all of it is in the queue. The write
-side drops the message that the framer is writing. Messages discarded by a
+payload. The read side sees a reset of the write side through a
+synchronizer, a few ``clk_eth`` cycles late, and finishes every message
+that it has begun by then, because all of it is in the queue. After a core
+reset the message at ``eth_*`` and the next one can therefore both leave.
+The next one may have begun already, for example when the MAC stalls on a
+last beat as the reset comes, or it may begin within those few cycles. The
+write side drops the message that the framer is writing. Messages discarded by a
 restart are counted in ``DROP_QUEUE`` only where an Ethernet reset began it,
 because a core reset clears the counter. An Ethernet reset drops an
 acknowledge that is under way and raises a new request, whose own handshake
@@ -906,8 +925,7 @@ Each reset alone
      - what follows
    * - ``rst_smp_n``
      - every lane's sample side (input unit, loop, coder, packer, FIFO write
-       side, sample copies of the configuration), the top's west-strip input
-       registers
+       side, sample copies of the configuration)
      - The FIFOs restart with their read sides and the top drops each lane's
        open chunks. The lane's ring side clears ``clk_sel_b`` and the update
        toggle through its own synchronizer of ``rst_smp_n``, so the mux moves
@@ -921,8 +939,11 @@ Each reset alone
        counts, framer, drop counters, ``MSG_COUNT``, queue write side) and
        every lane FIFO read side
      - Each lane FIFO restarts and each lane aborts its open chunks. The egress
-       queue restarts after the message being sent. The sample sides keep
-       running and keep their configuration. SEQ_ID counts restart at 0.
+       queue restarts once the read side has finished the messages that it
+       began before it saw the reset: the message at ``eth_*`` and at most
+       the next one. These carry their old SEQ_ID and are not in the new
+       ``MSG_COUNT``. The sample sides keep running and keep their
+       configuration. SEQ_ID counts restart at 0.
    * - ``rst_eth_n``
      - the queue read side and the AXI4-Stream master
      - ``eth_tvalid`` is low during the reset, even inside a message, so the
@@ -959,7 +980,9 @@ The first access after a reset ends is handled normally, except on the ring.
 A domain leaves reset when its synchronizer releases, two or three of its
 clock edges after the port rises. A ring word that reaches a node before
 then is lost, as in reset, and returns no answer; from the fourth
-``clk_ring`` edge on every word is acted on. A sample in the first lane
+``clk_ring`` edge on every word is acted on, but a lane refuses ``TABLE``,
+``COMMIT`` and ``CTRL`` writes while the ring reset's ``TABLE_BUSY`` and
+``SWITCH_BUSY`` last (Interface, Lane registers). A sample in the first lane
 cycle after ``rst_smp_n`` is refused and counted, because the reload is still
 pending. ``eth_tvalid`` rises only when a whole message is in the queue.
 
