@@ -40,8 +40,10 @@ set_max_delay 9000 -from [get_ports scan_in*]
 set_max_delay 9000 -to [get_ports scan_out*]
 
 # SAMPLE INTERFACE
-# The top's strip registers launch on the same gated clock, balanced to the
-# lane's own latency, so the budget counts from the lane's mean arrival.
+# The top's strip registers launch on the same gated clock, about 180 ps
+# ahead of the lane's registers. The budget counts from the lane's mean
+# arrival, so the real paths have that much more setup margin and that much
+# less hold margin than these delays show. Their hold is closed at the top.
 set smp_inputs [get_ports {smp_tdata* smp_tuser* smp_tvalid}]
 set smp_outside [at_mean_arrival clk_smp]
 set_input_delay {*}$smp_outside -max [expr {0.35 * $smp_period}] $smp_inputs
