@@ -508,6 +508,8 @@ module iqc_tb;
   bit          epoch_complete[LANES][AXCS][EPOCHS];
   longint      epoch_event[LANES][AXCS][EPOCHS];
   longint      epoch_message[LANES][AXCS][EPOCHS];
+  int          epoch_lead_first[LANES][AXCS][EPOCHS];    // first sample number and count of the first message
+  int          epoch_lead_samples[LANES][AXCS][EPOCHS];
 
   bit          rate_b[LANES];
   bit          send_on[LANES];
@@ -1049,6 +1051,8 @@ module iqc_tb;
     end
     if (epoch_message[lane][axc][epoch] == 0) begin
       epoch_message[lane][axc][epoch] = longint'(arrival * 1000.0);
+      epoch_lead_first[lane][axc][epoch] = first;
+      epoch_lead_samples[lane][axc][epoch] = samples;
     end
     if (start_ps > good_after[lane][axc]) begin
       good_after[lane][axc] = start_ps;
@@ -1619,6 +1623,71 @@ module iqc_tb;
     $display("FIGURE recovery_%s_ns %0.1f", kind, $realtime - since);
   endtask
 
+  // CHUNKS ABORTED BY A CORE RESET
+  // The lane FIFO restart aborts every chunk open during it, and the lane
+  // writes nothing more for such a chunk. After a core reset alone the top
+  // therefore drops nothing (DROP_BAD counts from 0 again), no chunk is
+  // counted as bad at the lane, each AxC's SEQ_IDs start at 0 with no gap,
+  // and the first sample sent a margin after the release arrives, because
+  // the AxC's next chunk starts with the first sample after the restart.
+  localparam longint ABORT_MARGIN_PS = 100_000;
+
+  task automatic read_chunk_bad(output int counts[LANES]);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, CHUNK_BAD, data);
+      counts[lane] = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic check_core_abort(input string kind, input logic [3:0] lanes, input int bad_before[LANES], input longint released_ps);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(0, DROP_BAD + 8'(lane), data);
+      if (data[15:0] !== 16'h0) begin
+        error($sformatf("%s reset: DROP_BAD of lane %0d %0d, chunks open at the FIFO restart reached the top", kind, lane, data[15:0]));
+      end
+      ring_read(lane + 1, CHUNK_BAD, data);
+      if (int'(data[15:0]) != bad_before[lane]) begin
+        error($sformatf("%s reset: CHUNK_BAD of lane %0d went from %0d to %0d", kind, lane, bad_before[lane], data[15:0]));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        int seen;
+        int lowest;
+        int k;
+        if (!lanes[lane] || !send_mask[lane][axc]) begin
+          continue;
+        end
+        seen = 0;
+        lowest = -1;
+        for (int s = 255; s >= 0; s--) begin
+          if (seq_seen[lane][axc][s]) begin
+            seen++;
+            lowest = s;
+          end
+        end
+        if (seen == 0) begin
+          error($sformatf("%s reset: lane %0d AxC %0d sent no message after it", kind, lane, axc));
+          continue;
+        end
+        if (lowest != 0 || seen != seq_max[lane][axc] + 1) begin
+          error($sformatf("%s reset: lane %0d AxC %0d SEQ_IDs %0d to %0d after it, %0d of them missing",
+                          kind, lane, axc, lowest, seq_max[lane][axc], seq_max[lane][axc] + 1 - seen));
+        end
+        k = log_count[lane][axc];
+        while (k > 0 && log_time[lane][axc][k - 1] >= released_ps + ABORT_MARGIN_PS) begin
+          k--;
+        end
+        if (k < log_count[lane][axc] && log_hits[lane][axc][k] == 0) begin
+          error($sformatf("%s reset: lane %0d AxC %0d sample sent %0d ns after the release never delivered",
+                          kind, lane, axc, (log_time[lane][axc][k] - released_ps) / 1000));
+        end
+      end
+    end
+  endtask
+
   // kinds: bit 0 core, 1 sample, 2 Ethernet, 3 ring
   task automatic pulse_reset(input string kind, input logic [3:0] kinds, input logic [3:0] lanes);
     realtime released;
@@ -1627,7 +1696,12 @@ module iqc_tb;
     int lane;
     int axc;
     int value;
+    int bad_before[LANES];
     logic [31:0] data;
+
+    if (kinds == 4'b0001) begin
+      read_chunk_bad(bad_before);
+    end
 
     // The reset starts in the high phase of clk_ring, so that it also ends
     // there and the write below meets the first ring edge after it.
@@ -1718,6 +1792,9 @@ module iqc_tb;
       end
     end
     wait_recovery(kind, lanes, released);
+    if (kinds == 4'b0001) begin
+      check_core_abort(kind, lanes, bad_before, longint'(released * 1000.0));
+    end
   endtask
 
   // A lane with every AxC disabled and drained has its sample gate closed,
@@ -2166,6 +2243,135 @@ module iqc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // ENABLE WRITES CLOSE TOGETHER
+  // ---------------------------------------------------------------------
+
+  // A read of a top register passes the lane's node without waking it, so it
+  // spaces two lane writes by one ring cycle.
+  function automatic void ring_spacer();
+    int tag;
+    tag = u_ring.post(0, 0, int'(MSG_COUNT), '0);
+    ring_expect[tag % TAGS] = 1;
+  endfunction
+
+  // The AxC stops sending before the fall, so its open chunk holds only
+  // samples sent before it. The fall must close that chunk, and the rise must
+  // start the AxC at sample number 0 with a 32-sample first chunk.
+  task automatic fall_rise(input int lane, input int axc, input int spacing, output int epoch);
+    logic [11:0] mask;
+    mask = enable_mirror[lane];
+    send_mask[lane][axc] = 0;
+    #(40);
+    void'(lane_write(lane, ENABLE, {20'h0, mask & ~(12'h1 << axc)}));
+    for (int i = 0; i < spacing; i++) begin
+      ring_spacer();
+    end
+    void'(lane_write(lane, ENABLE, {20'h0, mask}));
+    ring_sync();
+    #(150);
+    epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 0, 1, now_ps());
+    send_mask[lane][axc] = 1;
+    #(300);
+  endtask
+
+  // The AxC is disabled while its samples are offered. Between the rise and
+  // the fall the lane accepts at least one of them (one every 8.1 ns at rate
+  // A, against 10 ns between the writes), and the fall closes that chunk.
+  task automatic rise_fall(input int lane, input int axc, input int spacing, output int epoch);
+    logic [11:0] mask;
+    mask = enable_mirror[lane];
+    epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 48, 0, now_ps());
+    void'(lane_write(lane, ENABLE, {20'h0, mask | (12'h1 << axc)}));
+    for (int i = 0; i < spacing; i++) begin
+      ring_spacer();
+    end
+    void'(lane_write(lane, ENABLE, {20'h0, mask}));
+    ring_sync();
+    #(450);
+  endtask
+
+  task automatic run_enable_pairs();
+    int lanes[6] = '{0, 1, 2, 3, 0, 1};
+    int axcs[6] = '{2, 2, 9, 5, 6, 6};
+    int spacings[6] = '{0, 1, 2, 0, 0, 1};
+    int epochs[6];
+    int spacing;
+    longint write_ps;
+
+    if ($value$plusargs("pair_spacing=%d", spacing)) begin
+      spacings = '{spacing, spacing, spacing, spacing, spacing, spacing};
+    end
+    start_engine();
+    write_header(48'h0200_0000_5a5a, 48'h0200_0000_5b5b, 16'h0200);
+    switch_rate(2, 1, write_ps);
+    switch_rate(3, 1, write_ps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = rate_b[lane] ? 12'hfff : 12'h0ff;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 20, 1100 + 12 * lane + axc);
+      end
+      void'(lane_write(lane, ENABLE, {20'h0, lane < 2 ? 12'h0bf : 12'hfff}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (send_mask[lane][axc]) begin
+          new_epoch(lane, axc, 0, enable_mirror[lane][axc], now_ps());
+        end
+      end
+      send_on[lane] = 1;
+    end
+    #(600);
+
+    // WRITES 0 TO 2 RING CYCLES APART
+    // The ring is idle for 300 ns before each pair, so the lane's ring side
+    // has finished its last update when the first write arrives.
+    for (int i = 0; i < 6; i++) begin
+      #(300);
+      $display("enable pair %0d: lane %0d AxC %0d %s, %0d ring cycles between the writes", i, lanes[i], axcs[i],
+               i < 4 ? "fall then rise" : "rise then fall", spacings[i]);
+      if (i < 4) begin
+        fall_rise(lanes[i], axcs[i], spacings[i], epochs[i]);
+      end else begin
+        rise_fall(lanes[i], axcs[i], spacings[i], epochs[i]);
+      end
+    end
+
+    #(400);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    for (int i = 0; i < 6; i++) begin
+      int lane;
+      int axc;
+      lane = lanes[i];
+      axc = axcs[i];
+      if (epoch_message[lane][axc][epochs[i]] == 0) begin
+        error($sformatf("enable pair %0d: lane %0d AxC %0d sent no chunk after the rise", i, lane, axc));
+      end else if (epoch_lead_first[lane][axc][epochs[i]] != 0
+                   || (i < 4 && epoch_lead_samples[lane][axc][epochs[i]] != 32)
+                   || (i >= 4 && epoch_lead_samples[lane][axc][epochs[i]] >= 32)) begin
+        error($sformatf("enable pair %0d: lane %0d AxC %0d first chunk after the rise starts at sample %0d with %0d samples",
+                        i, lane, axc, epoch_lead_first[lane][axc][epochs[i]], epoch_lead_samples[lane][axc][epochs[i]]));
+      end
+    end
+    read_counters();
+    print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chunk_bad[lane] != 0 || drop_nobuf[lane] != 0 || drop_bad[lane] != 0) begin
+        error($sformatf("lane %0d dropped: CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
+                        lane, chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]));
+      end
+    end
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
   // OVERFLOW AND BACK-PRESSURE
   // ---------------------------------------------------------------------
 
@@ -2438,6 +2644,8 @@ module iqc_tb;
 
   task automatic run_same_signal();
     longint write_ps;
+    longint released_ps;
+    int bad_before[LANES];
     start_engine();
     write_header(48'h0200_0000_0e0e, 48'h0200_0000_0f0f, 16'h00c0);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2494,6 +2702,7 @@ module iqc_tb;
     #(RESET_NS - 40.0);
     rst_core_n = 1;
     core_reset_to.push_back(now_ps());
+    released_ps = now_ps();
     #(60);
     clear_seq();
     seq_check = 1;
@@ -2508,6 +2717,7 @@ module iqc_tb;
         error($sformatf("lane %0d AxC 4: sample 40, in the second chunk after the core reset, never delivered", lane));
       end
     end
+    check_core_abort("AxC 4 core", 4'hf, chunk_bad, released_ps);
 
     // SHORT CHUNKS
     // Every lane moves to rate B, so that all 12 AxCs are in use, and fills
@@ -2583,6 +2793,7 @@ module iqc_tb;
       new_epochs(lane, 12'hfff, 0, 0);
       send_on[lane] = 1;
     end
+    read_chunk_bad(bad_before);
     #(300);
     seq_check = 0;
     core_reset_from.push_back(now_ps());
@@ -2594,6 +2805,7 @@ module iqc_tb;
     #(RESET_NS - 20.0);
     rst_core_n = 1;
     core_reset_to.push_back(now_ps());
+    released_ps = now_ps();
     ring_sync();
     #(60);
     clear_seq();
@@ -2613,6 +2825,7 @@ module iqc_tb;
     disable_all();
     drain(300, 3000);
     check_complete();
+    check_core_abort("closing core", 4'hf, bad_before, released_ps);
     print_bits();
   endtask
 
@@ -3027,6 +3240,7 @@ module iqc_tb;
     if (test_name == "config") begin
       run_config();
       run_config_sparse();
+      run_enable_pairs();
       done = 1;
     end
   end
@@ -3061,6 +3275,14 @@ module iqc_tb;
     wait (started);
     if (test_name == "config_sparse") begin
       run_config_sparse();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "enable_pairs") begin
+      run_enable_pairs();
       done = 1;
     end
   end
@@ -3106,7 +3328,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop"})) begin
+                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop", "enable_pairs"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
