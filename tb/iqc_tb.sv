@@ -14,7 +14,7 @@ module iqc_tb;
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
   localparam int ORDER = 1;                 // predictor order of the lane
   localparam realtime WATCHDOG_NS = 60_000.0;
-  localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch
+  localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch, fifo_same runs
 
   // LANE REGISTERS
   localparam logic [7:0] CTRL = 8'h00;
@@ -519,7 +519,8 @@ module iqc_tb;
   longint      lane_cycle[LANES];
   longint      last_sent[LANES][AXCS];
 
-  // Generator of every AxC: 0 case file, 1 tone and noise.
+  // Generator of every AxC: 0 case file, 1 tone and noise, 2 wide values,
+  // 3 the shared random walk.
   int          gen_kind[LANES][AXCS];
   int          gen_noise[LANES][AXCS];
   int          gen_tone[LANES][AXCS];
@@ -534,6 +535,7 @@ module iqc_tb;
   bit          idle_offer[LANES];          // samples offered to a lane with every AxC disabled
 
   logic [31:0] case_samples[LANES * AXCS * 1024];
+  logic [31:0] walk[LOG];                   // one signal for every AxC that uses it, by sample of the epoch
 
   function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c);
     int unsigned x;
@@ -681,6 +683,8 @@ module iqc_tb;
     end
     if (gen_kind[lane][axc] == 0) begin
       sample = make_sample(lane, axc, epoch_sent(lane, axc));
+    end else if (gen_kind[lane][axc] == 3) begin
+      sample = walk[epoch_sent(lane, axc) % LOG];
     end else begin
       sample = make_sample(lane, axc, k);
     end
@@ -717,6 +721,24 @@ module iqc_tb;
     gen_tone[lane][axc] = 0;
     gen_freq[lane][axc] = 0.0;
     gen_key[lane][axc] = key;
+  endfunction
+
+  // I and Q each move by up to the given size a sample, from zero, and stop
+  // at the rails.
+  function automatic void new_walk(input int size);
+    int i;
+    int q;
+    i = 0;
+    q = 0;
+    for (int k = 0; k < LOG; k++) begin
+      walk[k] = {i[15:0], q[15:0]};
+      i = clip16(real'(i + int'($urandom_range(0, 2 * size)) - size));
+      q = clip16(real'(q + int'($urandom_range(0, 2 * size)) - size));
+    end
+  endfunction
+
+  function automatic void set_walk(input int lane, input int axc);
+    gen_kind[lane][axc] = 3;
   endfunction
 
   function automatic void set_tone(input int lane, input int axc, input int tone, input real freq, input int noise, input int key);
@@ -2243,6 +2265,94 @@ module iqc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // COUNTER COPIES ACROSS SAMPLE RESETS
+  // ---------------------------------------------------------------------
+
+  // Every lane runs at rate B with AxCs 0 to 3, so that a sample reset moves
+  // its mux from B to A by itself and the lane's sample clock stops for
+  // about 5 ns. DROP_INPUT of each lane is above zero when the reset comes,
+  // from samples of an AxC out of range and from the samples refused during
+  // the reload and the switch back to B, so the reset clears a counter that
+  // the ring side copies. The resets start 0 to 9.5 ns after a clk_ring
+  // edge in steps of 0.5 ns, so that the pause meets the counter request in
+  // every phase. The copy monitor that make fifo-depth binds into each lane
+  // judges the copies. The bench itself only checks the counters.
+  localparam int COPY_PHASES = 20;
+
+  task automatic run_counter_copy();
+    longint write_ps;
+    logic [31:0] data;
+    logic [31:0] status;
+    realtime limit;
+
+    start_engine();
+    write_header(48'h0200_0000_7a7a, 48'h0200_0000_7b7b, 16'h0280);
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_rate(lane, 1, write_ps);
+      send_mask[lane] = 12'h00f;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 6, 1200 + 12 * lane + axc);
+      end
+      void'(lane_write(lane, ENABLE, 32'h00f));
+    end
+    ring_sync();
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 0);
+      send_on[lane] = 1;
+    end
+
+    for (int phase = 0; phase < COPY_PHASES; phase++) begin
+      // COUNTS BEFORE THE RESET
+      #(150);
+      for (int lane = 0; lane < LANES; lane++) begin
+        inject_kind[lane] = 2;
+      end
+      #(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_read(lane + 1, DROP_INPUT, data);
+        if (data[15:0] == 16'h0) begin
+          error($sformatf("counter copy phase %0d: DROP_INPUT of lane %0d reads 0 before the reset", phase, lane));
+        end
+      end
+
+      // SAMPLE RESET
+      @(posedge clk_ring);
+      #(0.5 * phase);
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_epochs(lane, send_mask[lane], 64, 0);
+      end
+      rst_smp_n = 0;
+      #(RESET_NS);
+      rst_smp_n = 1;
+
+      // BACK AT RATE B
+      limit = $realtime + 2000.0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        do begin
+          read_status(lane, status);
+        end while ((status[2] !== 1'b0 || status[3] !== 1'b1) && $realtime < limit);
+        if (status[2] !== 1'b0 || status[3] !== 1'b1) begin
+          error($sformatf("counter copy phase %0d: lane %0d STATUS %08x 2 us after the sample reset", phase, lane, status));
+        end
+      end
+    end
+
+    #(200);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    read_counters();
+    print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chunk_bad[lane] != 0 || drop_nobuf[lane] != 0) begin
+        error($sformatf("lane %0d dropped: CHUNK_BAD %0d DROP_NOBUF %0d", lane, chunk_bad[lane], drop_nobuf[lane]));
+      end
+    end
+    expect_message_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // ENABLE WRITES CLOSE TOGETHER
   // ---------------------------------------------------------------------
 
@@ -3005,6 +3115,88 @@ module iqc_tb;
     print_bits();
   endtask
 
+  // Every AxC of the block sends one random walk, at step 3 with c1 = 1.0 on
+  // the lanes at rate B (15.4 coded bits a sample, 21.3 with padding, as
+  // chunks close at 96 samples) and at steps 4 and 5 on lanes at rate A
+  // (11 to 13 bits). That is inside the envelope. The AxCs of a lane fill
+  // their chunks in step, so all of them want one bank position in a burst
+  // and close together, and the lane's queue for that position is shared by
+  // the three sets while a framer read holds one of them. The rates of lanes
+  // 0 to 3 are BBBB in fifo_same, ABAB in fifo_same_mixed and AAAA in
+  // fifo_same_a, and +fifo_rates overrides them. +fifo_rounds sets the
+  // rounds, each with a new walk and new lane starts, and +fifo_round_ns
+  // their length.
+  task automatic run_fifo_same(input string rates);
+    int rounds;
+    int round_ns;
+    int start_ns[LANES];
+    longint write_ps;
+
+    rounds = 20;
+    round_ns = 5000;
+    if ($value$plusargs("fifo_rates=%s", rates)) begin
+      if (rates.len() != LANES) begin
+        error($sformatf("fifo_rates %s does not give four lanes", rates));
+        rates = "BBBB";
+      end
+    end
+    if ($value$plusargs("fifo_rounds=%d", rounds)) begin
+    end
+    if ($value$plusargs("fifo_round_ns=%d", round_ns)) begin
+    end
+    $display("fifo_same: rates %s, %0d rounds of %0d ns", rates, rounds, round_ns);
+    start_engine();
+    write_header(48'h0200_0000_6a6a, 48'h0200_0000_6b6b, 16'h0240);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rates[lane] == "B") begin
+        switch_rate(lane, 1, write_ps);
+      end
+      send_mask[lane] = rate_b[lane] ? 12'hfff : 12'h0ff;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_walk(lane, axc);
+        write_coef(lane, axc, 3, 16384, 0, 0);
+        void'(lane_write(lane, STEP + 8'(axc), rate_b[lane] ? 32'h3 : 32'(4 + lane / 2 % 2)));
+      end
+    end
+    ring_sync();
+
+    for (int round = 0; round < rounds; round++) begin
+      new_walk(256);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+      end
+      ring_sync();
+      #(100);
+
+      // Each lane starts at its own time in the first 600 ns, so that one
+      // lane's burst of closes meets the framer reading other lanes' chunks.
+      for (int lane = 0; lane < LANES; lane++) begin
+        start_ns[lane] = $urandom_range(0, 600);
+      end
+      $display("fifo_same round %0d: lanes start at %0d %0d %0d %0d ns", round, start_ns[0], start_ns[1], start_ns[2], start_ns[3]);
+      for (int waited = 0; waited <= 600; waited++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (start_ns[lane] == waited) begin
+            new_epochs(lane, send_mask[lane], 0, 1);
+            send_on[lane] = 1;
+          end
+        end
+        #(1);
+      end
+      #(round_ns - 600);
+      stop_traffic();
+      disable_all();
+      drain(300, 3000);
+    end
+
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
   // Lane 0 runs at rate B and codes all twelve AxCs in category 15 (58 bits
   // per sample, 0.67 entries per ns, twice the envelope) while lanes 1 to 3
   // send AxCs 0 to 7 at about 21 bits per sample, so lane 0 loses entries and
@@ -3281,6 +3473,38 @@ module iqc_tb;
 
   initial begin
     wait (started);
+    if (test_name == "fifo_same") begin
+      run_fifo_same("BBBB");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_same_mixed") begin
+      run_fifo_same("ABAB");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_same_a") begin
+      run_fifo_same("AAAA");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counter_copy") begin
+      run_counter_copy();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "enable_pairs") begin
       run_enable_pairs();
       done = 1;
@@ -3328,7 +3552,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop", "enable_pairs"})) begin
+                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop", "enable_pairs", "fifo_same", "fifo_same_mixed", "fifo_same_a", "counter_copy"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
@@ -3338,7 +3562,7 @@ module iqc_tb;
   // WATCHDOG
   initial begin
     wait (started);
-    #(test_name == "framer" ? WATCHDOG_LONG_NS : WATCHDOG_NS);
+    #(test_name inside {"framer", "fifo_same", "fifo_same_mixed", "fifo_same_a"} ? WATCHDOG_LONG_NS : WATCHDOG_NS);
     if (!finished) begin
       $display("ERROR %0.3f ns: watchdog", $realtime);
       $display("BENCH FAIL");
