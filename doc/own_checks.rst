@@ -493,6 +493,13 @@ and prints the highest over the runs inside the envelope as
   leaves lane 0's FIFO below the limit,
 - a run fails, has no log or exit status, or a lane has no peak figure.
 
+The target also binds the copy monitor ``tb/iqc_tb_copy_monitor.sv`` into
+every lane's ring side. It prints an error, which fails the run, for each
+ring-side copy of a counter snapshot taken less than 5.93 ns after the
+snapshot changed, and fails the ``counter_copy`` run if no snapshot came
+that late. The testbench's own note derives the time and says what the
+monitor cannot see.
+
 A run that ``signoff/pending`` holds open with a row ``fifo_depth:RUN`` is
 reported as ``OPEN`` with its problems and figures instead, and the target
 ends with an ``OPEN`` line and succeeds if nothing else failed. Such a row
@@ -501,13 +508,14 @@ pending list fails it too. Each of these was seen: without the row the
 target fails on ``fifo_lead``, and with an added row for ``tables`` it fails
 because ``tables`` passes.
 
-The runs are ``fifo_worst``, ``fifo_lead`` and every run of the design
-description but ``overflow`` inside the envelope, and ``overflow`` above it
-(``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). ``same_signal`` ends with the
+The runs are ``fifo_worst``, ``fifo_lead``, ``fifo_same``,
+``fifo_same_mixed``, ``fifo_same_a``, ``counter_copy`` and every run of the
+design description but ``overflow`` inside the envelope, and ``overflow``
+above it (``FIFO_DEPTH_INSIDE``, ``FIFO_DEPTH_ABOVE``). ``same_signal`` ends with the
 ``fifo_worst`` part, so its peak is the higher of the two parts, and
 ``fifo_worst`` is also run alone to show its own. ``FIFO_DEPTH_PLUSARGS`` is
 passed to every run, for example ``+bank_set=1`` to run ``fifo_worst`` on
-another bank set. The monitor reaches inside the design, so it stays out of
+another bank set. The monitors reach inside the design, so they stay out of
 the design description, as the clock monitor does.
 
 Results
