@@ -14,7 +14,7 @@ module iqc_tb;
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
   localparam int ORDER = 1;                 // predictor order of the lane
   localparam realtime WATCHDOG_NS = 60_000.0;
-  localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch
+  localparam realtime WATCHDOG_LONG_NS = 320_000.0;  // framer run with its long epoch, fifo_same runs
 
   // LANE REGISTERS
   localparam logic [7:0] CTRL = 8'h00;
@@ -508,6 +508,8 @@ module iqc_tb;
   bit          epoch_complete[LANES][AXCS][EPOCHS];
   longint      epoch_event[LANES][AXCS][EPOCHS];
   longint      epoch_message[LANES][AXCS][EPOCHS];
+  int          epoch_lead_first[LANES][AXCS][EPOCHS];    // first sample number and count of the first message
+  int          epoch_lead_samples[LANES][AXCS][EPOCHS];
 
   bit          rate_b[LANES];
   bit          send_on[LANES];
@@ -517,7 +519,8 @@ module iqc_tb;
   longint      lane_cycle[LANES];
   longint      last_sent[LANES][AXCS];
 
-  // Generator of every AxC: 0 case file, 1 tone and noise.
+  // Generator of every AxC: 0 case file, 1 tone and noise, 2 wide values,
+  // 3 the shared random walk.
   int          gen_kind[LANES][AXCS];
   int          gen_noise[LANES][AXCS];
   int          gen_tone[LANES][AXCS];
@@ -532,6 +535,7 @@ module iqc_tb;
   bit          idle_offer[LANES];          // samples offered to a lane with every AxC disabled
 
   logic [31:0] case_samples[LANES * AXCS * 1024];
+  logic [31:0] walk[LOG];                   // one signal for every AxC that uses it, by sample of the epoch
 
   function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c);
     int unsigned x;
@@ -679,6 +683,8 @@ module iqc_tb;
     end
     if (gen_kind[lane][axc] == 0) begin
       sample = make_sample(lane, axc, epoch_sent(lane, axc));
+    end else if (gen_kind[lane][axc] == 3) begin
+      sample = walk[epoch_sent(lane, axc) % LOG];
     end else begin
       sample = make_sample(lane, axc, k);
     end
@@ -715,6 +721,24 @@ module iqc_tb;
     gen_tone[lane][axc] = 0;
     gen_freq[lane][axc] = 0.0;
     gen_key[lane][axc] = key;
+  endfunction
+
+  // I and Q each move by up to the given size a sample, from zero, and stop
+  // at the rails.
+  function automatic void new_walk(input int size);
+    int i;
+    int q;
+    i = 0;
+    q = 0;
+    for (int k = 0; k < LOG; k++) begin
+      walk[k] = {i[15:0], q[15:0]};
+      i = clip16(real'(i + int'($urandom_range(0, 2 * size)) - size));
+      q = clip16(real'(q + int'($urandom_range(0, 2 * size)) - size));
+    end
+  endfunction
+
+  function automatic void set_walk(input int lane, input int axc);
+    gen_kind[lane][axc] = 3;
   endfunction
 
   function automatic void set_tone(input int lane, input int axc, input int tone, input real freq, input int noise, input int key);
@@ -1049,6 +1073,8 @@ module iqc_tb;
     end
     if (epoch_message[lane][axc][epoch] == 0) begin
       epoch_message[lane][axc][epoch] = longint'(arrival * 1000.0);
+      epoch_lead_first[lane][axc][epoch] = first;
+      epoch_lead_samples[lane][axc][epoch] = samples;
     end
     if (start_ps > good_after[lane][axc]) begin
       good_after[lane][axc] = start_ps;
@@ -1619,6 +1645,71 @@ module iqc_tb;
     $display("FIGURE recovery_%s_ns %0.1f", kind, $realtime - since);
   endtask
 
+  // CHUNKS ABORTED BY A CORE RESET
+  // The lane FIFO restart aborts every chunk open during it, and the lane
+  // writes nothing more for such a chunk. After a core reset alone the top
+  // therefore drops nothing (DROP_BAD counts from 0 again), no chunk is
+  // counted as bad at the lane, each AxC's SEQ_IDs start at 0 with no gap,
+  // and the first sample sent a margin after the release arrives, because
+  // the AxC's next chunk starts with the first sample after the restart.
+  localparam longint ABORT_MARGIN_PS = 100_000;
+
+  task automatic read_chunk_bad(output int counts[LANES]);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, CHUNK_BAD, data);
+      counts[lane] = int'(data[15:0]);
+    end
+  endtask
+
+  task automatic check_core_abort(input string kind, input logic [3:0] lanes, input int bad_before[LANES], input longint released_ps);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(0, DROP_BAD + 8'(lane), data);
+      if (data[15:0] !== 16'h0) begin
+        error($sformatf("%s reset: DROP_BAD of lane %0d %0d, chunks open at the FIFO restart reached the top", kind, lane, data[15:0]));
+      end
+      ring_read(lane + 1, CHUNK_BAD, data);
+      if (int'(data[15:0]) != bad_before[lane]) begin
+        error($sformatf("%s reset: CHUNK_BAD of lane %0d went from %0d to %0d", kind, lane, bad_before[lane], data[15:0]));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        int seen;
+        int lowest;
+        int k;
+        if (!lanes[lane] || !send_mask[lane][axc]) begin
+          continue;
+        end
+        seen = 0;
+        lowest = -1;
+        for (int s = 255; s >= 0; s--) begin
+          if (seq_seen[lane][axc][s]) begin
+            seen++;
+            lowest = s;
+          end
+        end
+        if (seen == 0) begin
+          error($sformatf("%s reset: lane %0d AxC %0d sent no message after it", kind, lane, axc));
+          continue;
+        end
+        if (lowest != 0 || seen != seq_max[lane][axc] + 1) begin
+          error($sformatf("%s reset: lane %0d AxC %0d SEQ_IDs %0d to %0d after it, %0d of them missing",
+                          kind, lane, axc, lowest, seq_max[lane][axc], seq_max[lane][axc] + 1 - seen));
+        end
+        k = log_count[lane][axc];
+        while (k > 0 && log_time[lane][axc][k - 1] >= released_ps + ABORT_MARGIN_PS) begin
+          k--;
+        end
+        if (k < log_count[lane][axc] && log_hits[lane][axc][k] == 0) begin
+          error($sformatf("%s reset: lane %0d AxC %0d sample sent %0d ns after the release never delivered",
+                          kind, lane, axc, (log_time[lane][axc][k] - released_ps) / 1000));
+        end
+      end
+    end
+  endtask
+
   // kinds: bit 0 core, 1 sample, 2 Ethernet, 3 ring
   task automatic pulse_reset(input string kind, input logic [3:0] kinds, input logic [3:0] lanes);
     realtime released;
@@ -1627,7 +1718,12 @@ module iqc_tb;
     int lane;
     int axc;
     int value;
+    int bad_before[LANES];
     logic [31:0] data;
+
+    if (kinds == 4'b0001) begin
+      read_chunk_bad(bad_before);
+    end
 
     // The reset starts in the high phase of clk_ring, so that it also ends
     // there and the write below meets the first ring edge after it.
@@ -1718,6 +1814,9 @@ module iqc_tb;
       end
     end
     wait_recovery(kind, lanes, released);
+    if (kinds == 4'b0001) begin
+      check_core_abort(kind, lanes, bad_before, longint'(released * 1000.0));
+    end
   endtask
 
   // A lane with every AxC disabled and drained has its sample gate closed,
@@ -2166,6 +2265,223 @@ module iqc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // COUNTER COPIES ACROSS SAMPLE RESETS
+  // ---------------------------------------------------------------------
+
+  // Every lane runs at rate B with AxCs 0 to 3, so that a sample reset moves
+  // its mux from B to A by itself and the lane's sample clock stops for
+  // about 5 ns. DROP_INPUT of each lane is above zero when the reset comes,
+  // from samples of an AxC out of range and from the samples refused during
+  // the reload and the switch back to B, so the reset clears a counter that
+  // the ring side copies. The resets start 0 to 9.5 ns after a clk_ring
+  // edge in steps of 0.5 ns, so that the pause meets the counter request in
+  // every phase. The copy monitor that make fifo-depth binds into each lane
+  // judges the copies. The bench itself only checks the counters.
+  localparam int COPY_PHASES = 20;
+
+  task automatic run_counter_copy();
+    longint write_ps;
+    logic [31:0] data;
+    logic [31:0] status;
+    realtime limit;
+
+    start_engine();
+    write_header(48'h0200_0000_7a7a, 48'h0200_0000_7b7b, 16'h0280);
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_rate(lane, 1, write_ps);
+      send_mask[lane] = 12'h00f;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 6, 1200 + 12 * lane + axc);
+      end
+      void'(lane_write(lane, ENABLE, 32'h00f));
+    end
+    ring_sync();
+    #(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_epochs(lane, send_mask[lane], 0, 0);
+      send_on[lane] = 1;
+    end
+
+    for (int phase = 0; phase < COPY_PHASES; phase++) begin
+      // COUNTS BEFORE THE RESET
+      #(150);
+      for (int lane = 0; lane < LANES; lane++) begin
+        inject_kind[lane] = 2;
+      end
+      #(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_read(lane + 1, DROP_INPUT, data);
+        if (data[15:0] == 16'h0) begin
+          error($sformatf("counter copy phase %0d: DROP_INPUT of lane %0d reads 0 before the reset", phase, lane));
+        end
+      end
+
+      // SAMPLE RESET
+      @(posedge clk_ring);
+      #(0.5 * phase);
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_epochs(lane, send_mask[lane], 64, 0);
+      end
+      rst_smp_n = 0;
+      #(RESET_NS);
+      rst_smp_n = 1;
+
+      // BACK AT RATE B
+      limit = $realtime + 2000.0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        do begin
+          read_status(lane, status);
+        end while ((status[2] !== 1'b0 || status[3] !== 1'b1) && $realtime < limit);
+        if (status[2] !== 1'b0 || status[3] !== 1'b1) begin
+          error($sformatf("counter copy phase %0d: lane %0d STATUS %08x 2 us after the sample reset", phase, lane, status));
+        end
+      end
+    end
+
+    #(200);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    read_counters();
+    print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chunk_bad[lane] != 0 || drop_nobuf[lane] != 0) begin
+        error($sformatf("lane %0d dropped: CHUNK_BAD %0d DROP_NOBUF %0d", lane, chunk_bad[lane], drop_nobuf[lane]));
+      end
+    end
+    expect_message_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ENABLE WRITES CLOSE TOGETHER
+  // ---------------------------------------------------------------------
+
+  // A read of a top register passes the lane's node without waking it, so it
+  // spaces two lane writes by one ring cycle.
+  function automatic void ring_spacer();
+    int tag;
+    tag = u_ring.post(0, 0, int'(MSG_COUNT), '0);
+    ring_expect[tag % TAGS] = 1;
+  endfunction
+
+  // The AxC stops sending before the fall, so its open chunk holds only
+  // samples sent before it. The fall must close that chunk, and the rise must
+  // start the AxC at sample number 0 with a 32-sample first chunk.
+  task automatic fall_rise(input int lane, input int axc, input int spacing, output int epoch);
+    logic [11:0] mask;
+    mask = enable_mirror[lane];
+    send_mask[lane][axc] = 0;
+    #(40);
+    void'(lane_write(lane, ENABLE, {20'h0, mask & ~(12'h1 << axc)}));
+    for (int i = 0; i < spacing; i++) begin
+      ring_spacer();
+    end
+    void'(lane_write(lane, ENABLE, {20'h0, mask}));
+    ring_sync();
+    #(150);
+    epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 0, 1, now_ps());
+    send_mask[lane][axc] = 1;
+    #(300);
+  endtask
+
+  // The AxC is disabled while its samples are offered. Between the rise and
+  // the fall the lane accepts at least one of them (one every 8.1 ns at rate
+  // A, against 10 ns between the writes), and the fall closes that chunk.
+  task automatic rise_fall(input int lane, input int axc, input int spacing, output int epoch);
+    logic [11:0] mask;
+    mask = enable_mirror[lane];
+    epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 48, 0, now_ps());
+    void'(lane_write(lane, ENABLE, {20'h0, mask | (12'h1 << axc)}));
+    for (int i = 0; i < spacing; i++) begin
+      ring_spacer();
+    end
+    void'(lane_write(lane, ENABLE, {20'h0, mask}));
+    ring_sync();
+    #(450);
+  endtask
+
+  task automatic run_enable_pairs();
+    int lanes[6] = '{0, 1, 2, 3, 0, 1};
+    int axcs[6] = '{2, 2, 9, 5, 6, 6};
+    int spacings[6] = '{0, 1, 2, 0, 0, 1};
+    int epochs[6];
+    int spacing;
+    longint write_ps;
+
+    if ($value$plusargs("pair_spacing=%d", spacing)) begin
+      spacings = '{spacing, spacing, spacing, spacing, spacing, spacing};
+    end
+    start_engine();
+    write_header(48'h0200_0000_5a5a, 48'h0200_0000_5b5b, 16'h0200);
+    switch_rate(2, 1, write_ps);
+    switch_rate(3, 1, write_ps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mask[lane] = rate_b[lane] ? 12'hfff : 12'h0ff;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_noise(lane, axc, 20, 1100 + 12 * lane + axc);
+      end
+      void'(lane_write(lane, ENABLE, {20'h0, lane < 2 ? 12'h0bf : 12'hfff}));
+    end
+    ring_sync();
+    #(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int axc = 0; axc < AXCS; axc++) begin
+        if (send_mask[lane][axc]) begin
+          new_epoch(lane, axc, 0, enable_mirror[lane][axc], now_ps());
+        end
+      end
+      send_on[lane] = 1;
+    end
+    #(600);
+
+    // WRITES 0 TO 2 RING CYCLES APART
+    // The ring is idle for 300 ns before each pair, so the lane's ring side
+    // has finished its last update when the first write arrives.
+    for (int i = 0; i < 6; i++) begin
+      #(300);
+      $display("enable pair %0d: lane %0d AxC %0d %s, %0d ring cycles between the writes", i, lanes[i], axcs[i],
+               i < 4 ? "fall then rise" : "rise then fall", spacings[i]);
+      if (i < 4) begin
+        fall_rise(lanes[i], axcs[i], spacings[i], epochs[i]);
+      end else begin
+        rise_fall(lanes[i], axcs[i], spacings[i], epochs[i]);
+      end
+    end
+
+    #(400);
+    stop_traffic();
+    disable_all();
+    drain(500, 3000);
+    check_complete();
+    for (int i = 0; i < 6; i++) begin
+      int lane;
+      int axc;
+      lane = lanes[i];
+      axc = axcs[i];
+      if (epoch_message[lane][axc][epochs[i]] == 0) begin
+        error($sformatf("enable pair %0d: lane %0d AxC %0d sent no chunk after the rise", i, lane, axc));
+      end else if (epoch_lead_first[lane][axc][epochs[i]] != 0
+                   || (i < 4 && epoch_lead_samples[lane][axc][epochs[i]] != 32)
+                   || (i >= 4 && epoch_lead_samples[lane][axc][epochs[i]] >= 32)) begin
+        error($sformatf("enable pair %0d: lane %0d AxC %0d first chunk after the rise starts at sample %0d with %0d samples",
+                        i, lane, axc, epoch_lead_first[lane][axc][epochs[i]], epoch_lead_samples[lane][axc][epochs[i]]));
+      end
+    end
+    read_counters();
+    print_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chunk_bad[lane] != 0 || drop_nobuf[lane] != 0 || drop_bad[lane] != 0) begin
+        error($sformatf("lane %0d dropped: CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
+                        lane, chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]));
+      end
+    end
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // ---------------------------------------------------------------------
   // OVERFLOW AND BACK-PRESSURE
   // ---------------------------------------------------------------------
 
@@ -2438,6 +2754,8 @@ module iqc_tb;
 
   task automatic run_same_signal();
     longint write_ps;
+    longint released_ps;
+    int bad_before[LANES];
     start_engine();
     write_header(48'h0200_0000_0e0e, 48'h0200_0000_0f0f, 16'h00c0);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2494,6 +2812,7 @@ module iqc_tb;
     #(RESET_NS - 40.0);
     rst_core_n = 1;
     core_reset_to.push_back(now_ps());
+    released_ps = now_ps();
     #(60);
     clear_seq();
     seq_check = 1;
@@ -2508,6 +2827,7 @@ module iqc_tb;
         error($sformatf("lane %0d AxC 4: sample 40, in the second chunk after the core reset, never delivered", lane));
       end
     end
+    check_core_abort("AxC 4 core", 4'hf, chunk_bad, released_ps);
 
     // SHORT CHUNKS
     // Every lane moves to rate B, so that all 12 AxCs are in use, and fills
@@ -2583,6 +2903,7 @@ module iqc_tb;
       new_epochs(lane, 12'hfff, 0, 0);
       send_on[lane] = 1;
     end
+    read_chunk_bad(bad_before);
     #(300);
     seq_check = 0;
     core_reset_from.push_back(now_ps());
@@ -2594,6 +2915,7 @@ module iqc_tb;
     #(RESET_NS - 20.0);
     rst_core_n = 1;
     core_reset_to.push_back(now_ps());
+    released_ps = now_ps();
     ring_sync();
     #(60);
     clear_seq();
@@ -2613,6 +2935,7 @@ module iqc_tb;
     disable_all();
     drain(300, 3000);
     check_complete();
+    check_core_abort("closing core", 4'hf, bad_before, released_ps);
     print_bits();
   endtask
 
@@ -2784,6 +3107,88 @@ module iqc_tb;
     stop_traffic();
     disable_all();
     drain(500, 3000);
+    check_complete();
+    read_counters();
+    print_counters();
+    expect_no_drops(4'hf);
+    expect_message_count();
+    print_bits();
+  endtask
+
+  // Every AxC of the block sends one random walk, at step 3 with c1 = 1.0 on
+  // the lanes at rate B (15.4 coded bits a sample, 21.3 with padding, as
+  // chunks close at 96 samples) and at steps 4 and 5 on lanes at rate A
+  // (11 to 13 bits). That is inside the envelope. The AxCs of a lane fill
+  // their chunks in step, so all of them want one bank position in a burst
+  // and close together, and the lane's queue for that position is shared by
+  // the three sets while a framer read holds one of them. The rates of lanes
+  // 0 to 3 are BBBB in fifo_same, ABAB in fifo_same_mixed and AAAA in
+  // fifo_same_a, and +fifo_rates overrides them. +fifo_rounds sets the
+  // rounds, each with a new walk and new lane starts, and +fifo_round_ns
+  // their length.
+  task automatic run_fifo_same(input string rates);
+    int rounds;
+    int round_ns;
+    int start_ns[LANES];
+    longint write_ps;
+
+    rounds = 20;
+    round_ns = 5000;
+    if ($value$plusargs("fifo_rates=%s", rates)) begin
+      if (rates.len() != LANES) begin
+        error($sformatf("fifo_rates %s does not give four lanes", rates));
+        rates = "BBBB";
+      end
+    end
+    if ($value$plusargs("fifo_rounds=%d", rounds)) begin
+    end
+    if ($value$plusargs("fifo_round_ns=%d", round_ns)) begin
+    end
+    $display("fifo_same: rates %s, %0d rounds of %0d ns", rates, rounds, round_ns);
+    start_engine();
+    write_header(48'h0200_0000_6a6a, 48'h0200_0000_6b6b, 16'h0240);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rates[lane] == "B") begin
+        switch_rate(lane, 1, write_ps);
+      end
+      send_mask[lane] = rate_b[lane] ? 12'hfff : 12'h0ff;
+      for (int axc = 0; axc < AXCS; axc++) begin
+        set_walk(lane, axc);
+        write_coef(lane, axc, 3, 16384, 0, 0);
+        void'(lane_write(lane, STEP + 8'(axc), rate_b[lane] ? 32'h3 : 32'(4 + lane / 2 % 2)));
+      end
+    end
+    ring_sync();
+
+    for (int round = 0; round < rounds; round++) begin
+      new_walk(256);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
+      end
+      ring_sync();
+      #(100);
+
+      // Each lane starts at its own time in the first 600 ns, so that one
+      // lane's burst of closes meets the framer reading other lanes' chunks.
+      for (int lane = 0; lane < LANES; lane++) begin
+        start_ns[lane] = $urandom_range(0, 600);
+      end
+      $display("fifo_same round %0d: lanes start at %0d %0d %0d %0d ns", round, start_ns[0], start_ns[1], start_ns[2], start_ns[3]);
+      for (int waited = 0; waited <= 600; waited++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (start_ns[lane] == waited) begin
+            new_epochs(lane, send_mask[lane], 0, 1);
+            send_on[lane] = 1;
+          end
+        end
+        #(1);
+      end
+      #(round_ns - 600);
+      stop_traffic();
+      disable_all();
+      drain(300, 3000);
+    end
+
     check_complete();
     read_counters();
     print_counters();
@@ -3027,6 +3432,7 @@ module iqc_tb;
     if (test_name == "config") begin
       run_config();
       run_config_sparse();
+      run_enable_pairs();
       done = 1;
     end
   end
@@ -3061,6 +3467,46 @@ module iqc_tb;
     wait (started);
     if (test_name == "config_sparse") begin
       run_config_sparse();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_same") begin
+      run_fifo_same("BBBB");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_same_mixed") begin
+      run_fifo_same("ABAB");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo_same_a") begin
+      run_fifo_same("AAAA");
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counter_copy") begin
+      run_counter_copy();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "enable_pairs") begin
+      run_enable_pairs();
       done = 1;
     end
   end
@@ -3106,7 +3552,7 @@ module iqc_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "workload_b", "tables", "lowlevel", "switch", "resets", "config", "overflow", "framer", "same_signal",
-                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop"})) begin
+                            "fifo_worst", "fifo_lead", "fifo_fill", "config_sparse", "fifo_stop", "enable_pairs", "fifo_same", "fifo_same_mixed", "fifo_same_a", "counter_copy"})) begin
       error($sformatf("no run named %s", test_name));
       done = 1;
     end
@@ -3116,7 +3562,7 @@ module iqc_tb;
   // WATCHDOG
   initial begin
     wait (started);
-    #(test_name == "framer" ? WATCHDOG_LONG_NS : WATCHDOG_NS);
+    #(test_name inside {"framer", "fifo_same", "fifo_same_mixed", "fifo_same_a"} ? WATCHDOG_LONG_NS : WATCHDOG_NS);
     if (!finished) begin
       $display("ERROR %0.3f ns: watchdog", $realtime);
       $display("BENCH FAIL");
