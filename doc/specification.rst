@@ -426,10 +426,11 @@ switch or a reload) reach the sample side together in one copy:
   until the first has reached the sample side.
 - For ``ENABLE`` the ring side also marks every AxC whose bit fell and rose,
   or rose and fell, since the last flip. At the copy the sample side takes
-  the middle value of each marked bit for one cycle and the last value in the
-  next. Every fall then closes the AxC's open chunk and every rise restarts
-  the AxC, in the order written. Three or more changes of one bit act as the
-  last two.
+  the middle value of each marked bit for one round of the interleave (8
+  lane cycles at rate A, 12 at rate B) and then the last value. Every fall
+  then closes the AxC's open chunk and every rise restarts the AxC, in the
+  order written, and an AxC that was enabled only between two writes gets
+  one sample slot. Three or more changes of one bit act as the last two.
 
 Disable and rate switch
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -105,6 +105,7 @@ module iqc_lane_ring (
   logic        toggle_last;
   logic        copy;
   logic [11:0] enable_again;
+  logic [3:0]  again_count;     // the middle value stands for one round of the interleave
   logic        stop_seen;
   logic [2:0]  stop_history;
   logic        drained;
@@ -360,8 +361,9 @@ module iqc_lane_ring (
   // ENABLE EVENTS
   // Writes between two sends reach the sample side in one copy. An AxC whose
   // bit fell and rose, or rose and fell, in that time is marked, and the
-  // sample side holds the middle value for one cycle, so that the close and
-  // the restart still happen in order.
+  // sample side holds the middle value for one round of the interleave, so
+  // that the close and the restart happen in order and an AxC that was on
+  // only between the two writes still gets one sample slot.
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
       enable_fell  <= '0;
@@ -498,6 +500,7 @@ module iqc_lane_ring (
       cfg_enable <= '0;
       cfg_rate_b <= 1'b0;
       enable_again <= '0;
+      again_count  <= '0;
     end else begin
       loaded    <= loaded || copy;
       smp_stop  <= stop_seen || !(loaded || copy);
@@ -507,6 +510,9 @@ module iqc_lane_ring (
         cfg_enable   <= enable ^ enable_twice;
         cfg_rate_b   <= clk_sel_b;
         enable_again <= enable_twice;
+        again_count  <= clk_sel_b ? 4'(AXCS - 1) : 4'(iqc_pkg::AXC_RATE_A - 1);
+      end else if (again_count != '0) begin
+        again_count  <= again_count - 4'd1;
       end else begin
         cfg_enable   <= cfg_enable ^ enable_again;
         enable_again <= '0;
