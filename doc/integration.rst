@@ -261,7 +261,10 @@ A ring word that reaches a node before the fourth ``clk_ring`` edge after
 lane cycle after ``rst_smp_n`` rises is refused and counted. After a reset
 every lane runs at rate A with every AxC disabled. Software then writes the
 MAC addresses, ``PCID_BASE``, steps, coefficients, tables, rates and enables
-over the ring.
+over the ring. A lane refuses ``TABLE``, ``COMMIT`` and ``CTRL`` writes
+after a ring reset until its ``STATUS`` shows ``TABLE_BUSY`` and
+``SWITCH_BUSY`` clear (Interface, Lane registers), so software reads
+``STATUS`` before it writes tables or rates.
 
 Sample inputs
 -------------
