@@ -476,12 +476,15 @@ routing to the block must follow the pin tables below.
 Open items
 ----------
 
-- The bank queues bound the lane FIFO's occupancy by runs, a sweep of
-  leads between lanes and a derivation of the queue depth. Two cases rest
-  on runs alone: a head held by a framer read also holds the lane's words
-  for that bank position in the other sets, and a chunk lands up to 34
-  cycles after its last word, which the per-AxC limit of the framer order
-  does not count (specification, Lane FIFO depth).
+- The lane FIFO's depth is derived for single bursts at A, at B and at
+  mixed rates, with a framer read holding one set. Bursts in consecutive
+  samples rest on runs, and so does the per-AxC limit between 20.2 and
+  21.3 bits per sample at A and between 27.4 and 28.4 at B, because a chunk
+  can land up to 43 ns after its closing entry (specification, Lane FIFO
+  depth).
+- The ``fifo_fill`` part of the ``overflow`` run no longer fills lane 0's
+  FIFO, so the FIFO's full path is not reached by the bench, and the run is
+  listed as open.
 - Shift power and IR drop come from the router's grid solver and the
   memories' fixed estimate (see Power).
 

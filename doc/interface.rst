@@ -385,9 +385,11 @@ A bank does one access a cycle. A framer read wins over every lane write.
 Each lane queues its words in four queues of four words, one per bank
 position (bank mod 4), and an entry leaves the lane's FIFO once the queues
 of its words have room. The two words of an entry go to an even and an odd
-queue and are written independently. The lanes' queues that want the same
-bank in a cycle are served round robin. A chunk is ready for the framer
-once every word queued up to its closing entry has been written.
+queue and are written independently. Each bank takes the oldest word of its
+own set from each lane's queue, so a read of one set holds none of the
+lane's words for the other sets. The lanes that want the same bank in a
+cycle are served round robin. A chunk is ready for the framer once every
+word of its set queued up to its closing entry has been written.
 
 Framer order
 ~~~~~~~~~~~~

@@ -516,7 +516,8 @@ Results
 Peak occupancy with seed 1, on the release 1.0 RTL, on the same RTL with a
 framer pace of 20 cycles between message starts, on the release 1.1 RTL,
 which adds the lane's bank rotation to the pace, and on the current RTL,
-whose crossbar queues each lane's words per bank position. The first two
+whose crossbar queues each lane's words per bank position and lets each bank
+take the oldest word of its own set. The first two
 columns were taken before ``same_signal`` carried the ``fifo_worst`` part.
 
 ===============  ==============  ==============  ==============  ==============
@@ -534,7 +535,7 @@ run              release 1.0     20-cycle pace   release 1.1     current RTL
 ``config``       6 6 5 8         6 6 6 6         6 6 6 6         6 6 5 5
 ``framer``       6 6 5 6         6 6 5 6         6 6 5 6         6 6 5 6
 ``same_signal``  7 6 8 6         6 6 6 6         6 6 6 6         6 6 6 6
-``overflow``     8 8 6 6         8 8 6 6         8 8 6 6         8 6 6 6
+``overflow``     8 8 6 6         8 8 6 6         8 8 6 6         6 6 6 6
 ===============  ==============  ==============  ==============  ==============
 
 The target fails on the first two. On release 1.0 ``fifo_worst`` loses
@@ -558,9 +559,11 @@ differ by about one, the peak with the 20-cycle pace was 3, and release 1.0
 still lost entries in some of the variants.
 
 On release 1.1 only ``fifo_lead`` failed (see Lanes out of step below).
-On the current RTL every run passes, every run of the design description
-inside the envelope stays at 6 or below, and ``fifo_worst`` and
-``fifo_lead`` peak at 3, with no write refused.
+On the current RTL every run inside the envelope passes, every run of the
+design description inside it stays at 6 or below, and ``fifo_worst`` and
+``fifo_lead`` peak at 3, with no write refused. ``overflow`` fails there,
+because its ``fifo_fill`` part no longer fills lane 0 (Fill case with bank
+queues below).
 The ``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its
 monitor also counts one refused write of lane 1, a closing entry refused in
 the cycle in which the second core reset starts the FIFO restart, which the
@@ -792,6 +795,12 @@ On both crossbars the part fails, with the FIFO's assertions removed, on a
 FIFO that accepts a write while full and on a packer that leaves a chunk
 good when one of its entries is lost (seeds 1 to 3). The runs are recorded
 in the record Study: a lane FIFO fill case that also fills with bank queues.
+
+On the current crossbar each bank takes its own set's words from the
+queues, so a read holds none of lane 0's words for the other sets. Lane 0's
+FIFO then peaks at 6 in the part and refuses no entry on seeds 1 to 3, and
+the part fails with ``lane 0 FIFO refused no entry``. ``overflow`` is listed
+in ``signoff/pending`` until the part reaches the full path again.
 
 Limits
 ~~~~~~

@@ -600,9 +600,10 @@ cycles or more (DR-2).
 
 Bank access follows Interface, Bank access. A bank does one access a cycle,
 and a framer read wins over every lane write. Each lane's words wait in
-queues of their own, one per bank position, so a lane's words for a free
-bank pass its words for a busy one, and the lanes' queues that want one bank
-are served round robin (Lane FIFO depth).
+queues of their own, one per bank position, and each bank takes the oldest
+word of its own set from them. A lane's words for a free bank therefore pass
+its words for a busy one, also within one queue, and the lanes that want
+one bank are served round robin (Lane FIFO depth).
 
 A message keeps the framer busy for the 14 ``clk_core`` cycles after the
 cycle in which it starts. The framer takes the chunk in the first of them,
@@ -632,137 +633,191 @@ Lane FIFO depth
 
 A lane writes at most one entry per lane cycle, and one word each except at
 a close, so at the envelope it writes 0.33 entries per ns. The crossbar takes
-one entry a cycle from each lane FIFO into the lane's bank queues, and the
-banks are written from the queues:
+one entry a cycle from each lane FIFO into three slots per lane, and the head
+slot moves on into the lane's bank queues:
 
 - Each lane has four queues of four words, one per bank position of a set
   (bank mod 4), shared by the three sets. A queued word holds its set, its
-  row within the lane's part of the bank, and its data, 72 bits.
+  row within the lane's part of the bank, and its data, 72 bits. Words stay
+  in the slot they were written to, and an age order per queue tells which
+  word is older.
+- Each bank takes, from each lane's queue of its position, the oldest word
+  of its own set. The banks serve the lanes that hold such a word round
+  robin from the lane served last. A framer read blocks the whole set.
+- The select of each lane's oldest word for each bank is a register,
+  updated with the write of the cycle and the word pushed in it.
 - An entry's two words go to an even and an odd queue and are written
-  independently.
-- Each bank serves the heads of the four lanes' queues of its position that
-  want it, round robin from the lane it served last. A framer read blocks
-  the whole set.
-- Three slots per lane still set the FIFO pops. The head slot moves on in
-  one cycle once the queues of its words have room.
+  independently. The head slot moves on in one cycle once the queues of its
+  words have a free slot.
 
-A FIFO entry therefore waits only while a queue that one of its words needs
-is full, or while a closing entry finds the lane's fences in use. Two writes
-of one lane to one bank word pass through one queue and stay in order, so a
+A word therefore waits only for its own bank: for the lane's older words of
+that bank, for a read of its set, and for other lanes' words of that bank.
+Words of the other sets in the same queue keep moving. Two writes of one
+lane to one bank word pass through one queue and one bank in order, so a
 word of a dropped chunk never lands on a later chunk's word in the same
 half-buffer.
 
-A kept chunk's closing entry sets a fence when it moves on. The fence holds,
-for each of the lane's four queues, the number of words queued up to and
-including the close. Every word of the chunk was queued before its close and
-the queues drain in order, so the chunk has landed once all four counts
-reach zero, and ``landed`` is raised then. Fences reach zero in the order in
-which they are set, so each lane keeps four of them in a ring and lands one
-a cycle. A closing entry waits in the head slot while the ring is full. An
-assertion in the crossbar checks that no framer read finds a word of its row
-still queued.
+A kept chunk's closing entry sets a fence for its AxC when it moves on. The
+fence holds, for each of the four banks of the AxC's set, the number of the
+lane's words for that bank queued up to and including the close. Every word
+of the chunk was queued before its close and each bank takes a lane's words
+in order, so the chunk has landed once all four counts reach zero, and
+``landed`` is raised then. Each lane has one fence per AxC. Fences land in
+any order, one a cycle per lane, lowest AxC first. A closing entry waits in
+the head slot only while the previous chunk of its own AxC has not landed.
+Assertions in the crossbar check that no framer read finds a word of its row
+still queued, and that every select names the oldest word of its bank.
 
-The queues are sized from the worst burst. A word period at the envelope is
-9.2 cycles, message starts are at least 20 cycles apart, and a read closes a
-set for 8 cycles.
+Bursts
+^^^^^^
 
-- With one signal on the AxCs of a set, all twelve chunks of the set write
-  one bank position in one word period, three words from each lane (four at
-  rate B, where a lane has four AxCs in a set). A read can take 8 of those
-  9.2 cycles, so nearly all of a lane's burst is still queued when the burst
-  moves on to the next position. A queue holds one lane's whole burst, so 4
-  words.
-- The same position is wanted again four word periods (36.7 cycles) later.
-  In that time at most two reads start, so the bank is free for at least 20
-  cycles and drains the 12 words before the next burst.
-- A lane closes the chunks of AxCs in step within a few samples. Four fences
-  cover the three AxCs of a set at rate A. At rate B a closing entry can
-  wait for a fence while earlier chunks land.
+With one signal on every AxC of a lane, each AxC completes word w of its
+chunk in the same sample, in its own slot. The lane then writes a burst of
+one word per AxC in consecutive lane cycles, all for one bank position:
 
-Each lane FIFO's highest occupancy, from ``make fifo-depth`` with seed 1
-(lanes 0 to 3), beside the in-order crossbar of release 1.1:
+=======  ==========  ========  =============  ===========================
+rate     lane cycle  burst     words per set  words of one set arrive
+=======  ==========  ========  =============  ===========================
+A        1.017 ns    8 words   3, 3 and 2     every 3 lane cycles, 3.05 ns
+B        1.356 ns    12 words  4              every 3 lane cycles, 4.07 ns
+=======  ==========  ========  =============  ===========================
+
+The same position is wanted again four words later, so at least four
+samples later even when every sample completes a word: 32.5 ns at A and
+65.1 ns at B. With one signal on every lane, the even lanes burst into one
+position and the odd lanes into the position two further on. A lead of
+about two words puts all four lanes on one position (``fifo_lead``). A bank
+then receives at most one lane's share of each burst from each lane, 3 words
+from a lane at A and 4 at B, so at most 16 words in any mix of rates.
+
+Message starts are at least 20 cycles apart and each message reads one set
+in 8 consecutive cycles. Only one set is blocked in any cycle, and a bank is
+free to the lanes for at least T - 8 x ceil(T / 20) cycles of any T.
+
+Sizing
+^^^^^^
+
+We size the queues so that a burst never fills the FIFO, counting the
+FIFO's own depth as the write side sees it.
+
+- Write side's view. The write side compares its pointer with the read
+  pointer after a two-flop synchronizer on ``clk_smp``, and its full flag is
+  a register, so a load into the FIFO's output register is seen three to
+  four lane cycles after it happens. While the crossbar keeps pace, the
+  view therefore counts up to four entries that have already left, and the
+  runs peak at 6 at A and 5 at B. The usable depth is 8 less the entries
+  still in the crossing.
+- A queue is empty when its burst starts. A bank writes in every free cycle
+  in which a lane holds a word for it, so it writes the 16 words of one
+  position's bursts within 32 cycles (16 free, 16 blocked by two reads), and
+  the 11 of four A lanes within 19. Both are shorter than the four samples
+  before the position is wanted again, so nothing of the previous burst to
+  a position is left in its queue when the next one starts. Lanes out of
+  step only spread the same words over more time.
+- A burst fits with no bank write at all. Its words wait in the queue (4),
+  the three slots and the FIFO's output register (1), and the rest in the
+  FIFO. At A this leaves nothing in the FIFO. At B it leaves 4 entries, and
+  the crossbar has stopped loading, so the write side sees at most those 4
+  and the 3 loads of the last lane cycles still in the crossing, 7 of 8.
+- A read holds only its own set. Words of the two other sets of a burst are
+  written within four cycles of becoming their lane's oldest for the bank,
+  since a bank's round robin passes at most three other lanes. At B this is
+  before the set's next word arrives 4.07 ns later, so each of those sets
+  holds at most one word of the queue. The read's own set holds at most
+  three: one held when the read starts and two arriving in its 8 cycles.
+  The fourth word waits for the lane's next turn, and the head waits for a
+  free slot at most until one of the other two words is written.
+- Fences rarely cost a wait. A closing entry waits only for its own AxC's
+  previous chunk, which has at least 32 samples unless a disable or a switch
+  closed it. Only such a close within 43 ns (below) of the AxC's previous
+  close can wait, and at most for the rest of those 43 cycles.
+
+A chunk lands once every word queued for its set's banks up to its close
+has been written. Those are words of the last bursts before the close, which
+each bank writes within 32 cycles of the burst's start, and the fence may
+wait up to 11 more cycles while fences of lower AxCs land. A chunk is
+therefore ready at most 43 cycles (43 ns) after its closing entry moves on.
+
+What rests on runs
+^^^^^^^^^^^^^^^^^^
+
+Two cases are not derived above.
+
+- Bursts in consecutive samples. When a sample completes a word and the
+  next sample closes the chunks (or completes another word), the second
+  burst's entries wait in the FIFO behind whatever of the first burst did
+  not fit in its queue. How fast those words enter depends on how the
+  round robin of each bank shares them with the other lanes, which the
+  bound of four cycles per word overstates. The runs below cover this case
+  with all AxCs of all lanes on one signal and lanes out of step.
+- The per-AxC limit (Framer order and the per-AxC limit) counts the
+  framer's service from the chunk being ready. Counting the 43 ns of
+  landing as well, the limit holds for every AxC up to 20.2 bits per sample
+  at A and 27.4 at B. Between these figures and the envelope's 21.3 and
+  28.4 the limit rests on the ``framer`` run.
+
+Each lane FIFO's highest occupancy from ``make fifo-depth`` with seed 1
+(lanes 0 to 3) is in the table below. The last rows are scratch runs of the
+bench with one random walk on all 48 AxCs (steps up to 256 a sample,
+c1 = 1.0), five rounds of 40 us, the lanes started 0 to 60 lane cycles
+apart, on seeds 1 to 4. A probe bound into the crossbar saw the head wait
+for a free slot at most 2 cycles in a row and never for a fence.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - release 1.1
-     - bank queues
+     - peak (lanes 0 to 3)
+     - entries lost
    * - ``fifo_worst``, set 0
-     - 3 2 4 3
      - 3 2 3 3
+     - none
    * - ``fifo_lead`` (odd lanes 207 cycles ahead, set 1)
-     - 7 8 2 8, 13 entries lost
      - 3 3 2 3
+     - none
    * - ``workload``, ``switch``, ``resets``, ``same_signal``
      - 6 6 6 6
-     - 6 6 6 6
+     - none
+   * - ``workload_b``
+     - 5 5 5 5
+     - none
    * - every other run inside the envelope
      - 6 or less
-     - 6 or less
+     - none
+   * - walk, every lane at B, ``STEP`` 3 (15.4 bits a sample)
+     - 5 5 5 5
+     - none
+   * - walk, lanes 0 and 2 at A, 1 and 3 at B, ``STEP`` 4 and 5
+     - 6 5 6 5
+     - none
 
-A sweep of ``fifo_worst`` in each bank set, with lanes 1 and 3 ahead by 0
-to 300 lane cycles and with the odd and upper lanes ahead by 0 to 38 cycles
-each (2,103 runs, seed 1), lost no entry, and every lane's peak stayed at
-the figure of the lanes in step (run record Study: bank queues between the
-lane FIFOs and the banks). In scratch runs a probe bound into the crossbar
-saw a queue peak of 3 in ``fifo_worst``, ``fifo_lead`` and the worst leads,
-and 4 in the workload runs. Inside the envelope the head never waited for
-queue room, and it waited for a fence in at most 34 cycles of a run
-(``switch``, ``same_signal``).
-
-Two cases rest on these runs and are not derived. A queue is shared by the
-three sets, so a head held by a read of its set also holds the lane's words
-for that position in the other sets, for up to 8 cycles. A chunk can land
-some cycles after its last word, while words ahead of its fence drain, and
-the per-AxC limit below counts the framer's service from the chunk being
-ready.
-
-The framer's pace and the odd lanes' bank offset came with release 1.1 and
-stay in the design. Release 1.0 started messages every 15 cycles and wrote a
-lane's entries in order, with the head waiting for both its banks. Reads of
-one set in a row, or reads of other sets that each found the head in their
-set, closed the head's set for 8 cycles in every 15, and with the three
-other lanes served first after each read the lane wrote the banks in only 4
-of 15 cycles, 0.27 entries per ns against the 0.33 that it writes. Its
-backlog grew by 0.9 entries a read and passed 8 entries after five reads in
-a row. Starts at least 20 cycles apart leave the lane at least 9 cycles in
-20 (0.45 entries per ns, a margin of 36%), and the queue sizing above counts
-on the same pace. The pace costs no throughput. The egress queue drains one
-message per 23.04 ns, so 20-cycle starts still fill it, in about 106
-messages from empty instead of 40, and the per-AxC limit below, which
+Message starts 20 cycles apart leave a bank at least 12 free cycles in 20,
+0.45 entries per ns against the 0.33 that a lane writes at the envelope.
+The pace costs no throughput. The egress queue drains one message per
+23.04 ns, so 20-cycle starts still fill it, and the per-AxC limit, which
 counts 24.48 ns a message, is unchanged. In trials of the bench's
 ``framer`` run (DR-3), a pace of 15 to 22 cycles delivered every chunk and
 23 cycles lost one chunk of the fast AxC, so 20 cycles keep 3 cycles from
 that edge.
 
-The odd lanes write word w of a chunk to bank (w + 2) mod 4 of its set, so
-that lanes in step want two bank positions instead of one (Interface, Lane
-to top). The offset is even, so an entry's two words still go to one even
-and one odd bank, and the framer swaps the halves of a row of an odd lane
-back into order. With the in-order crossbar both changes held only while
-the lanes' word indices stayed close to in step (design review R3-2). A
-lane whose chunks led another's by about two words wanted that lane's bank
-again, ``fifo_lead`` lost 13 entries of lanes 1 and 3, and 307 of 2,166
-runs of the sweep of leads lost entries. The cause was the bank of a word,
-which follows from the word's index in its chunk and a fixed offset per
-lane. With one signal on the AxCs of a set their chunks fill at one rate,
-so twelve chunks can write to one bank for a whole word period, and each
-lane's writes were in order, so the lanes that waited for that bank also
-held back their words for the next one. Any fixed offset per lane or per
-AxC only moves this to another lead, which a workload can choose, so the
-queues break the in-order wait instead.
+The odd lanes write word w of a chunk to bank (w + 2) mod 4 of its set
+(Interface, Lane to top). With one signal on every lane, the lanes in step
+then want two bank positions instead of one. The offset is even, so an
+entry's two words still go to one even and one odd bank, and the framer
+swaps the halves of a row of an odd lane back into order. No fixed offset
+keeps lanes apart for every lead, which a workload can choose, so the
+sizing above takes all four lanes on one position.
 
-Above the envelope the lane loses entries sooner. A lane coding every AxC
-at 62 bits per sample writes 0.95 words per ns, while a bank is free to the
-lanes for at least 12 cycles in 20. An entry that finds the FIFO full is
-lost, the AxC's open chunk is marked bad, and it is counted in
-``CHUNK_BAD`` at the lane and dropped and counted in ``DROP_BAD[L]`` at the
-top. A lost closing entry is caught by the chunk sequence. The FIFO is
-8 x 176 bits of flops, about 1,400 flops a lane. The bench's ``fifo_fill``
-part of ``overflow`` drives lane 0 at twice the envelope while lanes 1 to 3
-send AxCs 0 to 7, so that the framer reads every set and lane 0's words
-wait for their banks whichever set they go to, and lane 0 loses entries.
+Above the envelope chunks are first dropped for want of a half-buffer and
+counted in ``DROP_NOBUF[L]``. An entry that finds the FIFO full is lost, the
+AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD`` at the
+lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
+entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,
+about 1,400 flops a lane. The bench's ``fifo_fill`` part of ``overflow``
+drives lane 0 at twice the envelope while lanes 1 to 3 send AxCs 0 to 7.
+With each bank taking its own set's words, the crossbar keeps pace with
+lane 0 there: its FIFO peaks at 6 and no entry is refused, so the part no
+longer reaches the FIFO's full path and is listed as open.
 
 Framer order and the per-AxC limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ module iqc_xbar (
 );
 
   localparam int QUEUE_DEPTH = 4;    // words per lane and bank position
-  localparam int FENCE_DEPTH = 4;    // kept chunks per lane waiting to land, a ring of 2-bit index
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // An entry's two words always go to one even and one odd bank.
   typedef struct packed {
@@ -50,12 +50,6 @@ module iqc_xbar (
     logic [5:0]  row;
     logic [63:0] word;
   } word_t;
-
-  typedef struct packed {
-    logic [3:0]      axc;
-    logic            half;
-    logic [3:0][2:0] ahead;     // words up to the close in each queue
-  } fence_t;
 
   // LANE INPUT REGISTERS
   // The entry is registered before it is used, as in the chunk controller,
@@ -202,28 +196,48 @@ module iqc_xbar (
 
   // BANK QUEUES
   // Each lane has one queue per bank position of a set, shared by the three
-  // sets. A queue is written in lane order and drains from its head, so two
-  // writes of one lane to one bank word keep their order. Positions 0 and 2
-  // take even words and 1 and 3 odd words.
-  word_t [3:0][3:0][QUEUE_DEPTH-1:0] queue;
-  logic  [3:0][3:0][2:0]             queue_count;
-  logic  [3:0][3:0][2:0]             queue_count_next;
-  logic  [3:0][3:0]                  push;
-  logic  [3:0][3:0]                  pop;
-  word_t [3:0][3:0]                  push_word;
-  logic  [3:0]                       fence_room;
+  // sets. Each bank takes the lane's oldest word for it from the queue,
+  // whatever the queue holds for the other sets, so a word held by a framer
+  // read or by other lanes holds only later words of its own bank. Two
+  // writes of one lane to one bank word therefore keep their order. Slots
+  // are written in place and never move, and an age order per queue tells
+  // each bank which of its words is oldest. Positions 0 and 2 take even
+  // words and 1 and 3 odd words.
+  word_t [3:0][3:0][QUEUE_DEPTH-1:0]                  queue;
+  logic  [3:0][3:0][QUEUE_DEPTH-1:0]                  filled;
+  logic  [3:0][3:0][QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;     // row slot older than column slot
+  logic  [3:0][11:0][QUEUE_DEPTH-1:0]                 oldest;    // lane's next word for each bank
+  logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting;   // lane's words for each bank
+  logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting_next;
+  logic  [3:0][3:0]                                   push;
+  logic  [3:0][3:0][QUEUE_DEPTH-1:0]                  push_slot;
+  word_t [3:0][3:0]                                   push_word;
+  logic  [3:0][11:0]                                  pop;
+  logic  [3:0]                                        fence_free;
 
+  // Lowest free slot of each queue, and the head's words
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic room;
 
       room = 1'b1;
       for (int position = 0; position < 4; position++) begin
-        if (head[lane].want[position] && queue_count[lane][position] == 3'(QUEUE_DEPTH)) begin
+        logic found;
+
+        push_slot[lane][position] = '0;
+        found = 1'b0;
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (!found && !filled[lane][position][slot]) begin
+            push_slot[lane][position][slot] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (head[lane].want[position] && !found) begin
           room = 1'b0;
         end
       end
-      moved[lane] = head_valid[lane] & room & (fence_room[lane] | !head[lane].ready);
+      moved[lane] = head_valid[lane] & room & (fence_free[lane] | !head[lane].ready);
+
       for (int position = 0; position < 4; position++) begin
         push[lane][position] = moved[lane] & head[lane].want[position];
         push_word[lane][position].set = head[lane].set;
@@ -234,8 +248,14 @@ module iqc_xbar (
           push_word[lane][position].row = head[lane].row_odd[5:0];
           push_word[lane][position].word = head[lane].word_odd;
         end
-        queue_count_next[lane][position] = queue_count[lane][position]
-                                           + 3'(push[lane][position]) - 3'(pop[lane][position]);
+      end
+
+      for (int bank = 0; bank < 12; bank++) begin
+        logic pushed;
+
+        pushed = push[lane][bank % 4] && push_word[lane][bank % 4].set == 2'(bank / 4);
+        waiting_next[lane][bank] = waiting[lane][bank] + COUNT_BITS'(pushed)
+                                   - COUNT_BITS'(pop[lane][bank]);
       end
     end
   end
@@ -243,31 +263,88 @@ module iqc_xbar (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int position = 0; position < 4; position++) begin
-        logic [2:0] tail;
-
-        tail = queue_count[lane][position] - 3'(pop[lane][position]);
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (push[lane][position] && tail == 3'(slot)) begin
+          if (push[lane][position] && push_slot[lane][position][slot]) begin
             queue[lane][position][slot] <= push_word[lane][position];
-          end else if (pop[lane][position] && slot < QUEUE_DEPTH - 1) begin
-            queue[lane][position][slot] <= queue[lane][position][slot + 1];
           end
         end
       end
     end
   end
 
+  // A pushed word is younger than every word already queued
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int position = 0; position < 4; position++) begin
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (push[lane][position] && push_slot[lane][position][slot]) begin
+            for (int other = 0; other < QUEUE_DEPTH; other++) begin
+              older[lane][position][other][slot] <= (other != slot);
+              older[lane][position][slot][other] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // OLDEST WORD OF EACH BANK
+  // The select for the next cycle is registered. A bank that writes now
+  // moves on to its second oldest word, and a bank without words takes the
+  // word pushed now.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
+      filled  <= '0;
+      waiting <= '0;
+      oldest  <= '0;
     end else begin
-      queue_count <= queue_count_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int position = 0; position < 4; position++) begin
+          logic [QUEUE_DEPTH-1:0] taken;
+
+          taken = '0;
+          for (int set = 0; set < 3; set++) begin
+            if (pop[lane][4 * set + position]) begin
+              taken = taken | oldest[lane][4 * set + position];
+            end
+          end
+          filled[lane][position] <= (filled[lane][position] & ~taken)
+                                    | (push[lane][position] ? push_slot[lane][position] : '0);
+        end
+
+        for (int bank = 0; bank < 12; bank++) begin
+          logic [QUEUE_DEPTH-1:0] rest;
+          logic [QUEUE_DEPTH-1:0] second;
+          logic [QUEUE_DEPTH-1:0] base;
+          logic                   pushed;
+
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            rest[slot] = filled[lane][bank % 4][slot] && !oldest[lane][bank][slot]
+                         && queue[lane][bank % 4][slot].set == 2'(bank / 4);
+          end
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            logic beaten;
+
+            beaten = 1'b0;
+            for (int other = 0; other < QUEUE_DEPTH; other++) begin
+              if (other != slot && rest[other] && older[lane][bank % 4][other][slot]) begin
+                beaten = 1'b1;
+              end
+            end
+            second[slot] = rest[slot] & !beaten;
+          end
+          base = pop[lane][bank] ? second : oldest[lane][bank];
+          pushed = push[lane][bank % 4] && push_word[lane][bank % 4].set == 2'(bank / 4);
+          oldest[lane][bank] <= (base == '0 && pushed) ? push_slot[lane][bank % 4] : base;
+          waiting[lane][bank] <= waiting_next[lane][bank];
+        end
+      end
     end
   end
 
   // BANK ARBITRATION
-  // A framer read blocks the whole set. Each bank serves the queue heads
-  // that want it round robin, starting after the lane it served last.
+  // A framer read blocks the whole set. Each bank serves the lanes that
+  // hold words for it round robin, starting after the lane it served last.
   logic [11:0]      blocked;
   logic [11:0][3:0] request;
   logic [11:0][3:0] grant;
@@ -277,8 +354,7 @@ module iqc_xbar (
     blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
     for (int bank = 0; bank < 12; bank++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        request[bank][lane] = !blocked[bank] && queue_count[lane][bank % 4] != 3'd0
-                              && queue[lane][bank % 4][0].set == 2'(bank / 4);
+        request[bank][lane] = !blocked[bank] && waiting[lane][bank] != '0;
       end
     end
   end
@@ -302,12 +378,9 @@ module iqc_xbar (
   end
 
   always_comb begin
-    pop = '0;
-    for (int bank = 0; bank < 12; bank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (grant[bank][lane]) begin
-          pop[lane][bank % 4] = 1'b1;
-        end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 12; bank++) begin
+        pop[lane][bank] = grant[bank][lane];
       end
     end
   end
@@ -335,9 +408,20 @@ module iqc_xbar (
       addr = '0;
       data = '0;
       for (int lane = 0; lane < 4; lane++) begin
+        logic [5:0]  row;
+        logic [63:0] word;
+
+        row = '0;
+        word = '0;
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (oldest[lane][bank][slot]) begin
+            row = row | queue[lane][bank % 4][slot].row;
+            word = word | queue[lane][bank % 4][slot].word;
+          end
+        end
         if (grant[bank][lane]) begin
-          addr = addr | {2'(lane), queue[lane][bank % 4][0].row};
-          data = data | queue[lane][bank % 4][0].word;
+          addr = addr | {2'(lane), row};
+          data = data | word;
         end
       end
       bank_access[bank] = blocked[bank] | (grant[bank] != '0);
@@ -348,40 +432,59 @@ module iqc_xbar (
   end
 
   // LANDED CHUNKS
-  // A kept chunk's closing entry leaves a fence that counts the words in
-  // each of the lane's queues up to and including its own. The lane's
-  // earlier words of the chunk sit in those queues ahead of it, so the chunk
-  // has landed once every count has reached zero. Fences reach zero in the
-  // order they were set, so they are kept in a ring and land one a cycle.
-  fence_t [3:0][FENCE_DEPTH-1:0] fence;
-  logic   [3:0][1:0]             fence_first;
-  logic   [3:0][2:0]             fence_count;
-  logic   [3:0]                  fence_add;
+  // A kept chunk's closing entry leaves a fence for its AxC that counts,
+  // for each bank of the AxC's set, the lane's words for that bank up to and
+  // including its own. The chunk's earlier words are among them, and each
+  // bank takes a lane's words in order, so the chunk has landed once every
+  // count has reached zero. Fences land in any order, one a cycle per lane,
+  // lowest AxC first. A closing entry waits in the head slot while its AxC's
+  // fence is still set.
+  logic [3:0][11:0]                      fence_set;
+  logic [3:0][11:0]                      fence_half;
+  logic [3:0][11:0][3:0][COUNT_BITS-1:0] fence_ahead;
+  logic [3:0][11:0]                      fence_done;
+  logic [3:0][11:0]                      land;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      fence_room[lane] = fence_count[lane] != 3'(FENCE_DEPTH);
-      fence_add[lane] = moved[lane] & head[lane].ready;
-      landed[lane] = fence_count[lane] != 3'd0 && fence[lane][fence_first[lane]].ahead == '0;
-      landed_axc[lane] = fence[lane][fence_first[lane]].axc;
-      landed_half[lane] = fence[lane][fence_first[lane]].half;
+      logic found;
+
+      fence_free[lane] = 1'b1;
+      land[lane] = '0;
+      found = 1'b0;
+      landed_axc[lane] = '0;
+      landed_half[lane] = 1'b0;
+      for (int axc = 0; axc < 12; axc++) begin
+        if (fence_set[lane][axc] && head[lane].axc == 4'(axc)) begin
+          fence_free[lane] = 1'b0;
+        end
+        fence_done[lane][axc] = fence_set[lane][axc] && fence_ahead[lane][axc] == '0;
+        if (!found && fence_done[lane][axc]) begin
+          land[lane][axc] = 1'b1;
+          landed_axc[lane] = 4'(axc);
+          landed_half[lane] = fence_half[lane][axc];
+          found = 1'b1;
+        end
+      end
+      landed[lane] = found;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] last;
+      for (int axc = 0; axc < 12; axc++) begin
+        int set;
 
-      last = fence_first[lane] + 2'(fence_count[lane]);
-      for (int index = 0; index < FENCE_DEPTH; index++) begin
-        if (fence_add[lane] && last == 2'(index)) begin
-          fence[lane][index].axc <= head[lane].axc;
-          fence[lane][index].half <= head[lane].half;
-          fence[lane][index].ahead <= queue_count_next[lane];
+        set = (axc + lane) % 3;
+        if (moved[lane] && head[lane].ready && head[lane].axc == 4'(axc)) begin
+          fence_half[lane][axc] <= head[lane].half;
+          for (int position = 0; position < 4; position++) begin
+            fence_ahead[lane][axc][position] <= waiting_next[lane][4 * set + position];
+          end
         end else begin
           for (int position = 0; position < 4; position++) begin
-            if (pop[lane][position] && fence[lane][index].ahead[position] != 3'd0) begin
-              fence[lane][index].ahead[position] <= fence[lane][index].ahead[position] - 3'd1;
+            if (pop[lane][4 * set + position] && fence_ahead[lane][axc][position] != '0) begin
+              fence_ahead[lane][axc][position] <= fence_ahead[lane][axc][position] - 1'b1;
             end
           end
         end
@@ -391,32 +494,56 @@ module iqc_xbar (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fence_first <= '0;
-      fence_count <= '0;
+      fence_set <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        fence_first[lane] <= fence_first[lane] + 2'(landed[lane]);
-        fence_count[lane] <= fence_count[lane] + 3'(fence_add[lane]) - 3'(landed[lane]);
-      end
-    end
-  end
-
-  // A framer read must find no word of its rows still queued, since the
-  // chunk has landed before the framer can take it.
-  always_ff @(posedge clk) begin
-    if (reset_seen && !rst && read_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int position = 0; position < 4; position++) begin
-          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            assert (!(3'(slot) < queue_count[lane][position]
-                      && queue[lane][position][slot].set == read_set
-                      && {2'(lane), queue[lane][position][slot].row} == read_row));
+        for (int axc = 0; axc < 12; axc++) begin
+          if (moved[lane] && head[lane].ready && head[lane].axc == 4'(axc)) begin
+            fence_set[lane][axc] <= 1'b1;
+          end else if (land[lane][axc]) begin
+            fence_set[lane][axc] <= 1'b0;
           end
         end
       end
     end
   end
 
-  assign busy = (|head_valid) | (|queue_count) | (|fence_count);
+  // A framer read must find no word of its rows still queued, since the
+  // chunk has landed before the framer can take it. The selects must always
+  // name the oldest word of their bank.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int position = 0; position < 4; position++) begin
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            assert (!(read_valid && filled[lane][position][slot]
+                      && queue[lane][position][slot].set == read_set
+                      && {2'(lane), queue[lane][position][slot].row} == read_row));
+          end
+        end
+        for (int bank = 0; bank < 12; bank++) begin
+          logic [QUEUE_DEPTH-1:0] match;
+          logic [QUEUE_DEPTH-1:0] first;
+
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            match[slot] = filled[lane][bank % 4][slot]
+                          && queue[lane][bank % 4][slot].set == 2'(bank / 4);
+          end
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            first[slot] = match[slot];
+            for (int other = 0; other < QUEUE_DEPTH; other++) begin
+              if (other != slot && match[other] && older[lane][bank % 4][other][slot]) begin
+                first[slot] = 1'b0;
+              end
+            end
+          end
+          assert (oldest[lane][bank] == first);
+          assert (32'(waiting[lane][bank]) == $countones(match));
+        end
+      end
+    end
+  end
+
+  assign busy = (|head_valid) | (|filled) | (|fence_set);
 
 endmodule
