@@ -382,13 +382,13 @@ Bank access
 ~~~~~~~~~~~
 
 A bank does one access a cycle. A framer read wins over every lane write.
-Each lane queues its words in four queues of four words, one per bank
-position (bank mod 4), and an entry leaves the lane's FIFO once the queues
-of its words have room. The two words of an entry go to an even and an odd
-queue and are written independently. Each bank takes the oldest word of its
-own set from each lane's queue, so a read of one set holds none of the
-lane's words for the other sets. The lanes that want the same bank in a
-cycle are served round robin. A chunk is ready for the framer once every
+Each lane queues its words in two queues of eight words, one for the even
+and one for the odd bank positions (bank mod 2), and an entry leaves the
+lane's FIFO once the queues of its words have room. The two words of an
+entry go to the two queues and are written independently. Each queue offers
+its oldest word of each set to that word's bank, so a read of one set holds
+none of the lane's words for the other sets. The lanes that want the same
+bank in a cycle are served round robin. A chunk is ready for the framer once every
 word of its set queued up to its closing entry has been written.
 
 Framer order

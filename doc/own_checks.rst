@@ -516,8 +516,8 @@ Results
 Peak occupancy with seed 1, on the release 1.0 RTL, on the same RTL with a
 framer pace of 20 cycles between message starts, on the release 1.1 RTL,
 which adds the lane's bank rotation to the pace, and on the current RTL,
-whose crossbar queues each lane's words per bank position and lets each bank
-take the oldest word of its own set. The first two
+whose crossbar queues each lane's words per bank parity and offers the
+oldest word of each set on its own. The first two
 columns were taken before ``same_signal`` carried the ``fifo_worst`` part.
 
 ===============  ==============  ==============  ==============  ==============
@@ -761,10 +761,11 @@ with seeds 2 and 3. Its lines:
 All AxCs of lanes 1 and 3 lose samples, 468 in all. The 8 entries and the
 bank offset therefore held the envelope only while the lanes' word indices
 stayed close to in step, and a workload whose lanes were a few words apart
-lost entries inside it. On the current RTL, whose crossbar queues each
-lane's words per bank position, ``fifo_lead`` passes with peaks of 3 3 2 3,
-and the same sweep of leads (2,103 runs on seed 1, run record Study: bank
-queues between the lane FIFOs and the banks) lost no entry in any run.
+lost entries inside it. On release 1.2, whose crossbar queues each lane's
+words per bank position, ``fifo_lead`` passed with peaks of 3 3 2 3, and the
+same sweep of leads (2,103 runs on seed 1, run record Study: bank queues
+between the lane FIFOs and the banks) lost no entry in any run. The current
+RTL passes ``fifo_lead`` with the same peaks.
 ``fifo_lead`` stays in ``make fifo-depth`` as a case inside the envelope.
 
 Fill case with bank queues
@@ -796,8 +797,8 @@ FIFO that accepts a write while full and on a packer that leaves a chunk
 good when one of its entries is lost (seeds 1 to 3). The runs are recorded
 in the record Study: a lane FIFO fill case that also fills with bank queues.
 
-On the current crossbar each bank takes its own set's words from the
-queues, so a read holds none of lane 0's words for the other sets. Lane 0's
+On the current crossbar each queue offers the oldest word of each set on
+its own, so a read holds none of lane 0's words for the other sets. Lane 0's
 FIFO then peaks at 6 in the part and refuses no entry on seeds 1 to 3, and
 the part fails with ``lane 0 FIFO refused no entry``. ``overflow`` is listed
 in ``signoff/pending`` until the part reaches the full path again.

@@ -599,11 +599,11 @@ earlier map that put them all in one set made the framer hold that set for 32
 cycles or more (DR-2).
 
 Bank access follows Interface, Bank access. A bank does one access a cycle,
-and a framer read wins over every lane write. Each lane's words wait in
-queues of their own, one per bank position, and each bank takes the oldest
-word of its own set from them. A lane's words for a free bank therefore pass
-its words for a busy one, also within one queue, and the lanes that want
-one bank are served round robin (Lane FIFO depth).
+and a framer read wins over every lane write. Each lane's words wait in two
+queues of its own, one per bank parity, and each queue offers its oldest
+word of each set to that word's bank. A lane's words for a set that is free
+therefore pass its words for a set that is read, also within one queue, and
+the lanes that want one bank are served round robin (Lane FIFO depth).
 
 A message keeps the framer busy for the 14 ``clk_core`` cycles after the
 cycle in which it starts. The framer takes the chunk in the first of them,
@@ -636,37 +636,38 @@ a close, so at the envelope it writes 0.33 entries per ns. The crossbar takes
 one entry a cycle from each lane FIFO into three slots per lane, and the head
 slot moves on into the lane's bank queues:
 
-- Each lane has four queues of four words, one per bank position of a set
-  (bank mod 4), shared by the three sets. A queued word holds its set, its
-  row within the lane's part of the bank, and its data, 72 bits. Words stay
-  in the slot they were written to, and an age order per queue tells which
-  word is older.
-- Each bank takes, from each lane's queue of its position, the oldest word
-  of its own set. The banks serve the lanes that hold such a word round
-  robin from the lane served last. A framer read blocks the whole set.
-- The select of each lane's oldest word for each bank is a register,
+- Each lane has two queues of eight words, one for the even bank positions
+  of every set and one for the odd. A queued word holds its set, its bank
+  position, its row within the lane's part of the bank, and its data, 73
+  bits. Words stay in the slot they were written to, and an age order per
+  queue tells which word is older.
+- A queue has one output per set, which offers the lane's oldest word of
+  that set to the bank it is for. The select of each output is a register,
   updated with the write of the cycle and the word pushed in it.
-- An entry's two words go to an even and an odd queue and are written
+- Each bank serves the lanes that offer it a word round robin from the lane
+  served last. A framer read blocks the whole set.
+- An entry's two words go to the even and the odd queue and are written
   independently. The head slot moves on in one cycle once the queues of its
   words have a free slot.
 
-A word therefore waits only for its own bank: for the lane's older words of
-that bank, for a read of its set, and for other lanes' words of that bank.
-Words of the other sets in the same queue keep moving. Two writes of one
-lane to one bank word pass through one queue and one bank in order, so a
-word of a dropped chunk never lands on a later chunk's word in the same
+A word therefore waits only for words of its own set: for the lane's older
+words of that set in its queue, for a read of its set, and for other lanes'
+words of its bank. Words of the other sets in the same queue keep moving.
+Two writes of one lane to one bank word pass through one output in order, so
+a word of a dropped chunk never lands on a later chunk's word in the same
 half-buffer.
 
 A kept chunk's closing entry sets a fence for its AxC when it moves on. The
 fence holds, for each of the four banks of the AxC's set, the number of the
 lane's words for that bank queued up to and including the close. Every word
-of the chunk was queued before its close and each bank takes a lane's words
-in order, so the chunk has landed once all four counts reach zero, and
-``landed`` is raised then. Each lane has one fence per AxC. Fences land in
-any order, one a cycle per lane, lowest AxC first. A closing entry waits in
-the head slot only while the previous chunk of its own AxC has not landed.
-Assertions in the crossbar check that no framer read finds a word of its row
-still queued, and that every select names the oldest word of its bank.
+of the chunk was queued before its close and a lane's words of one set are
+written in order, so the chunk has landed once all four counts reach zero,
+and ``landed`` is raised then. Each lane has one fence per AxC. Fences land
+in any order, one a cycle per lane, lowest AxC first. A closing entry waits
+in the head slot only while the previous chunk of its own AxC has not
+landed. Assertions in the crossbar check that no framer read finds a word of
+its row still queued, and that every select names the oldest word of its
+set.
 
 Bursts
 ^^^^^^
@@ -682,13 +683,13 @@ A        1.017 ns    8 words   3, 3 and 2     every 3 lane cycles, 3.05 ns
 B        1.356 ns    12 words  4              every 3 lane cycles, 4.07 ns
 =======  ==========  ========  =============  ===========================
 
-The same position is wanted again four words later, so at least four
-samples later even when every sample completes a word: 32.5 ns at A and
-65.1 ns at B. With one signal on every lane, the even lanes burst into one
-position and the odd lanes into the position two further on. A lead of
-about two words puts all four lanes on one position (``fifo_lead``). A bank
-then receives at most one lane's share of each burst from each lane, 3 words
-from a lane at A and 4 at B, so at most 16 words in any mix of rates.
+Word w + 1 goes to the other queue, and word w + 2 to the same queue, at
+least two samples later: 16.3 ns at A and 32.5 ns at B. With one signal on
+every lane, the even lanes burst into one position and the odd lanes into
+the position two further on. A lead of about two words puts all four lanes
+on one position (``fifo_lead``). A bank then receives at most one lane's
+share of each burst from each lane, 3 words from a lane at A and 4 at B, so
+at most 16 words in any mix of rates and 11 with four lanes at A.
 
 Message starts are at least 20 cycles apart and each message reads one set
 in 8 consecutive cycles. Only one set is blocked in any cycle, and a bank is
@@ -697,7 +698,7 @@ free to the lanes for at least T - 8 x ceil(T / 20) cycles of any T.
 Sizing
 ^^^^^^
 
-We size the queues so that a burst never fills the FIFO, counting the
+We size the queues so that a burst never makes the head wait, counting the
 FIFO's own depth as the write side sees it.
 
 - Write side's view. The write side compares its pointer with the read
@@ -706,31 +707,37 @@ FIFO's own depth as the write side sees it.
   four lane cycles after it happens. While the crossbar keeps pace, the
   view therefore counts up to four entries that have already left, and the
   runs peak at 6 at A and 5 at B. The usable depth is 8 less the entries
-  still in the crossing.
-- A queue is empty when its burst starts. A bank writes in every free cycle
-  in which a lane holds a word for it, so it writes the 16 words of one
-  position's bursts within 32 cycles (16 free, 16 blocked by two reads), and
-  the 11 of four A lanes within 19. Both are shorter than the four samples
-  before the position is wanted again, so nothing of the previous burst to
-  a position is left in its queue when the next one starts. Lanes out of
-  step only spread the same words over more time.
-- A burst fits with no bank write at all. Its words wait in the queue (4),
-  the three slots and the FIFO's output register (1), and the rest in the
-  FIFO. At A this leaves nothing in the FIFO. At B it leaves 4 entries, and
-  the crossbar has stopped loading, so the write side sees at most those 4
-  and the 3 loads of the last lane cycles still in the crossing, 7 of 8.
-- A read holds only its own set. Words of the two other sets of a burst are
-  written within four cycles of becoming their lane's oldest for the bank,
-  since a bank's round robin passes at most three other lanes. At B this is
-  before the set's next word arrives 4.07 ns later, so each of those sets
-  holds at most one word of the queue. The read's own set holds at most
-  three: one held when the read starts and two arriving in its 8 cycles.
-  The fourth word waits for the lane's next turn, and the head waits for a
-  free slot at most until one of the other two words is written.
+  still in the crossing. At A the crossbar pops one entry a cycle against
+  0.98 written, so a cycle in which the head waits during a burst stays in
+  the FIFO until the burst ends.
+- A bank writes in every free cycle in which a lane offers it a word. It
+  writes the 16 words of one burst position within 32 cycles (16 free, 16
+  blocked by two reads), and the 11 of four A lanes within 19.
+- At B the burst two words earlier has left the queue when the next burst
+  into it starts, since 32 cycles are less than 32.5 ns. In the burst, a
+  word of a set that is not read is written within four cycles of becoming
+  its lane's oldest of the set, because a bank's round robin passes at most
+  three other lanes. That is before the set's next word arrives 4.07 ns
+  later, so each such set holds at most one word of the queue. The set
+  that a read holds has at most its 4 words of the burst, and two reads in
+  one burst hold at most 2 words each. The queue holds at most 6 of its 8
+  words, and the head never waits, also when every sample completes a word.
+- At A a burst fits in the queue on its own (8 words) when the queue is
+  empty as it starts. The burst two words earlier is written within 19
+  cycles of its start (32 where B lanes share its banks), so the queue is
+  empty unless words w and w + 2 come closer than that, which takes more
+  than 33 bits a sample over those samples.
+- In a mix of rates the B lanes keep their bound, since a bank's 16 words
+  are still written within 32 cycles, and the A lanes keep theirs as
+  above.
 - Fences rarely cost a wait. A closing entry waits only for its own AxC's
   previous chunk, which has at least 32 samples unless a disable or a switch
   closed it. Only such a close within 43 ns (below) of the AxC's previous
   close can wait, and at most for the rest of those 43 cycles.
+
+Even if no bank wrote a word during a burst, the burst would fit between
+the queue (8), the three slots and the FIFO's output register (1), so the
+FIFO itself would hold none of it.
 
 A chunk lands once every word queued for its set's banks up to its close
 has been written. Those are words of the last bursts before the close, which
@@ -741,15 +748,14 @@ therefore ready at most 43 cycles (43 ns) after its closing entry moves on.
 What rests on runs
 ^^^^^^^^^^^^^^^^^^
 
-Two cases are not derived above.
+Three cases are not derived above.
 
-- Bursts in consecutive samples. When a sample completes a word and the
-  next sample closes the chunks (or completes another word), the second
-  burst's entries wait in the FIFO behind whatever of the first burst did
-  not fit in its queue. How fast those words enter depends on how the
-  round robin of each bank shares them with the other lanes, which the
-  bound of four cycles per word overstates. The runs below cover this case
-  with all AxCs of all lanes on one signal and lanes out of step.
+- Closing entries with two words right after a burst. Such a close writes
+  words w + 1 and w + 2 in the sample after word w, so one queue takes two
+  bursts of one set within one sample, and a read can hold the set's words
+  of both.
+- Words w and w + 2 closer than 19 ns (32 ns in a mix of rates) at A,
+  where the queue can still hold up to 3 words of the earlier burst.
 - The per-AxC limit (Framer order and the per-AxC limit) counts the
   framer's service from the chunk being ready. Counting the 43 ns of
   landing as well, the limit holds for every AxC up to 20.2 bits per sample
@@ -760,8 +766,11 @@ Each lane FIFO's highest occupancy from ``make fifo-depth`` with seed 1
 (lanes 0 to 3) is in the table below. The last rows are scratch runs of the
 bench with one random walk on all 48 AxCs (steps up to 256 a sample,
 c1 = 1.0), five rounds of 40 us, the lanes started 0 to 60 lane cycles
-apart, on seeds 1 to 4. A probe bound into the crossbar saw the head wait
-for a free slot at most 2 cycles in a row and never for a fence.
+apart, on seeds 1 to 6 (every lane at B) and 1 to 3 (mixed). Further
+scratch runs with the odd lanes 20 to 160 lane cycles ahead, at up to 26
+bits a sample at B and 19 at A, gave the same peaks. A probe bound into the
+crossbar saw the head wait in none of these runs nor in any run of the
+table, for a free slot or for a fence, and no queue above 6 of its 8 words.
 
 .. list-table::
    :header-rows: 1
@@ -815,9 +824,9 @@ lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
 entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,
 about 1,400 flops a lane. The bench's ``fifo_fill`` part of ``overflow``
 drives lane 0 at twice the envelope while lanes 1 to 3 send AxCs 0 to 7.
-With each bank taking its own set's words, the crossbar keeps pace with
-lane 0 there: its FIFO peaks at 6 and no entry is refused, so the part no
-longer reaches the FIFO's full path and is listed as open.
+With each set's words written on their own, the crossbar keeps pace with
+lane 0 there. Its FIFO peaks at 6 and no entry is refused, so the part does
+not reach the FIFO's full path and is listed as open.
 
 Framer order and the per-AxC limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ module iqc_xbar (
   output logic                            busy
 );
 
-  localparam int QUEUE_DEPTH = 4;    // words per lane and bank position
+  localparam int QUEUE_DEPTH = 8;    // words per lane and bank parity
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // An entry's two words always go to one even and one odd bank.
@@ -44,9 +44,11 @@ module iqc_xbar (
   } slot_t;
 
   // QUEUED WORD
-  // The lane's own bits of the row come from the queue's lane.
+  // The lane's own bits of the row come from the queue's lane, and the
+  // bank's parity from the queue, so upper completes the bank position.
   typedef struct packed {
     logic [1:0]  set;
+    logic        upper;
     logic [5:0]  row;
     logic [63:0] word;
   } word_t;
@@ -195,23 +197,23 @@ module iqc_xbar (
   end
 
   // BANK QUEUES
-  // Each lane has one queue per bank position of a set, shared by the three
-  // sets. Each bank takes the lane's oldest word for it from the queue,
-  // whatever the queue holds for the other sets, so a word held by a framer
-  // read or by other lanes holds only later words of its own bank. Two
-  // writes of one lane to one bank word therefore keep their order. Slots
-  // are written in place and never move, and an age order per queue tells
-  // each bank which of its words is oldest. Positions 0 and 2 take even
-  // words and 1 and 3 odd words.
-  word_t [3:0][3:0][QUEUE_DEPTH-1:0]                  queue;
-  logic  [3:0][3:0][QUEUE_DEPTH-1:0]                  filled;
-  logic  [3:0][3:0][QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;     // row slot older than column slot
-  logic  [3:0][11:0][QUEUE_DEPTH-1:0]                 oldest;    // lane's next word for each bank
+  // Each lane has two queues, one for the even bank positions of every set
+  // and one for the odd, so an entry's two words go to different queues. A
+  // queue has one output per set, which offers the lane's oldest word of
+  // that set to the bank it is for. A word held by a framer read or by other
+  // lanes therefore holds only later words of its own set, and two writes of
+  // one lane to one bank word keep their order. Slots are written in place
+  // and never move, and an age order per queue tells which word is older.
+  word_t [3:0][1:0][QUEUE_DEPTH-1:0]                  queue;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0]                  filled;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;     // [i][j] with i < j: slot i older than j
+  logic  [3:0][1:0][2:0][QUEUE_DEPTH-1:0]             oldest;    // lane's next word of each set
+  word_t [3:0][1:0][2:0]                              offer;
   logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting;   // lane's words for each bank
   logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting_next;
-  logic  [3:0][3:0]                                   push;
-  logic  [3:0][3:0][QUEUE_DEPTH-1:0]                  push_slot;
-  word_t [3:0][3:0]                                   push_word;
+  logic  [3:0][1:0]                                   push;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0]                  push_slot;
+  word_t [3:0][1:0]                                   push_word;
   logic  [3:0][11:0]                                  pop;
   logic  [3:0]                                        fence_free;
 
@@ -221,39 +223,41 @@ module iqc_xbar (
       logic room;
 
       room = 1'b1;
-      for (int position = 0; position < 4; position++) begin
+      for (int parity = 0; parity < 2; parity++) begin
         logic found;
 
-        push_slot[lane][position] = '0;
+        push_slot[lane][parity] = '0;
         found = 1'b0;
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (!found && !filled[lane][position][slot]) begin
-            push_slot[lane][position][slot] = 1'b1;
+          if (!found && !filled[lane][parity][slot]) begin
+            push_slot[lane][parity][slot] = 1'b1;
             found = 1'b1;
           end
         end
-        if (head[lane].want[position] && !found) begin
+        if ((head[lane].want[parity] || head[lane].want[parity + 2]) && !found) begin
           room = 1'b0;
         end
       end
       moved[lane] = head_valid[lane] & room & (fence_free[lane] | !head[lane].ready);
 
-      for (int position = 0; position < 4; position++) begin
-        push[lane][position] = moved[lane] & head[lane].want[position];
-        push_word[lane][position].set = head[lane].set;
-        if (position % 2 == 0) begin
-          push_word[lane][position].row = head[lane].row_even[5:0];
-          push_word[lane][position].word = head[lane].word_even;
+      for (int parity = 0; parity < 2; parity++) begin
+        push[lane][parity] = moved[lane] & (head[lane].want[parity] | head[lane].want[parity + 2]);
+        push_word[lane][parity].set = head[lane].set;
+        push_word[lane][parity].upper = head[lane].want[parity + 2];
+        if (parity == 0) begin
+          push_word[lane][parity].row = head[lane].row_even[5:0];
+          push_word[lane][parity].word = head[lane].word_even;
         end else begin
-          push_word[lane][position].row = head[lane].row_odd[5:0];
-          push_word[lane][position].word = head[lane].word_odd;
+          push_word[lane][parity].row = head[lane].row_odd[5:0];
+          push_word[lane][parity].word = head[lane].word_odd;
         end
       end
 
       for (int bank = 0; bank < 12; bank++) begin
         logic pushed;
 
-        pushed = push[lane][bank % 4] && push_word[lane][bank % 4].set == 2'(bank / 4);
+        pushed = push[lane][bank % 2] && push_word[lane][bank % 2].set == 2'(bank / 4)
+                 && push_word[lane][bank % 2].upper == 1'((bank % 4) / 2);
         waiting_next[lane][bank] = waiting[lane][bank] + COUNT_BITS'(pushed)
                                    - COUNT_BITS'(pop[lane][bank]);
       end
@@ -262,25 +266,35 @@ module iqc_xbar (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int position = 0; position < 4; position++) begin
+      for (int parity = 0; parity < 2; parity++) begin
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (push[lane][position] && push_slot[lane][position][slot]) begin
-            queue[lane][position][slot] <= push_word[lane][position];
+          if (push[lane][parity] && push_slot[lane][parity][slot]) begin
+            queue[lane][parity][slot] <= push_word[lane][parity];
           end
         end
       end
     end
   end
 
-  // A pushed word is younger than every word already queued
+  // AGE ORDER
+  // Only the pairs above the diagonal are kept, since one slot of a pair is
+  // older than the other. A pushed word is younger than every word queued.
+  function automatic logic is_older(input logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] order,
+                                    input int first, input int second);
+    return (first < second) ? order[first][second] : !order[second][first];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int position = 0; position < 4; position++) begin
+      for (int parity = 0; parity < 2; parity++) begin
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (push[lane][position] && push_slot[lane][position][slot]) begin
+          if (push[lane][parity] && push_slot[lane][parity][slot]) begin
             for (int other = 0; other < QUEUE_DEPTH; other++) begin
-              older[lane][position][other][slot] <= (other != slot);
-              older[lane][position][slot][other] <= 1'b0;
+              if (other < slot) begin
+                older[lane][parity][other][slot] <= 1'b1;
+              end else if (other > slot) begin
+                older[lane][parity][slot][other] <= 1'b0;
+              end
             end
           end
         end
@@ -288,10 +302,10 @@ module iqc_xbar (
     end
   end
 
-  // OLDEST WORD OF EACH BANK
-  // The select for the next cycle is registered. A bank that writes now
-  // moves on to its second oldest word, and a bank without words takes the
-  // word pushed now.
+  // OLDEST WORD OF EACH SET
+  // The select for the next cycle is registered. An output that writes now
+  // moves on to its second oldest word, and an output without words takes
+  // the word pushed now.
   always_ff @(posedge clk) begin
     if (rst) begin
       filled  <= '0;
@@ -299,44 +313,64 @@ module iqc_xbar (
       oldest  <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        for (int position = 0; position < 4; position++) begin
+        for (int parity = 0; parity < 2; parity++) begin
           logic [QUEUE_DEPTH-1:0] taken;
 
           taken = '0;
           for (int set = 0; set < 3; set++) begin
-            if (pop[lane][4 * set + position]) begin
-              taken = taken | oldest[lane][4 * set + position];
+            if (pop[lane][4 * set + parity] || pop[lane][4 * set + parity + 2]) begin
+              taken = taken | oldest[lane][parity][set];
             end
           end
-          filled[lane][position] <= (filled[lane][position] & ~taken)
-                                    | (push[lane][position] ? push_slot[lane][position] : '0);
-        end
+          filled[lane][parity] <= (filled[lane][parity] & ~taken)
+                                  | (push[lane][parity] ? push_slot[lane][parity] : '0);
 
-        for (int bank = 0; bank < 12; bank++) begin
-          logic [QUEUE_DEPTH-1:0] rest;
-          logic [QUEUE_DEPTH-1:0] second;
-          logic [QUEUE_DEPTH-1:0] base;
-          logic                   pushed;
+          for (int set = 0; set < 3; set++) begin
+            logic [QUEUE_DEPTH-1:0] rest;
+            logic [QUEUE_DEPTH-1:0] second;
+            logic [QUEUE_DEPTH-1:0] base;
+            logic                   popped;
 
-          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            rest[slot] = filled[lane][bank % 4][slot] && !oldest[lane][bank][slot]
-                         && queue[lane][bank % 4][slot].set == 2'(bank / 4);
-          end
-          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            logic beaten;
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              rest[slot] = filled[lane][parity][slot] && !oldest[lane][parity][set][slot]
+                           && queue[lane][parity][slot].set == 2'(set);
+            end
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              logic beaten;
 
-            beaten = 1'b0;
-            for (int other = 0; other < QUEUE_DEPTH; other++) begin
-              if (other != slot && rest[other] && older[lane][bank % 4][other][slot]) begin
-                beaten = 1'b1;
+              beaten = 1'b0;
+              for (int other = 0; other < QUEUE_DEPTH; other++) begin
+                if (other != slot && rest[other] && is_older(older[lane][parity], other, slot)) begin
+                  beaten = 1'b1;
+                end
               end
+              second[slot] = rest[slot] & !beaten;
             end
-            second[slot] = rest[slot] & !beaten;
+            popped = pop[lane][4 * set + parity] || pop[lane][4 * set + parity + 2];
+            base = popped ? second : oldest[lane][parity][set];
+            oldest[lane][parity][set] <= (base == '0 && push[lane][parity]
+                                          && push_word[lane][parity].set == 2'(set))
+                                         ? push_slot[lane][parity] : base;
           end
-          base = pop[lane][bank] ? second : oldest[lane][bank];
-          pushed = push[lane][bank % 4] && push_word[lane][bank % 4].set == 2'(bank / 4);
-          oldest[lane][bank] <= (base == '0 && pushed) ? push_slot[lane][bank % 4] : base;
+        end
+        for (int bank = 0; bank < 12; bank++) begin
           waiting[lane][bank] <= waiting_next[lane][bank];
+        end
+      end
+    end
+  end
+
+  // Word offered by each output
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int set = 0; set < 3; set++) begin
+          offer[lane][parity][set] = '0;
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            if (oldest[lane][parity][set][slot]) begin
+              offer[lane][parity][set] = offer[lane][parity][set] | queue[lane][parity][slot];
+            end
+          end
         end
       end
     end
@@ -344,7 +378,7 @@ module iqc_xbar (
 
   // BANK ARBITRATION
   // A framer read blocks the whole set. Each bank serves the lanes that
-  // hold words for it round robin, starting after the lane it served last.
+  // offer it a word round robin, starting after the lane it served last.
   logic [11:0]      blocked;
   logic [11:0][3:0] request;
   logic [11:0][3:0] grant;
@@ -354,7 +388,8 @@ module iqc_xbar (
     blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
     for (int bank = 0; bank < 12; bank++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        request[bank][lane] = !blocked[bank] && waiting[lane][bank] != '0;
+        request[bank][lane] = !blocked[bank] && oldest[lane][bank % 2][bank / 4] != '0
+                              && offer[lane][bank % 2][bank / 4].upper == 1'((bank % 4) / 2);
       end
     end
   end
@@ -411,14 +446,8 @@ module iqc_xbar (
         logic [5:0]  row;
         logic [63:0] word;
 
-        row = '0;
-        word = '0;
-        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (oldest[lane][bank][slot]) begin
-            row = row | queue[lane][bank % 4][slot].row;
-            word = word | queue[lane][bank % 4][slot].word;
-          end
-        end
+        row = offer[lane][bank % 2][bank / 4].row;
+        word = offer[lane][bank % 2][bank / 4].word;
         if (grant[bank][lane]) begin
           addr = addr | {2'(lane), row};
           data = data | word;
@@ -510,34 +539,42 @@ module iqc_xbar (
 
   // A framer read must find no word of its rows still queued, since the
   // chunk has landed before the framer can take it. The selects must always
-  // name the oldest word of their bank.
+  // name the oldest word of their set.
   always_ff @(posedge clk) begin
     if (reset_seen && !rst) begin
       for (int lane = 0; lane < 4; lane++) begin
-        for (int position = 0; position < 4; position++) begin
+        for (int parity = 0; parity < 2; parity++) begin
           for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            assert (!(read_valid && filled[lane][position][slot]
-                      && queue[lane][position][slot].set == read_set
-                      && {2'(lane), queue[lane][position][slot].row} == read_row));
+            assert (!(read_valid && filled[lane][parity][slot]
+                      && queue[lane][parity][slot].set == read_set
+                      && {2'(lane), queue[lane][parity][slot].row} == read_row));
+          end
+          for (int set = 0; set < 3; set++) begin
+            logic [QUEUE_DEPTH-1:0] match;
+            logic [QUEUE_DEPTH-1:0] first;
+
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              match[slot] = filled[lane][parity][slot] && queue[lane][parity][slot].set == 2'(set);
+            end
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              first[slot] = match[slot];
+              for (int other = 0; other < QUEUE_DEPTH; other++) begin
+                if (other != slot && match[other] && is_older(older[lane][parity], other, slot)) begin
+                  first[slot] = 1'b0;
+                end
+              end
+            end
+            assert (oldest[lane][parity][set] == first);
           end
         end
         for (int bank = 0; bank < 12; bank++) begin
           logic [QUEUE_DEPTH-1:0] match;
-          logic [QUEUE_DEPTH-1:0] first;
 
           for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            match[slot] = filled[lane][bank % 4][slot]
-                          && queue[lane][bank % 4][slot].set == 2'(bank / 4);
+            match[slot] = filled[lane][bank % 2][slot]
+                          && queue[lane][bank % 2][slot].set == 2'(bank / 4)
+                          && queue[lane][bank % 2][slot].upper == 1'((bank % 4) / 2);
           end
-          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            first[slot] = match[slot];
-            for (int other = 0; other < QUEUE_DEPTH; other++) begin
-              if (other != slot && match[other] && older[lane][bank % 4][other][slot]) begin
-                first[slot] = 1'b0;
-              end
-            end
-          end
-          assert (oldest[lane][bank] == first);
           assert (32'(waiting[lane][bank]) == $countones(match));
         end
       end
