@@ -27,8 +27,8 @@ module iqc_xbar (
   output logic                            busy
 );
 
-  localparam int QUEUE_DEPTH = 4;    // words per lane and bank position
-  localparam int FENCE_DEPTH = 4;    // kept chunks per lane waiting to land, a ring of 2-bit index
+  localparam int QUEUE_DEPTH = 8;    // words per lane and bank parity
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // An entry's two words always go to one even and one odd bank.
   typedef struct packed {
@@ -44,18 +44,14 @@ module iqc_xbar (
   } slot_t;
 
   // QUEUED WORD
-  // The lane's own bits of the row come from the queue's lane.
+  // The lane's own bits of the row come from the queue's lane, and the
+  // bank's parity from the queue, so upper completes the bank position.
   typedef struct packed {
     logic [1:0]  set;
+    logic        upper;
     logic [5:0]  row;
     logic [63:0] word;
   } word_t;
-
-  typedef struct packed {
-    logic [3:0]      axc;
-    logic            half;
-    logic [3:0][2:0] ahead;     // words up to the close in each queue
-  } fence_t;
 
   // LANE INPUT REGISTERS
   // The entry is registered before it is used, as in the chunk controller,
@@ -201,73 +197,188 @@ module iqc_xbar (
   end
 
   // BANK QUEUES
-  // Each lane has one queue per bank position of a set, shared by the three
-  // sets. A queue is written in lane order and drains from its head, so two
-  // writes of one lane to one bank word keep their order. Positions 0 and 2
-  // take even words and 1 and 3 odd words.
-  word_t [3:0][3:0][QUEUE_DEPTH-1:0] queue;
-  logic  [3:0][3:0][2:0]             queue_count;
-  logic  [3:0][3:0][2:0]             queue_count_next;
-  logic  [3:0][3:0]                  push;
-  logic  [3:0][3:0]                  pop;
-  word_t [3:0][3:0]                  push_word;
-  logic  [3:0]                       fence_room;
+  // Each lane has two queues, one for the even bank positions of every set
+  // and one for the odd, so an entry's two words go to different queues. A
+  // queue has one output per set, which offers the lane's oldest word of
+  // that set to the bank it is for. A word held by a framer read or by other
+  // lanes therefore holds only later words of its own set, and two writes of
+  // one lane to one bank word keep their order. Slots are written in place
+  // and never move, and an age order per queue tells which word is older.
+  word_t [3:0][1:0][QUEUE_DEPTH-1:0]                  queue;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0]                  filled;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;     // [i][j] with i < j: slot i older than j
+  logic  [3:0][1:0][2:0][QUEUE_DEPTH-1:0]             oldest;    // lane's next word of each set
+  word_t [3:0][1:0][2:0]                              offer;
+  logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting;   // lane's words for each bank
+  logic  [3:0][11:0][COUNT_BITS-1:0]                  waiting_next;
+  logic  [3:0][1:0]                                   push;
+  logic  [3:0][1:0][QUEUE_DEPTH-1:0]                  push_slot;
+  word_t [3:0][1:0]                                   push_word;
+  logic  [3:0][11:0]                                  pop;
+  logic  [3:0]                                        fence_free;
 
+  // Lowest free slot of each queue, and the head's words
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic room;
 
       room = 1'b1;
-      for (int position = 0; position < 4; position++) begin
-        if (head[lane].want[position] && queue_count[lane][position] == 3'(QUEUE_DEPTH)) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        logic found;
+
+        push_slot[lane][parity] = '0;
+        found = 1'b0;
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (!found && !filled[lane][parity][slot]) begin
+            push_slot[lane][parity][slot] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if ((head[lane].want[parity] || head[lane].want[parity + 2]) && !found) begin
           room = 1'b0;
         end
       end
-      moved[lane] = head_valid[lane] & room & (fence_room[lane] | !head[lane].ready);
-      for (int position = 0; position < 4; position++) begin
-        push[lane][position] = moved[lane] & head[lane].want[position];
-        push_word[lane][position].set = head[lane].set;
-        if (position % 2 == 0) begin
-          push_word[lane][position].row = head[lane].row_even[5:0];
-          push_word[lane][position].word = head[lane].word_even;
+      moved[lane] = head_valid[lane] & room & (fence_free[lane] | !head[lane].ready);
+
+      for (int parity = 0; parity < 2; parity++) begin
+        push[lane][parity] = moved[lane] & (head[lane].want[parity] | head[lane].want[parity + 2]);
+        push_word[lane][parity].set = head[lane].set;
+        push_word[lane][parity].upper = head[lane].want[parity + 2];
+        if (parity == 0) begin
+          push_word[lane][parity].row = head[lane].row_even[5:0];
+          push_word[lane][parity].word = head[lane].word_even;
         end else begin
-          push_word[lane][position].row = head[lane].row_odd[5:0];
-          push_word[lane][position].word = head[lane].word_odd;
+          push_word[lane][parity].row = head[lane].row_odd[5:0];
+          push_word[lane][parity].word = head[lane].word_odd;
         end
-        queue_count_next[lane][position] = queue_count[lane][position]
-                                           + 3'(push[lane][position]) - 3'(pop[lane][position]);
+      end
+
+      for (int bank = 0; bank < 12; bank++) begin
+        logic pushed;
+
+        pushed = push[lane][bank % 2] && push_word[lane][bank % 2].set == 2'(bank / 4)
+                 && push_word[lane][bank % 2].upper == 1'((bank % 4) / 2);
+        waiting_next[lane][bank] = waiting[lane][bank] + COUNT_BITS'(pushed)
+                                   - COUNT_BITS'(pop[lane][bank]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int position = 0; position < 4; position++) begin
-        logic [2:0] tail;
-
-        tail = queue_count[lane][position] - 3'(pop[lane][position]);
+      for (int parity = 0; parity < 2; parity++) begin
         for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          if (push[lane][position] && tail == 3'(slot)) begin
-            queue[lane][position][slot] <= push_word[lane][position];
-          end else if (pop[lane][position] && slot < QUEUE_DEPTH - 1) begin
-            queue[lane][position][slot] <= queue[lane][position][slot + 1];
+          if (push[lane][parity] && push_slot[lane][parity][slot]) begin
+            queue[lane][parity][slot] <= push_word[lane][parity];
           end
         end
       end
     end
   end
 
+  // AGE ORDER
+  // Only the pairs above the diagonal are kept, since one slot of a pair is
+  // older than the other. A pushed word is younger than every word queued.
+  function automatic logic is_older(input logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] order,
+                                    input int first, input int second);
+    return (first < second) ? order[first][second] : !order[second][first];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          if (push[lane][parity] && push_slot[lane][parity][slot]) begin
+            for (int other = 0; other < QUEUE_DEPTH; other++) begin
+              if (other < slot) begin
+                older[lane][parity][other][slot] <= 1'b1;
+              end else if (other > slot) begin
+                older[lane][parity][slot][other] <= 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // OLDEST WORD OF EACH SET
+  // The select for the next cycle is registered. An output that writes now
+  // moves on to its second oldest word, and an output without words takes
+  // the word pushed now.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
+      filled  <= '0;
+      waiting <= '0;
+      oldest  <= '0;
     end else begin
-      queue_count <= queue_count_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          logic [QUEUE_DEPTH-1:0] taken;
+
+          taken = '0;
+          for (int set = 0; set < 3; set++) begin
+            if (pop[lane][4 * set + parity] || pop[lane][4 * set + parity + 2]) begin
+              taken = taken | oldest[lane][parity][set];
+            end
+          end
+          filled[lane][parity] <= (filled[lane][parity] & ~taken)
+                                  | (push[lane][parity] ? push_slot[lane][parity] : '0);
+
+          for (int set = 0; set < 3; set++) begin
+            logic [QUEUE_DEPTH-1:0] rest;
+            logic [QUEUE_DEPTH-1:0] second;
+            logic [QUEUE_DEPTH-1:0] base;
+            logic                   popped;
+
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              rest[slot] = filled[lane][parity][slot] && !oldest[lane][parity][set][slot]
+                           && queue[lane][parity][slot].set == 2'(set);
+            end
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              logic beaten;
+
+              beaten = 1'b0;
+              for (int other = 0; other < QUEUE_DEPTH; other++) begin
+                if (other != slot && rest[other] && is_older(older[lane][parity], other, slot)) begin
+                  beaten = 1'b1;
+                end
+              end
+              second[slot] = rest[slot] & !beaten;
+            end
+            popped = pop[lane][4 * set + parity] || pop[lane][4 * set + parity + 2];
+            base = popped ? second : oldest[lane][parity][set];
+            oldest[lane][parity][set] <= (base == '0 && push[lane][parity]
+                                          && push_word[lane][parity].set == 2'(set))
+                                         ? push_slot[lane][parity] : base;
+          end
+        end
+        for (int bank = 0; bank < 12; bank++) begin
+          waiting[lane][bank] <= waiting_next[lane][bank];
+        end
+      end
+    end
+  end
+
+  // Word offered by each output
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int set = 0; set < 3; set++) begin
+          offer[lane][parity][set] = '0;
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            if (oldest[lane][parity][set][slot]) begin
+              offer[lane][parity][set] = offer[lane][parity][set] | queue[lane][parity][slot];
+            end
+          end
+        end
+      end
     end
   end
 
   // BANK ARBITRATION
-  // A framer read blocks the whole set. Each bank serves the queue heads
-  // that want it round robin, starting after the lane it served last.
+  // A framer read blocks the whole set. Each bank serves the lanes that
+  // offer it a word round robin, starting after the lane it served last.
   logic [11:0]      blocked;
   logic [11:0][3:0] request;
   logic [11:0][3:0] grant;
@@ -277,8 +388,8 @@ module iqc_xbar (
     blocked = read_valid ? (12'h00f << (4 * read_set)) : 12'h000;
     for (int bank = 0; bank < 12; bank++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        request[bank][lane] = !blocked[bank] && queue_count[lane][bank % 4] != 3'd0
-                              && queue[lane][bank % 4][0].set == 2'(bank / 4);
+        request[bank][lane] = !blocked[bank] && oldest[lane][bank % 2][bank / 4] != '0
+                              && offer[lane][bank % 2][bank / 4].upper == 1'((bank % 4) / 2);
       end
     end
   end
@@ -302,12 +413,9 @@ module iqc_xbar (
   end
 
   always_comb begin
-    pop = '0;
-    for (int bank = 0; bank < 12; bank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (grant[bank][lane]) begin
-          pop[lane][bank % 4] = 1'b1;
-        end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 12; bank++) begin
+        pop[lane][bank] = grant[bank][lane];
       end
     end
   end
@@ -335,9 +443,14 @@ module iqc_xbar (
       addr = '0;
       data = '0;
       for (int lane = 0; lane < 4; lane++) begin
+        logic [5:0]  row;
+        logic [63:0] word;
+
+        row = offer[lane][bank % 2][bank / 4].row;
+        word = offer[lane][bank % 2][bank / 4].word;
         if (grant[bank][lane]) begin
-          addr = addr | {2'(lane), queue[lane][bank % 4][0].row};
-          data = data | queue[lane][bank % 4][0].word;
+          addr = addr | {2'(lane), row};
+          data = data | word;
         end
       end
       bank_access[bank] = blocked[bank] | (grant[bank] != '0);
@@ -348,40 +461,59 @@ module iqc_xbar (
   end
 
   // LANDED CHUNKS
-  // A kept chunk's closing entry leaves a fence that counts the words in
-  // each of the lane's queues up to and including its own. The lane's
-  // earlier words of the chunk sit in those queues ahead of it, so the chunk
-  // has landed once every count has reached zero. Fences reach zero in the
-  // order they were set, so they are kept in a ring and land one a cycle.
-  fence_t [3:0][FENCE_DEPTH-1:0] fence;
-  logic   [3:0][1:0]             fence_first;
-  logic   [3:0][2:0]             fence_count;
-  logic   [3:0]                  fence_add;
+  // A kept chunk's closing entry leaves a fence for its AxC that counts,
+  // for each bank of the AxC's set, the lane's words for that bank up to and
+  // including its own. The chunk's earlier words are among them, and each
+  // bank takes a lane's words in order, so the chunk has landed once every
+  // count has reached zero. Fences land in any order, one a cycle per lane,
+  // lowest AxC first. A closing entry waits in the head slot while its AxC's
+  // fence is still set.
+  logic [3:0][11:0]                      fence_set;
+  logic [3:0][11:0]                      fence_half;
+  logic [3:0][11:0][3:0][COUNT_BITS-1:0] fence_ahead;
+  logic [3:0][11:0]                      fence_done;
+  logic [3:0][11:0]                      land;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      fence_room[lane] = fence_count[lane] != 3'(FENCE_DEPTH);
-      fence_add[lane] = moved[lane] & head[lane].ready;
-      landed[lane] = fence_count[lane] != 3'd0 && fence[lane][fence_first[lane]].ahead == '0;
-      landed_axc[lane] = fence[lane][fence_first[lane]].axc;
-      landed_half[lane] = fence[lane][fence_first[lane]].half;
+      logic found;
+
+      fence_free[lane] = 1'b1;
+      land[lane] = '0;
+      found = 1'b0;
+      landed_axc[lane] = '0;
+      landed_half[lane] = 1'b0;
+      for (int axc = 0; axc < 12; axc++) begin
+        if (fence_set[lane][axc] && head[lane].axc == 4'(axc)) begin
+          fence_free[lane] = 1'b0;
+        end
+        fence_done[lane][axc] = fence_set[lane][axc] && fence_ahead[lane][axc] == '0;
+        if (!found && fence_done[lane][axc]) begin
+          land[lane][axc] = 1'b1;
+          landed_axc[lane] = 4'(axc);
+          landed_half[lane] = fence_half[lane][axc];
+          found = 1'b1;
+        end
+      end
+      landed[lane] = found;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] last;
+      for (int axc = 0; axc < 12; axc++) begin
+        int set;
 
-      last = fence_first[lane] + 2'(fence_count[lane]);
-      for (int index = 0; index < FENCE_DEPTH; index++) begin
-        if (fence_add[lane] && last == 2'(index)) begin
-          fence[lane][index].axc <= head[lane].axc;
-          fence[lane][index].half <= head[lane].half;
-          fence[lane][index].ahead <= queue_count_next[lane];
+        set = (axc + lane) % 3;
+        if (moved[lane] && head[lane].ready && head[lane].axc == 4'(axc)) begin
+          fence_half[lane][axc] <= head[lane].half;
+          for (int position = 0; position < 4; position++) begin
+            fence_ahead[lane][axc][position] <= waiting_next[lane][4 * set + position];
+          end
         end else begin
           for (int position = 0; position < 4; position++) begin
-            if (pop[lane][position] && fence[lane][index].ahead[position] != 3'd0) begin
-              fence[lane][index].ahead[position] <= fence[lane][index].ahead[position] - 3'd1;
+            if (pop[lane][4 * set + position] && fence_ahead[lane][axc][position] != '0) begin
+              fence_ahead[lane][axc][position] <= fence_ahead[lane][axc][position] - 1'b1;
             end
           end
         end
@@ -391,32 +523,64 @@ module iqc_xbar (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fence_first <= '0;
-      fence_count <= '0;
+      fence_set <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        fence_first[lane] <= fence_first[lane] + 2'(landed[lane]);
-        fence_count[lane] <= fence_count[lane] + 3'(fence_add[lane]) - 3'(landed[lane]);
-      end
-    end
-  end
-
-  // A framer read must find no word of its rows still queued, since the
-  // chunk has landed before the framer can take it.
-  always_ff @(posedge clk) begin
-    if (reset_seen && !rst && read_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int position = 0; position < 4; position++) begin
-          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-            assert (!(3'(slot) < queue_count[lane][position]
-                      && queue[lane][position][slot].set == read_set
-                      && {2'(lane), queue[lane][position][slot].row} == read_row));
+        for (int axc = 0; axc < 12; axc++) begin
+          if (moved[lane] && head[lane].ready && head[lane].axc == 4'(axc)) begin
+            fence_set[lane][axc] <= 1'b1;
+          end else if (land[lane][axc]) begin
+            fence_set[lane][axc] <= 1'b0;
           end
         end
       end
     end
   end
 
-  assign busy = (|head_valid) | (|queue_count) | (|fence_count);
+  // A framer read must find no word of its rows still queued, since the
+  // chunk has landed before the framer can take it. The selects must always
+  // name the oldest word of their set.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            assert (!(read_valid && filled[lane][parity][slot]
+                      && queue[lane][parity][slot].set == read_set
+                      && {2'(lane), queue[lane][parity][slot].row} == read_row));
+          end
+          for (int set = 0; set < 3; set++) begin
+            logic [QUEUE_DEPTH-1:0] match;
+            logic [QUEUE_DEPTH-1:0] first;
+
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              match[slot] = filled[lane][parity][slot] && queue[lane][parity][slot].set == 2'(set);
+            end
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+              first[slot] = match[slot];
+              for (int other = 0; other < QUEUE_DEPTH; other++) begin
+                if (other != slot && match[other] && is_older(older[lane][parity], other, slot)) begin
+                  first[slot] = 1'b0;
+                end
+              end
+            end
+            assert (oldest[lane][parity][set] == first);
+          end
+        end
+        for (int bank = 0; bank < 12; bank++) begin
+          logic [QUEUE_DEPTH-1:0] match;
+
+          for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+            match[slot] = filled[lane][bank % 2][slot]
+                          && queue[lane][bank % 2][slot].set == 2'(bank / 4)
+                          && queue[lane][bank % 2][slot].upper == 1'((bank % 4) / 2);
+          end
+          assert (32'(waiting[lane][bank]) == $countones(match));
+        end
+      end
+    end
+  end
+
+  assign busy = (|head_valid) | (|filled) | (|fence_set);
 
 endmodule
