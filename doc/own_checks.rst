@@ -36,7 +36,7 @@ target                                   limit         variable
 SLVT share, each level                   35% of cells  ``SLVT_MAX_PCT``
 lane utilization and outline             56% at 2:1    ``LANE_UTILIZATION_PCT``,
                                                        ``LANE_ASPECT``
-top utilization and outline              55.1%, 1:1.3  ``TOP_UTILIZATION_PCT``,
+top utilization and outline              56.7%, 1:1.3  ``TOP_UTILIZATION_PCT``,
                                                        ``TOP_ASPECT``
 channels                                 10 um         ``CHANNEL_MAX_UM``
 insertion delay, port to register        590 ps        ``INSERTION_MAX_PS``
@@ -55,9 +55,9 @@ and utilization targets that the placement check in CI uses, and it leaves
 the spare cells (``SPARE_INSTANCES``) out of its scan checks.
 
 The top's outline is held from RTL freeze, where its scan-swapped netlist
-filled 52.0% of the core. The bank queues of design review R3-2 came after
-the freeze and bring the same netlist stage to 55.1% of that core, so the
-top's target follows them while the outline and the die area limit stay.
+filled 52.0% of the core. The bank queues came after the freeze and bring
+the same netlist stage to 56.7% of that core, so the top's target follows
+them while the outline and the die area limit stay.
 
 Inputs
 ~~~~~~

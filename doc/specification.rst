@@ -1227,11 +1227,10 @@ is 284.418 x 368.550 um (104,822 um2).
 - East of the banks the four queue memories form a column of 134 um, mirrored
   so that their pins face the egress logic and the east edge.
 
-The bank queues of design review R3-2 came after the freeze, and the top
-was implemented again from its RTL on the held outline and floorplan. The
-scan-swapped netlist now holds 10,890 um2 of cells beside the macros, 55.1%
-of the core, and the layout checks hold the routed top to that figure
-within 4 points. Thirty groups of spare cells on a grid of 5 by 6 over the
+The bank queues came after the freeze, and the top is implemented from its
+RTL on the held outline and floorplan. The scan-swapped netlist holds
+12,517 um2 of cells beside the macros, 56.7% of the core, and the layout
+checks hold the routed top to that figure within 4 points. Thirty groups of spare cells on a grid of 5 by 6 over the
 standard-cell area (each a tie cell and 12 gates and flops, 390 cells and
 54.24 um2 in all) are added after stitching, for later fixes in metal only.
 
@@ -1298,16 +1297,14 @@ Scan
 Scan ports are declared in the RTL, and the lanes' ``scan_out`` are tied low
 there. Flops are swapped to ``SDFH`` cells after the floorplan and stitched
 by location after global placement. There is one chain group per clock
-domain and level, and a chain has at most about 400 flops. ASAP7's scan flops
+domain and level. A lane's chains have at most 400 flops and the top's at
+most 430. ASAP7's scan flops
 have only a QN output, so every chain inverts at each flop, and the shift
 simulation expects that parity.
 
-A lane has 24 chains (room for about 9,600 flops) and the top 48 (about
-19,200). The top's first synthesis held 10,569 flops, more than the 8
-chains first planned could take, and its pipelining for timing closure
-brought it to about 12,850. The bank queues (design review R3-2) brought it
-to 17,793 flops, 16,657 of them on ``clk_core``, which took the 40 chains of
-releases 1.0 and 1.1 to 490 flops, so the top gained 8 chains. The top's
+A lane has 24 chains (room for about 9,600 flops) and the top 48. The
+top's scan-swapped netlist holds 19,053 flops, 17,905 of them on
+``clk_core`` in 42 chains of up to 427 flops. The top's
 ``scan_in`` and ``scan_out`` carry 144 chains, lane L's on 24 x L to
 24 x L + 23 and the top's on 96 to 143. The stitch stage gives every clock
 domain one chain and each further chain to the domain whose chains are

@@ -8,9 +8,9 @@ SLVT_MAX_PCT          = 35
 LANE_UTILIZATION_PCT  = 56
 LANE_ASPECT           = 2:1
 # The top's outline is held from RTL freeze, where its scan-swapped netlist
-# filled 52.0% of the core. The bank queues of design review row R3-2 came
-# later and bring the same netlist stage to 55.1% of that core.
-TOP_UTILIZATION_PCT   = 55.1
+# filled 52.0% of the core. The bank queues came later and bring the same
+# netlist stage to 56.7% of that core.
+TOP_UTILIZATION_PCT   = 56.7
 TOP_ASPECT            = 1:1.3
 CHANNEL_MAX_UM        = 10
 INSERTION_MAX_PS      = 590

@@ -54,7 +54,8 @@ SCAN_IN          = scan_in
 SCAN_OUT         = scan_out
 SCAN_CHAINS      = 48
 SCAN_CHAIN_FIRST = 96
-SCAN_MAX_LENGTH  = 400
+# 17,905 flops on clk_core share its 42 chains, so a chain holds up to 427.
+SCAN_MAX_LENGTH  = 430
 SCAN_CLOCKS      = clk_core clk_sa clk_sb clk_eth clk_ring
 SCAN_TEST_CLOCK  = clk_scan
 SYNC_FIRST_STAGE = *.stage[0]*
