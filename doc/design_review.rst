@@ -5,7 +5,7 @@ The specification's review worked concrete cases through it before design
 work. Rows DR-1 to DR-13 are the first round's findings, rows R2-1 to
 R2-6 the cases of a second round on the changed design, row R3-1 a
 finding against release 1.0 and rows R3-2 and R3-3 findings against
-release 1.1, fixed in release 1.2. Every fix below is part of the specification. Runs named
+release 1.1. Every fix below is part of the specification as it stands. Runs named
 ``+test=...`` are runs of the top-level testbench on the RTL, at commit
 c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
 ``make signoff`` (run r10).
@@ -235,16 +235,12 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
        cycles on bank set 1.
      - serious
      - A fixed bank offset per lane or AxC only moves the case to another
-       lead, so the crossbar stops writing a lane's entries in order: four
-       queues of four words per lane, one per bank position, with a fence
-       per closing entry so that a chunk is ready only once all its words
-       are written. Weighed against the per-AxC limit (the ``framer`` run
-       delivers every chunk, a chunk lands up to 34 cycles after its last
-       word), area (4,608 queue flops, the top at 58.6% of its held
-       outline), the core clock tree (16,657 sinks, insertion within the
-       budget), scan (8 more top chains) and throughput (no change in the
-       workload runs). The top is implemented again from its RTL on the
-       released floorplan.
+       lead, so the crossbar stops writing a lane's entries in order. Each
+       lane has one queue of eight words per bank parity, which offers each
+       set's oldest word to its bank, so a framer read holds only words of
+       its own set, and each AxC has a fence, so that a chunk is ready only
+       once all its words are written (specification, Lane FIFO depth).
+       The top is implemented from its RTL on the held floorplan.
      - ``+test=fifo_lead`` and the ``+odd_lead`` sweep of ``fifo_worst``
        (fail on release 1.1, pass with the queues: peaks 3 3 2 3 and
        nothing lost in 2,103 runs), and ``make fifo-depth``
@@ -257,13 +253,12 @@ c3e1d86 or later. Items that need a clock tree, routing or netlists ran in
      - minor (the delivered chunk's entries were all written after the
        restart; a chunk that lost an entry should still be dropped by the
        top's word count, which is reasoned from the RTL and not run)
-     - The state read takes a mark set at the same edge into the state
-       that it writes back, so both the write-back and the slot's entry
-       keep it. The lane is implemented again with the fix, because the
-       bank queues move the cycles in which samples meet the restart: with
-       release 1.1's lane and the queues, the sign-off command's own
-       ``same_signal`` run (simulator seed 1) fails on this case (run
-       record Trial: the bank queue crossbar through the flow).
+     - A restart aborts every chunk that is open during it. The packer
+       clears the chunk's state in every cycle of the restart and writes no
+       entry for a slot that met it, and the predictor starts the AxC's
+       next chunk from a cleared history (specification, Two-clock
+       structures).
      - ``+test=same_signal +seed=15`` (also seeds 22, 25 and 28 of 1 to
        30; fail on release 1.1, pass with the fix, as do seeds 1 to 30 and
-       simulator seeds 1 to 48 with the bank queues)
+       simulator seeds 1 to 48 with the bank queues), and the checks
+       after the core resets of ``resets`` and ``same_signal``
