@@ -543,7 +543,7 @@ run              release 1.0     20-cycle pace   release 1.1     current RTL
 ``config``       6 6 5 8         6 6 6 6         6 6 6 6         6 6 5 5
 ``framer``       6 6 5 6         6 6 5 6         6 6 5 6         6 6 5 6
 ``same_signal``  7 6 8 6         6 6 6 6         6 6 6 6         6 6 6 6
-``overflow``     8 8 6 6         8 8 6 6         8 8 6 6         6 6 6 6
+``overflow``     8 8 6 6         8 8 6 6         8 8 6 6         8 6 6 6
 ===============  ==============  ==============  ==============  ==============
 
 The target fails on the first two. On release 1.0 ``fifo_worst`` loses
@@ -569,9 +569,9 @@ still lost entries in some of the variants.
 On release 1.1 only ``fifo_lead`` failed (see Lanes out of step below).
 On the current RTL every run inside the envelope passes, every run of the
 design description inside it stays at 6 or below, and ``fifo_worst`` and
-``fifo_lead`` peak at 3, with no write refused. ``overflow`` fails there,
-because its ``fifo_fill`` part no longer fills lane 0 (Fill case with bank
-queues below).
+``fifo_lead`` peak at 3, with no write refused. ``overflow`` reaches 8 on
+lane 0 only in its ``fifo_fill`` part, which slows ``clk_core`` for it (Fill
+case with bank queues below).
 The ``same_signal`` peak of 6 comes from its first part, at 1.18 us. Its
 monitor also counts one refused write of lane 1, a closing entry refused in
 the cycle in which the second core reset starts the FIFO restart, which the
@@ -808,8 +808,19 @@ in the record Study: a lane FIFO fill case that also fills with bank queues.
 On the current crossbar each queue offers the oldest word of each set on
 its own, so a read holds none of lane 0's words for the other sets. Lane 0's
 FIFO then peaks at 6 in the part and refuses no entry on seeds 1 to 3, and
-the part fails with ``lane 0 FIFO refused no entry``. ``overflow`` is listed
-in ``signoff/pending`` until the part reaches the full path again.
+the part fails with ``lane 0 FIFO refused no entry``.
+
+At 1 GHz the reader takes up to one entry a cycle, and no lane writes more
+than one per lane cycle, so the FIFO fills only while the crossbar's head
+waits. We found no stimulus at the ports that makes it wait (the
+testbench's Limits list the cases tried). The part therefore runs
+``clk_core`` at 1.6 ns while lane 0 sends, so that the reader takes 0.625
+entries per ns against lane 0's 0.67, and lanes 1 to 3 send only AxCs 0 to
+3 at about 10 bits per sample, which the slowed framer can carry. With
+seed 1 in the project's simulator lane 0 reaches 8 and 293 of its 3,333
+writes over the run are refused, 11 of them closing entries, with
+``CHUNK_BAD`` and ``DROP_BAD`` 71. The full path is thus tested outside the
+specified clocking, and it stays unreached at 1 GHz.
 
 Limits
 ~~~~~~

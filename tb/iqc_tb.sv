@@ -3199,34 +3199,46 @@ module iqc_tb;
 
   // Lane 0 runs at rate B and codes all twelve AxCs in category 15 (58 bits
   // per sample, 0.67 entries per ns, twice the envelope) while lanes 1 to 3
-  // send AxCs 0 to 7 at about 21 bits per sample, so lane 0 loses entries and
+  // send AxCs 0 to 3 at about 10 bits per sample, so lane 0 loses entries and
   // the others must lose nothing. Rate B brings in AxCs 8 to 11, whose state
-  // exists apart from the others in the lane. The other lanes' messages keep
-  // the framer reading every set, so lane 0's words wait for their banks
-  // whichever set they go to.
+  // exists apart from the others in the lane.
+  //
+  // At 1 GHz the FIFO's reader takes up to 1 entry per ns, more than any lane
+  // can write, and the crossbar keeps pace, so clk_core is slowed to 1.6 ns
+  // (0.625 entries per ns) while lane 0 sends. The framer slows with it, and
+  // the light load of lanes 1 to 3 leaves it room.
+  localparam realtime FILL_PERIOD_NS = 1.6;
+
   task automatic run_fifo_fill();
     int lost;
     int gaps;
     int late;
     int cut[AXCS];
     longint write_ps;
+    realtime nominal_half;
 
     start_engine();
     write_header(48'h0200_0000_2a2a, 48'h0200_0000_2b2b, 16'h0140);
     switch_rate(0, 1, write_ps);
     for (int lane = 0; lane < LANES; lane++) begin
-      send_mask[lane] = lane == 0 ? 12'hfff : 12'h0ff;
+      send_mask[lane] = lane == 0 ? 12'hfff : 12'h00f;
       for (int axc = 0; axc < AXCS; axc++) begin
         if (lane == 0) begin
           set_wide(lane, axc, 16384, 600);
         end else begin
-          set_noise(lane, axc, 90, 600 + 12 * lane + axc);
+          set_noise(lane, axc, 6, 600 + 12 * lane + axc);
         end
       end
       void'(lane_write(lane, ENABLE, {20'h0, send_mask[lane]}));
     end
     ring_sync();
     #(200);
+
+    // SLOW READER
+    nominal_half = core_half;
+    core_half = FILL_PERIOD_NS / 2.0;
+    $display("fifo_fill: clk_core at %0.2f ns from %0.1f ns", FILL_PERIOD_NS, $realtime);
+    #(20);
     for (int lane = 0; lane < LANES; lane++) begin
       new_epochs(lane, send_mask[lane], 0, lane != 0);
       send_on[lane] = 1;
@@ -3250,6 +3262,8 @@ module iqc_tb;
     stop_traffic();
     disable_all();
     drain(500, 3000);
+    core_half = nominal_half;
+    $display("fifo_fill: clk_core at %0.2f ns from %0.1f ns", 2.0 * core_half, $realtime);
 
     // LAST MESSAGES
     // A short chunk of every AxC of lane 0 shows the final SEQ_ID, so that a
