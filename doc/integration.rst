@@ -499,9 +499,9 @@ Open items
   21.3 bits per sample at A and between 27.4 and 28.4 at B, because a chunk
   can land up to 43 ns after its closing entry (specification, Lane FIFO
   depth).
-- The ``fifo_fill`` part of the ``overflow`` run no longer fills lane 0's
-  FIFO, so the FIFO's full path is not reached by the bench, and the run is
-  listed as open.
+- At 1.0 GHz no run fills a lane FIFO, so the bench reaches the FIFO's
+  full path only with ``clk_core`` slowed to 1.6 ns (``fifo_fill`` part of
+  the ``overflow`` run).
 - Shift power and IR drop come from the router's grid solver and the
   memories' fixed estimate (see Power).
 

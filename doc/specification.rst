@@ -859,11 +859,13 @@ counted in ``DROP_NOBUF[L]``. An entry that finds the FIFO full is lost, the
 AxC's open chunk is marked bad, and it is counted in ``CHUNK_BAD`` at the
 lane and dropped and counted in ``DROP_BAD[L]`` at the top. A lost closing
 entry is caught by the chunk sequence. The FIFO is 8 x 176 bits of flops,
-about 1,400 flops a lane. The bench's ``fifo_fill`` part of ``overflow``
-drives lane 0 at twice the envelope while lanes 1 to 3 send AxCs 0 to 7.
-With each set's words written on their own, the crossbar keeps pace with
-lane 0 there. Its FIFO peaks at 6 and no entry is refused, so the part does
-not reach the FIFO's full path and is listed as open.
+about 1,400 flops a lane.
+
+At 1.0 GHz the read side takes an entry every ``clk_core`` cycle, more
+than a lane can write, so the FIFO fills only while the crossbar holds its
+head, which no run has shown. The full path is a guard, and the bench's
+``fifo_fill`` part of ``overflow`` reaches it with ``clk_core`` slowed to
+1.6 ns, outside the specified clocking.
 
 Framer order and the per-AxC limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
