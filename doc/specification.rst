@@ -800,14 +800,13 @@ Three cases are not derived above.
   28.4 the limit rests on the ``framer`` run.
 
 Each lane FIFO's highest occupancy from ``make fifo-depth`` with seed 1
-(lanes 0 to 3) is in the table below. The last rows are scratch runs of the
-bench with one random walk on all 48 AxCs (steps up to 256 a sample,
-c1 = 1.0), five rounds of 40 us, the lanes started 0 to 60 lane cycles
-apart, on seeds 1 to 6 (every lane at B) and 1 to 3 (mixed). Further
-scratch runs with the odd lanes 20 to 160 lane cycles ahead, at up to 26
-bits a sample at B and 19 at A, gave the same peaks. A probe bound into the
-crossbar saw the head wait in none of these runs nor in any run of the
-table, for a free slot or for a fence, and no queue above 6 of its 8 words.
+(lanes 0 to 3, run r21) is in the table below. The ``fifo_same`` runs send
+one random walk on all 48 AxCs (steps up to 256 a sample, c1 = 1.0) in 20
+rounds of 5 us with random lane starts. Scratch runs with the odd lanes 20
+to 160 lane cycles ahead, at up to 26 bits a sample at B and 19 at A, gave
+the same peaks. A probe bound into the crossbar saw the head wait in none
+of these runs nor in any run of the table, for a free slot or for a fence,
+and no queue above 6 of its 8 words.
 
 .. list-table::
    :header-rows: 1
@@ -830,11 +829,14 @@ table, for a free slot or for a fence, and no queue above 6 of its 8 words.
    * - every other run inside the envelope
      - 6 or less
      - none
-   * - walk, every lane at B, ``STEP`` 3 (15.4 bits a sample)
+   * - ``fifo_same``, every lane at B
      - 5 5 5 5
      - none
-   * - walk, lanes 0 and 2 at A, 1 and 3 at B, ``STEP`` 4 and 5
+   * - ``fifo_same_mixed``, lanes 0 and 2 at A, 1 and 3 at B
      - 6 5 6 5
+     - none
+   * - ``fifo_same_a``, every lane at A
+     - 6 6 6 6
      - none
 
 Message starts 20 cycles apart leave a bank at least 12 free cycles in 20,
