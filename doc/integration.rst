@@ -479,16 +479,17 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r20 (release 1.2, commit b4e1537) come from a block that
+The views of run r21 (release 1.3, commit b94c846) come from a block that
 passed the sign-off command at both levels (SIGNOFF PASS). ``make handoff
-HANDOFF_RUN=r20`` from a second clean checkout of commit b4e1537 built 29
-files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r20's,
-byte for byte. Both levels were implemented again for release 1.2, so no
-view equals release 1.1's. The top has eight more scan inputs and outputs
-(``scan_in`` and ``scan_out`` 136 to 143). Its pins keep their edges, but
-their positions moved with the new placement, by 6.7 um at the median and
-60.6 um at most against release 1.1 (792 of its 815 pins), so the chip's
-routing to the block must follow the pin tables below.
+HANDOFF_RUN=r21`` from a second clean checkout of commit b94c846 built 29
+files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r21's,
+byte for byte.
+Both levels were implemented again for release 1.3, so no view equals
+release 1.2's. The ports are release 1.2's. The pins keep their edges, but
+their positions moved with the new placement: the rows of the top's pin
+table below by 12.7 um at the median and 52.4 um at most against release
+1.2, and the lane's by 6.6 and 32.4 um. The chip's routing to the block
+must follow the pin tables below.
 
 Open items
 ----------
@@ -532,843 +533,883 @@ a group is in the DEF. Supply pins are left out.
    * - ``smp3_tvalid``
      - west
      - M4
-     - 50.796
+     - 84.684
    * - ``smp3_tdata[31:0]``
      - west
      - M4
-     - 50.892 to 53.868
+     - 84.780 to 87.756
    * - ``smp3_tuser[3:0]``
      - west
      - M4
-     - 53.964 to 54.252
+     - 87.852 to 88.140
    * - ``smp2_tvalid``
      - west
      - M4
-     - 126.348
+     - 160.140
    * - ``smp2_tdata[31:0]``
      - west
      - M4
-     - 126.444 to 129.420
+     - 160.236 to 163.212
    * - ``smp2_tuser[3:0]``
      - west
      - M4
-     - 129.516 to 129.804
+     - 163.308 to 163.596
    * - ``clk_sb``
      - west
      - M4
-     - 160.044
+     - 186.732
    * - ``clk_sa``
      - west
      - M4
-     - 160.524
+     - 187.788
    * - ``smp1_tvalid``
      - west
      - M4
-     - 201.804
+     - 235.692
    * - ``smp1_tdata[31:0]``
      - west
      - M4
-     - 201.900 to 204.876
+     - 235.788 to 238.764
    * - ``smp1_tuser[3:0]``
      - west
      - M4
-     - 204.972 to 205.260
+     - 238.860 to 239.148
    * - ``smp0_tvalid``
      - west
      - M4
-     - 277.356
+     - 311.148
    * - ``smp0_tdata[31:0]``
      - west
      - M4
-     - 277.452 to 280.428
+     - 311.244 to 314.220
    * - ``smp0_tuser[3:0]``
      - west
      - M4
-     - 280.524 to 280.812
-   * - ``eth_tdata[255:128]``
+     - 314.316 to 314.604
+   * - ``eth_tdata[255:187,185:128]``
      - east
      - M4
-     - 111.756 to 158.604
-   * - ``eth_tkeep[31:26]``
+     - 109.644 to 160.236
+   * - ``eth_tkeep[21,19,14,9,5,3:0]``
      - east
      - M4
-     - 169.644 to 170.124
-   * - ``clk_eth``
+     - 169.260 to 171.852
+   * - ``eth_tdata[0]``
      - east
      - M4
-     - 170.220
-   * - ``eth_tready``
+     - 172.908
+   * - ``eth_tkeep[10,8,4]``
      - east
      - M4
-     - 170.316
-   * - ``eth_tvalid``
+     - 183.660 to 184.044
+   * - ``eth_tdata[186,127:64]``
      - east
      - M4
-     - 170.412
+     - 184.428 to 204.780
+   * - ``eth_tkeep[31:25,20,17]``
+     - east
+     - M4
+     - 220.044 to 221.676
    * - ``eth_tlast``
      - east
      - M4
-     - 170.508
-   * - ``eth_tkeep[21:20,18,15,11,9,7,4,0]``
+     - 221.868
+   * - ``eth_tdata[16]``
      - east
      - M4
-     - 174.252 to 177.804
-   * - ``eth_tdata[66:64]``
+     - 221.964
+   * - ``eth_tkeep[23,7:6]``
      - east
      - M4
-     - 186.252 to 186.540
-   * - ``eth_tkeep[16]``
+     - 222.156 to 222.444
+   * - ``clk_eth``
      - east
      - M4
-     - 186.636
-   * - ``eth_tdata[70:67]``
+     - 222.540
+   * - ``eth_tkeep[22]``
      - east
      - M4
-     - 186.732 to 187.212
-   * - ``eth_tkeep[8]``
+     - 222.636
+   * - ``eth_tready``
      - east
      - M4
-     - 187.308
-   * - ``eth_tdata[127:71]``
+     - 222.732
+   * - ``eth_tvalid``
      - east
      - M4
-     - 187.404 to 195.660
-   * - ``eth_tkeep[25:22,19,17,14:12,10,6:5,3:1]``
+     - 222.828
+   * - ``eth_tkeep[12:11]``
      - east
      - M4
-     - 201.324 to 212.652
-   * - ``eth_tdata[63:0]``
+     - 222.924 to 223.020
+   * - ``eth_tdata[5,1]``
      - east
      - M4
-     - 223.692 to 232.044
-   * - ``ring_out_addr[3]``
-     - north
-     - M5
-     - 45.708
-   * - ``ring_out_data[31:20,15]``
-     - north
-     - M5
-     - 46.668 to 56.844
-   * - ``ring_out_addr[5]``
-     - north
-     - M5
-     - 58.956
-   * - ``ring_out_data[12]``
-     - north
-     - M5
-     - 59.340
-   * - ``ring_out_addr[7:6]``
-     - north
-     - M5
-     - 59.628 to 59.724
-   * - ``ring_out_data[14]``
-     - north
-     - M5
-     - 59.820
-   * - ``ring_out_addr[2:1]``
-     - north
-     - M5
-     - 62.412 to 62.700
-   * - ``ring_out_data[0]``
-     - north
-     - M5
-     - 63.180
-   * - ``ring_out_addr[4]``
-     - north
-     - M5
-     - 63.276
-   * - ``ring_out_data[13]``
-     - north
-     - M5
-     - 63.372
-   * - ``ring_in_hop[0]``
-     - north
-     - M5
-     - 63.660
-   * - ``ring_out_data[10:8]``
-     - north
-     - M5
-     - 63.756 to 63.948
-   * - ``ring_in_hop[1]``
-     - north
-     - M5
-     - 64.044
-   * - ``ring_out_data[11,6]``
-     - north
-     - M5
-     - 64.140 to 64.236
-   * - ``ring_out_write``
-     - north
-     - M5
-     - 64.428
-   * - ``ring_in_hop[2]``
-     - north
-     - M5
-     - 64.524
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 64.812
-   * - ``ring_out_hop[2]``
-     - north
-     - M5
-     - 64.908
-   * - ``ring_in_done``
-     - north
-     - M5
-     - 65.004
-   * - ``ring_out_done``
-     - north
-     - M5
-     - 65.196
-   * - ``ring_out_hop[1:0]``
-     - north
-     - M5
-     - 65.292 to 65.388
-   * - ``ring_out_data[7]``
-     - north
-     - M5
-     - 65.484
-   * - ``ring_in_write``
-     - north
-     - M5
-     - 65.580
-   * - ``ring_out_data[5:4]``
-     - north
-     - M5
-     - 65.772 to 65.868
-   * - ``ring_out_valid``
-     - north
-     - M5
-     - 66.156
-   * - ``ring_out_addr[0]``
-     - north
-     - M5
-     - 66.252
+     - 223.116 to 223.212
+   * - ``eth_tkeep[15]``
+     - east
+     - M4
+     - 223.308
+   * - ``eth_tdata[9]``
+     - east
+     - M4
+     - 223.404
+   * - ``eth_tkeep[24]``
+     - east
+     - M4
+     - 223.500
+   * - ``eth_tdata[3:2]``
+     - east
+     - M4
+     - 223.596 to 223.692
+   * - ``eth_tkeep[18,16]``
+     - east
+     - M4
+     - 223.788 to 223.980
+   * - ``eth_tdata[43,14:10,8:6,4]``
+     - east
+     - M4
+     - 224.076 to 225.804
+   * - ``eth_tkeep[13]``
+     - east
+     - M4
+     - 225.900
+   * - ``eth_tdata[63:44,42:17,15]``
+     - east
+     - M4
+     - 225.996 to 233.388
    * - ``clk_ring``
      - north
      - M5
-     - 67.212
-   * - ``ring_out_data[19:16,3:1]``
+     - 44.268
+   * - ``ring_out_data[31:15]``
      - north
      - M5
-     - 68.748 to 82.380
+     - 44.748 to 61.644
+   * - ``ring_out_addr[3]``
+     - north
+     - M5
+     - 62.316
+   * - ``ring_in_addr[7:4]``
+     - north
+     - M5
+     - 64.620 to 65.196
+   * - ``ring_out_addr[7:4]``
+     - north
+     - M5
+     - 65.388 to 66.156
+   * - ``ring_out_data[14:12,3:0]``
+     - north
+     - M5
+     - 66.924 to 69.996
+   * - ``ring_in_hop[0]``
+     - north
+     - M5
+     - 70.284
+   * - ``ring_out_addr[2]``
+     - north
+     - M5
+     - 70.380
+   * - ``ring_out_write``
+     - north
+     - M5
+     - 70.476
+   * - ``ring_in_hop[2:1]``
+     - north
+     - M5
+     - 70.572 to 70.668
+   * - ``ring_out_done``
+     - north
+     - M5
+     - 70.860
+   * - ``ring_out_data[6]``
+     - north
+     - M5
+     - 70.956
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 71.148
+   * - ``ring_out_addr[1]``
+     - north
+     - M5
+     - 71.244
+   * - ``ring_out_data[11,4]``
+     - north
+     - M5
+     - 71.340 to 71.532
+   * - ``ring_out_hop[0]``
+     - north
+     - M5
+     - 71.724
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 71.820
+   * - ``ring_out_hop[1]``
+     - north
+     - M5
+     - 71.916
+   * - ``ring_out_data[10]``
+     - north
+     - M5
+     - 72.108
+   * - ``ring_out_hop[2]``
+     - north
+     - M5
+     - 72.204
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 72.300
+   * - ``ring_out_data[9:7,5]``
+     - north
+     - M5
+     - 72.780 to 73.068
+   * - ``ring_out_valid``
+     - north
+     - M5
+     - 74.124
+   * - ``ring_out_addr[0]``
+     - north
+     - M5
+     - 75.756
    * - ``clk_core``
      - north
      - M5
-     - 106.284
-   * - ``ring_in_addr[7:0]``
+     - 131.916
+   * - ``ring_in_data[31:16]``
      - north
      - M5
-     - 143.916 to 243.852
-   * - ``ring_in_data[31:0]``
+     - 243.084 to 246.636
+   * - ``ring_in_addr[3]``
      - north
      - M5
-     - 244.140 to 247.116
+     - 247.980
+   * - ``ring_in_data[15:12,10:6]``
+     - north
+     - M5
+     - 248.844 to 250.284
+   * - ``ring_in_addr[2]``
+     - north
+     - M5
+     - 250.380
+   * - ``ring_in_data[11]``
+     - north
+     - M5
+     - 250.764
+   * - ``ring_in_addr[1:0]``
+     - north
+     - M5
+     - 251.148 to 251.244
+   * - ``ring_in_data[5:0]``
+     - north
+     - M5
+     - 251.628 to 252.396
    * - ``scan_mode``
      - south
      - M5
-     - 42.156
+     - 45.900
    * - ``clk_scan``
      - south
      - M5
-     - 59.052
-   * - ``rst_smp_n``
-     - south
-     - M5
-     - 67.212
+     - 64.716
    * - ``rst_ring_n``
      - south
      - M5
-     - 80.364
+     - 72.204
+   * - ``rst_smp_n``
+     - south
+     - M5
+     - 74.028
    * - ``scan_en``
      - south
      - M5
-     - 89.580
+     - 96.300
    * - ``scan_in[72,48,24,0]``
      - south
      - M5
-     - 89.676 to 89.964
+     - 96.396 to 96.684
    * - ``scan_out[72,48,24,0]``
      - south
      - M5
-     - 90.060 to 90.348
+     - 96.780 to 97.068
    * - ``scan_in[73,49,25,1]``
      - south
      - M5
-     - 90.444 to 90.732
+     - 97.164 to 97.452
    * - ``scan_out[73,49,25,1]``
      - south
      - M5
-     - 90.828 to 91.116
+     - 97.548 to 97.836
    * - ``scan_in[74,50,26,2]``
      - south
      - M5
-     - 91.212 to 91.500
+     - 97.932 to 98.220
    * - ``scan_out[74,50,26,2]``
      - south
      - M5
-     - 91.596 to 91.884
+     - 98.316 to 98.604
    * - ``scan_in[75,51,27,3]``
      - south
      - M5
-     - 91.980 to 92.268
+     - 98.700 to 98.988
    * - ``scan_out[75,51,27,3]``
      - south
      - M5
-     - 92.364 to 92.652
+     - 99.084 to 99.372
    * - ``scan_in[76,52,28,4]``
      - south
      - M5
-     - 92.748 to 93.036
+     - 99.468 to 99.756
    * - ``scan_out[76,52,28,4]``
      - south
      - M5
-     - 93.132 to 93.420
+     - 99.852 to 100.140
    * - ``scan_in[77,53,29,5]``
      - south
      - M5
-     - 93.516 to 93.804
+     - 100.236 to 100.524
    * - ``scan_out[77,53,29,5]``
      - south
      - M5
-     - 93.900 to 94.188
+     - 100.620 to 100.908
    * - ``scan_in[78,54,30,6]``
      - south
      - M5
-     - 94.284 to 94.572
+     - 101.004 to 101.292
    * - ``scan_out[78,54,30,6]``
      - south
      - M5
-     - 94.668 to 94.956
+     - 101.388 to 101.676
    * - ``scan_in[79,55,31,7]``
      - south
      - M5
-     - 95.052 to 95.340
+     - 101.772 to 102.060
    * - ``scan_out[79,55,31,7]``
      - south
      - M5
-     - 95.436 to 95.724
+     - 102.156 to 102.444
    * - ``scan_in[80,56,32,8]``
      - south
      - M5
-     - 95.820 to 96.108
+     - 102.540 to 102.828
    * - ``scan_out[80,56,32,8]``
      - south
      - M5
-     - 96.204 to 96.492
-   * - ``rst_core_n``
-     - south
-     - M5
-     - 96.588
+     - 102.924 to 103.212
    * - ``scan_in[81,57,33,9]``
      - south
      - M5
-     - 96.684 to 96.972
+     - 103.308 to 103.596
    * - ``scan_out[81,57,33,9]``
      - south
      - M5
-     - 97.068 to 97.356
+     - 103.692 to 103.980
    * - ``scan_in[82,58,34,10]``
      - south
      - M5
-     - 97.452 to 97.740
+     - 104.076 to 104.364
    * - ``scan_out[82,58,34,10]``
      - south
      - M5
-     - 97.836 to 98.124
+     - 104.460 to 104.748
    * - ``scan_in[83,59,35,11]``
      - south
      - M5
-     - 98.220 to 98.508
+     - 104.844 to 105.132
    * - ``scan_out[83,59,35,11]``
      - south
      - M5
-     - 98.604 to 98.892
+     - 105.228 to 105.516
    * - ``scan_in[84,60,36,12]``
      - south
      - M5
-     - 98.988 to 99.276
+     - 105.612 to 105.900
    * - ``scan_out[84,60,36,12]``
      - south
      - M5
-     - 99.372 to 99.660
+     - 105.996 to 106.284
    * - ``scan_in[85,61,37,13]``
      - south
      - M5
-     - 99.756 to 100.044
+     - 106.380 to 106.668
    * - ``scan_out[85,61,37,13]``
      - south
      - M5
-     - 100.140 to 100.428
+     - 106.764 to 107.052
    * - ``scan_in[86,62,38,14]``
      - south
      - M5
-     - 100.524 to 100.812
+     - 107.148 to 107.436
    * - ``scan_out[86,62,38,14]``
      - south
      - M5
-     - 100.908 to 101.196
+     - 107.532 to 107.820
    * - ``scan_in[87,63,39,15]``
      - south
      - M5
-     - 101.292 to 101.580
+     - 107.916 to 108.204
    * - ``scan_out[87,63,39,15]``
      - south
      - M5
-     - 101.676 to 101.964
+     - 108.300 to 108.588
    * - ``scan_in[88,64,40,16]``
      - south
      - M5
-     - 102.060 to 102.348
+     - 108.684 to 108.972
    * - ``scan_out[88,64,40,16]``
      - south
      - M5
-     - 102.444 to 102.732
+     - 109.068 to 109.356
    * - ``scan_in[89,65,41,17]``
      - south
      - M5
-     - 102.828 to 103.116
+     - 109.452 to 109.740
    * - ``scan_out[89,65,41,17]``
      - south
      - M5
-     - 103.212 to 103.500
+     - 109.836 to 110.124
    * - ``scan_in[90,66,42,18]``
      - south
      - M5
-     - 103.596 to 103.884
+     - 110.220 to 110.508
    * - ``scan_out[90,66,42,18]``
      - south
      - M5
-     - 103.980 to 104.268
+     - 110.604 to 110.892
    * - ``scan_in[91,67,43,19]``
      - south
      - M5
-     - 104.364 to 104.652
+     - 110.988 to 111.276
    * - ``scan_out[91,67,43,19]``
      - south
      - M5
-     - 104.748 to 105.036
+     - 111.372 to 111.660
    * - ``scan_in[92,68,44,20]``
      - south
      - M5
-     - 105.132 to 105.420
+     - 111.756 to 112.044
    * - ``scan_out[92,68,44,20]``
      - south
      - M5
-     - 105.516 to 105.804
+     - 112.140 to 112.428
    * - ``scan_in[93,69,45,21]``
      - south
      - M5
-     - 105.900 to 106.188
+     - 112.524 to 112.812
    * - ``scan_out[93,69,45,21]``
      - south
      - M5
-     - 106.284 to 106.572
+     - 112.908 to 113.196
    * - ``scan_in[94,70,46,22]``
      - south
      - M5
-     - 106.668 to 106.956
+     - 113.292 to 113.580
    * - ``scan_out[94,70,46,22]``
      - south
      - M5
-     - 107.052 to 107.340
+     - 113.676 to 113.964
    * - ``scan_in[95,71,47,23]``
      - south
      - M5
-     - 107.436 to 107.724
+     - 114.060 to 114.348
    * - ``scan_out[95,71,47,23]``
      - south
      - M5
-     - 107.820 to 108.108
+     - 114.444 to 114.732
+   * - ``rst_core_n``
+     - south
+     - M5
+     - 114.828
    * - ``scan_in[96]``
      - south
      - M5
-     - 164.844
+     - 177.516
    * - ``scan_out[96]``
      - south
      - M5
-     - 164.940
+     - 177.612
    * - ``scan_in[97]``
      - south
      - M5
-     - 165.036
+     - 177.708
    * - ``scan_out[97]``
      - south
      - M5
-     - 165.132
+     - 177.804
    * - ``scan_in[98]``
      - south
      - M5
-     - 165.228
+     - 177.900
    * - ``scan_out[98]``
      - south
      - M5
-     - 165.324
+     - 177.996
    * - ``scan_in[99]``
      - south
      - M5
-     - 165.420
+     - 178.092
    * - ``scan_out[99]``
      - south
      - M5
-     - 165.516
+     - 178.188
    * - ``scan_in[100]``
      - south
      - M5
-     - 165.612
+     - 178.284
    * - ``scan_out[100]``
      - south
      - M5
-     - 165.708
+     - 178.380
    * - ``scan_in[101]``
      - south
      - M5
-     - 165.804
+     - 178.476
    * - ``scan_out[101]``
      - south
      - M5
-     - 165.900
+     - 178.572
    * - ``scan_in[102]``
      - south
      - M5
-     - 165.996
+     - 178.668
    * - ``scan_out[102]``
      - south
      - M5
-     - 166.092
+     - 178.764
    * - ``scan_in[103]``
      - south
      - M5
-     - 166.188
+     - 178.860
    * - ``scan_out[103]``
      - south
      - M5
-     - 166.284
+     - 178.956
    * - ``scan_in[104]``
      - south
      - M5
-     - 166.380
+     - 179.052
    * - ``scan_out[104]``
      - south
      - M5
-     - 166.476
+     - 179.148
    * - ``scan_in[105]``
      - south
      - M5
-     - 166.572
+     - 179.244
    * - ``scan_out[105]``
      - south
      - M5
-     - 166.668
+     - 179.340
    * - ``scan_in[106]``
      - south
      - M5
-     - 166.764
+     - 179.436
    * - ``scan_out[106]``
      - south
      - M5
-     - 166.860
+     - 179.532
    * - ``scan_in[107]``
      - south
      - M5
-     - 166.956
+     - 179.628
    * - ``scan_out[107]``
      - south
      - M5
-     - 167.052
+     - 179.724
    * - ``scan_in[108]``
      - south
      - M5
-     - 167.148
+     - 179.820
    * - ``scan_out[108]``
      - south
      - M5
-     - 167.244
+     - 179.916
    * - ``scan_in[109]``
      - south
      - M5
-     - 167.340
+     - 180.012
    * - ``scan_out[109]``
      - south
      - M5
-     - 167.436
+     - 180.108
    * - ``scan_in[110]``
      - south
      - M5
-     - 167.532
+     - 180.204
    * - ``scan_out[110]``
      - south
      - M5
-     - 167.628
+     - 180.300
    * - ``scan_in[111]``
      - south
      - M5
-     - 167.724
+     - 180.396
    * - ``scan_out[111]``
      - south
      - M5
-     - 167.820
+     - 180.492
    * - ``scan_in[112]``
      - south
      - M5
-     - 167.916
+     - 180.588
    * - ``scan_out[112]``
      - south
      - M5
-     - 168.012
+     - 180.684
    * - ``scan_in[113]``
      - south
      - M5
-     - 168.108
+     - 180.780
    * - ``scan_out[113]``
      - south
      - M5
-     - 168.204
+     - 180.876
    * - ``scan_in[114]``
      - south
      - M5
-     - 168.300
+     - 180.972
    * - ``scan_out[114]``
      - south
      - M5
-     - 168.396
+     - 181.068
    * - ``scan_in[115]``
      - south
      - M5
-     - 168.492
+     - 181.164
    * - ``scan_out[115]``
      - south
      - M5
-     - 168.588
+     - 181.260
    * - ``scan_in[116]``
      - south
      - M5
-     - 168.684
+     - 181.356
    * - ``scan_out[116]``
      - south
      - M5
-     - 168.780
+     - 181.452
    * - ``scan_in[117]``
      - south
      - M5
-     - 168.876
+     - 181.548
    * - ``scan_out[117]``
      - south
      - M5
-     - 168.972
+     - 181.644
    * - ``scan_in[118]``
      - south
      - M5
-     - 169.068
+     - 181.740
    * - ``scan_out[118]``
      - south
      - M5
-     - 169.164
+     - 181.836
    * - ``scan_in[119]``
      - south
      - M5
-     - 169.260
+     - 181.932
    * - ``scan_out[119]``
      - south
      - M5
-     - 169.356
+     - 182.028
    * - ``scan_in[120]``
      - south
      - M5
-     - 169.452
+     - 182.124
    * - ``scan_out[120]``
      - south
      - M5
-     - 169.548
+     - 182.220
    * - ``scan_in[121]``
      - south
      - M5
-     - 169.644
+     - 182.316
    * - ``scan_out[121]``
      - south
      - M5
-     - 169.740
+     - 182.412
    * - ``scan_in[122]``
      - south
      - M5
-     - 169.836
+     - 182.508
    * - ``scan_out[122]``
      - south
      - M5
-     - 169.932
+     - 182.604
    * - ``scan_in[123]``
      - south
      - M5
-     - 170.028
+     - 182.700
    * - ``scan_out[123]``
      - south
      - M5
-     - 170.124
+     - 182.796
    * - ``scan_in[124]``
      - south
      - M5
-     - 170.220
+     - 182.892
    * - ``scan_out[124]``
      - south
      - M5
-     - 170.316
+     - 182.988
    * - ``scan_in[125]``
      - south
      - M5
-     - 170.412
+     - 183.084
    * - ``scan_out[125]``
      - south
      - M5
-     - 170.508
+     - 183.180
    * - ``scan_in[126]``
      - south
      - M5
-     - 170.604
+     - 183.276
    * - ``scan_out[126]``
      - south
      - M5
-     - 170.700
+     - 183.372
    * - ``scan_in[127]``
      - south
      - M5
-     - 170.796
+     - 183.468
    * - ``scan_out[127]``
      - south
      - M5
-     - 170.892
+     - 183.564
    * - ``scan_in[128]``
      - south
      - M5
-     - 170.988
+     - 183.660
    * - ``scan_out[128]``
      - south
      - M5
-     - 171.084
+     - 183.756
    * - ``scan_in[129]``
      - south
      - M5
-     - 171.180
+     - 183.852
    * - ``scan_out[129]``
      - south
      - M5
-     - 171.276
+     - 183.948
    * - ``scan_in[130]``
      - south
      - M5
-     - 171.372
+     - 184.044
    * - ``scan_out[130]``
      - south
      - M5
-     - 171.468
+     - 184.140
    * - ``scan_in[131]``
      - south
      - M5
-     - 171.564
+     - 184.236
    * - ``scan_out[131]``
      - south
      - M5
-     - 171.660
+     - 184.332
    * - ``scan_in[132]``
      - south
      - M5
-     - 171.756
+     - 184.428
    * - ``scan_out[132]``
      - south
      - M5
-     - 171.852
+     - 184.524
    * - ``scan_in[133]``
      - south
      - M5
-     - 171.948
+     - 184.620
    * - ``scan_out[133]``
      - south
      - M5
-     - 172.044
+     - 184.716
    * - ``scan_in[134]``
      - south
      - M5
-     - 172.140
+     - 184.812
    * - ``scan_out[134]``
      - south
      - M5
-     - 172.236
+     - 184.908
    * - ``scan_in[135]``
      - south
      - M5
-     - 172.332
+     - 185.004
    * - ``scan_out[135]``
      - south
      - M5
-     - 172.428
+     - 185.100
    * - ``scan_in[136]``
      - south
      - M5
-     - 172.524
+     - 185.196
    * - ``scan_out[136]``
      - south
      - M5
-     - 172.620
+     - 185.292
    * - ``scan_in[137]``
      - south
      - M5
-     - 172.716
+     - 185.388
    * - ``scan_out[137]``
      - south
      - M5
-     - 172.812
+     - 185.484
    * - ``scan_in[138]``
      - south
      - M5
-     - 172.908
+     - 185.580
    * - ``scan_out[138]``
      - south
      - M5
-     - 173.004
+     - 185.676
    * - ``scan_in[139]``
      - south
      - M5
-     - 173.100
+     - 185.772
    * - ``scan_out[139]``
      - south
      - M5
-     - 173.196
+     - 185.868
    * - ``scan_in[140]``
      - south
      - M5
-     - 173.292
+     - 185.964
    * - ``scan_out[140]``
      - south
      - M5
-     - 173.388
+     - 186.060
    * - ``scan_in[141]``
      - south
      - M5
-     - 173.484
+     - 186.156
    * - ``scan_out[141]``
      - south
      - M5
-     - 173.580
+     - 186.252
    * - ``scan_in[142]``
      - south
      - M5
-     - 173.676
+     - 186.348
    * - ``scan_out[142]``
      - south
      - M5
-     - 173.772
+     - 186.444
    * - ``scan_in[143]``
      - south
      - M5
-     - 173.868
+     - 186.540
    * - ``scan_out[143]``
      - south
      - M5
-     - 173.964
+     - 186.636
    * - ``rst_eth_n``
      - south
      - M5
-     - 249.612
+     - 269.676
 
 .. pin order of iqc_top ends
 
@@ -1390,893 +1431,813 @@ a group is in the DEF. Supply pins are left out.
      - edge
      - layer
      - position (um)
-   * - ``smp_tdata[15:3,1]``
-     - west
-     - M4
-     - 9.900 to 15.564
    * - ``smp_tuser[3:0]``
      - west
      - M4
-     - 15.660 to 16.044
-   * - ``smp_tdata[16,2,0]``
-     - west
-     - M4
-     - 16.140 to 17.004
+     - 8.940 to 9.516
    * - ``smp_tvalid``
      - west
      - M4
-     - 17.196
-   * - ``smp_tdata[23:22,18:17]``
-     - west
-     - M4
-     - 17.292 to 19.020
+     - 10.188
    * - ``smp_active``
      - west
      - M4
-     - 19.212
-   * - ``smp_tdata[31:24,21:19]``
-     - west
-     - M4
-     - 19.308 to 24.300
+     - 11.436
    * - ``clk_sel_b``
      - west
      - M4
-     - 26.028
+     - 21.324
    * - ``clk_smp``
      - west
      - M4
-     - 31.116
-   * - ``fifo_words[0]``
-     - east
+     - 32.268
+   * - ``smp_tdata[31:0]``
+     - west
      - M4
-     - 2.508
-   * - ``fifo_seq[1]``
-     - east
-     - M4
-     - 2.604
-   * - ``fifo_words[1]``
-     - east
-     - M4
-     - 2.700
-   * - ``fifo_step[1]``
-     - east
-     - M4
-     - 2.796
-   * - ``fifo_first[1]``
-     - east
-     - M4
-     - 2.892
-   * - ``fifo_axc[3]``
-     - east
-     - M4
-     - 2.988
-   * - ``fifo_samples[4]``
+     - 41.868 to 56.364
+   * - ``fifo_first[10]``
      - east
      - M4
      - 3.084
-   * - ``fifo_coef_id[1:0]``
-     - east
-     - M4
-     - 3.180 to 3.276
-   * - ``fifo_step[3]``
-     - east
-     - M4
-     - 3.372
-   * - ``fifo_axc[0]``
-     - east
-     - M4
-     - 3.468
-   * - ``fifo_word1[2]``
-     - east
-     - M4
-     - 3.564
-   * - ``fifo_first[3]``
-     - east
-     - M4
-     - 3.660
-   * - ``fifo_samples[2]``
-     - east
-     - M4
-     - 4.044
-   * - ``fifo_urgent``
-     - east
-     - M4
-     - 4.140
-   * - ``fifo_pop``
-     - east
-     - M4
-     - 4.332
-   * - ``fifo_word1[1]``
-     - east
-     - M4
-     - 4.524
-   * - ``fifo_restart``
-     - east
-     - M4
-     - 4.620
-   * - ``fifo_valid``
-     - east
-     - M4
-     - 4.716
-   * - ``fifo_bad``
-     - east
-     - M4
-     - 4.908
-   * - ``fifo_close``
-     - east
-     - M4
-     - 5.004
-   * - ``fifo_first[0]``
-     - east
-     - M4
-     - 5.868
    * - ``fifo_seq[0]``
      - east
      - M4
-     - 6.348
-   * - ``fifo_first[2]``
+     - 3.180
+   * - ``fifo_coef_id[1:0]``
      - east
      - M4
-     - 6.444
-   * - ``core_active``
-     - east
-     - M4
-     - 6.540
-   * - ``fifo_samples[1]``
-     - east
-     - M4
-     - 6.924
-   * - ``fifo_axc[1]``
-     - east
-     - M4
-     - 7.020
-   * - ``fifo_samples[0]``
-     - east
-     - M4
-     - 7.116
-   * - ``fifo_first[9,6]``
-     - east
-     - M4
-     - 7.500 to 7.692
-   * - ``fifo_samples[5]``
-     - east
-     - M4
-     - 8.172
-   * - ``fifo_axc[2]``
-     - east
-     - M4
-     - 8.268
-   * - ``fifo_samples[6]``
-     - east
-     - M4
-     - 8.460
-   * - ``fifo_word1[0]``
-     - east
-     - M4
-     - 8.844
-   * - ``fifo_first[5]``
-     - east
-     - M4
-     - 9.420
-   * - ``fifo_samples[7]``
-     - east
-     - M4
-     - 9.708
-   * - ``fifo_first[11,8:7,4]``
-     - east
-     - M4
-     - 10.476 to 11.532
-   * - ``fifo_samples[3]``
-     - east
-     - M4
-     - 11.916
-   * - ``fifo_first[14:12,10]``
-     - east
-     - M4
-     - 12.396 to 14.796
-   * - ``fifo_index[2]``
-     - east
-     - M4
-     - 15.084
-   * - ``fifo_first[15]``
-     - east
-     - M4
-     - 15.756
-   * - ``fifo_index[3,1:0]``
-     - east
-     - M4
-     - 17.100 to 18.156
-   * - ``fifo_table``
-     - east
-     - M4
-     - 18.444
-   * - ``fifo_word0[30]``
-     - east
-     - M4
-     - 18.636
-   * - ``fifo_word1[62]``
-     - east
-     - M4
-     - 18.924
-   * - ``fifo_index[4]``
-     - east
-     - M4
-     - 19.020
-   * - ``fifo_step[2]``
-     - east
-     - M4
-     - 19.788
-   * - ``fifo_word0[46]``
-     - east
-     - M4
-     - 19.884
-   * - ``fifo_word1[46,30,12]``
-     - east
-     - M4
-     - 20.076 to 20.652
+     - 3.276 to 3.372
    * - ``fifo_step[0]``
      - east
      - M4
-     - 20.748
-   * - ``fifo_word1[14]``
+     - 3.468
+   * - ``fifo_word1[0]``
      - east
      - M4
-     - 21.324
-   * - ``fifo_word0[62,54]``
-     - east
-     - M4
-     - 22.284 to 22.380
+     - 3.564
    * - ``fifo_coef_id[2]``
      - east
      - M4
-     - 22.668
-   * - ``fifo_word0[22,12]``
+     - 3.660
+   * - ``fifo_word1[1]``
      - east
      - M4
-     - 22.764 to 24.012
-   * - ``fifo_word1[54,44,22]``
+     - 3.756
+   * - ``fifo_axc[1]``
      - east
      - M4
-     - 24.108 to 24.684
-   * - ``fifo_word0[14,11]``
+     - 3.852
+   * - ``fifo_step[3]``
      - east
      - M4
-     - 25.452 to 25.548
-   * - ``fifo_word1[11]``
+     - 4.140
+   * - ``fifo_word1[2]``
      - east
      - M4
-     - 26.124
-   * - ``fifo_word0[44]``
+     - 4.236
+   * - ``fifo_step[2]``
      - east
      - M4
-     - 26.700
-   * - ``fifo_word1[43]``
+     - 4.524
+   * - ``fifo_seq[1]``
      - east
      - M4
-     - 27.276
-   * - ``fifo_word0[63]``
+     - 4.716
+   * - ``fifo_samples[0]``
      - east
      - M4
-     - 27.372
-   * - ``fifo_word1[63]``
+     - 5.484
+   * - ``fifo_first[13]``
      - east
      - M4
-     - 27.468
-   * - ``fifo_word0[43]``
+     - 5.580
+   * - ``fifo_samples[3]``
      - east
      - M4
-     - 27.852
-   * - ``fifo_word1[59,27]``
+     - 6.060
+   * - ``fifo_bad``
      - east
      - M4
-     - 28.044 to 28.812
-   * - ``fifo_word0[59]``
+     - 6.156
+   * - ``fifo_axc[0]``
      - east
      - M4
-     - 29.388
-   * - ``clk_core``
+     - 6.252
+   * - ``fifo_first[14,11]``
      - east
      - M4
-     - 29.676
-   * - ``fifo_word0[27,20]``
+     - 6.348 to 6.444
+   * - ``fifo_urgent``
      - east
      - M4
-     - 29.868 to 30.060
-   * - ``fifo_word1[20]``
+     - 6.540
+   * - ``fifo_first[3]``
      - east
      - M4
-     - 30.828
-   * - ``fifo_word0[38]``
+     - 6.636
+   * - ``fifo_close``
      - east
      - M4
-     - 31.500
-   * - ``fifo_word1[31]``
+     - 6.924
+   * - ``fifo_restart``
      - east
      - M4
-     - 31.596
-   * - ``fifo_word0[52]``
+     - 7.020
+   * - ``fifo_pop``
      - east
      - M4
-     - 31.980
-   * - ``fifo_word1[52]``
+     - 7.116
+   * - ``fifo_valid``
      - east
      - M4
-     - 32.076
-   * - ``fifo_word0[28]``
+     - 7.212
+   * - ``fifo_step[1]``
      - east
      - M4
-     - 32.172
-   * - ``fifo_word1[38,28]``
+     - 7.308
+   * - ``fifo_first[9]``
      - east
      - M4
-     - 33.420 to 33.612
-   * - ``fifo_word0[31]``
+     - 7.500
+   * - ``fifo_index[3]``
      - east
      - M4
-     - 33.708
-   * - ``fifo_word1[60,36]``
+     - 8.076
+   * - ``fifo_axc[3]``
      - east
      - M4
-     - 33.900 to 34.188
-   * - ``fifo_word0[60,36]``
+     - 8.268
+   * - ``fifo_index[4]``
      - east
      - M4
-     - 34.668 to 35.340
-   * - ``fifo_word1[6]``
+     - 9.132
+   * - ``fifo_samples[5,1]``
      - east
      - M4
-     - 35.916
-   * - ``fifo_word0[25,6]``
+     - 9.228 to 9.420
+   * - ``fifo_axc[2]``
      - east
      - M4
-     - 36.684 to 37.356
-   * - ``fifo_word1[57,4]``
+     - 9.612
+   * - ``fifo_samples[6]``
      - east
      - M4
-     - 37.452 to 37.644
-   * - ``fifo_word0[57,4]``
+     - 9.996
+   * - ``core_active``
      - east
      - M4
-     - 37.740 to 37.836
-   * - ``fifo_word1[25,3]``
+     - 10.188
+   * - ``fifo_first[8,2,0]``
      - east
      - M4
-     - 38.700 to 38.892
-   * - ``fifo_word0[51]``
+     - 11.340 to 11.916
+   * - ``fifo_samples[4]``
      - east
      - M4
-     - 39.468
-   * - ``fifo_word1[51]``
+     - 12.108
+   * - ``fifo_first[1]``
      - east
      - M4
-     - 39.852
-   * - ``fifo_word0[41,9]``
+     - 12.588
+   * - ``fifo_samples[7]``
      - east
      - M4
-     - 40.236 to 40.524
-   * - ``fifo_word1[41,35,9]``
+     - 13.068
+   * - ``fifo_first[12,7:6]``
      - east
      - M4
-     - 40.620 to 41.292
-   * - ``fifo_word0[19,3]``
+     - 13.644 to 14.508
+   * - ``fifo_index[1]``
      - east
      - M4
-     - 41.580 to 42.156
+     - 14.604
+   * - ``fifo_first[15,4]``
+     - east
+     - M4
+     - 15.084 to 15.564
+   * - ``fifo_samples[2]``
+     - east
+     - M4
+     - 16.332
+   * - ``fifo_index[2]``
+     - east
+     - M4
+     - 17.292
+   * - ``fifo_first[5]``
+     - east
+     - M4
+     - 17.580
+   * - ``fifo_index[0]``
+     - east
+     - M4
+     - 17.676
+   * - ``fifo_words[1:0]``
+     - east
+     - M4
+     - 18.252 to 19.020
+   * - ``fifo_word1[23]``
+     - east
+     - M4
+     - 20.364
+   * - ``fifo_word0[34,23]``
+     - east
+     - M4
+     - 20.844 to 21.132
+   * - ``fifo_table``
+     - east
+     - M4
+     - 21.324
+   * - ``fifo_word1[55]``
+     - east
+     - M4
+     - 21.420
+   * - ``fifo_word0[47]``
+     - east
+     - M4
+     - 21.804
+   * - ``fifo_word1[33]``
+     - east
+     - M4
+     - 22.572
+   * - ``fifo_word0[55,46,21,2]``
+     - east
+     - M4
+     - 22.668 to 24.108
+   * - ``fifo_word1[46,34,21]``
+     - east
+     - M4
+     - 24.396 to 25.164
+   * - ``fifo_word0[31,1]``
+     - east
+     - M4
+     - 25.452 to 25.932
    * - ``fifo_word1[53]``
      - east
      - M4
-     - 42.636
-   * - ``fifo_word0[21]``
-     - east
-     - M4
-     - 43.020
-   * - ``fifo_word1[61,21]``
-     - east
-     - M4
-     - 43.212 to 43.308
+     - 26.316
    * - ``fifo_word0[53]``
      - east
      - M4
-     - 43.884
-   * - ``fifo_word1[19]``
+     - 26.508
+   * - ``fifo_word1[47]``
      - east
      - M4
-     - 44.460
-   * - ``fifo_word0[61]``
+     - 27.660
+   * - ``fifo_word0[49,33,14]``
      - east
      - M4
-     - 44.556
-   * - ``fifo_word1[5]``
+     - 27.852 to 28.332
+   * - ``fifo_word1[63,49,31,17,14]``
      - east
      - M4
-     - 44.652
-   * - ``fifo_word0[29,5]``
+     - 28.620 to 30.252
+   * - ``clk_core``
      - east
      - M4
-     - 45.228 to 45.612
-   * - ``fifo_word1[29]``
-     - east
-     - M4
-     - 45.804
-   * - ``fifo_word0[37]``
-     - east
-     - M4
-     - 46.380
-   * - ``fifo_word1[45,37]``
-     - east
-     - M4
-     - 47.244 to 47.436
-   * - ``fifo_word0[49,45,13]``
-     - east
-     - M4
-     - 47.724 to 48.684
-   * - ``fifo_word1[33,17,13,7]``
-     - east
-     - M4
-     - 49.548 to 50.988
-   * - ``fifo_word0[39,33,7]``
-     - east
-     - M4
-     - 51.180 to 52.524
-   * - ``fifo_word1[23,8]``
-     - east
-     - M4
-     - 52.620 to 53.292
-   * - ``fifo_word0[55,1]``
-     - east
-     - M4
-     - 53.484 to 54.060
-   * - ``fifo_word1[55,16]``
-     - east
-     - M4
-     - 55.116 to 55.308
-   * - ``fifo_word0[58,34]``
-     - east
-     - M4
-     - 55.404 to 55.788
-   * - ``fifo_word1[24]``
-     - east
-     - M4
-     - 55.884
-   * - ``fifo_word0[47,42,32,26,23,17]``
-     - east
-     - M4
-     - 56.076 to 57.228
-   * - ``fifo_word1[26]``
-     - east
-     - M4
-     - 57.324
-   * - ``fifo_word0[0]``
-     - east
-     - M4
-     - 57.420
-   * - ``fifo_word1[56,49]``
-     - east
-     - M4
-     - 57.516 to 57.804
-   * - ``fifo_word0[24,2]``
-     - east
-     - M4
-     - 57.900 to 58.476
-   * - ``fifo_word1[39]``
-     - east
-     - M4
-     - 58.668
-   * - ``fifo_word0[16]``
-     - east
-     - M4
-     - 60.108
-   * - ``fifo_word1[58]``
-     - east
-     - M4
-     - 60.300
-   * - ``fifo_word0[18]``
-     - east
-     - M4
-     - 60.684
-   * - ``fifo_word1[34]``
-     - east
-     - M4
-     - 60.780
-   * - ``fifo_word0[40,10]``
-     - east
-     - M4
-     - 60.876 to 61.164
-   * - ``fifo_word1[48,42,40,10]``
-     - east
-     - M4
-     - 61.452 to 61.740
-   * - ``fifo_word0[50,35]``
-     - east
-     - M4
-     - 61.836 to 61.932
-   * - ``fifo_word1[50]``
-     - east
-     - M4
-     - 62.028
-   * - ``fifo_word0[48]``
-     - east
-     - M4
-     - 62.124
-   * - ``fifo_word1[47,18]``
-     - east
-     - M4
-     - 62.220 to 62.316
-   * - ``fifo_word0[56]``
-     - east
-     - M4
-     - 62.412
-   * - ``fifo_word1[15]``
-     - east
-     - M4
-     - 62.508
-   * - ``fifo_word0[8]``
-     - east
-     - M4
-     - 62.604
-   * - ``fifo_word1[32]``
-     - east
-     - M4
-     - 62.700
+     - 30.348
    * - ``fifo_word0[15]``
      - east
      - M4
-     - 62.796
-   * - ``ring_in_data[31:30,20,15]``
+     - 30.444
+   * - ``fifo_word1[62,37,15]``
+     - east
+     - M4
+     - 30.828 to 31.884
+   * - ``fifo_word0[63:62,37,17]``
+     - east
+     - M4
+     - 31.980 to 32.748
+   * - ``fifo_word1[50]``
+     - east
+     - M4
+     - 33.324
+   * - ``fifo_word0[39]``
+     - east
+     - M4
+     - 33.420
+   * - ``fifo_word1[39,7]``
+     - east
+     - M4
+     - 33.516 to 33.900
+   * - ``fifo_word0[7]``
+     - east
+     - M4
+     - 34.764
+   * - ``fifo_word1[5]``
+     - east
+     - M4
+     - 35.340
+   * - ``fifo_word0[50,30,5]``
+     - east
+     - M4
+     - 35.820 to 36.396
+   * - ``fifo_word1[45,30,18]``
+     - east
+     - M4
+     - 36.492 to 37.740
+   * - ``fifo_word0[18]``
+     - east
+     - M4
+     - 38.028
+   * - ``fifo_word1[61]``
+     - east
+     - M4
+     - 38.124
+   * - ``fifo_word0[45,13]``
+     - east
+     - M4
+     - 38.220 to 38.988
+   * - ``fifo_word1[13]``
+     - east
+     - M4
+     - 39.660
+   * - ``fifo_word0[61,29]``
+     - east
+     - M4
+     - 40.044 to 40.140
+   * - ``fifo_word1[57,41,29,9]``
+     - east
+     - M4
+     - 40.428 to 41.868
+   * - ``fifo_word0[57]``
+     - east
+     - M4
+     - 42.444
+   * - ``fifo_word1[6]``
+     - east
+     - M4
+     - 42.828
+   * - ``fifo_word0[41,25,9:8,6]``
+     - east
+     - M4
+     - 43.020 to 44.652
+   * - ``fifo_word1[25]``
+     - east
+     - M4
+     - 44.844
+   * - ``fifo_word0[38,22]``
+     - east
+     - M4
+     - 45.228 to 45.804
+   * - ``fifo_word1[38,22,3]``
+     - east
+     - M4
+     - 46.572 to 47.724
+   * - ``fifo_word0[54]``
+     - east
+     - M4
+     - 47.820
+   * - ``fifo_word1[54,51,19,8]``
+     - east
+     - M4
+     - 48.588 to 49.356
+   * - ``fifo_word0[51,35,19,3]``
+     - east
+     - M4
+     - 49.836 to 51.180
+   * - ``fifo_word1[48,42,35,10,4]``
+     - east
+     - M4
+     - 51.276 to 53.772
+   * - ``fifo_word0[48]``
+     - east
+     - M4
+     - 53.964
+   * - ``fifo_word1[16]``
+     - east
+     - M4
+     - 54.636
+   * - ``fifo_word0[16]``
+     - east
+     - M4
+     - 54.732
+   * - ``fifo_word1[26]``
+     - east
+     - M4
+     - 54.828
+   * - ``fifo_word0[58]``
+     - east
+     - M4
+     - 55.308
+   * - ``fifo_word1[24]``
+     - east
+     - M4
+     - 55.788
+   * - ``fifo_word0[43]``
+     - east
+     - M4
+     - 56.460
+   * - ``fifo_word1[56]``
+     - east
+     - M4
+     - 57.036
+   * - ``fifo_word0[24]``
+     - east
+     - M4
+     - 57.228
+   * - ``fifo_word1[58,20,11]``
+     - east
+     - M4
+     - 58.092 to 58.380
+   * - ``fifo_word0[40,27,12]``
+     - east
+     - M4
+     - 58.956 to 59.724
+   * - ``fifo_word1[12]``
+     - east
+     - M4
+     - 60.300
+   * - ``fifo_word0[56,10]``
+     - east
+     - M4
+     - 60.396 to 60.492
+   * - ``fifo_word1[40]``
+     - east
+     - M4
+     - 60.588
+   * - ``fifo_word0[36]``
+     - east
+     - M4
+     - 61.260
+   * - ``fifo_word1[60,36]``
+     - east
+     - M4
+     - 61.356 to 61.452
+   * - ``fifo_word0[42]``
+     - east
+     - M4
+     - 61.548
+   * - ``fifo_word1[59,43]``
+     - east
+     - M4
+     - 61.644 to 62.892
+   * - ``fifo_word0[60:59]``
+     - east
+     - M4
+     - 63.660 to 63.756
+   * - ``fifo_word1[27]``
+     - east
+     - M4
+     - 63.852
+   * - ``fifo_word0[52,44,26,11,4,0]``
+     - east
+     - M4
+     - 63.948 to 64.428
+   * - ``fifo_word1[52,28]``
+     - east
+     - M4
+     - 64.524 to 64.620
+   * - ``fifo_word0[32,28,20]``
+     - east
+     - M4
+     - 64.716 to 64.908
+   * - ``fifo_word1[44,32]``
+     - east
+     - M4
+     - 65.004 to 65.100
+   * - ``ring_in_data[31:15,2,0]``
      - north
      - M5
-     - 32.268 to 32.940
+     - 31.404 to 46.860
    * - ``ring_in_addr[3]``
      - north
      - M5
-     - 34.092
-   * - ``ring_in_data[29:28,25:24,2:0]``
+     - 46.956
+   * - ``ring_in_data[12]``
      - north
      - M5
-     - 34.476 to 37.932
-   * - ``ring_in_addr[2]``
-     - north
-     - M5
-     - 38.028
-   * - ``ring_in_data[27:26,23:21,8:7,5,3]``
-     - north
-     - M5
-     - 39.276 to 43.308
+     - 47.628
    * - ``clk_ring``
      - north
      - M5
-     - 43.692
-   * - ``ring_in_addr[5]``
+     - 47.724
+   * - ``ring_in_data[3]``
      - north
      - M5
-     - 44.748
-   * - ``ring_in_data[16,14]``
+     - 48.108
+   * - ``ring_in_addr[2]``
      - north
      - M5
-     - 45.036 to 45.132
-   * - ``ring_in_addr[7:6]``
+     - 48.300
+   * - ``ring_in_data[13,1]``
      - north
      - M5
-     - 45.612 to 45.708
-   * - ``ring_in_data[17]``
+     - 48.780 to 49.740
+   * - ``ring_in_addr[4]``
      - north
      - M5
-     - 46.092
-   * - ``ring_in_addr[4,1]``
-     - north
-     - M5
-     - 46.764 to 47.340
-   * - ``ring_in_data[18,13:12]``
-     - north
-     - M5
-     - 47.724 to 47.916
-   * - ``ring_in_addr[0]``
-     - north
-     - M5
-     - 49.932
-   * - ``ring_in_write``
-     - north
-     - M5
-     - 50.700
-   * - ``ring_in_done``
+     - 50.220
+   * - ``ring_in_data[14]``
      - north
      - M5
      - 50.796
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 50.892
-   * - ``ring_in_hop[2:0]``
+   * - ``ring_in_addr[5,1]``
      - north
      - M5
      - 50.988 to 51.180
-   * - ``ring_in_data[19,11:9,6,4]``
+   * - ``ring_in_data[8]``
      - north
      - M5
-     - 51.564 to 61.068
+     - 51.276
+   * - ``ring_in_addr[7:6]``
+     - north
+     - M5
+     - 52.044 to 52.140
+   * - ``ring_in_data[10:9,7:6,4]``
+     - north
+     - M5
+     - 54.444 to 56.556
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 56.652
+   * - ``ring_in_data[11,5]``
+     - north
+     - M5
+     - 56.748 to 56.844
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 57.036
+   * - ``ring_in_hop[2:0]``
+     - north
+     - M5
+     - 57.516 to 57.708
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 58.092
+   * - ``ring_in_addr[0]``
+     - north
+     - M5
+     - 58.668
    * - ``scan_en``
      - south
      - M5
      - 2.028
-   * - ``ring_out_addr[3]``
+   * - ``ring_out_data[31:15]``
      - south
      - M5
-     - 30.444
-   * - ``ring_out_data[31:20,15]``
+     - 30.732 to 48.684
+   * - ``ring_out_addr[7:3]``
      - south
      - M5
-     - 33.612 to 43.788
-   * - ``ring_out_addr[5]``
+     - 49.356 to 53.292
+   * - ``ring_out_data[14:12,3:0]``
      - south
      - M5
-     - 46.188
-   * - ``ring_out_data[12]``
+     - 53.868 to 57.132
+   * - ``ring_out_addr[2]``
      - south
      - M5
-     - 46.476
-   * - ``ring_out_addr[7:6]``
-     - south
-     - M5
-     - 46.668 to 46.764
-   * - ``ring_out_data[14]``
-     - south
-     - M5
-     - 46.860
-   * - ``ring_out_addr[2:1]``
-     - south
-     - M5
-     - 49.260 to 49.644
-   * - ``ring_out_data[0]``
-     - south
-     - M5
-     - 50.124
-   * - ``ring_out_addr[4]``
-     - south
-     - M5
-     - 50.316
-   * - ``ring_out_data[13,11:8,6]``
-     - south
-     - M5
-     - 50.412 to 51.372
+     - 57.516
    * - ``ring_out_write``
      - south
      - M5
-     - 51.564
-   * - ``ring_out_valid``
-     - south
-     - M5
-     - 51.948
-   * - ``ring_out_hop[2]``
-     - south
-     - M5
-     - 52.140
+     - 57.612
    * - ``ring_out_done``
      - south
      - M5
-     - 52.236
+     - 57.996
+   * - ``ring_out_data[6]``
+     - south
+     - M5
+     - 58.284
+   * - ``ring_out_addr[1]``
+     - south
+     - M5
+     - 58.572
+   * - ``ring_out_data[11,4]``
+     - south
+     - M5
+     - 58.668 to 58.764
    * - ``ring_out_hop[1:0]``
      - south
      - M5
-     - 52.332 to 52.428
-   * - ``ring_out_data[7,5:4]``
+     - 58.860 to 59.052
+   * - ``ring_out_data[10]``
      - south
      - M5
-     - 52.524 to 52.812
-   * - ``ring_out_addr[0]``
+     - 59.148
+   * - ``ring_out_hop[2]``
      - south
      - M5
-     - 53.196
-   * - ``ring_out_data[18:16,3:1]``
+     - 59.244
+   * - ``ring_out_valid``
      - south
      - M5
-     - 55.884 to 68.076
+     - 59.628
+   * - ``ring_out_data[9:7,5]``
+     - south
+     - M5
+     - 59.724 to 60.012
    * - ``rst_ring_n``
      - south
      - M5
-     - 68.268
+     - 60.108
+   * - ``ring_out_addr[0]``
+     - south
+     - M5
+     - 62.796
    * - ``rst_smp_n``
      - south
      - M5
-     - 68.364
-   * - ``ring_out_data[19]``
-     - south
-     - M5
-     - 69.420
+     - 77.868
    * - ``rst_core_n``
      - south
      - M5
-     - 84.492
+     - 91.116
    * - ``scan_in[0]``
      - south
      - M5
-     - 84.588
+     - 91.212
    * - ``scan_out[0]``
      - south
      - M5
-     - 84.684
+     - 91.308
    * - ``scan_in[1]``
      - south
      - M5
-     - 84.780
+     - 91.404
    * - ``scan_out[1]``
      - south
      - M5
-     - 84.876
+     - 91.500
    * - ``scan_in[2]``
      - south
      - M5
-     - 84.972
+     - 91.596
    * - ``scan_out[2]``
      - south
      - M5
-     - 85.068
+     - 91.692
    * - ``scan_in[3]``
      - south
      - M5
-     - 85.164
+     - 91.788
    * - ``scan_out[3]``
      - south
      - M5
-     - 85.260
+     - 91.884
    * - ``scan_in[4]``
      - south
      - M5
-     - 85.356
+     - 91.980
    * - ``scan_out[4]``
      - south
      - M5
-     - 85.452
+     - 92.076
    * - ``scan_in[5]``
      - south
      - M5
-     - 85.548
+     - 92.172
    * - ``scan_out[5]``
      - south
      - M5
-     - 85.644
+     - 92.268
    * - ``scan_in[6]``
      - south
      - M5
-     - 85.740
+     - 92.364
    * - ``scan_out[6]``
      - south
      - M5
-     - 85.836
+     - 92.460
    * - ``scan_in[7]``
      - south
      - M5
-     - 85.932
+     - 92.556
    * - ``scan_out[7]``
      - south
      - M5
-     - 86.028
+     - 92.652
    * - ``scan_in[8]``
      - south
      - M5
-     - 86.124
+     - 92.748
    * - ``scan_out[8]``
      - south
      - M5
-     - 86.220
+     - 92.844
    * - ``scan_in[9]``
      - south
      - M5
-     - 86.316
+     - 92.940
    * - ``scan_out[9]``
      - south
      - M5
-     - 86.412
+     - 93.036
    * - ``scan_in[10]``
      - south
      - M5
-     - 86.508
+     - 93.132
    * - ``scan_out[10]``
      - south
      - M5
-     - 86.604
+     - 93.228
    * - ``scan_in[11]``
      - south
      - M5
-     - 86.700
+     - 93.324
    * - ``scan_out[11]``
      - south
      - M5
-     - 86.796
+     - 93.420
    * - ``scan_in[12]``
      - south
      - M5
-     - 86.892
+     - 93.516
    * - ``scan_out[12]``
      - south
      - M5
-     - 86.988
+     - 93.612
    * - ``scan_in[13]``
      - south
      - M5
-     - 87.084
+     - 93.708
    * - ``scan_out[13]``
      - south
      - M5
-     - 87.180
+     - 93.804
    * - ``scan_in[14]``
      - south
      - M5
-     - 87.276
+     - 93.900
    * - ``scan_out[14]``
      - south
      - M5
-     - 87.372
+     - 93.996
    * - ``scan_in[15]``
      - south
      - M5
-     - 87.468
+     - 94.092
    * - ``scan_out[15]``
      - south
      - M5
-     - 87.564
+     - 94.188
    * - ``scan_in[16]``
      - south
      - M5
-     - 87.660
+     - 94.284
    * - ``scan_out[16]``
      - south
      - M5
-     - 87.756
+     - 94.380
    * - ``scan_in[17]``
      - south
      - M5
-     - 87.852
+     - 94.476
    * - ``scan_out[17]``
      - south
      - M5
-     - 87.948
+     - 94.572
    * - ``scan_in[18]``
      - south
      - M5
-     - 88.044
+     - 94.668
    * - ``scan_out[18]``
      - south
      - M5
-     - 88.140
+     - 94.764
    * - ``scan_in[19]``
      - south
      - M5
-     - 88.236
+     - 94.860
    * - ``scan_out[19]``
      - south
      - M5
-     - 88.332
+     - 94.956
    * - ``scan_in[20]``
      - south
      - M5
-     - 88.428
+     - 95.052
    * - ``scan_out[20]``
      - south
      - M5
-     - 88.524
+     - 95.148
    * - ``scan_in[21]``
      - south
      - M5
-     - 88.620
+     - 95.244
    * - ``scan_out[21]``
      - south
      - M5
-     - 88.716
+     - 95.340
    * - ``scan_in[22]``
      - south
      - M5
-     - 88.812
+     - 95.436
    * - ``scan_out[22]``
      - south
      - M5
-     - 88.908
+     - 95.532
    * - ``scan_in[23]``
      - south
      - M5
-     - 89.004
+     - 95.628
    * - ``scan_out[23]``
      - south
      - M5
-     - 89.100
+     - 95.724
 
 .. pin order of iqc_lane ends

@@ -361,11 +361,39 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 109,936 placed
      - 14,801
+   * - `r21 <r21_release.rst>`_
+     - b94c846
+     - lane
+     - release 1.3: restart abort, ENABLE marks and the counter copy's
+       acknowledge, implemented again, whole sign-off from a clean
+       checkout, SIGNOFF PASS; routed utilization 0.2 points over the
+       layout checks' tolerance
+     - +49.7 (mode A)
+     - 0
+     - +15.3 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,061 placed
+     - 5,120
+   * - `r21 <r21_release.rst>`_
+     - b94c846
+     - top
+     - release 1.3: per-set bank queue outputs, implemented again from the
+       RTL on the held floorplan, whole sign-off from a clean checkout,
+       SIGNOFF PASS; routed utilization 0.1 points over the layout checks'
+       tolerance
+     - +80.7 (mode A)
+     - 0
+     - +5.0 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 120,939 placed
+     - 16,712
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
 b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the
-routed levels of run r20 (release 1.2, commit b4e1537). The sign-off
-command's recorded figures of run r20 are in ``signoff.csv``, which it
+routed levels of run r21 (release 1.3, commit b94c846). The sign-off
+command's recorded figures of run r21 are in ``signoff.csv``, which it
 writes itself.

@@ -8,7 +8,7 @@ iqc_lane,bench_drops_lane0,0
 iqc_lane,bench_drops_lane1,0
 iqc_lane,bench_drops_lane2,0
 iqc_lane,bench_drops_lane3,0
-iqc_lane,bench_fifo_fill_chunk_bad,26
+iqc_lane,bench_fifo_fill_chunk_bad,71
 iqc_lane,bench_idle_end_ns,9811.5
 iqc_lane,bench_idle_start_ns,8811.5
 iqc_lane,bench_lane_samples_per_cycle,1
@@ -19,27 +19,27 @@ iqc_lane,bench_lane_samples_per_cycle_lowlevel,1
 iqc_lane,bench_lane_samples_per_cycle_lowlevel_half_window,1
 iqc_lane,bench_load_end_ns,5981.5
 iqc_lane,bench_load_start_ns,1811.5
-iqc_lane,bench_recovery_all_ns,2154
-iqc_lane,bench_recovery_core_ns,1324.4
-iqc_lane,bench_recovery_eth_ns,2083
-iqc_lane,bench_recovery_idle_lane_ns,1180
-iqc_lane,bench_recovery_ring_ns,2093.9
-iqc_lane,bench_recovery_sample_ns,920.9
+iqc_lane,bench_recovery_all_ns,2132.1
+iqc_lane,bench_recovery_core_ns,1040.9
+iqc_lane,bench_recovery_eth_ns,1963.3
+iqc_lane,bench_recovery_idle_lane_ns,500
+iqc_lane,bench_recovery_ring_ns,2091.5
+iqc_lane,bench_recovery_sample_ns,922
 iqc_lane,bench_switch_a_to_b_ns,1122.2
 iqc_lane,bench_switch_b_to_a_ns,796
-iqc_lane,cell_area_um2,5084.43
+iqc_lane,cell_area_um2,5120.09
 iqc_lane,core_area_um2,8506.88
 iqc_lane,die_area_um2,8933.9
-iqc_lane,excepted_endpoints,4962
+iqc_lane,excepted_endpoints,5022
 iqc_lane,exceptions,14
-iqc_lane,hold_slack_ns,0.012579
+iqc_lane,hold_slack_ns,0.015336
 iqc_lane,max_delays_ns,12.373
 iqc_lane,period_ns,1
-iqc_lane,power_mw,6.81051
-iqc_lane,setup_slack_ns,0.056123
-iqc_lane,synth_cells,26365
-iqc_lane,timed_endpoints,46476
-iqc_lane,wire_length_um,152818
+iqc_lane,power_mw,6.78525
+iqc_lane,setup_slack_ns,0.049714
+iqc_lane,synth_cells,26619
+iqc_lane,timed_endpoints,46866
+iqc_lane,wire_length_um,155207
 iqc_top,bench_chunk_bad,0
 iqc_top,bench_cycles,10282
 iqc_top,bench_delivered_fraction_tables,1
@@ -49,7 +49,7 @@ iqc_top,bench_drops_lane0,0
 iqc_top,bench_drops_lane1,0
 iqc_top,bench_drops_lane2,0
 iqc_top,bench_drops_lane3,0
-iqc_top,bench_fifo_fill_chunk_bad,26
+iqc_top,bench_fifo_fill_chunk_bad,71
 iqc_top,bench_idle_end_ns,9811.5
 iqc_top,bench_idle_start_ns,8811.5
 iqc_top,bench_lane_samples_per_cycle,1
@@ -60,24 +60,24 @@ iqc_top,bench_lane_samples_per_cycle_lowlevel,1
 iqc_top,bench_lane_samples_per_cycle_lowlevel_half_window,1
 iqc_top,bench_load_end_ns,5981.5
 iqc_top,bench_load_start_ns,1811.5
-iqc_top,bench_recovery_all_ns,2154
-iqc_top,bench_recovery_core_ns,1324.4
-iqc_top,bench_recovery_eth_ns,2083
-iqc_top,bench_recovery_idle_lane_ns,1180
-iqc_top,bench_recovery_ring_ns,2093.9
-iqc_top,bench_recovery_sample_ns,920.9
+iqc_top,bench_recovery_all_ns,2132.1
+iqc_top,bench_recovery_core_ns,1040.9
+iqc_top,bench_recovery_eth_ns,1963.3
+iqc_top,bench_recovery_idle_lane_ns,500
+iqc_top,bench_recovery_ring_ns,2091.5
+iqc_top,bench_recovery_sample_ns,922
 iqc_top,bench_switch_a_to_b_ns,1122.2
 iqc_top,bench_switch_b_to_a_ns,796
-iqc_top,cell_area_um2,14801.2
+iqc_top,cell_area_um2,16712.4
 iqc_top,core_area_um2,102020
 iqc_top,die_area_um2,104822
 iqc_top,excepted_endpoints,3132
 iqc_top,exceptions,17
-iqc_top,hold_slack_ns,0.005143
+iqc_top,hold_slack_ns,0.004967
 iqc_top,max_delays_ns,14.933
 iqc_top,period_ns,1
-iqc_top,power_mw,115.746
-iqc_top,setup_slack_ns,0.031445
-iqc_top,synth_cells,66492
-iqc_top,timed_endpoints,112257
-iqc_top,wire_length_um,892721
+iqc_top,power_mw,116.139
+iqc_top,setup_slack_ns,0.080689
+iqc_top,synth_cells,75191
+iqc_top,timed_endpoints,119817
+iqc_top,wire_length_um,1.02132e+06
