@@ -157,7 +157,7 @@ A clock takes at most 590 ps at SS from its port to any register, muxes and
 gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
 carries the functional latency at the clock pins, and the chip times the
 ports against it. The figures below are the latest register of each clock,
-measured flat across both levels in run r20 (release 1.2).
+measured flat across both levels in run r21 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -166,27 +166,26 @@ measured flat across both levels in run r20 (release 1.2).
      - SS
      - FF
    * - ``clk_core``
-     - 556.5 ps (``u_lane0``)
-     - 311.0 ps (``u_lane0``)
+     - 522.4 ps (top)
+     - 287.6 ps (``u_lane3``)
    * - ``clk_sa``
-     - 494.2 ps (``u_lane1``)
-     - 272.3 ps (``u_lane1``)
+     - 502.9 ps (``u_lane1``)
+     - 277.8 ps (``u_lane1``)
    * - ``clk_sb``
-     - 506.9 ps (``u_lane2``)
-     - 278.6 ps (``u_lane2``)
+     - 515.4 ps (``u_lane1``)
+     - 283.3 ps (``u_lane3``)
    * - ``clk_eth``
-     - 258.3 ps (top)
-     - 138.9 ps (top)
+     - 262.8 ps (top)
+     - 142.6 ps (top)
    * - ``clk_ring``
-     - 556.2 ps (``u_lane1``)
-     - 303.6 ps (``u_lane1``)
+     - 481.5 ps (``u_lane1``)
+     - 260.6 ps (``u_lane1``)
    * - ``clk_scan``, shift
-     - 715.1 ps (``u_lane1``)
-     - 397.7 ps (``u_lane1``)
+     - 743.4 ps (``u_lane1``)
+     - 412.8 ps (``u_lane1``)
 
-The core and ring trees came out about 55 ps later than in release 1.1
-(501.6 and 449.6 ps at SS), because the top's core tree now reaches 16,657
-registers, 4,925 more, spread over both memory columns.
+The core tree reaches 18,717 registers across both levels, most of them
+the top's, spread over both memory columns.
 
 Port timing
 -----------
@@ -328,8 +327,8 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 144 scan inputs and reads
 144 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 143 the top's. Each chain holds the flops of one
-functional clock domain. In run r20 the lanes' chains held at most 324
-flops and the top's at most 397, and a shift through every chain of both
+functional clock domain. In run r21 the lanes' chains held at most 331
+flops and the top's at most 427, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
 hand-off list each chain's flops in order.
@@ -368,7 +367,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r20 (release 1.2).
+All figures are at TT, from run r21 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -380,23 +379,23 @@ All figures are at TT, from run r20 (release 1.2).
    * - static IR drop, lane
      - 0.13% (limit 1%)
    * - whole block, mode A workload of the testbench, averaged over the run
-     - 115.7 mW, each lane counted at 6.81 mW
+     - 116.1 mW, each lane counted at 6.79 mW
    * - standard cells, mode A full load
-     - 96.12 mW
+     - 96.68 mW
    * - standard cells, every AxC disabled and all clocks running
-     - 2.06 mW, 2.14% of full load (limit 15%)
+     - 2.22 mW, 2.30% of full load (limit 15%)
    * - memories, full load and idle
-     - 48.55 mW and 2.06 mW
+     - 48.57 mW and 2.06 mW
    * - shift, every flop toggling at 100 MHz, whole block
-     - 80.9 mW: the top's cells 13.3 mW, memories 7.5 mW from Liberty and
+     - 83.4 mW: the top's cells 15.8 mW, memories 7.5 mW from Liberty and
        44 mW of fixed estimate, four lanes at 4.0 mW each
    * - static IR drop in shift, top (VDD, VSS)
      - 0.26% and 0.50% (limit 2%)
    * - static IR drop in shift, lane (VDD, VSS)
-     - 0.08% and 0.05% (limit 1%)
+     - 0.09% and 0.06% (limit 1%)
 
-The shift figures come from ``make shift-power`` on release 1.2's layouts
-(run r20), with an alternating pattern on every chain, so that each flop
+The shift figures come from ``make shift-power`` on release 1.3's layouts
+(run r21), with an alternating pattern on every chain, so that each flop
 toggles on every shift cycle. A real pattern toggles about half as often.
 The router solves the grid there, not the sign-off command, and it reads the
 top's VSS drop at the queue memories high (Own checks, Power and IR drop in
