@@ -122,6 +122,20 @@ build gave a manifest with equal checksums for all 29, so the DEFs,
 netlists, LEFs, Liberty, SPEF and GDS of the hand-off equal run r21's byte
 for byte.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on run r21's build, each
+level with its own ``--out`` (``build/signoff/release_iqc_lane`` and
+``release_iqc_top``), one after the other. The lane's, at ``-j 8``, took
+14 minutes:
+
+.. code-block:: text
+
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
 CI
 --
 
