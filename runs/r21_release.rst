@@ -136,6 +136,18 @@ level with its own ``--out`` (``build/signoff/release_iqc_lane`` and
    SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, faults
 
+The top's, at ``-j 10``, took 110 minutes, with the same five mutant
+survivors as run r21's draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1504 s
+   PASS  routing      6 of 6 items passed, 6592 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
 CI
 --
 
