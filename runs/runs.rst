@@ -366,8 +366,8 @@ not counted. Area is standard-cell area without macros.
      - lane
      - release 1.3: restart abort, ENABLE marks and the counter copy's
        acknowledge, implemented again, whole sign-off from a clean
-       checkout, SIGNOFF PASS; routed utilization 0.2 points over the
-       layout checks' tolerance
+       checkout, SIGNOFF PASS; release run SIGNOFF PASS (record 43 of
+       43); routed utilization 0.2 points over the layout checks' tolerance
      - +49.7 (mode A)
      - 0
      - +15.3 at FF (shift)
@@ -380,8 +380,8 @@ not counted. Area is standard-cell area without macros.
      - top
      - release 1.3: per-set bank queue outputs, implemented again from the
        RTL on the held floorplan, whole sign-off from a clean checkout,
-       SIGNOFF PASS; routed utilization 0.1 points over the layout checks'
-       tolerance
+       SIGNOFF PASS; release run SIGNOFF PASS (record 43 of 43); routed
+       utilization 0.1 points over the layout checks' tolerance
      - +80.7 (mode A)
      - 0
      - +5.0 at FF (shift)
