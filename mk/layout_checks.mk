@@ -1,4 +1,4 @@
-.PHONY: layout-checks slvt outline flat-timing
+.PHONY: layout-checks slvt outline flat-timing area-by-kind
 
 # LIMITS
 # From the Targets list of the specification. The tolerances on the
@@ -76,6 +76,19 @@ outline:
 	  --utilization $(TOP_UTILIZATION_PCT) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	  --aspect $(TOP_ASPECT) --aspect-tolerance $(ASPECT_TOLERANCE_PCT) --channel-max $(CHANNEL_MAX_UM) || status=1; \
 	exit $$status
+
+# AREA BY KIND
+# A report, not a check: what the layout steps add to each level's
+# scan-swapped netlist (the taps stage), by the kind of cell.
+area-by-kind:
+	@python3 scripts/area_by_kind.py --def $(LANE_FINAL)/5_taps.def --lef $(TECH_LEF) $(SC_LEFS) \
+	  --settings flow/platform.mk flow/$(LANE)/settings.mk
+	@python3 scripts/area_by_kind.py --def $(LANE_DEF) --lef $(TECH_LEF) $(SC_LEFS) \
+	  --settings flow/platform.mk flow/$(LANE)/settings.mk
+	@python3 scripts/area_by_kind.py --def $(TOP_FINAL)/5_taps.def --lef $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(LANE_LEF) \
+	  --settings flow/platform.mk flow/$(TOP)/settings.mk
+	@python3 scripts/area_by_kind.py --def $(TOP_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(LANE_LEF) \
+	  --settings flow/platform.mk flow/$(TOP)/settings.mk
 
 # FLAT TIMING
 # One session a mode and corner. Each lane instance reads the lane's own
