@@ -389,6 +389,28 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 120,939 placed
      - 16,712
+   * - `r22 <r22_utilization_trials.rst>`_
+     - a77367f
+     - lane, 15 trial layouts
+     - final, not signed off (utilization trials)
+     - +29.6 to +66.6 (mode A)
+     - 0
+     - +6.2 to +14.1 at FF
+     - 0
+     - not counted
+     - about 30,000 placed
+     - 5,095 to 5,204 with taps (final reports; run r21 5,122)
+   * - `r22 <r22_utilization_trials.rst>`_
+     - a77367f
+     - top, 7 trial layouts
+     - global route (utilization trials)
+     - +29.2 to +61.8 (mode A)
+     - 0
+     - repaired to +10 or +20 at FF
+     - 0
+     - not routed
+     - up to 138,793 with taps (run r21 133,966)
+     - 62,281 to 62,973 with lanes, memories and taps (run r21 62,378)
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
