@@ -100,7 +100,9 @@ Utilization is defined as in the floorplan: the area of the standard cells
 and of the macros (lanes and memories at the top) over the core area. The
 core is the die less ``CORE_MARGIN`` of the level's settings. Cells without a
 signal pin are left out, as they are no part of the logic that set the core
-at freeze.
+at freeze. ``make area-by-kind`` (``scripts/area_by_kind.py``) is a report
+beside the check: it splits the same count of the taps stage and of the
+final layout by the kind of cell that each layout step adds.
 
 At the top the script also checks that the lanes stand in one column west of
 every memory, lane 0 at the north, and measures the channel between every
