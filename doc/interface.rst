@@ -512,7 +512,9 @@ Lane registers
      - ``ENABLE``
      - RW
      - 0
-     - [11:0] one bit per AxC. Bits 8 to 11 act only at rate B.
+     - [11:0] one bit per AxC. Bits 8 to 11 act only at rate B. Refused
+       where it would change a bit that has fallen and risen, or risen and
+       fallen, in writes that reach the sample side together (below).
    * - 0x02
      - ``COMMIT``
      - W
@@ -568,10 +570,11 @@ switch or reset sequence. A chunk that starts later takes it. An
 ``ENABLE`` bit that rises starts the AxC afresh: its sample number is 0
 and its first chunk holds 32 samples. An ``ENABLE`` bit that falls closes
 the AxC's open chunk. Every accepted ``ENABLE`` write acts in the order
-written, also in consecutive ring cycles. Writes to one ``STEP[a]`` or
-``COEF_HI[a]`` that follow each other within 4 ring cycles, or during a
-switch or a reload, can act as one, and a chunk then never starts with the
-earlier value.
+written, also in consecutive ring cycles. Writes that follow each other
+within 4 ring cycles, or land during a switch or a reload, can reach the
+sample side together. Of several writes to one ``STEP[a]`` or
+``COEF_HI[a]`` among them only the last acts, and a chunk then never
+starts with the earlier value.
 
 After a ring reset, and so at power-up, ``TABLE`` and ``COMMIT`` writes
 are refused until ``TABLE_BUSY`` clears, and ``CTRL`` writes until

@@ -430,7 +430,8 @@ switch or a reload) reach the sample side together in one copy:
   lane cycles at rate A, 12 at rate B) and then the last value. Every fall
   then closes the AxC's open chunk and every rise restarts the AxC, in the
   order written, and an AxC that was enabled only between two writes gets
-  one sample slot. Three or more changes of one bit act as the last two.
+  one sample slot. A mark holds one middle value, so an ``ENABLE`` write
+  that would change a marked bit a third time is refused until the flip.
 
 Disable and rate switch
 ~~~~~~~~~~~~~~~~~~~~~~~

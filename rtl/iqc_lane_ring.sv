@@ -139,6 +139,7 @@ module iqc_lane_ring (
   logic        enable_write;
   logic [11:0] enable_falls;
   logic [11:0] enable_rises;
+  logic        enable_third;    // a bit that fell and rose would change again
   logic        switch_busy;
   logic [31:0] read_data;
 
@@ -152,8 +153,10 @@ module iqc_lane_ring (
   assign switch_busy = sequence_state != SEQ_IDLE;
 
   assign act = ring_in.valid && (ring_in.hop == 3'd0) && !ring_in.done;
+  assign enable_third = |((enable ^ ring_in.data[AXCS-1:0]) & enable_fell & enable_rose);
   assign refused = ring_in.write &&
                    (((ring_in.addr == ADDRESS_CTRL) && switch_busy) ||
+                    ((ring_in.addr == ADDRESS_ENABLE) && enable_third) ||
                     (((ring_in.addr == ADDRESS_COMMIT) || is_table) && table_busy));
   assign accept_write = act && ring_in.write && !refused;
   assign enable_write = accept_write && (ring_in.addr == ADDRESS_ENABLE);
@@ -363,7 +366,9 @@ module iqc_lane_ring (
   // bit fell and rose, or rose and fell, in that time is marked, and the
   // sample side holds the middle value for one round of the interleave, so
   // that the close and the restart happen in order and an AxC that was on
-  // only between the two writes still gets one sample slot.
+  // only between the two writes still gets one sample slot. A mark holds
+  // one middle value only, so a write that would change a marked bit again
+  // before the send is refused.
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
       enable_fell  <= '0;
