@@ -341,7 +341,9 @@ A sample is the last of its chunk when:
 - after the AxC's previous sample fewer than 124 bits remained in the chunk,
 - it is the 192nd (A) or 96th (B) sample of the chunk,
 - it is the 32nd sample of the first chunk after an enable, a switch or a
-  reset of the sample side.
+  reset of the sample side, or of the first chunk after a first chunk that
+  a lane FIFO restart aborted or whose first sample it dropped (its first
+  sample number is then above 0).
 
 A chunk also closes without a sample when its AxC is disabled, when the
 lane switches rate, and when the sample side stops for a reload. Its
@@ -354,8 +356,9 @@ commit, ``TABLE_BUSY`` stays set as long.
 
 The closing entry carries the number of samples, step, table, coefficient
 set index and first sample number. ``fifo_urgent`` is set on a chunk that
-a disable or switch closed, and on the first chunk after an enable, a
-switch or a reset.
+a disable or switch closed, on the first chunk after an enable, a switch
+or a reset of the sample side, and on the first chunk after a first chunk
+that a lane FIFO restart aborted or whose first sample it dropped.
 
 When an entry finds the FIFO full it is lost, and the AxC's open chunk is
 marked bad (``fifo_bad`` at its close). A lost closing entry loses the
