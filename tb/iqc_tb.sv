@@ -11,6 +11,7 @@ module iqc_tb;
   localparam longint FOREVER_PS = 64'h7fff_ffff_ffff_ffff;
   localparam longint CONFIG_BEFORE_PS = 200_000;  // a write acts on chunks that start this long after it
   localparam longint CONFIG_AFTER_PS = 20_000;
+  localparam longint ENABLE_REACH_PS = 130_000;   // a write has reached the sample side (return and 7 ring cycles)
   localparam realtime RESET_NS = 100.0;     // minimum reset length of every domain
   localparam int ORDER = 1;                 // predictor order of the lane
   localparam realtime WATCHDOG_NS = 60_000.0;
@@ -510,6 +511,7 @@ module iqc_tb;
   longint      epoch_message[LANES][AXCS][EPOCHS];
   int          epoch_lead_first[LANES][AXCS][EPOCHS];    // first sample number and count of the first message
   int          epoch_lead_samples[LANES][AXCS][EPOCHS];
+  bit          epoch_overlap[LANES][AXCS][EPOCHS];       // the epoch before may still take samples of its lead
 
   bit          rate_b[LANES];
   bit          send_on[LANES];
@@ -598,6 +600,7 @@ module iqc_tb;
     epoch_dmax[lane][axc][e] = dmax;
     epoch_offset[lane][axc][e] = dmax == 0 ? 0 : -1;
     epoch_complete[lane][axc][e] = complete;
+    epoch_overlap[lane][axc][e] = 0;
     epoch_event[lane][axc][e] = at_ps;
     epoch_message[lane][axc][e] = 0;
     epoch_count[lane][axc]++;
@@ -834,6 +837,9 @@ module iqc_tb;
     bound = step == 0 ? 0 : (1 << (step - 1));
     for (int e = epoch_count[lane][axc] - 1; e >= 0; e--) begin
       stop = e + 1 < epoch_count[lane][axc] ? epoch_first[lane][axc][e + 1] : log_count[lane][axc];
+      if (e + 1 < epoch_count[lane][axc] && epoch_overlap[lane][axc][e + 1]) begin
+        stop += epoch_offset[lane][axc][e + 1] >= 0 ? epoch_offset[lane][axc][e + 1] : epoch_dmax[lane][axc][e + 1];
+      end
       if (epoch_offset[lane][axc][e] >= 0) begin
         low = epoch_offset[lane][axc][e];
         high = low;
@@ -2402,6 +2408,101 @@ module iqc_tb;
     #(450);
   endtask
 
+  // A write returned with done clear is posted again together with every
+  // write after it, so that the lane accepts the writes in the order written.
+  task automatic post_in_order(input int lane, input logic [11:0] masks[3], output longint accepted_ps[3]);
+    int tags[3];
+    int next;
+    int refused;
+    next = 0;
+    for (int round = 0; next < 3; round++) begin
+      if (round == 20) begin
+        error($sformatf("lane %0d ENABLE write %0d still refused after 20 posts", lane, next));
+        return;
+      end
+      for (int k = next; k < 3; k++) begin
+        tags[k] = lane_write(lane, ENABLE, {20'h0, masks[k]}, 2);
+      end
+      refused = 3;
+      for (int k = next; k < 3; k++) begin
+        u_ring.wait_tag(tags[k]);
+        if (refused == 3 && u_ring.state[tags[k] % TAGS] == 2 && u_ring.result_done[tags[k] % TAGS]) begin
+          accepted_ps[k] = longint'(u_ring.issue_time[tags[k] % TAGS] * 1000.0);
+        end else if (refused == 3) begin
+          refused = k;
+        end
+      end
+      if (refused < 3) begin
+        $display("  write %0d returned with done clear, posted again", refused);
+      end
+      next = refused;
+    end
+    ring_sync();
+    $display("  writes accepted at %0.1f, %0.1f and %0.1f ns",
+             real'(accepted_ps[0]) / 1000.0, real'(accepted_ps[1]) / 1000.0, real'(accepted_ps[2]) / 1000.0);
+  endtask
+
+  // The AxC keeps sending, so the old epoch may still take samples of the
+  // new one's lead until the fall reaches the sample side. The rise acts at
+  // most 14 ring cycles and one round after the epoch opens, about 18
+  // samples at rate A, hence the lead of 24.
+  task automatic fall_rise_fall(input int lane, input int axc, output int old_epoch, output int rise_epoch, output longint fall_ps);
+    logic [11:0] masks[3];
+    longint accepted_ps[3];
+    masks[0] = enable_mirror[lane] & ~(12'h1 << axc);
+    masks[1] = enable_mirror[lane];
+    masks[2] = masks[0];
+    old_epoch = epoch_count[lane][axc] - 1;
+    rise_epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 24, 0, now_ps());
+    epoch_overlap[lane][axc][rise_epoch] = 1;
+    post_in_order(lane, masks, accepted_ps);
+    fall_ps = accepted_ps[0];
+  endtask
+
+  // Both rises start at sample number 0, so the second epoch is opened only
+  // once the chunk of the first rise has arrived, right behind its last
+  // sample. It must be open before the second rise's first chunk arrives, at
+  // least 32 x 8.14 ns after the third write, so the wait ends 240 ns after
+  // that write with or without the chunk.
+  task automatic rise_fall_rise(input int lane, input int axc, output int first_epoch, output int second_epoch);
+    logic [11:0] masks[3];
+    longint accepted_ps[3];
+    int boundary;
+    masks[0] = enable_mirror[lane] | (12'h1 << axc);
+    masks[1] = enable_mirror[lane];
+    masks[2] = masks[0];
+    first_epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 48, 0, now_ps());
+    post_in_order(lane, masks, accepted_ps);
+    while (epoch_message[lane][axc][first_epoch] == 0 && now_ps() < accepted_ps[2] + 240_000) begin
+      #(1);
+    end
+
+    boundary = log_count[lane][axc];
+    if (epoch_message[lane][axc][first_epoch] != 0) begin
+      for (int k = epoch_first[lane][axc][first_epoch]; k < log_count[lane][axc]; k++) begin
+        if (log_hits[lane][axc][k] != 0) begin
+          boundary = k + 1;
+        end
+      end
+    end else begin
+      while (boundary > epoch_first[lane][axc][first_epoch] && log_time[lane][axc][boundary - 1] >= accepted_ps[2]) begin
+        boundary--;
+      end
+    end
+    if (epoch_message[lane][axc][first_epoch] != 0) begin
+      $display("  first rise's chunk arrived %0.1f ns after the third write, second epoch opened behind it, %0d samples after the first",
+               real'(epoch_message[lane][axc][first_epoch] - accepted_ps[2]) / 1000.0, boundary - epoch_first[lane][axc][first_epoch]);
+    end else begin
+      $display("  no chunk of the first rise, second epoch opened at the third write, %0d samples after the first",
+               boundary - epoch_first[lane][axc][first_epoch]);
+    end
+    second_epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, log_count[lane][axc] - boundary + 16, 1, now_ps());
+    epoch_first[lane][axc][second_epoch] = boundary;
+  endtask
+
   task automatic run_enable_pairs();
     int lanes[6] = '{0, 1, 2, 3, 0, 1};
     int axcs[6] = '{2, 2, 9, 5, 6, 6};
@@ -2409,6 +2510,10 @@ module iqc_tb;
     int epochs[6];
     int spacing;
     longint write_ps;
+    int triple_epochs[4];
+    longint fall_ps;
+    int stop;
+    int last;
 
     if ($value$plusargs("pair_spacing=%d", spacing)) begin
       spacings = '{spacing, spacing, spacing, spacing, spacing, spacing};
@@ -2450,6 +2555,16 @@ module iqc_tb;
       end
     end
 
+    // THREE CHANGES IN CONSECUTIVE RING CYCLES
+    // The first two writes wake the sample side and the third meets the
+    // wake handshake, so it may be refused and posted again.
+    #(300);
+    $display("enable triple 0: lane 0 AxC 4 fall, rise, fall");
+    fall_rise_fall(0, 4, triple_epochs[0], triple_epochs[1], fall_ps);
+    #(300);
+    $display("enable triple 1: lane 1 AxC 6 rise, fall, rise");
+    rise_fall_rise(1, 6, triple_epochs[2], triple_epochs[3]);
+
     #(400);
     stop_traffic();
     disable_all();
@@ -2467,6 +2582,54 @@ module iqc_tb;
                    || (i >= 4 && epoch_lead_samples[lane][axc][epochs[i]] >= 32)) begin
         error($sformatf("enable pair %0d: lane %0d AxC %0d first chunk after the rise starts at sample %0d with %0d samples",
                         i, lane, axc, epoch_lead_first[lane][axc][epochs[i]], epoch_lead_samples[lane][axc][epochs[i]]));
+      end
+    end
+
+    // Fall, rise, fall: the old chunk ends at the first fall, and the middle
+    // value drops the AxC's sample of that round.
+    stop = epoch_first[0][4][triple_epochs[1]] + (epoch_offset[0][4][triple_epochs[1]] >= 0
+                                                  ? epoch_offset[0][4][triple_epochs[1]] : epoch_dmax[0][4][triple_epochs[1]]);
+    last = -1;
+    for (int k = epoch_first[0][4][triple_epochs[0]]; k < stop; k++) begin
+      if (log_hits[0][4][k] != 0) begin
+        last = k;
+      end
+    end
+    if (last >= 0) begin
+      $display("enable triple 0: last sample of the old chunk sent %0.1f ns after the first fall, %0d not delivered before the rise's lead ends",
+               real'(log_time[0][4][last] - fall_ps) / 1000.0, stop - last - 1);
+    end
+    if (last >= 0 && log_time[0][4][last] > fall_ps + ENABLE_REACH_PS) begin
+      error($sformatf("enable triple 0: lane 0 AxC 4 chunk open at the first fall holds a sample sent %0.1f ns after the write",
+                      real'(log_time[0][4][last] - fall_ps) / 1000.0));
+    end
+    if (epoch_message[0][4][triple_epochs[1]] == 0) begin
+      error("enable triple 0: lane 0 AxC 4 sent no chunk after the rise");
+    end else if (epoch_lead_first[0][4][triple_epochs[1]] != 0 || epoch_lead_samples[0][4][triple_epochs[1]] >= 32) begin
+      error($sformatf("enable triple 0: lane 0 AxC 4 chunk after the rise starts at sample %0d with %0d samples",
+                      epoch_lead_first[0][4][triple_epochs[1]], epoch_lead_samples[0][4][triple_epochs[1]]));
+    end else begin
+      $display("enable triple 0: rise chunk from sample 0 with %0d samples", epoch_lead_samples[0][4][triple_epochs[1]]);
+    end
+    if (epoch_message[0][4][triple_epochs[1]] != 0 && last + 1 >= stop) begin
+      error("enable triple 0: lane 0 AxC 4 dropped no sample between the old chunk and the rise");
+    end
+
+    // Rise, fall, rise: two chunks from sample number 0.
+    for (int i = 0; i < 2; i++) begin
+      int epoch;
+      epoch = triple_epochs[2 + i];
+      if (epoch_message[1][6][epoch] == 0) begin
+        error($sformatf("enable triple 1: lane 1 AxC 6 sent no chunk after rise %0d", i));
+        continue;
+      end
+      $display("enable triple 1: rise %0d, first chunk from sample %0d with %0d samples, %0d leading samples dropped", i,
+               epoch_lead_first[1][6][epoch], epoch_lead_samples[1][6][epoch], epoch_offset[1][6][epoch]);
+      if (epoch_lead_first[1][6][epoch] != 0
+          || (i == 0 && epoch_lead_samples[1][6][epoch] >= 32)
+          || (i == 1 && epoch_lead_samples[1][6][epoch] != 32)) begin
+        error($sformatf("enable triple 1: lane 1 AxC 6 first chunk after rise %0d starts at sample %0d with %0d samples",
+                        i, epoch_lead_first[1][6][epoch], epoch_lead_samples[1][6][epoch]));
       end
     end
     read_counters();
