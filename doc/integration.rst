@@ -157,7 +157,7 @@ A clock takes at most 590 ps at SS from its port to any register, muxes and
 gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
 carries the functional latency at the clock pins, and the chip times the
 ports against it. The figures below are the latest register of each clock,
-measured flat across both levels in run r21 (release 1.3).
+measured flat across both levels in run r23 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -166,23 +166,23 @@ measured flat across both levels in run r21 (release 1.3).
      - SS
      - FF
    * - ``clk_core``
-     - 522.4 ps (top)
-     - 287.6 ps (``u_lane3``)
+     - 532.9 ps (top)
+     - 297.5 ps (top)
    * - ``clk_sa``
-     - 502.9 ps (``u_lane1``)
-     - 277.8 ps (``u_lane1``)
+     - 542.9 ps (``u_lane1``)
+     - 301.0 ps (``u_lane1``)
    * - ``clk_sb``
-     - 515.4 ps (``u_lane1``)
-     - 283.3 ps (``u_lane3``)
+     - 495.5 ps (``u_lane1``)
+     - 275.7 ps (``u_lane1``)
    * - ``clk_eth``
-     - 262.8 ps (top)
-     - 142.6 ps (top)
+     - 260.0 ps (top)
+     - 139.5 ps (top)
    * - ``clk_ring``
-     - 481.5 ps (``u_lane1``)
-     - 260.6 ps (``u_lane1``)
+     - 498.7 ps (top)
+     - 275.2 ps (``u_lane3``)
    * - ``clk_scan``, shift
-     - 743.4 ps (``u_lane1``)
-     - 412.8 ps (``u_lane1``)
+     - 758.4 ps (``u_lane1``)
+     - 422.9 ps (``u_lane1``)
 
 The core tree reaches 18,717 registers across both levels, most of them
 the top's, spread over both memory columns.
@@ -327,7 +327,7 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 144 scan inputs and reads
 144 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 143 the top's. Each chain holds the flops of one
-functional clock domain. In run r21 the lanes' chains held at most 331
+functional clock domain. In run r23 the lanes' chains held at most 331
 flops and the top's at most 427, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
@@ -367,7 +367,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r21 (release 1.3).
+All figures are at TT, from run r23 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -377,25 +377,25 @@ All figures are at TT, from run r21 (release 1.3).
    * - static IR drop, top
      - 0.44% (limit 2%)
    * - static IR drop, lane
-     - 0.13% (limit 1%)
+     - 0.14% (limit 1%)
    * - whole block, mode A workload of the testbench, averaged over the run
-     - 116.1 mW, each lane counted at 6.79 mW
+     - 116.5 mW, each lane counted at 6.86 mW
    * - standard cells, mode A full load
-     - 96.68 mW
+     - 97.46 mW
    * - standard cells, every AxC disabled and all clocks running
-     - 2.22 mW, 2.30% of full load (limit 15%)
+     - 2.27 mW, 2.33% of full load (limit 15%)
    * - memories, full load and idle
      - 48.57 mW and 2.06 mW
    * - shift, every flop toggling at 100 MHz, whole block
-     - 83.4 mW: the top's cells 15.8 mW, memories 7.5 mW from Liberty and
-       44 mW of fixed estimate, four lanes at 4.0 mW each
+     - 83.4 mW: the top's cells 15.4 mW, memories 7.5 mW from Liberty and
+       44 mW of fixed estimate, four lanes at 4.1 mW each
    * - static IR drop in shift, top (VDD, VSS)
      - 0.26% and 0.50% (limit 2%)
    * - static IR drop in shift, lane (VDD, VSS)
-     - 0.09% and 0.06% (limit 1%)
+     - 0.07% and 0.05% (limit 1%)
 
-The shift figures come from ``make shift-power`` on release 1.3's layouts
-(run r21), with an alternating pattern on every chain, so that each flop
+The shift figures come from ``make shift-power`` on release 1.4's layouts
+(run r23), with an alternating pattern on every chain, so that each flop
 toggles on every shift cycle. A real pattern toggles about half as often.
 The router solves the grid there, not the sign-off command, and it reads the
 top's VSS drop at the queue memories high (Own checks, Power and IR drop in
@@ -478,16 +478,16 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r21 (release 1.3, commit b94c846) come from a block that
+The views of run r23 (release 1.4, commit 7f7e992) come from a block that
 passed the sign-off command at both levels (SIGNOFF PASS). ``make handoff
-HANDOFF_RUN=r21`` from a second clean checkout of commit b94c846 built 29
-files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r21's,
+HANDOFF_RUN=r23`` from a second clean checkout of commit 7f7e992 built 29
+files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r23's,
 byte for byte.
-Both levels were implemented again for release 1.3, so no view equals
-release 1.2's. The ports are release 1.2's. The pins keep their edges, but
-their positions moved with the new placement: the rows of the top's pin
-table below by 12.7 um at the median and 52.4 um at most against release
-1.2, and the lane's by 6.6 and 32.4 um. The chip's routing to the block
+Both levels were implemented again for release 1.4, so no view equals
+release 1.3's. The ports are release 1.3's. The pins keep their edges, but
+their positions moved with the new placement: the top's pins by 6.0 um at
+the median and 70.1 um at most against release 1.3, and the lane's by 13.2
+and 60.6 um. The chip's routing to the block
 must follow the pin tables below.
 
 Open items
@@ -532,883 +532,887 @@ a group is in the DEF. Supply pins are left out.
    * - ``smp3_tvalid``
      - west
      - M4
-     - 84.684
+     - 42.156
    * - ``smp3_tdata[31:0]``
      - west
      - M4
-     - 84.780 to 87.756
+     - 42.252 to 45.228
    * - ``smp3_tuser[3:0]``
      - west
      - M4
-     - 87.852 to 88.140
+     - 45.324 to 45.612
    * - ``smp2_tvalid``
      - west
      - M4
-     - 160.140
+     - 117.612
    * - ``smp2_tdata[31:0]``
      - west
      - M4
-     - 160.236 to 163.212
+     - 117.708 to 120.684
    * - ``smp2_tuser[3:0]``
      - west
      - M4
-     - 163.308 to 163.596
-   * - ``clk_sb``
-     - west
-     - M4
-     - 186.732
-   * - ``clk_sa``
-     - west
-     - M4
-     - 187.788
+     - 120.780 to 121.068
    * - ``smp1_tvalid``
      - west
      - M4
-     - 235.692
+     - 192.972
    * - ``smp1_tdata[31:0]``
      - west
      - M4
-     - 235.788 to 238.764
+     - 193.068 to 196.044
    * - ``smp1_tuser[3:0]``
      - west
      - M4
-     - 238.860 to 239.148
+     - 196.140 to 196.428
+   * - ``clk_sb``
+     - west
+     - M4
+     - 233.772
+   * - ``clk_sa``
+     - west
+     - M4
+     - 235.020
    * - ``smp0_tvalid``
      - west
      - M4
-     - 311.148
+     - 268.620
    * - ``smp0_tdata[31:0]``
      - west
      - M4
-     - 311.244 to 314.220
+     - 268.716 to 271.692
    * - ``smp0_tuser[3:0]``
      - west
      - M4
-     - 314.316 to 314.604
-   * - ``eth_tdata[255:187,185:128]``
+     - 271.788 to 272.076
+   * - ``eth_tdata[255:192,172:171,169:128]``
      - east
      - M4
-     - 109.644 to 160.236
-   * - ``eth_tkeep[21,19,14,9,5,3:0]``
+     - 112.140 to 153.996
+   * - ``eth_tkeep[18]``
      - east
      - M4
-     - 169.260 to 171.852
-   * - ``eth_tdata[0]``
+     - 154.092
+   * - ``eth_tdata[173,170]``
      - east
      - M4
-     - 172.908
-   * - ``eth_tkeep[10,8,4]``
+     - 154.188 to 154.380
+   * - ``eth_tkeep[12]``
      - east
      - M4
-     - 183.660 to 184.044
-   * - ``eth_tdata[186,127:64]``
+     - 154.476
+   * - ``eth_tdata[177:174]``
      - east
      - M4
-     - 184.428 to 204.780
-   * - ``eth_tkeep[31:25,20,17]``
+     - 154.572 to 154.860
+   * - ``eth_tkeep[16]``
      - east
      - M4
-     - 220.044 to 221.676
-   * - ``eth_tlast``
+     - 154.956
+   * - ``eth_tdata[178]``
      - east
      - M4
-     - 221.868
-   * - ``eth_tdata[16]``
+     - 155.052
+   * - ``eth_tkeep[6]``
      - east
      - M4
-     - 221.964
-   * - ``eth_tkeep[23,7:6]``
+     - 155.244
+   * - ``eth_tdata[183]``
      - east
      - M4
-     - 222.156 to 222.444
-   * - ``clk_eth``
-     - east
-     - M4
-     - 222.540
-   * - ``eth_tkeep[22]``
-     - east
-     - M4
-     - 222.636
-   * - ``eth_tready``
-     - east
-     - M4
-     - 222.732
-   * - ``eth_tvalid``
-     - east
-     - M4
-     - 222.828
-   * - ``eth_tkeep[12:11]``
-     - east
-     - M4
-     - 222.924 to 223.020
-   * - ``eth_tdata[5,1]``
-     - east
-     - M4
-     - 223.116 to 223.212
-   * - ``eth_tkeep[15]``
-     - east
-     - M4
-     - 223.308
-   * - ``eth_tdata[9]``
-     - east
-     - M4
-     - 223.404
+     - 155.340
    * - ``eth_tkeep[24]``
      - east
      - M4
-     - 223.500
-   * - ``eth_tdata[3:2]``
+     - 155.436
+   * - ``eth_tdata[181,179]``
      - east
      - M4
-     - 223.596 to 223.692
-   * - ``eth_tkeep[18,16]``
+     - 155.532 to 155.628
+   * - ``eth_tkeep[10]``
      - east
      - M4
-     - 223.788 to 223.980
-   * - ``eth_tdata[43,14:10,8:6,4]``
+     - 155.724
+   * - ``eth_tdata[186,184,182,180]``
      - east
      - M4
-     - 224.076 to 225.804
-   * - ``eth_tkeep[13]``
+     - 155.820 to 156.108
+   * - ``eth_tkeep[25,15]``
      - east
      - M4
-     - 225.900
-   * - ``eth_tdata[63:44,42:17,15]``
+     - 156.204 to 156.396
+   * - ``eth_tdata[189]``
      - east
      - M4
-     - 225.996 to 233.388
+     - 156.492
+   * - ``eth_tkeep[21]``
+     - east
+     - M4
+     - 156.588
+   * - ``eth_tdata[190,185]``
+     - east
+     - M4
+     - 156.684 to 156.780
+   * - ``eth_tkeep[8]``
+     - east
+     - M4
+     - 156.876
+   * - ``eth_tdata[191,188:187]``
+     - east
+     - M4
+     - 156.972 to 157.548
+   * - ``eth_tkeep[23:22,20:19,17,14:13,11,9,7,5:0]``
+     - east
+     - M4
+     - 159.468 to 164.364
+   * - ``eth_tdata[127:0]``
+     - east
+     - M4
+     - 183.756 to 232.140
+   * - ``eth_tkeep[31:27]``
+     - east
+     - M4
+     - 232.716 to 233.100
+   * - ``eth_tready``
+     - east
+     - M4
+     - 233.196
+   * - ``eth_tkeep[26]``
+     - east
+     - M4
+     - 233.292
+   * - ``eth_tvalid``
+     - east
+     - M4
+     - 233.388
+   * - ``eth_tlast``
+     - east
+     - M4
+     - 233.772
+   * - ``clk_eth``
+     - east
+     - M4
+     - 238.092
    * - ``clk_ring``
      - north
      - M5
-     - 44.268
-   * - ``ring_out_data[31:15]``
+     - 49.644
+   * - ``ring_out_data[31:29,27:26,23,21:20]``
      - north
      - M5
-     - 44.748 to 61.644
+     - 49.740 to 52.332
    * - ``ring_out_addr[3]``
      - north
      - M5
-     - 62.316
-   * - ``ring_in_addr[7:4]``
+     - 53.004
+   * - ``ring_out_data[28,25,22]``
      - north
      - M5
-     - 64.620 to 65.196
-   * - ``ring_out_addr[7:4]``
+     - 53.388 to 53.772
+   * - ``ring_out_addr[2,0]``
      - north
      - M5
-     - 65.388 to 66.156
-   * - ``ring_out_data[14:12,3:0]``
+     - 54.444 to 54.828
+   * - ``ring_out_data[24,18]``
      - north
      - M5
-     - 66.924 to 69.996
-   * - ``ring_in_hop[0]``
-     - north
-     - M5
-     - 70.284
-   * - ``ring_out_addr[2]``
-     - north
-     - M5
-     - 70.380
-   * - ``ring_out_write``
-     - north
-     - M5
-     - 70.476
-   * - ``ring_in_hop[2:1]``
-     - north
-     - M5
-     - 70.572 to 70.668
-   * - ``ring_out_done``
-     - north
-     - M5
-     - 70.860
-   * - ``ring_out_data[6]``
-     - north
-     - M5
-     - 70.956
-   * - ``ring_in_done``
-     - north
-     - M5
-     - 71.148
+     - 55.020 to 56.844
    * - ``ring_out_addr[1]``
      - north
      - M5
-     - 71.244
-   * - ``ring_out_data[11,4]``
+     - 58.188
+   * - ``ring_out_data[19,17,15]``
      - north
      - M5
-     - 71.340 to 71.532
+     - 59.244 to 62.316
+   * - ``ring_in_addr[7:6,4]``
+     - north
+     - M5
+     - 62.412 to 62.700
+   * - ``ring_out_addr[4]``
+     - north
+     - M5
+     - 62.796
+   * - ``ring_in_addr[5]``
+     - north
+     - M5
+     - 62.892
+   * - ``ring_out_addr[7:5]``
+     - north
+     - M5
+     - 63.276 to 63.468
+   * - ``ring_out_data[16,14:12,6:0]``
+     - north
+     - M5
+     - 64.140 to 68.844
+   * - ``ring_in_hop[2:0]``
+     - north
+     - M5
+     - 69.036 to 69.228
+   * - ``ring_out_data[9]``
+     - north
+     - M5
+     - 69.324
    * - ``ring_out_hop[0]``
      - north
      - M5
-     - 71.724
-   * - ``ring_in_write``
+     - 69.420
+   * - ``ring_in_done``
      - north
      - M5
-     - 71.820
-   * - ``ring_out_hop[1]``
+     - 69.708
+   * - ``ring_out_data[7]``
      - north
      - M5
-     - 71.916
-   * - ``ring_out_data[10]``
+     - 69.804
+   * - ``ring_out_hop[2:1]``
      - north
      - M5
-     - 72.108
-   * - ``ring_out_hop[2]``
-     - north
-     - M5
-     - 72.204
+     - 69.900 to 70.284
    * - ``ring_in_valid``
      - north
      - M5
-     - 72.300
-   * - ``ring_out_data[9:7,5]``
+     - 70.380
+   * - ``ring_in_write``
      - north
      - M5
-     - 72.780 to 73.068
+     - 70.572
+   * - ``ring_out_data[11]``
+     - north
+     - M5
+     - 70.668
+   * - ``ring_out_write``
+     - north
+     - M5
+     - 70.956
    * - ``ring_out_valid``
      - north
      - M5
-     - 74.124
-   * - ``ring_out_addr[0]``
+     - 71.244
+   * - ``ring_out_done``
      - north
      - M5
-     - 75.756
+     - 71.436
+   * - ``ring_out_data[10,8]``
+     - north
+     - M5
+     - 72.012 to 72.492
    * - ``clk_core``
      - north
      - M5
-     - 131.916
-   * - ``ring_in_data[31:16]``
+     - 132.876
+   * - ``ring_in_addr[3:0]``
      - north
      - M5
-     - 243.084 to 246.636
-   * - ``ring_in_addr[3]``
+     - 177.900 to 183.180
+   * - ``ring_in_data[31:0]``
      - north
      - M5
-     - 247.980
-   * - ``ring_in_data[15:12,10:6]``
-     - north
-     - M5
-     - 248.844 to 250.284
-   * - ``ring_in_addr[2]``
-     - north
-     - M5
-     - 250.380
-   * - ``ring_in_data[11]``
-     - north
-     - M5
-     - 250.764
-   * - ``ring_in_addr[1:0]``
-     - north
-     - M5
-     - 251.148 to 251.244
-   * - ``ring_in_data[5:0]``
-     - north
-     - M5
-     - 251.628 to 252.396
+     - 189.228 to 192.972
    * - ``scan_mode``
      - south
      - M5
-     - 45.900
+     - 46.956
    * - ``clk_scan``
      - south
      - M5
-     - 64.716
+     - 66.252
    * - ``rst_ring_n``
      - south
      - M5
-     - 72.204
+     - 66.732
    * - ``rst_smp_n``
      - south
      - M5
-     - 74.028
+     - 76.524
    * - ``scan_en``
      - south
      - M5
-     - 96.300
+     - 89.100
    * - ``scan_in[72,48,24,0]``
      - south
      - M5
-     - 96.396 to 96.684
+     - 90.444 to 90.732
    * - ``scan_out[72,48,24,0]``
      - south
      - M5
-     - 96.780 to 97.068
+     - 90.828 to 91.116
    * - ``scan_in[73,49,25,1]``
      - south
      - M5
-     - 97.164 to 97.452
+     - 91.212 to 91.500
    * - ``scan_out[73,49,25,1]``
      - south
      - M5
-     - 97.548 to 97.836
+     - 91.596 to 91.884
    * - ``scan_in[74,50,26,2]``
      - south
      - M5
-     - 97.932 to 98.220
+     - 91.980 to 92.268
    * - ``scan_out[74,50,26,2]``
      - south
      - M5
-     - 98.316 to 98.604
+     - 92.364 to 92.652
    * - ``scan_in[75,51,27,3]``
      - south
      - M5
-     - 98.700 to 98.988
+     - 92.748 to 93.036
    * - ``scan_out[75,51,27,3]``
      - south
      - M5
-     - 99.084 to 99.372
+     - 93.132 to 93.420
    * - ``scan_in[76,52,28,4]``
      - south
      - M5
-     - 99.468 to 99.756
+     - 93.516 to 93.804
    * - ``scan_out[76,52,28,4]``
      - south
      - M5
-     - 99.852 to 100.140
+     - 93.900 to 94.188
    * - ``scan_in[77,53,29,5]``
      - south
      - M5
-     - 100.236 to 100.524
+     - 94.284 to 94.572
    * - ``scan_out[77,53,29,5]``
      - south
      - M5
-     - 100.620 to 100.908
+     - 94.668 to 94.956
    * - ``scan_in[78,54,30,6]``
      - south
      - M5
-     - 101.004 to 101.292
+     - 95.052 to 95.340
    * - ``scan_out[78,54,30,6]``
      - south
      - M5
-     - 101.388 to 101.676
+     - 95.436 to 95.724
    * - ``scan_in[79,55,31,7]``
      - south
      - M5
-     - 101.772 to 102.060
+     - 95.820 to 96.108
    * - ``scan_out[79,55,31,7]``
      - south
      - M5
-     - 102.156 to 102.444
+     - 96.204 to 96.492
    * - ``scan_in[80,56,32,8]``
      - south
      - M5
-     - 102.540 to 102.828
+     - 96.588 to 96.876
    * - ``scan_out[80,56,32,8]``
      - south
      - M5
-     - 102.924 to 103.212
+     - 96.972 to 97.260
    * - ``scan_in[81,57,33,9]``
      - south
      - M5
-     - 103.308 to 103.596
+     - 97.356 to 97.644
    * - ``scan_out[81,57,33,9]``
      - south
      - M5
-     - 103.692 to 103.980
+     - 97.740 to 98.028
    * - ``scan_in[82,58,34,10]``
      - south
      - M5
-     - 104.076 to 104.364
+     - 98.124 to 98.412
    * - ``scan_out[82,58,34,10]``
      - south
      - M5
-     - 104.460 to 104.748
+     - 98.508 to 98.796
    * - ``scan_in[83,59,35,11]``
      - south
      - M5
-     - 104.844 to 105.132
+     - 98.892 to 99.180
    * - ``scan_out[83,59,35,11]``
      - south
      - M5
-     - 105.228 to 105.516
+     - 99.276 to 99.564
    * - ``scan_in[84,60,36,12]``
      - south
      - M5
-     - 105.612 to 105.900
+     - 99.660 to 99.948
    * - ``scan_out[84,60,36,12]``
      - south
      - M5
-     - 105.996 to 106.284
+     - 100.044 to 100.332
    * - ``scan_in[85,61,37,13]``
      - south
      - M5
-     - 106.380 to 106.668
+     - 100.428 to 100.716
    * - ``scan_out[85,61,37,13]``
      - south
      - M5
-     - 106.764 to 107.052
+     - 100.812 to 101.100
    * - ``scan_in[86,62,38,14]``
      - south
      - M5
-     - 107.148 to 107.436
+     - 101.196 to 101.484
    * - ``scan_out[86,62,38,14]``
      - south
      - M5
-     - 107.532 to 107.820
+     - 101.580 to 101.868
    * - ``scan_in[87,63,39,15]``
      - south
      - M5
-     - 107.916 to 108.204
+     - 101.964 to 102.252
    * - ``scan_out[87,63,39,15]``
      - south
      - M5
-     - 108.300 to 108.588
+     - 102.348 to 102.636
    * - ``scan_in[88,64,40,16]``
      - south
      - M5
-     - 108.684 to 108.972
+     - 102.732 to 103.020
    * - ``scan_out[88,64,40,16]``
      - south
      - M5
-     - 109.068 to 109.356
+     - 103.116 to 103.404
    * - ``scan_in[89,65,41,17]``
      - south
      - M5
-     - 109.452 to 109.740
+     - 103.500 to 103.788
    * - ``scan_out[89,65,41,17]``
      - south
      - M5
-     - 109.836 to 110.124
+     - 103.884 to 104.172
    * - ``scan_in[90,66,42,18]``
      - south
      - M5
-     - 110.220 to 110.508
+     - 104.268 to 104.556
    * - ``scan_out[90,66,42,18]``
      - south
      - M5
-     - 110.604 to 110.892
+     - 104.652 to 104.940
    * - ``scan_in[91,67,43,19]``
      - south
      - M5
-     - 110.988 to 111.276
+     - 105.036 to 105.324
    * - ``scan_out[91,67,43,19]``
      - south
      - M5
-     - 111.372 to 111.660
+     - 105.420 to 105.708
    * - ``scan_in[92,68,44,20]``
      - south
      - M5
-     - 111.756 to 112.044
+     - 105.804 to 106.092
    * - ``scan_out[92,68,44,20]``
      - south
      - M5
-     - 112.140 to 112.428
+     - 106.188 to 106.476
    * - ``scan_in[93,69,45,21]``
      - south
      - M5
-     - 112.524 to 112.812
+     - 106.572 to 106.860
    * - ``scan_out[93,69,45,21]``
      - south
      - M5
-     - 112.908 to 113.196
+     - 106.956 to 107.244
    * - ``scan_in[94,70,46,22]``
      - south
      - M5
-     - 113.292 to 113.580
+     - 107.340 to 107.628
    * - ``scan_out[94,70,46,22]``
      - south
      - M5
-     - 113.676 to 113.964
+     - 107.724 to 108.012
    * - ``scan_in[95,71,47,23]``
      - south
      - M5
-     - 114.060 to 114.348
+     - 108.108 to 108.396
    * - ``scan_out[95,71,47,23]``
      - south
      - M5
-     - 114.444 to 114.732
+     - 108.492 to 108.780
    * - ``rst_core_n``
      - south
      - M5
-     - 114.828
+     - 108.876
    * - ``scan_in[96]``
      - south
      - M5
-     - 177.516
+     - 192.588
    * - ``scan_out[96]``
      - south
      - M5
-     - 177.612
+     - 192.684
    * - ``scan_in[97]``
      - south
      - M5
-     - 177.708
+     - 192.780
    * - ``scan_out[97]``
      - south
      - M5
-     - 177.804
+     - 192.876
    * - ``scan_in[98]``
      - south
      - M5
-     - 177.900
+     - 192.972
    * - ``scan_out[98]``
      - south
      - M5
-     - 177.996
+     - 193.068
    * - ``scan_in[99]``
      - south
      - M5
-     - 178.092
+     - 193.164
    * - ``scan_out[99]``
      - south
      - M5
-     - 178.188
+     - 193.260
    * - ``scan_in[100]``
      - south
      - M5
-     - 178.284
+     - 193.356
    * - ``scan_out[100]``
      - south
      - M5
-     - 178.380
+     - 193.452
    * - ``scan_in[101]``
      - south
      - M5
-     - 178.476
+     - 193.548
    * - ``scan_out[101]``
      - south
      - M5
-     - 178.572
+     - 193.644
    * - ``scan_in[102]``
      - south
      - M5
-     - 178.668
+     - 193.740
    * - ``scan_out[102]``
      - south
      - M5
-     - 178.764
+     - 193.836
    * - ``scan_in[103]``
      - south
      - M5
-     - 178.860
+     - 193.932
    * - ``scan_out[103]``
      - south
      - M5
-     - 178.956
+     - 194.028
    * - ``scan_in[104]``
      - south
      - M5
-     - 179.052
+     - 194.124
    * - ``scan_out[104]``
      - south
      - M5
-     - 179.148
+     - 194.220
    * - ``scan_in[105]``
      - south
      - M5
-     - 179.244
+     - 194.316
    * - ``scan_out[105]``
      - south
      - M5
-     - 179.340
+     - 194.412
    * - ``scan_in[106]``
      - south
      - M5
-     - 179.436
+     - 194.508
    * - ``scan_out[106]``
      - south
      - M5
-     - 179.532
+     - 194.604
    * - ``scan_in[107]``
      - south
      - M5
-     - 179.628
+     - 194.700
    * - ``scan_out[107]``
      - south
      - M5
-     - 179.724
+     - 194.796
    * - ``scan_in[108]``
      - south
      - M5
-     - 179.820
+     - 194.892
    * - ``scan_out[108]``
      - south
      - M5
-     - 179.916
+     - 194.988
    * - ``scan_in[109]``
      - south
      - M5
-     - 180.012
+     - 195.084
    * - ``scan_out[109]``
      - south
      - M5
-     - 180.108
+     - 195.180
    * - ``scan_in[110]``
      - south
      - M5
-     - 180.204
+     - 195.276
    * - ``scan_out[110]``
      - south
      - M5
-     - 180.300
+     - 195.372
    * - ``scan_in[111]``
      - south
      - M5
-     - 180.396
+     - 195.468
    * - ``scan_out[111]``
      - south
      - M5
-     - 180.492
+     - 195.564
    * - ``scan_in[112]``
      - south
      - M5
-     - 180.588
+     - 195.660
    * - ``scan_out[112]``
      - south
      - M5
-     - 180.684
+     - 195.756
    * - ``scan_in[113]``
      - south
      - M5
-     - 180.780
+     - 195.852
    * - ``scan_out[113]``
      - south
      - M5
-     - 180.876
+     - 195.948
    * - ``scan_in[114]``
      - south
      - M5
-     - 180.972
+     - 196.044
    * - ``scan_out[114]``
      - south
      - M5
-     - 181.068
+     - 196.140
    * - ``scan_in[115]``
      - south
      - M5
-     - 181.164
+     - 196.236
    * - ``scan_out[115]``
      - south
      - M5
-     - 181.260
+     - 196.332
    * - ``scan_in[116]``
      - south
      - M5
-     - 181.356
+     - 196.428
    * - ``scan_out[116]``
      - south
      - M5
-     - 181.452
+     - 196.524
    * - ``scan_in[117]``
      - south
      - M5
-     - 181.548
+     - 196.620
    * - ``scan_out[117]``
      - south
      - M5
-     - 181.644
+     - 196.716
    * - ``scan_in[118]``
      - south
      - M5
-     - 181.740
+     - 196.812
    * - ``scan_out[118]``
      - south
      - M5
-     - 181.836
+     - 196.908
    * - ``scan_in[119]``
      - south
      - M5
-     - 181.932
+     - 197.004
    * - ``scan_out[119]``
      - south
      - M5
-     - 182.028
+     - 197.100
    * - ``scan_in[120]``
      - south
      - M5
-     - 182.124
+     - 197.196
    * - ``scan_out[120]``
      - south
      - M5
-     - 182.220
+     - 197.292
    * - ``scan_in[121]``
      - south
      - M5
-     - 182.316
+     - 197.388
    * - ``scan_out[121]``
      - south
      - M5
-     - 182.412
+     - 197.484
    * - ``scan_in[122]``
      - south
      - M5
-     - 182.508
+     - 197.580
    * - ``scan_out[122]``
      - south
      - M5
-     - 182.604
+     - 197.676
    * - ``scan_in[123]``
      - south
      - M5
-     - 182.700
+     - 197.772
    * - ``scan_out[123]``
      - south
      - M5
-     - 182.796
+     - 197.868
    * - ``scan_in[124]``
      - south
      - M5
-     - 182.892
+     - 197.964
    * - ``scan_out[124]``
      - south
      - M5
-     - 182.988
+     - 198.060
    * - ``scan_in[125]``
      - south
      - M5
-     - 183.084
+     - 198.156
    * - ``scan_out[125]``
      - south
      - M5
-     - 183.180
+     - 198.252
    * - ``scan_in[126]``
      - south
      - M5
-     - 183.276
+     - 198.348
    * - ``scan_out[126]``
      - south
      - M5
-     - 183.372
+     - 198.444
    * - ``scan_in[127]``
      - south
      - M5
-     - 183.468
+     - 198.540
    * - ``scan_out[127]``
      - south
      - M5
-     - 183.564
+     - 198.636
    * - ``scan_in[128]``
      - south
      - M5
-     - 183.660
+     - 198.732
    * - ``scan_out[128]``
      - south
      - M5
-     - 183.756
+     - 198.828
    * - ``scan_in[129]``
      - south
      - M5
-     - 183.852
+     - 198.924
    * - ``scan_out[129]``
      - south
      - M5
-     - 183.948
+     - 199.020
    * - ``scan_in[130]``
      - south
      - M5
-     - 184.044
+     - 199.116
    * - ``scan_out[130]``
      - south
      - M5
-     - 184.140
+     - 199.212
    * - ``scan_in[131]``
      - south
      - M5
-     - 184.236
+     - 199.308
    * - ``scan_out[131]``
      - south
      - M5
-     - 184.332
+     - 199.404
    * - ``scan_in[132]``
      - south
      - M5
-     - 184.428
+     - 199.500
    * - ``scan_out[132]``
      - south
      - M5
-     - 184.524
+     - 199.596
    * - ``scan_in[133]``
      - south
      - M5
-     - 184.620
+     - 199.692
    * - ``scan_out[133]``
      - south
      - M5
-     - 184.716
+     - 199.788
    * - ``scan_in[134]``
      - south
      - M5
-     - 184.812
+     - 199.884
    * - ``scan_out[134]``
      - south
      - M5
-     - 184.908
+     - 199.980
    * - ``scan_in[135]``
      - south
      - M5
-     - 185.004
+     - 200.076
    * - ``scan_out[135]``
      - south
      - M5
-     - 185.100
+     - 200.172
    * - ``scan_in[136]``
      - south
      - M5
-     - 185.196
+     - 200.268
    * - ``scan_out[136]``
      - south
      - M5
-     - 185.292
+     - 200.364
    * - ``scan_in[137]``
      - south
      - M5
-     - 185.388
+     - 200.460
    * - ``scan_out[137]``
      - south
      - M5
-     - 185.484
+     - 200.556
    * - ``scan_in[138]``
      - south
      - M5
-     - 185.580
+     - 200.652
    * - ``scan_out[138]``
      - south
      - M5
-     - 185.676
+     - 200.748
    * - ``scan_in[139]``
      - south
      - M5
-     - 185.772
+     - 200.844
    * - ``scan_out[139]``
      - south
      - M5
-     - 185.868
+     - 200.940
    * - ``scan_in[140]``
      - south
      - M5
-     - 185.964
+     - 201.036
    * - ``scan_out[140]``
      - south
      - M5
-     - 186.060
+     - 201.132
    * - ``scan_in[141]``
      - south
      - M5
-     - 186.156
+     - 201.228
    * - ``scan_out[141]``
      - south
      - M5
-     - 186.252
+     - 201.324
    * - ``scan_in[142]``
      - south
      - M5
-     - 186.348
+     - 201.420
    * - ``scan_out[142]``
      - south
      - M5
-     - 186.444
+     - 201.516
    * - ``scan_in[143]``
      - south
      - M5
-     - 186.540
+     - 201.612
    * - ``scan_out[143]``
      - south
      - M5
-     - 186.636
+     - 201.708
    * - ``rst_eth_n``
      - south
      - M5
-     - 269.676
+     - 241.644
 
 .. pin order of iqc_top ends
 
@@ -1430,813 +1434,805 @@ a group is in the DEF. Supply pins are left out.
      - edge
      - layer
      - position (um)
-   * - ``smp_tuser[3:0]``
-     - west
-     - M4
-     - 8.940 to 9.516
-   * - ``smp_tvalid``
-     - west
-     - M4
-     - 10.188
-   * - ``smp_active``
-     - west
-     - M4
-     - 11.436
-   * - ``clk_sel_b``
-     - west
-     - M4
-     - 21.324
-   * - ``clk_smp``
-     - west
-     - M4
-     - 32.268
    * - ``smp_tdata[31:0]``
      - west
      - M4
-     - 41.868 to 56.364
-   * - ``fifo_first[10]``
+     - 2.028 to 10.572
+   * - ``clk_smp``
+     - west
+     - M4
+     - 31.884
+   * - ``smp_tuser[2:0]``
+     - west
+     - M4
+     - 56.172 to 56.364
+   * - ``clk_sel_b``
+     - west
+     - M4
+     - 57.036
+   * - ``smp_tuser[3]``
+     - west
+     - M4
+     - 57.324
+   * - ``smp_tvalid``
+     - west
+     - M4
+     - 57.996
+   * - ``smp_active``
+     - west
+     - M4
+     - 60.780
+   * - ``fifo_step[3:1]``
      - east
      - M4
-     - 3.084
-   * - ``fifo_seq[0]``
+     - 2.892 to 3.084
+   * - ``fifo_coef_id[1]``
      - east
      - M4
      - 3.180
-   * - ``fifo_coef_id[1:0]``
+   * - ``fifo_word1[20]``
      - east
      - M4
-     - 3.276 to 3.372
+     - 3.276
+   * - ``fifo_word0[12]``
+     - east
+     - M4
+     - 3.372
    * - ``fifo_step[0]``
      - east
      - M4
      - 3.468
-   * - ``fifo_word1[0]``
+   * - ``fifo_word0[50]``
      - east
      - M4
      - 3.564
-   * - ``fifo_coef_id[2]``
+   * - ``fifo_word1[60,34,18,0]``
      - east
      - M4
-     - 3.660
-   * - ``fifo_word1[1]``
+     - 3.660 to 3.948
+   * - ``fifo_word0[52]``
      - east
      - M4
-     - 3.756
-   * - ``fifo_axc[1]``
-     - east
-     - M4
-     - 3.852
-   * - ``fifo_step[3]``
-     - east
-     - M4
-     - 4.140
+     - 4.044
    * - ``fifo_word1[2]``
      - east
      - M4
-     - 4.236
-   * - ``fifo_step[2]``
+     - 4.140
+   * - ``fifo_word0[60,44,20]``
      - east
      - M4
-     - 4.524
-   * - ``fifo_seq[1]``
+     - 4.236 to 4.812
+   * - ``fifo_word1[52,1]``
      - east
      - M4
-     - 4.716
-   * - ``fifo_samples[0]``
+     - 5.388 to 5.580
+   * - ``fifo_word0[34]``
      - east
      - M4
-     - 5.484
-   * - ``fifo_first[13]``
-     - east
-     - M4
-     - 5.580
-   * - ``fifo_samples[3]``
-     - east
-     - M4
-     - 6.060
-   * - ``fifo_bad``
-     - east
-     - M4
-     - 6.156
-   * - ``fifo_axc[0]``
-     - east
-     - M4
-     - 6.252
-   * - ``fifo_first[14,11]``
-     - east
-     - M4
-     - 6.348 to 6.444
-   * - ``fifo_urgent``
-     - east
-     - M4
-     - 6.540
-   * - ``fifo_first[3]``
-     - east
-     - M4
-     - 6.636
-   * - ``fifo_close``
-     - east
-     - M4
-     - 6.924
-   * - ``fifo_restart``
-     - east
-     - M4
-     - 7.020
-   * - ``fifo_pop``
-     - east
-     - M4
-     - 7.116
-   * - ``fifo_valid``
-     - east
-     - M4
-     - 7.212
-   * - ``fifo_step[1]``
-     - east
-     - M4
-     - 7.308
-   * - ``fifo_first[9]``
-     - east
-     - M4
-     - 7.500
-   * - ``fifo_index[3]``
-     - east
-     - M4
-     - 8.076
-   * - ``fifo_axc[3]``
-     - east
-     - M4
-     - 8.268
-   * - ``fifo_index[4]``
-     - east
-     - M4
-     - 9.132
-   * - ``fifo_samples[5,1]``
-     - east
-     - M4
-     - 9.228 to 9.420
-   * - ``fifo_axc[2]``
-     - east
-     - M4
-     - 9.612
-   * - ``fifo_samples[6]``
-     - east
-     - M4
-     - 9.996
-   * - ``core_active``
-     - east
-     - M4
-     - 10.188
-   * - ``fifo_first[8,2,0]``
-     - east
-     - M4
-     - 11.340 to 11.916
-   * - ``fifo_samples[4]``
-     - east
-     - M4
-     - 12.108
-   * - ``fifo_first[1]``
-     - east
-     - M4
-     - 12.588
-   * - ``fifo_samples[7]``
-     - east
-     - M4
-     - 13.068
-   * - ``fifo_first[12,7:6]``
-     - east
-     - M4
-     - 13.644 to 14.508
-   * - ``fifo_index[1]``
-     - east
-     - M4
-     - 14.604
-   * - ``fifo_first[15,4]``
-     - east
-     - M4
-     - 15.084 to 15.564
-   * - ``fifo_samples[2]``
-     - east
-     - M4
-     - 16.332
-   * - ``fifo_index[2]``
-     - east
-     - M4
-     - 17.292
-   * - ``fifo_first[5]``
-     - east
-     - M4
-     - 17.580
-   * - ``fifo_index[0]``
-     - east
-     - M4
-     - 17.676
-   * - ``fifo_words[1:0]``
-     - east
-     - M4
-     - 18.252 to 19.020
-   * - ``fifo_word1[23]``
-     - east
-     - M4
-     - 20.364
-   * - ``fifo_word0[34,23]``
-     - east
-     - M4
-     - 20.844 to 21.132
-   * - ``fifo_table``
-     - east
-     - M4
-     - 21.324
-   * - ``fifo_word1[55]``
-     - east
-     - M4
-     - 21.420
-   * - ``fifo_word0[47]``
-     - east
-     - M4
-     - 21.804
-   * - ``fifo_word1[33]``
-     - east
-     - M4
-     - 22.572
-   * - ``fifo_word0[55,46,21,2]``
-     - east
-     - M4
-     - 22.668 to 24.108
-   * - ``fifo_word1[46,34,21]``
-     - east
-     - M4
-     - 24.396 to 25.164
-   * - ``fifo_word0[31,1]``
-     - east
-     - M4
-     - 25.452 to 25.932
+     - 5.772
    * - ``fifo_word1[53]``
      - east
      - M4
-     - 26.316
-   * - ``fifo_word0[53]``
+     - 5.868
+   * - ``fifo_word0[63]``
      - east
      - M4
-     - 26.508
-   * - ``fifo_word1[47]``
+     - 5.964
+   * - ``fifo_word1[44]``
      - east
      - M4
-     - 27.660
-   * - ``fifo_word0[49,33,14]``
+     - 6.252
+   * - ``fifo_word0[36,28]``
      - east
      - M4
-     - 27.852 to 28.332
-   * - ``fifo_word1[63,49,31,17,14]``
+     - 6.348 to 6.444
+   * - ``fifo_word1[47,28,23,4]``
      - east
      - M4
-     - 28.620 to 30.252
-   * - ``clk_core``
-     - east
-     - M4
-     - 30.348
+     - 6.636 to 7.788
    * - ``fifo_word0[15]``
      - east
      - M4
-     - 30.444
-   * - ``fifo_word1[62,37,15]``
+     - 8.172
+   * - ``fifo_word1[63,55,21,12]``
      - east
      - M4
-     - 30.828 to 31.884
-   * - ``fifo_word0[63:62,37,17]``
+     - 8.268 to 9.228
+   * - ``fifo_word0[47,31,23]``
      - east
      - M4
-     - 31.980 to 32.748
-   * - ``fifo_word1[50]``
+     - 9.900 to 10.476
+   * - ``fifo_word1[15]``
      - east
      - M4
-     - 33.324
-   * - ``fifo_word0[39]``
+     - 10.764
+   * - ``fifo_word0[55,53,7]``
      - east
      - M4
-     - 33.420
-   * - ``fifo_word1[39,7]``
+     - 11.532 to 12.108
+   * - ``fifo_word1[36,31]``
      - east
      - M4
-     - 33.516 to 33.900
-   * - ``fifo_word0[7]``
+     - 13.260 to 13.644
+   * - ``fifo_word0[39,21]``
      - east
      - M4
-     - 34.764
+     - 13.740 to 14.316
    * - ``fifo_word1[5]``
      - east
      - M4
-     - 35.340
-   * - ``fifo_word0[50,30,5]``
+     - 14.700
+   * - ``fifo_word0[4]``
      - east
      - M4
-     - 35.820 to 36.396
-   * - ``fifo_word1[45,30,18]``
+     - 14.892
+   * - ``fifo_word1[39]``
      - east
      - M4
-     - 36.492 to 37.740
+     - 15.276
+   * - ``fifo_word0[37]``
+     - east
+     - M4
+     - 15.468
+   * - ``fifo_word1[37,7]``
+     - east
+     - M4
+     - 15.948 to 16.236
+   * - ``fifo_word0[61,45,29,5]``
+     - east
+     - M4
+     - 16.908 to 18.348
+   * - ``fifo_word1[45]``
+     - east
+     - M4
+     - 18.636
+   * - ``fifo_word0[13]``
+     - east
+     - M4
+     - 18.828
+   * - ``fifo_word1[29,13]``
+     - east
+     - M4
+     - 19.884 to 20.076
    * - ``fifo_word0[18]``
      - east
      - M4
-     - 38.028
+     - 20.748
+   * - ``fifo_word1[50]``
+     - east
+     - M4
+     - 20.940
+   * - ``fifo_word0[2]``
+     - east
+     - M4
+     - 21.132
    * - ``fifo_word1[61]``
      - east
      - M4
-     - 38.124
-   * - ``fifo_word0[45,13]``
+     - 21.228
+   * - ``fifo_word0[56,32]``
      - east
      - M4
-     - 38.220 to 38.988
-   * - ``fifo_word1[13]``
-     - east
-     - M4
-     - 39.660
-   * - ``fifo_word0[61,29]``
-     - east
-     - M4
-     - 40.044 to 40.140
-   * - ``fifo_word1[57,41,29,9]``
-     - east
-     - M4
-     - 40.428 to 41.868
-   * - ``fifo_word0[57]``
-     - east
-     - M4
-     - 42.444
-   * - ``fifo_word1[6]``
-     - east
-     - M4
-     - 42.828
-   * - ``fifo_word0[41,25,9:8,6]``
-     - east
-     - M4
-     - 43.020 to 44.652
-   * - ``fifo_word1[25]``
-     - east
-     - M4
-     - 44.844
-   * - ``fifo_word0[38,22]``
-     - east
-     - M4
-     - 45.228 to 45.804
-   * - ``fifo_word1[38,22,3]``
-     - east
-     - M4
-     - 46.572 to 47.724
-   * - ``fifo_word0[54]``
-     - east
-     - M4
-     - 47.820
-   * - ``fifo_word1[54,51,19,8]``
-     - east
-     - M4
-     - 48.588 to 49.356
-   * - ``fifo_word0[51,35,19,3]``
-     - east
-     - M4
-     - 49.836 to 51.180
-   * - ``fifo_word1[48,42,35,10,4]``
-     - east
-     - M4
-     - 51.276 to 53.772
-   * - ``fifo_word0[48]``
-     - east
-     - M4
-     - 53.964
-   * - ``fifo_word1[16]``
-     - east
-     - M4
-     - 54.636
-   * - ``fifo_word0[16]``
-     - east
-     - M4
-     - 54.732
-   * - ``fifo_word1[26]``
-     - east
-     - M4
-     - 54.828
-   * - ``fifo_word0[58]``
-     - east
-     - M4
-     - 55.308
-   * - ``fifo_word1[24]``
-     - east
-     - M4
-     - 55.788
-   * - ``fifo_word0[43]``
-     - east
-     - M4
-     - 56.460
+     - 21.996 to 22.668
    * - ``fifo_word1[56]``
      - east
      - M4
-     - 57.036
+     - 23.052
    * - ``fifo_word0[24]``
      - east
      - M4
-     - 57.228
-   * - ``fifo_word1[58,20,11]``
+     - 23.340
+   * - ``fifo_word1[42,26,24]``
      - east
      - M4
-     - 58.092 to 58.380
-   * - ``fifo_word0[40,27,12]``
+     - 23.532 to 24.780
+   * - ``fifo_word0[42,26,10,0]``
      - east
      - M4
-     - 58.956 to 59.724
-   * - ``fifo_word1[12]``
+     - 24.876 to 26.028
+   * - ``fifo_word1[58,48,32,10]``
      - east
      - M4
-     - 60.300
-   * - ``fifo_word0[56,10]``
+     - 26.412 to 27.372
+   * - ``fifo_word0[58,48]``
      - east
      - M4
-     - 60.396 to 60.492
-   * - ``fifo_word1[40]``
+     - 27.660 to 28.236
+   * - ``fifo_word1[9]``
      - east
      - M4
-     - 60.588
-   * - ``fifo_word0[36]``
+     - 28.332
+   * - ``fifo_word0[19,9]``
      - east
      - M4
-     - 61.260
-   * - ``fifo_word1[60,36]``
+     - 28.812 to 29.100
+   * - ``fifo_word1[41]``
      - east
      - M4
-     - 61.356 to 61.452
-   * - ``fifo_word0[42]``
+     - 29.580
+   * - ``fifo_word0[41,16]``
      - east
      - M4
-     - 61.548
-   * - ``fifo_word1[59,43]``
+     - 29.868 to 30.060
+   * - ``fifo_word1[19]``
      - east
      - M4
-     - 61.644 to 62.892
-   * - ``fifo_word0[60:59]``
+     - 30.156
+   * - ``fifo_word0[51,35,3]``
      - east
      - M4
-     - 63.660 to 63.756
+     - 30.540 to 31.404
+   * - ``fifo_word1[57]``
+     - east
+     - M4
+     - 31.692
+   * - ``fifo_word0[57]``
+     - east
+     - M4
+     - 32.076
+   * - ``fifo_word1[35]``
+     - east
+     - M4
+     - 32.460
+   * - ``fifo_word0[8]``
+     - east
+     - M4
+     - 32.652
+   * - ``fifo_word1[51,43,16,8,3]``
+     - east
+     - M4
+     - 32.940 to 34.572
+   * - ``fifo_word0[43,25]``
+     - east
+     - M4
+     - 34.668 to 35.148
+   * - ``clk_core``
+     - east
+     - M4
+     - 35.244
+   * - ``fifo_word1[14]``
+     - east
+     - M4
+     - 35.340
+   * - ``fifo_word0[40,11]``
+     - east
+     - M4
+     - 35.628 to 35.724
+   * - ``fifo_word1[40,25,11,6]``
+     - east
+     - M4
+     - 35.820 to 36.684
+   * - ``fifo_word0[30]``
+     - east
+     - M4
+     - 36.972
+   * - ``fifo_word1[30]``
+     - east
+     - M4
+     - 37.260
+   * - ``fifo_word0[14,6]``
+     - east
+     - M4
+     - 37.932 to 38.412
+   * - ``fifo_word1[49,46]``
+     - east
+     - M4
+     - 38.604 to 38.700
+   * - ``fifo_word0[62,46,17]``
+     - east
+     - M4
+     - 39.468 to 40.524
+   * - ``fifo_word1[62,17]``
+     - east
+     - M4
+     - 40.620 to 41.484
+   * - ``fifo_word0[27]``
+     - east
+     - M4
+     - 42.060
    * - ``fifo_word1[27]``
      - east
      - M4
-     - 63.852
-   * - ``fifo_word0[52,44,26,11,4,0]``
+     - 42.156
+   * - ``fifo_word0[38]``
      - east
      - M4
-     - 63.948 to 64.428
-   * - ``fifo_word1[52,28]``
+     - 42.252
+   * - ``fifo_word1[33]``
      - east
      - M4
-     - 64.524 to 64.620
-   * - ``fifo_word0[32,28,20]``
+     - 43.116
+   * - ``fifo_word0[54,33,1]``
      - east
      - M4
-     - 64.716 to 64.908
-   * - ``fifo_word1[44,32]``
+     - 43.788 to 44.556
+   * - ``fifo_word1[59]``
      - east
      - M4
-     - 65.004 to 65.100
-   * - ``ring_in_data[31:15,2,0]``
-     - north
-     - M5
-     - 31.404 to 46.860
-   * - ``ring_in_addr[3]``
-     - north
-     - M5
-     - 46.956
-   * - ``ring_in_data[12]``
-     - north
-     - M5
+     - 44.844
+   * - ``fifo_index[4]``
+     - east
+     - M4
+     - 45.228
+   * - ``fifo_word0[22]``
+     - east
+     - M4
+     - 45.324
+   * - ``fifo_word1[54,38]``
+     - east
+     - M4
+     - 45.900 to 46.092
+   * - ``fifo_word0[59]``
+     - east
+     - M4
+     - 46.476
+   * - ``fifo_index[3,0]``
+     - east
+     - M4
+     - 46.668 to 46.764
+   * - ``fifo_word0[49]``
+     - east
+     - M4
+     - 46.860
+   * - ``fifo_index[2]``
+     - east
+     - M4
      - 47.628
-   * - ``clk_ring``
-     - north
-     - M5
+   * - ``fifo_word1[22]``
+     - east
+     - M4
      - 47.724
-   * - ``ring_in_data[3]``
+   * - ``fifo_coef_id[2]``
+     - east
+     - M4
+     - 47.820
+   * - ``fifo_index[1]``
+     - east
+     - M4
+     - 48.492
+   * - ``fifo_words[1:0]``
+     - east
+     - M4
+     - 48.684 to 48.780
+   * - ``fifo_table``
+     - east
+     - M4
+     - 49.932
+   * - ``fifo_first[15:14,0]``
+     - east
+     - M4
+     - 50.028 to 51.660
+   * - ``fifo_samples[7,3,1:0]``
+     - east
+     - M4
+     - 52.044 to 53.676
+   * - ``fifo_first[13:11,9:8,3:1]``
+     - east
+     - M4
+     - 54.444 to 57.900
+   * - ``fifo_axc[3,1]``
+     - east
+     - M4
+     - 57.996 to 58.476
+   * - ``fifo_first[10,6:4]``
+     - east
+     - M4
+     - 58.860 to 60.972
+   * - ``core_active``
+     - east
+     - M4
+     - 61.164
+   * - ``fifo_first[7]``
+     - east
+     - M4
+     - 61.548
+   * - ``fifo_close``
+     - east
+     - M4
+     - 61.740
+   * - ``fifo_coef_id[0]``
+     - east
+     - M4
+     - 61.836
+   * - ``fifo_seq[1]``
+     - east
+     - M4
+     - 61.932
+   * - ``fifo_samples[4]``
+     - east
+     - M4
+     - 62.028
+   * - ``fifo_axc[2,0]``
+     - east
+     - M4
+     - 62.124 to 62.220
+   * - ``fifo_samples[6,2]``
+     - east
+     - M4
+     - 62.316 to 62.412
+   * - ``fifo_seq[0]``
+     - east
+     - M4
+     - 62.508
+   * - ``fifo_samples[5]``
+     - east
+     - M4
+     - 62.604
+   * - ``fifo_bad``
+     - east
+     - M4
+     - 62.700
+   * - ``fifo_urgent``
+     - east
+     - M4
+     - 62.796
+   * - ``fifo_valid``
+     - east
+     - M4
+     - 62.892
+   * - ``fifo_restart``
+     - east
+     - M4
+     - 63.180
+   * - ``fifo_pop``
+     - east
+     - M4
+     - 63.276
+   * - ``ring_in_data[31:25,23:20,18:17]``
      - north
      - M5
-     - 48.108
-   * - ``ring_in_addr[2]``
+     - 35.340 to 40.524
+   * - ``ring_in_addr[3:2]``
      - north
      - M5
-     - 48.300
-   * - ``ring_in_data[13,1]``
+     - 41.100 to 41.580
+   * - ``ring_in_data[24,19,16,2,0]``
      - north
      - M5
-     - 48.780 to 49.740
-   * - ``ring_in_addr[4]``
-     - north
-     - M5
-     - 50.220
-   * - ``ring_in_data[14]``
-     - north
-     - M5
-     - 50.796
-   * - ``ring_in_addr[5,1]``
-     - north
-     - M5
-     - 50.988 to 51.180
-   * - ``ring_in_data[8]``
-     - north
-     - M5
-     - 51.276
-   * - ``ring_in_addr[7:6]``
-     - north
-     - M5
-     - 52.044 to 52.140
-   * - ``ring_in_data[10:9,7:6,4]``
-     - north
-     - M5
-     - 54.444 to 56.556
-   * - ``ring_in_write``
-     - north
-     - M5
-     - 56.652
-   * - ``ring_in_data[11,5]``
-     - north
-     - M5
-     - 56.748 to 56.844
-   * - ``ring_in_done``
-     - north
-     - M5
-     - 57.036
-   * - ``ring_in_hop[2:0]``
-     - north
-     - M5
-     - 57.516 to 57.708
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 58.092
+     - 41.676 to 43.980
    * - ``ring_in_addr[0]``
      - north
      - M5
-     - 58.668
+     - 44.940
+   * - ``ring_in_data[15:14,3]``
+     - north
+     - M5
+     - 45.132 to 45.900
+   * - ``clk_ring``
+     - north
+     - M5
+     - 45.996
+   * - ``ring_in_addr[1]``
+     - north
+     - M5
+     - 46.092
+   * - ``ring_in_data[1]``
+     - north
+     - M5
+     - 46.668
+   * - ``ring_in_addr[7:4]``
+     - north
+     - M5
+     - 48.972 to 49.260
+   * - ``ring_in_data[13:11,9,4]``
+     - north
+     - M5
+     - 50.412 to 55.692
+   * - ``ring_in_hop[1:0]``
+     - north
+     - M5
+     - 55.884 to 55.980
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 56.172
+   * - ``ring_in_data[6]``
+     - north
+     - M5
+     - 56.364
+   * - ``ring_in_hop[2]``
+     - north
+     - M5
+     - 56.460
+   * - ``ring_in_data[10,8:7]``
+     - north
+     - M5
+     - 56.556 to 56.748
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 56.844
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 56.940
+   * - ``ring_in_data[5]``
+     - north
+     - M5
+     - 57.036
    * - ``scan_en``
      - south
      - M5
      - 2.028
-   * - ``ring_out_data[31:15]``
+   * - ``ring_out_data[31:29,27:26,23,21:20]``
      - south
      - M5
-     - 30.732 to 48.684
-   * - ``ring_out_addr[7:3]``
+     - 36.396 to 39.372
+   * - ``ring_out_addr[3]``
      - south
      - M5
-     - 49.356 to 53.292
-   * - ``ring_out_data[14:12,3:0]``
+     - 39.948
+   * - ``ring_out_data[28,25,22]``
      - south
      - M5
-     - 53.868 to 57.132
-   * - ``ring_out_addr[2]``
+     - 40.332 to 40.716
+   * - ``ring_out_addr[2,0]``
      - south
      - M5
-     - 57.516
-   * - ``ring_out_write``
+     - 41.388 to 41.868
+   * - ``ring_out_data[24,18]``
      - south
      - M5
-     - 57.612
-   * - ``ring_out_done``
-     - south
-     - M5
-     - 57.996
-   * - ``ring_out_data[6]``
-     - south
-     - M5
-     - 58.284
+     - 42.060 to 43.884
    * - ``ring_out_addr[1]``
      - south
      - M5
-     - 58.572
-   * - ``ring_out_data[11,4]``
+     - 45.228
+   * - ``ring_out_data[19,17,15]``
      - south
      - M5
-     - 58.668 to 58.764
-   * - ``ring_out_hop[1:0]``
+     - 46.284 to 49.260
+   * - ``ring_out_addr[7:4]``
      - south
      - M5
-     - 58.860 to 59.052
-   * - ``ring_out_data[10]``
+     - 49.740 to 50.412
+   * - ``ring_out_data[16,14:12,5,3:0]``
      - south
      - M5
-     - 59.148
-   * - ``ring_out_hop[2]``
-     - south
-     - M5
-     - 59.244
-   * - ``ring_out_valid``
-     - south
-     - M5
-     - 59.628
-   * - ``ring_out_data[9:7,5]``
-     - south
-     - M5
-     - 59.724 to 60.012
+     - 50.988 to 54.060
    * - ``rst_ring_n``
      - south
      - M5
-     - 60.108
-   * - ``ring_out_addr[0]``
+     - 54.540
+   * - ``ring_out_data[9,6,4]``
      - south
      - M5
-     - 62.796
+     - 55.692 to 56.364
+   * - ``ring_out_hop[0]``
+     - south
+     - M5
+     - 56.460
+   * - ``ring_out_valid``
+     - south
+     - M5
+     - 56.748
+   * - ``ring_out_hop[1]``
+     - south
+     - M5
+     - 56.844
+   * - ``ring_out_data[7]``
+     - south
+     - M5
+     - 56.940
+   * - ``ring_out_hop[2]``
+     - south
+     - M5
+     - 57.324
+   * - ``ring_out_data[11]``
+     - south
+     - M5
+     - 57.708
+   * - ``ring_out_write``
+     - south
+     - M5
+     - 57.996
+   * - ``ring_out_done``
+     - south
+     - M5
+     - 58.476
+   * - ``ring_out_data[10,8]``
+     - south
+     - M5
+     - 59.052 to 59.532
    * - ``rst_smp_n``
      - south
      - M5
-     - 77.868
-   * - ``rst_core_n``
-     - south
-     - M5
-     - 91.116
+     - 79.308
    * - ``scan_in[0]``
      - south
      - M5
-     - 91.212
+     - 85.260
    * - ``scan_out[0]``
      - south
      - M5
-     - 91.308
+     - 85.356
    * - ``scan_in[1]``
      - south
      - M5
-     - 91.404
+     - 85.452
    * - ``scan_out[1]``
      - south
      - M5
-     - 91.500
+     - 85.548
    * - ``scan_in[2]``
      - south
      - M5
-     - 91.596
+     - 85.644
    * - ``scan_out[2]``
      - south
      - M5
-     - 91.692
+     - 85.740
    * - ``scan_in[3]``
      - south
      - M5
-     - 91.788
+     - 85.836
    * - ``scan_out[3]``
      - south
      - M5
-     - 91.884
+     - 85.932
    * - ``scan_in[4]``
      - south
      - M5
-     - 91.980
+     - 86.028
    * - ``scan_out[4]``
      - south
      - M5
-     - 92.076
+     - 86.124
    * - ``scan_in[5]``
      - south
      - M5
-     - 92.172
+     - 86.220
    * - ``scan_out[5]``
      - south
      - M5
-     - 92.268
+     - 86.316
    * - ``scan_in[6]``
      - south
      - M5
-     - 92.364
+     - 86.412
    * - ``scan_out[6]``
      - south
      - M5
-     - 92.460
+     - 86.508
    * - ``scan_in[7]``
      - south
      - M5
-     - 92.556
+     - 86.604
    * - ``scan_out[7]``
      - south
      - M5
-     - 92.652
+     - 86.700
    * - ``scan_in[8]``
      - south
      - M5
-     - 92.748
+     - 86.796
    * - ``scan_out[8]``
      - south
      - M5
-     - 92.844
+     - 86.892
    * - ``scan_in[9]``
      - south
      - M5
-     - 92.940
+     - 86.988
    * - ``scan_out[9]``
      - south
      - M5
-     - 93.036
+     - 87.084
    * - ``scan_in[10]``
      - south
      - M5
-     - 93.132
+     - 87.180
    * - ``scan_out[10]``
      - south
      - M5
-     - 93.228
+     - 87.276
    * - ``scan_in[11]``
      - south
      - M5
-     - 93.324
+     - 87.372
    * - ``scan_out[11]``
      - south
      - M5
-     - 93.420
+     - 87.468
    * - ``scan_in[12]``
      - south
      - M5
-     - 93.516
+     - 87.564
    * - ``scan_out[12]``
      - south
      - M5
-     - 93.612
+     - 87.660
    * - ``scan_in[13]``
      - south
      - M5
-     - 93.708
+     - 87.756
    * - ``scan_out[13]``
      - south
      - M5
-     - 93.804
+     - 87.852
    * - ``scan_in[14]``
      - south
      - M5
-     - 93.900
+     - 87.948
    * - ``scan_out[14]``
      - south
      - M5
-     - 93.996
+     - 88.044
    * - ``scan_in[15]``
      - south
      - M5
-     - 94.092
+     - 88.140
    * - ``scan_out[15]``
      - south
      - M5
-     - 94.188
+     - 88.236
    * - ``scan_in[16]``
      - south
      - M5
-     - 94.284
+     - 88.332
    * - ``scan_out[16]``
      - south
      - M5
-     - 94.380
+     - 88.428
    * - ``scan_in[17]``
      - south
      - M5
-     - 94.476
+     - 88.524
    * - ``scan_out[17]``
      - south
      - M5
-     - 94.572
+     - 88.620
    * - ``scan_in[18]``
      - south
      - M5
-     - 94.668
+     - 88.716
    * - ``scan_out[18]``
      - south
      - M5
-     - 94.764
+     - 88.812
    * - ``scan_in[19]``
      - south
      - M5
-     - 94.860
+     - 88.908
    * - ``scan_out[19]``
      - south
      - M5
-     - 94.956
+     - 89.004
    * - ``scan_in[20]``
      - south
      - M5
-     - 95.052
+     - 89.100
    * - ``scan_out[20]``
      - south
      - M5
-     - 95.148
+     - 89.196
    * - ``scan_in[21]``
      - south
      - M5
-     - 95.244
+     - 89.292
    * - ``scan_out[21]``
      - south
      - M5
-     - 95.340
+     - 89.388
    * - ``scan_in[22]``
      - south
      - M5
-     - 95.436
+     - 89.484
    * - ``scan_out[22]``
      - south
      - M5
-     - 95.532
+     - 89.580
    * - ``scan_in[23]``
      - south
      - M5
-     - 95.628
+     - 89.676
    * - ``scan_out[23]``
      - south
      - M5
-     - 95.724
+     - 89.772
+   * - ``rst_core_n``
+     - south
+     - M5
+     - 91.788
 
 .. pin order of iqc_lane ends

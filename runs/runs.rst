@@ -411,11 +411,38 @@ not counted. Area is standard-cell area without macros.
      - not routed
      - up to 138,793 with taps (run r21 133,966)
      - 62,281 to 62,973 with lanes, memories and taps (run r21 62,378)
+   * - `r23 <r23_release.rst>`_
+     - 7f7e992
+     - lane
+     - release 1.4: refusal of a third ENABLE change in one transfer,
+       implemented again, whole sign-off from a clean checkout, SIGNOFF
+       PASS; routed utilization 0.5 points over the layout checks'
+       tolerance
+     - +51.0 (mode A)
+     - 0
+     - +14.1 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,513 placed
+     - 5,144
+   * - `r23 <r23_release.rst>`_
+     - 7f7e992
+     - top
+     - release 1.4: implemented again against the new lane views, whole
+       sign-off from a clean checkout, SIGNOFF PASS; routed utilization
+       just over the layout checks' tolerance
+     - +73.5 (mode A)
+     - 0
+     - +15.7 at FF
+     - 0
+     - 0 (router and kit deck)
+     - 119,839 placed
+     - 16,672
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
 b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the
-routed levels of run r21 (release 1.3, commit b94c846). The sign-off
-command's recorded figures of run r21 are in ``signoff.csv``, which it
+routed levels of run r23 (release 1.4, commit 7f7e992). The sign-off
+command's recorded figures of run r23 are in ``signoff.csv``, which it
 writes itself.
