@@ -162,7 +162,21 @@ level with its own ``--out`` (``build/signoff/release_iqc_lane`` and
    SIGNOFF PASS iqc_lane: 28 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, faults
 
-The top's, at ``-j 12``, had not ended when this record was written.
+A first release run of the top, at ``-j 12``, was stopped before its
+clock, exception, constraint, SDC and routing checks ended; every check
+that had ended had passed. It was run again alone on the same build at
+``-j 12`` and took 161 minutes, with the same five mutant survivors as run
+r23's draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1082 s
+   PASS  sdc          34 of 34 items passed, 8888 s
+   PASS  routing      6 of 6 items passed, 9656 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS iqc_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
 
 Hand-off and CI
 ---------------

@@ -416,8 +416,8 @@ not counted. Area is standard-cell area without macros.
      - lane
      - release 1.4: refusal of a third ENABLE change in one transfer,
        implemented again, whole sign-off from a clean checkout, SIGNOFF
-       PASS; routed utilization 0.5 points over the layout checks'
-       tolerance
+       PASS; release run SIGNOFF PASS (record 43 of 43); routed
+       utilization 0.5 points over the layout checks' tolerance
      - +51.0 (mode A)
      - 0
      - +14.1 at FF (shift)
@@ -429,8 +429,9 @@ not counted. Area is standard-cell area without macros.
      - 7f7e992
      - top
      - release 1.4: implemented again against the new lane views, whole
-       sign-off from a clean checkout, SIGNOFF PASS; routed utilization
-       just over the layout checks' tolerance
+       sign-off from a clean checkout, SIGNOFF PASS; release run SIGNOFF
+       PASS (record 43 of 43); routed utilization just over the layout
+       checks' tolerance
      - +73.5 (mode A)
      - 0
      - +15.7 at FF
