@@ -416,7 +416,8 @@ The toggle flips only while the sample side is known to be awake. Once the
 last flip has been acknowledged the ring side lets it sleep, and the next
 write first wakes it through a handshake of its own, which takes 3 or 4 ring
 cycles. Writes that land before the next flip (during the wake handshake, a
-switch or a reload) reach the sample side together in one copy:
+switch, a reload or the round after a copy with marks) reach the sample side
+together in one copy:
 
 - Of several writes to one ``STEP[a]``, ``COEF_HI[a]`` or ``TABLE[e]`` only
   the last one counts. A chunk that starts between two such writes can thus
@@ -432,6 +433,10 @@ switch or a reload) reach the sample side together in one copy:
   order written, and an AxC that was enabled only between two writes gets
   one sample slot. A mark holds one middle value, so an ``ENABLE`` write
   that would change a marked bit a third time is refused until the flip.
+  The sample side acknowledges a copy with marks only when that round has
+  ended, and the toggle does not flip again before the acknowledge, so no
+  later copy cuts a middle value short. Writes of the next 4 ring cycles
+  wait for the next flip.
 
 Disable and rate switch
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,6 +91,7 @@ module iqc_lane_ring (
   logic        count_copy;
   logic        send;
   logic        awake_ok;
+  logic        middle_busy;     // the last send's middle values still stand
   logic        want;
   logic        awake_seen;
   logic        drained_seen;
@@ -288,7 +289,7 @@ module iqc_lane_ring (
           end
         end
         SEQ_RELOAD: begin
-          if (awake_ok) begin
+          if (send) begin
             sequence_state <= SEQ_RELEASE;
           end
         end
@@ -323,10 +324,14 @@ module iqc_lane_ring (
   // UPDATE TRANSFER
   // The toggle flips only while the sample side is known to be awake on a
   // clock that stays on, so the sample side copies within one ring cycle
-  // and the ring side registers hold still meanwhile.
+  // and the ring side registers hold still meanwhile. After a send that
+  // carried marks the next send waits for the acknowledge, which the sample
+  // side returns only once the middle values have ended, so no copy can
+  // cut a middle value short at either rate.
   assign want = dirty || config_write || switch_busy || !loaded_seen || (ack_seen != update_toggle);
   assign awake_ok = wake && awake_seen;
-  assign send = !ring_rst && awake_ok &&
+  assign middle_busy = (enable_twice != '0) && (ack_seen != update_toggle);
+  assign send = !ring_rst && awake_ok && !middle_busy &&
                 ((sequence_state == SEQ_RELOAD) ||
                  (((sequence_state == SEQ_IDLE) || (sequence_state == SEQ_RELEASE)) &&
                   (dirty || config_write || !loaded_seen)));
@@ -511,7 +516,9 @@ module iqc_lane_ring (
       smp_stop  <= stop_seen || !(loaded || copy);
       smp_clear <= copy && clear_flag;
       if (copy) begin
-        ack          <= toggle_seen;
+        if (enable_twice == '0) begin
+          ack <= toggle_seen;
+        end
         cfg_enable   <= enable ^ enable_twice;
         cfg_rate_b   <= clk_sel_b;
         enable_again <= enable_twice;
@@ -521,6 +528,9 @@ module iqc_lane_ring (
       end else begin
         cfg_enable   <= cfg_enable ^ enable_again;
         enable_again <= '0;
+        if (enable_again != '0) begin
+          ack <= toggle_last;
+        end
       end
     end
   end
