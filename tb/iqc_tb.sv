@@ -2460,22 +2460,65 @@ module iqc_tb;
     fall_ps = accepted_ps[0];
   endtask
 
+  // The third write goes out in each of the given number of ring cycles, so
+  // that one copy of it lands right after the transfer that took the first
+  // two, whether the wake handshake took 3 or 4 cycles. Copies that meet the
+  // marks are refused, and those after the accepted one change nothing.
+  task automatic post_repeated(input int lane, input logic [11:0] masks[3], input int repeats, output longint accepted_ps[3]);
+    int tags[2];
+    int copies[8];
+    int accepted;
+    for (int k = 0; k < 2; k++) begin
+      tags[k] = lane_write(lane, ENABLE, {20'h0, masks[k]}, 2);
+    end
+    for (int r = 0; r < repeats; r++) begin
+      copies[r] = lane_write(lane, ENABLE, {20'h0, masks[2]}, 2);
+    end
+    ring_sync();
+    for (int k = 0; k < 2; k++) begin
+      if (u_ring.state[tags[k] % TAGS] != 2 || !u_ring.result_done[tags[k] % TAGS]) begin
+        error($sformatf("lane %0d ENABLE write %0d refused after a quiet ring", lane, k));
+      end
+      accepted_ps[k] = longint'(u_ring.issue_time[tags[k] % TAGS] * 1000.0);
+    end
+    accepted = -1;
+    for (int r = repeats - 1; r >= 0; r--) begin
+      if (u_ring.state[copies[r] % TAGS] == 2 && u_ring.result_done[copies[r] % TAGS]) begin
+        accepted = r;
+      end
+    end
+    if (accepted < 0) begin
+      error($sformatf("lane %0d ENABLE write 2 refused in all %0d ring cycles", lane, repeats));
+      accepted_ps[2] = now_ps();
+      return;
+    end
+    accepted_ps[2] = longint'(u_ring.issue_time[copies[accepted] % TAGS] * 1000.0);
+    $display("  third write accepted in ring cycle n+%0d, writes accepted at %0.1f, %0.1f and %0.1f ns", accepted + 2,
+             real'(accepted_ps[0]) / 1000.0, real'(accepted_ps[1]) / 1000.0, real'(accepted_ps[2]) / 1000.0);
+  endtask
+
   // Both rises start at sample number 0, so the second epoch is opened only
   // once the chunk of the first rise has arrived, right behind its last
   // sample. It must be open before the second rise's first chunk arrives, at
-  // least 32 x 8.14 ns after the third write, so the wait ends 240 ns after
-  // that write with or without the chunk.
-  task automatic rise_fall_rise(input int lane, input int axc, output int first_epoch, output int second_epoch);
+  // least 32 x 8.14 ns (A) or 32 x 16.3 ns (B) after the third write, so the
+  // wait ends 240 or 480 ns after that write with or without the chunk.
+  task automatic rise_fall_rise(input int lane, input int axc, input int repeats, output int first_epoch, output int second_epoch);
     logic [11:0] masks[3];
     longint accepted_ps[3];
+    longint wait_ps;
     int boundary;
     masks[0] = enable_mirror[lane] | (12'h1 << axc);
     masks[1] = enable_mirror[lane];
     masks[2] = masks[0];
     first_epoch = epoch_count[lane][axc];
     new_epoch(lane, axc, 48, 0, now_ps());
-    post_in_order(lane, masks, accepted_ps);
-    while (epoch_message[lane][axc][first_epoch] == 0 && now_ps() < accepted_ps[2] + 240_000) begin
+    if (repeats > 1) begin
+      post_repeated(lane, masks, repeats, accepted_ps);
+    end else begin
+      post_in_order(lane, masks, accepted_ps);
+    end
+    wait_ps = rate_b[lane] ? 480_000 : 240_000;
+    while (epoch_message[lane][axc][first_epoch] == 0 && now_ps() < accepted_ps[2] + wait_ps) begin
       #(1);
     end
 
@@ -2503,6 +2546,65 @@ module iqc_tb;
     epoch_first[lane][axc][second_epoch] = boundary;
   endtask
 
+  // Samples of a lane sent from the given time on that never arrived
+  function automatic int undelivered(input int lane, input longint from_ps);
+    int count;
+    count = 0;
+    for (int axc = 0; axc < AXCS; axc++) begin
+      for (int k = log_count[lane][axc] - 1; k >= 0 && log_time[lane][axc][k] >= from_ps; k--) begin
+        if (log_hits[lane][axc][k] == 0) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // The AxC falls while silent, so its epoch ends with every sample
+  // delivered. It is then offered again while disabled. The ring carries no
+  // word for 1.5 us after the DROP_INPUT read, so that the lane's sample side
+  // has gone to sleep when the next write arrives.
+  task automatic quiet_fall(input int lane, input int axc, output int drops, output longint from_ps);
+    logic [31:0] data;
+    send_mask[lane][axc] = 0;
+    #(40);
+    void'(lane_write(lane, ENABLE, {20'h0, enable_mirror[lane] & ~(12'h1 << axc)}));
+    ring_sync();
+    #(150);
+    ring_read(lane + 1, DROP_INPUT, data);
+    drops = int'(data[15:0]);
+    from_ps = now_ps();
+    new_epoch(lane, axc, 0, 0, from_ps);
+    send_mask[lane][axc] = 1;
+    #(1500);
+  endtask
+
+  // A rise and a fall, then six writes of the fallen value, in eight
+  // consecutive ring cycles. None of them may be refused. The writes are
+  // posted 1 ns after the falling ring edge at which the ring master sends,
+  // once the AxC's last slot lies the given number of lane cycles back, so
+  // the first one leaves a ring cycle later with the slot at a known place.
+  task automatic rise_fall_same(input int lane, input int axc, input int phase, output int epoch);
+    logic [11:0] mask;
+    int tags[8];
+    int slots;
+    slots = rate_b[lane] ? 12 : 8;
+    mask = enable_mirror[lane];
+    do begin
+      @(negedge clk_ring);
+      #(1);
+    end while ((lane_cycle[lane] - axc) % slots != phase);
+    epoch = epoch_count[lane][axc];
+    new_epoch(lane, axc, 16, 0, now_ps());
+    tags[0] = lane_write(lane, ENABLE, {20'h0, mask | (12'h1 << axc)});
+    for (int i = 1; i < 8; i++) begin
+      tags[i] = lane_write(lane, ENABLE, {20'h0, mask});
+    end
+    ring_sync();
+    $display("  slot %0d lane cycles back, writes issued from %0.1f to %0.1f ns",
+             phase, u_ring.issue_time[tags[0] % TAGS], u_ring.issue_time[tags[7] % TAGS]);
+  endtask
+
   task automatic run_enable_pairs();
     int lanes[6] = '{0, 1, 2, 3, 0, 1};
     int axcs[6] = '{2, 2, 9, 5, 6, 6};
@@ -2514,6 +2616,12 @@ module iqc_tb;
     longint fall_ps;
     int stop;
     int last;
+    int quiet_epochs[4];
+    int unused_drops;
+    longint unused_from;
+    int pulse_epochs[4];
+    int quiet_drops[2];
+    longint quiet_from[2];
 
     if ($value$plusargs("pair_spacing=%d", spacing)) begin
       spacings = '{spacing, spacing, spacing, spacing, spacing, spacing};
@@ -2563,7 +2671,39 @@ module iqc_tb;
     fall_rise_fall(0, 4, triple_epochs[0], triple_epochs[1], fall_ps);
     #(300);
     $display("enable triple 1: lane 1 AxC 6 rise, fall, rise");
-    rise_fall_rise(1, 6, triple_epochs[2], triple_epochs[3]);
+    rise_fall_rise(1, 6, 1, triple_epochs[2], triple_epochs[3]);
+
+    // RATE B AFTER A QUIET RING
+    // The first two writes of each case reach the sleeping sample side in
+    // one copy. The AxCs of lanes 2 and 3 are offered while disabled, and
+    // from the DROP_INPUT read on every sample of those lanes that does not
+    // arrive must be counted.
+    #(300);
+    $display("enable quiet 0: lane 2 AxC 4 rise, fall, rise after 1.5 us of quiet ring");
+    quiet_fall(2, 4, quiet_drops[0], quiet_from[0]);
+    rise_fall_rise(2, 4, 1, quiet_epochs[0], quiet_epochs[1]);
+
+    // The retried third write above lands long after the round of the middle
+    // value. Repeated in five ring cycles, one copy of it lands right after
+    // the transfer instead, while the middle value may still stand. The wait
+    // lets the second rise's 32-sample chunk fill before the next fall.
+    #(700);
+    $display("enable quiet 0: lane 2 AxC 4 rise, fall, rise with the third write in ring cycles n+2 to n+6");
+    quiet_fall(2, 4, unused_drops, unused_from);
+    rise_fall_rise(2, 4, 5, quiet_epochs[2], quiet_epochs[3]);
+
+    // Whether the one slot is taken can depend on where it falls in the
+    // round, so the rise and fall is written at four places of the slot, each
+    // after 1.5 us of quiet ring.
+    #(300);
+    $display("enable quiet 1: lane 3 AxC 6 rise, fall and six writes of the fallen value after 1.5 us of quiet ring");
+    quiet_fall(3, 6, quiet_drops[1], quiet_from[1]);
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) begin
+        #(1500);
+      end
+      rise_fall_same(3, 6, 3 * i, pulse_epochs[i]);
+    end
 
     #(400);
     stop_traffic();
@@ -2632,12 +2772,97 @@ module iqc_tb;
                         i, epoch_lead_first[1][6][epoch], epoch_lead_samples[1][6][epoch]));
       end
     end
+
+    // Rise, fall, rise at rate B: a short chunk, then dropped samples, then
+    // a whole first chunk, each chunk from sample number 0.
+    for (int j = 0; j < 2; j++) begin
+      string name;
+      name = j == 0 ? "retried" : "repeated";
+      for (int i = 0; i < 2; i++) begin
+        int epoch;
+        epoch = quiet_epochs[2 * j + i];
+        if (epoch_message[2][4][epoch] == 0) begin
+          error($sformatf("enable quiet 0, %s: lane 2 AxC 4 sent no chunk after rise %0d", name, i));
+          continue;
+        end
+        $display("enable quiet 0, %s: rise %0d, first chunk from sample %0d with %0d samples, %0d leading samples dropped", name, i,
+                 epoch_lead_first[2][4][epoch], epoch_lead_samples[2][4][epoch], epoch_offset[2][4][epoch]);
+        if (epoch_lead_first[2][4][epoch] != 0
+            || (i == 0 && epoch_lead_samples[2][4][epoch] >= 32)
+            || (i == 1 && epoch_lead_samples[2][4][epoch] != 32)) begin
+          error($sformatf("enable quiet 0, %s: lane 2 AxC 4 first chunk after rise %0d starts at sample %0d with %0d samples",
+                          name, i, epoch_lead_first[2][4][epoch], epoch_lead_samples[2][4][epoch]));
+        end
+      end
+      if (epoch_message[2][4][quiet_epochs[2 * j]] != 0 && epoch_message[2][4][quiet_epochs[2 * j + 1]] != 0) begin
+        int first_hit;
+        int gap;
+        last = -1;
+        stop = j == 0 ? epoch_first[2][4][quiet_epochs[2]] : log_count[2][4];
+        first_hit = stop;
+        for (int k = epoch_first[2][4][quiet_epochs[2 * j]]; k < stop; k++) begin
+          if (log_hits[2][4][k] != 0 && k < epoch_first[2][4][quiet_epochs[2 * j + 1]]) begin
+            last = k;
+          end
+          if (log_hits[2][4][k] != 0 && k >= epoch_first[2][4][quiet_epochs[2 * j + 1]] && first_hit == stop) begin
+            first_hit = k;
+          end
+        end
+        gap = first_hit - last - 1;
+        $display("enable quiet 0, %s: %0d samples not delivered between the two rises' chunks", name, gap);
+        if (gap <= 0) begin
+          error($sformatf("enable quiet 0, %s: lane 2 AxC 4 dropped no sample between the chunks of the two rises", name));
+        end
+      end
+    end
+
+    // Rise and fall: one sample slot at each place, closed by the fall.
+    for (int i = 0; i < 4; i++) begin
+      int epoch;
+      int delivered;
+      epoch = pulse_epochs[i];
+      if (epoch_message[3][6][epoch] == 0) begin
+        error($sformatf("enable quiet 1: lane 3 AxC 6 sent no chunk after the rise with its slot %0d lane cycles back", 3 * i));
+        continue;
+      end
+      stop = i < 3 ? epoch_first[3][6][pulse_epochs[i + 1]] : log_count[3][6];
+      delivered = 0;
+      for (int k = epoch_first[3][6][epoch]; k < stop; k++) begin
+        delivered += log_hits[3][6][k] != 0;
+      end
+      $display("enable quiet 1: slot %0d back, rise chunk from sample %0d with %0d samples, %0d samples delivered after the rise",
+               3 * i, epoch_lead_first[3][6][epoch], epoch_lead_samples[3][6][epoch], delivered);
+      if (epoch_lead_first[3][6][epoch] != 0 || epoch_lead_samples[3][6][epoch] >= 32) begin
+        error($sformatf("enable quiet 1: lane 3 AxC 6 chunk after the rise with its slot %0d lane cycles back starts at sample %0d with %0d samples",
+                        3 * i, epoch_lead_first[3][6][epoch], epoch_lead_samples[3][6][epoch]));
+      end
+      if (delivered != epoch_lead_samples[3][6][epoch]) begin
+        error($sformatf("enable quiet 1: lane 3 AxC 6 delivered %0d samples after the rise with its slot %0d lane cycles back, %0d in its first chunk",
+                        delivered, 3 * i, epoch_lead_samples[3][6][epoch]));
+      end
+    end
+
     read_counters();
     print_counters();
     for (int lane = 0; lane < LANES; lane++) begin
       if (chunk_bad[lane] != 0 || drop_nobuf[lane] != 0 || drop_bad[lane] != 0) begin
         error($sformatf("lane %0d dropped: CHUNK_BAD %0d DROP_NOBUF %0d DROP_BAD %0d",
                         lane, chunk_bad[lane], drop_nobuf[lane], drop_bad[lane]));
+      end
+    end
+
+    // DROP_INPUT AFTER THE QUIET CASES
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      int counted;
+      int missing;
+      lane = 2 + i;
+      counted = (drop_input[lane] - quiet_drops[i]) & 16'hffff;
+      missing = undelivered(lane, quiet_from[i]);
+      $display("enable quiet %0d: lane %0d DROP_INPUT grew by %0d, %0d samples not delivered", i, lane, counted, missing);
+      if (counted != missing || counted == 0) begin
+        error($sformatf("enable quiet %0d: lane %0d DROP_INPUT grew by %0d while %0d samples sent since %0.1f ns were not delivered",
+                        i, lane, counted, missing, real'(quiet_from[i]) / 1000.0));
       end
     end
     expect_message_count();
