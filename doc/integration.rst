@@ -157,7 +157,7 @@ A clock takes at most 590 ps at SS from its port to any register, muxes and
 gates included, and ``clk_scan`` at most 1.0 ns in shift. The Liberty view
 carries the functional latency at the clock pins, and the chip times the
 ports against it. The figures below are the latest register of each clock,
-measured flat across both levels in run r23 (release 1.4).
+measured flat across both levels in run r24 (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -166,23 +166,23 @@ measured flat across both levels in run r23 (release 1.4).
      - SS
      - FF
    * - ``clk_core``
-     - 532.9 ps (top)
-     - 297.5 ps (top)
+     - 527.6 ps (top)
+     - 289.7 ps (top)
    * - ``clk_sa``
-     - 542.9 ps (``u_lane1``)
-     - 301.0 ps (``u_lane1``)
+     - 457.3 ps (``u_lane1``)
+     - 252.4 ps (``u_lane1``)
    * - ``clk_sb``
-     - 495.5 ps (``u_lane1``)
-     - 275.7 ps (``u_lane1``)
+     - 554.4 ps (``u_lane2``)
+     - 303.7 ps (``u_lane2``)
    * - ``clk_eth``
-     - 260.0 ps (top)
-     - 139.5 ps (top)
+     - 333.4 ps (top)
+     - 174.1 ps (top)
    * - ``clk_ring``
-     - 498.7 ps (top)
-     - 275.2 ps (``u_lane3``)
+     - 510.6 ps (``u_lane1``)
+     - 281.8 ps (``u_lane1``)
    * - ``clk_scan``, shift
-     - 758.4 ps (``u_lane1``)
-     - 422.9 ps (``u_lane1``)
+     - 674.6 ps (``u_lane1``)
+     - 375.0 ps (``u_lane1``)
 
 The core tree reaches 18,717 registers across both levels, most of them
 the top's, spread over both memory columns.
@@ -327,7 +327,7 @@ holds ``scan_mode`` high, drives ``clk_scan`` from a test pin at up to
 100 MHz, raises ``scan_en`` for shift, and drives 144 scan inputs and reads
 144 scan outputs. Chains 0 to 95 are the lanes' (24 each, lane L from
 24 x L) and 96 to 143 the top's. Each chain holds the flops of one
-functional clock domain. In run r23 the lanes' chains held at most 331
+functional clock domain. In run r24 the lanes' chains held at most 331
 flops and the top's at most 427, and a shift through every chain of both
 levels passed. Every flop inverts, so the
 pattern tools must model an inverting chain. The scan chain files of the
@@ -367,7 +367,7 @@ whose power comes only from their Liberty views and a fixed estimate of
 3 mW a bank and 2 mW a queue memory, so every figure that includes them is
 an estimate.
 
-All figures are at TT, from run r23 (release 1.4).
+All figures are at TT, from run r24 (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -377,25 +377,25 @@ All figures are at TT, from run r23 (release 1.4).
    * - static IR drop, top
      - 0.44% (limit 2%)
    * - static IR drop, lane
-     - 0.14% (limit 1%)
+     - 0.15% (limit 1%)
    * - whole block, mode A workload of the testbench, averaged over the run
-     - 116.5 mW, each lane counted at 6.86 mW
+     - 116.6 mW, each lane counted at 6.79 mW
    * - standard cells, mode A full load
-     - 97.46 mW
+     - 97.73 mW
    * - standard cells, every AxC disabled and all clocks running
-     - 2.27 mW, 2.33% of full load (limit 15%)
+     - 2.24 mW, 2.29% of full load (limit 15%)
    * - memories, full load and idle
      - 48.57 mW and 2.06 mW
    * - shift, every flop toggling at 100 MHz, whole block
-     - 83.4 mW: the top's cells 15.4 mW, memories 7.5 mW from Liberty and
+     - 83.4 mW: the top's cells 15.7 mW, memories 7.5 mW from Liberty and
        44 mW of fixed estimate, four lanes at 4.1 mW each
    * - static IR drop in shift, top (VDD, VSS)
      - 0.26% and 0.50% (limit 2%)
    * - static IR drop in shift, lane (VDD, VSS)
-     - 0.07% and 0.05% (limit 1%)
+     - 0.08% and 0.06% (limit 1%)
 
-The shift figures come from ``make shift-power`` on release 1.4's layouts
-(run r23), with an alternating pattern on every chain, so that each flop
+The shift figures come from ``make shift-power`` on release 1.5's layouts
+(run r24), with an alternating pattern on every chain, so that each flop
 toggles on every shift cycle. A real pattern toggles about half as often.
 The router solves the grid there, not the sign-off command, and it reads the
 top's VSS drop at the queue memories high (Own checks, Power and IR drop in
@@ -478,16 +478,16 @@ with its SHA-256 checksum, the commit and the run name (``HANDOFF_RUN``).
      - every file with its checksum, the commit and the run name
      -
 
-The views of run r23 (release 1.4, commit 7f7e992) come from a block that
+The views of run r24 (release 1.5, commit ede5a37) come from a block that
 passed the sign-off command at both levels (SIGNOFF PASS). ``make handoff
-HANDOFF_RUN=r23`` from a second clean checkout of commit 7f7e992 built 29
-files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r23's,
+HANDOFF_RUN=r24`` from a second clean checkout of commit ede5a37 built 29
+files whose DEFs, netlists, LEFs, Liberty, SPEF and GDS equal run r24's,
 byte for byte.
-Both levels were implemented again for release 1.4, so no view equals
-release 1.3's. The ports are release 1.3's. The pins keep their edges, but
-their positions moved with the new placement: the top's pins by 6.0 um at
-the median and 70.1 um at most against release 1.3, and the lane's by 13.2
-and 60.6 um. The chip's routing to the block
+Both levels were implemented again for release 1.5, so no view equals
+release 1.4's. The ports are release 1.4's. The pins keep their edges, but
+their positions moved with the new placement: the top's pins by 5.6 um at
+the median and 68.3 um at most against release 1.4, and the lane's by 10.1
+and 60.2 um. The chip's routing to the block
 must follow the pin tables below.
 
 Open items
@@ -511,16 +511,16 @@ Pin order
 The tables below are rewritten from the final DEF of each level by
 ``make pin-order``.
 
-.. pin order of iqc_top begins (generated by scripts/pin_order.py from build/iqc_top/final.def; do not edit)
+.. pin order of iqc_top begins (generated by scripts/pin_order.py from /var/cache/iqc-build/ho24/build/iqc_top/final.def; do not edit)
 
 ``iqc_top`` has 831 signal pins on a die of 284.418 um by 368.550 um. The
-table below is generated by ``scripts/pin_order.py`` from
-``build/iqc_top/final.def``. A position is the pin centre's distance from the
-die's lower-left corner, y on the west and east edges and x on the north and
-south edges, and rows run along each edge in rising position. Bits of one bus
-that lie next to each other on one edge and layer are grouped into one row,
-with the positions of the first and last of them. The order of the bits inside
-a group is in the DEF. Supply pins are left out.
+table below is generated by ``scripts/pin_order.py`` from ``/var/cache/iqc-
+build/ho24/build/iqc_top/final.def``. A position is the pin centre's distance
+from the die's lower-left corner, y on the west and east edges and x on the
+north and south edges, and rows run along each edge in rising position. Bits
+of one bus that lie next to each other on one edge and layer are grouped into
+one row, with the positions of the first and last of them. The order of the
+bits inside a group is in the DEF. Supply pins are left out.
 
 .. list-table:: ``iqc_top`` pin order (generated by ``scripts/pin_order.py``)
    :header-rows: 1
@@ -532,900 +532,912 @@ a group is in the DEF. Supply pins are left out.
    * - ``smp3_tvalid``
      - west
      - M4
-     - 42.156
+     - 58.956
    * - ``smp3_tdata[31:0]``
      - west
      - M4
-     - 42.252 to 45.228
+     - 59.052 to 62.028
    * - ``smp3_tuser[3:0]``
      - west
      - M4
-     - 45.324 to 45.612
+     - 62.124 to 62.412
    * - ``smp2_tvalid``
      - west
      - M4
-     - 117.612
+     - 134.508
    * - ``smp2_tdata[31:0]``
      - west
      - M4
-     - 117.708 to 120.684
+     - 134.604 to 137.580
    * - ``smp2_tuser[3:0]``
      - west
      - M4
-     - 120.780 to 121.068
-   * - ``smp1_tvalid``
-     - west
-     - M4
-     - 192.972
-   * - ``smp1_tdata[31:0]``
-     - west
-     - M4
-     - 193.068 to 196.044
-   * - ``smp1_tuser[3:0]``
-     - west
-     - M4
-     - 196.140 to 196.428
+     - 137.676 to 137.964
    * - ``clk_sb``
      - west
      - M4
-     - 233.772
+     - 188.748
    * - ``clk_sa``
      - west
      - M4
-     - 235.020
+     - 191.916
+   * - ``smp1_tvalid``
+     - west
+     - M4
+     - 209.868
+   * - ``smp1_tdata[31:0]``
+     - west
+     - M4
+     - 209.964 to 212.940
+   * - ``smp1_tuser[3:0]``
+     - west
+     - M4
+     - 213.036 to 213.324
    * - ``smp0_tvalid``
      - west
      - M4
-     - 268.620
+     - 285.420
    * - ``smp0_tdata[31:0]``
      - west
      - M4
-     - 268.716 to 271.692
+     - 285.516 to 288.492
    * - ``smp0_tuser[3:0]``
      - west
      - M4
-     - 271.788 to 272.076
-   * - ``eth_tdata[255:192,172:171,169:128]``
+     - 288.588 to 288.876
+   * - ``eth_tdata[255:128,45]``
      - east
      - M4
-     - 112.140 to 153.996
-   * - ``eth_tkeep[18]``
+     - 111.660 to 172.716
+   * - ``eth_tkeep[20,11]``
      - east
      - M4
-     - 154.092
-   * - ``eth_tdata[173,170]``
+     - 184.812 to 184.908
+   * - ``eth_tdata[69,64]``
      - east
      - M4
-     - 154.188 to 154.380
-   * - ``eth_tkeep[12]``
+     - 185.004 to 185.196
+   * - ``eth_tkeep[0]``
      - east
      - M4
-     - 154.476
-   * - ``eth_tdata[177:174]``
+     - 185.388
+   * - ``eth_tdata[70]``
      - east
      - M4
-     - 154.572 to 154.860
+     - 185.676
+   * - ``eth_tkeep[3]``
+     - east
+     - M4
+     - 185.964
+   * - ``eth_tdata[71,68:65]``
+     - east
+     - M4
+     - 186.156 to 186.924
+   * - ``eth_tkeep[19]``
+     - east
+     - M4
+     - 187.116
+   * - ``eth_tdata[75:72]``
+     - east
+     - M4
+     - 187.212 to 187.692
    * - ``eth_tkeep[16]``
      - east
      - M4
-     - 154.956
-   * - ``eth_tdata[178]``
+     - 187.980
+   * - ``eth_tdata[76]``
      - east
      - M4
-     - 155.052
-   * - ``eth_tkeep[6]``
+     - 188.076
+   * - ``eth_tkeep[9]``
      - east
      - M4
-     - 155.244
-   * - ``eth_tdata[183]``
+     - 188.172
+   * - ``eth_tdata[80:77]``
      - east
      - M4
-     - 155.340
-   * - ``eth_tkeep[24]``
-     - east
-     - M4
-     - 155.436
-   * - ``eth_tdata[181,179]``
-     - east
-     - M4
-     - 155.532 to 155.628
+     - 188.268 to 188.844
    * - ``eth_tkeep[10]``
      - east
      - M4
-     - 155.724
-   * - ``eth_tdata[186,184,182,180]``
+     - 189.132
+   * - ``eth_tdata[86:81]``
      - east
      - M4
-     - 155.820 to 156.108
-   * - ``eth_tkeep[25,15]``
+     - 189.228 to 190.092
+   * - ``eth_tkeep[15]``
      - east
      - M4
-     - 156.204 to 156.396
-   * - ``eth_tdata[189]``
+     - 190.188
+   * - ``eth_tdata[88]``
      - east
      - M4
-     - 156.492
-   * - ``eth_tkeep[21]``
+     - 190.476
+   * - ``eth_tkeep[17]``
      - east
      - M4
-     - 156.588
-   * - ``eth_tdata[190,185]``
+     - 190.572
+   * - ``eth_tdata[101,99:89,87]``
      - east
      - M4
-     - 156.684 to 156.780
+     - 190.668 to 192.876
    * - ``eth_tkeep[8]``
      - east
      - M4
-     - 156.876
-   * - ``eth_tdata[191,188:187]``
+     - 192.972
+   * - ``eth_tdata[105:102,100]``
      - east
      - M4
-     - 156.972 to 157.548
-   * - ``eth_tkeep[23:22,20:19,17,14:13,11,9,7,5:0]``
+     - 193.068 to 193.740
+   * - ``eth_tkeep[21]``
      - east
      - M4
-     - 159.468 to 164.364
-   * - ``eth_tdata[127:0]``
+     - 193.836
+   * - ``eth_tdata[127:106]``
      - east
      - M4
-     - 183.756 to 232.140
-   * - ``eth_tkeep[31:27]``
+     - 193.932 to 198.636
+   * - ``eth_tkeep[31:26]``
      - east
      - M4
-     - 232.716 to 233.100
-   * - ``eth_tready``
-     - east
-     - M4
-     - 233.196
-   * - ``eth_tkeep[26]``
-     - east
-     - M4
-     - 233.292
-   * - ``eth_tvalid``
-     - east
-     - M4
-     - 233.388
-   * - ``eth_tlast``
-     - east
-     - M4
-     - 233.772
+     - 220.524 to 221.004
    * - ``clk_eth``
      - east
      - M4
-     - 238.092
+     - 221.100
+   * - ``eth_tvalid``
+     - east
+     - M4
+     - 221.196
+   * - ``eth_tready``
+     - east
+     - M4
+     - 221.292
+   * - ``eth_tlast``
+     - east
+     - M4
+     - 221.388
+   * - ``eth_tkeep[25:22,18,14:12,7:4,2:1]``
+     - east
+     - M4
+     - 221.484 to 223.308
+   * - ``eth_tdata[63:46,44:0]``
+     - east
+     - M4
+     - 223.596 to 232.812
+   * - ``ring_out_data[31:27,25:22]``
+     - north
+     - M5
+     - 34.188 to 45.228
+   * - ``ring_out_addr[2]``
+     - north
+     - M5
+     - 47.052
+   * - ``ring_out_data[26,21:20,18:17,15]``
+     - north
+     - M5
+     - 47.244 to 54.924
    * - ``clk_ring``
      - north
      - M5
-     - 49.644
-   * - ``ring_out_data[31:29,27:26,23,21:20]``
+     - 56.268
+   * - ``ring_out_addr[7:5,3,1:0]``
      - north
      - M5
-     - 49.740 to 52.332
-   * - ``ring_out_addr[3]``
+     - 57.996 to 60.396
+   * - ``ring_out_data[19,16]``
      - north
      - M5
-     - 53.004
-   * - ``ring_out_data[28,25,22]``
-     - north
-     - M5
-     - 53.388 to 53.772
-   * - ``ring_out_addr[2,0]``
-     - north
-     - M5
-     - 54.444 to 54.828
-   * - ``ring_out_data[24,18]``
-     - north
-     - M5
-     - 55.020 to 56.844
-   * - ``ring_out_addr[1]``
-     - north
-     - M5
-     - 58.188
-   * - ``ring_out_data[19,17,15]``
-     - north
-     - M5
-     - 59.244 to 62.316
-   * - ``ring_in_addr[7:6,4]``
-     - north
-     - M5
-     - 62.412 to 62.700
+     - 60.588 to 60.876
    * - ``ring_out_addr[4]``
      - north
      - M5
-     - 62.796
-   * - ``ring_in_addr[5]``
+     - 62.412
+   * - ``ring_out_data[14:6,4:0]``
      - north
      - M5
-     - 62.892
-   * - ``ring_out_addr[7:5]``
-     - north
-     - M5
-     - 63.276 to 63.468
-   * - ``ring_out_data[16,14:12,6:0]``
-     - north
-     - M5
-     - 64.140 to 68.844
+     - 63.564 to 67.500
    * - ``ring_in_hop[2:0]``
      - north
      - M5
-     - 69.036 to 69.228
-   * - ``ring_out_data[9]``
-     - north
-     - M5
-     - 69.324
-   * - ``ring_out_hop[0]``
-     - north
-     - M5
-     - 69.420
-   * - ``ring_in_done``
-     - north
-     - M5
-     - 69.708
-   * - ``ring_out_data[7]``
-     - north
-     - M5
-     - 69.804
-   * - ``ring_out_hop[2:1]``
-     - north
-     - M5
-     - 69.900 to 70.284
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 70.380
-   * - ``ring_in_write``
-     - north
-     - M5
-     - 70.572
-   * - ``ring_out_data[11]``
-     - north
-     - M5
-     - 70.668
+     - 68.268 to 68.652
    * - ``ring_out_write``
      - north
      - M5
-     - 70.956
-   * - ``ring_out_valid``
+     - 68.748
+   * - ``ring_out_data[5]``
      - north
      - M5
-     - 71.244
+     - 68.940
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 69.132
+   * - ``ring_in_write``
+     - north
+     - M5
+     - 69.516
    * - ``ring_out_done``
      - north
      - M5
-     - 71.436
-   * - ``ring_out_data[10,8]``
+     - 69.612
+   * - ``ring_in_valid``
      - north
      - M5
-     - 72.012 to 72.492
+     - 70.092
+   * - ``ring_in_addr[4]``
+     - north
+     - M5
+     - 70.572
+   * - ``ring_out_hop[2]``
+     - north
+     - M5
+     - 70.668
+   * - ``ring_in_addr[7:6]``
+     - north
+     - M5
+     - 70.956 to 71.148
+   * - ``ring_out_hop[1]``
+     - north
+     - M5
+     - 71.340
+   * - ``ring_in_addr[5]``
+     - north
+     - M5
+     - 71.436
+   * - ``ring_out_hop[0]``
+     - north
+     - M5
+     - 71.532
+   * - ``ring_out_valid``
+     - north
+     - M5
+     - 71.820
    * - ``clk_core``
      - north
      - M5
-     - 132.876
-   * - ``ring_in_addr[3:0]``
+     - 110.316
+   * - ``ring_in_addr[3]``
      - north
      - M5
-     - 177.900 to 183.180
-   * - ``ring_in_data[31:0]``
+     - 241.740
+   * - ``ring_in_data[31:16,14,10:8,6,0]``
      - north
      - M5
-     - 189.228 to 192.972
+     - 242.892 to 248.076
+   * - ``ring_in_addr[0]``
+     - north
+     - M5
+     - 248.172
+   * - ``ring_in_data[15,1]``
+     - north
+     - M5
+     - 248.268 to 248.364
+   * - ``ring_in_addr[2:1]``
+     - north
+     - M5
+     - 248.460 to 248.556
+   * - ``ring_in_data[13:11,7,5:2]``
+     - north
+     - M5
+     - 248.652 to 249.324
    * - ``scan_mode``
      - south
      - M5
-     - 46.956
+     - 41.676
    * - ``clk_scan``
      - south
      - M5
-     - 66.252
-   * - ``rst_ring_n``
-     - south
-     - M5
-     - 66.732
+     - 58.380
    * - ``rst_smp_n``
      - south
      - M5
-     - 76.524
-   * - ``scan_en``
+     - 68.556
+   * - ``rst_ring_n``
      - south
      - M5
-     - 89.100
+     - 84.780
    * - ``scan_in[72,48,24,0]``
      - south
      - M5
-     - 90.444 to 90.732
+     - 84.876 to 85.164
    * - ``scan_out[72,48,24,0]``
      - south
      - M5
-     - 90.828 to 91.116
+     - 85.260 to 85.548
    * - ``scan_in[73,49,25,1]``
      - south
      - M5
-     - 91.212 to 91.500
+     - 85.644 to 85.932
    * - ``scan_out[73,49,25,1]``
      - south
      - M5
-     - 91.596 to 91.884
+     - 86.028 to 86.316
    * - ``scan_in[74,50,26,2]``
      - south
      - M5
-     - 91.980 to 92.268
+     - 86.412 to 86.700
    * - ``scan_out[74,50,26,2]``
      - south
      - M5
-     - 92.364 to 92.652
+     - 86.796 to 87.084
    * - ``scan_in[75,51,27,3]``
      - south
      - M5
-     - 92.748 to 93.036
+     - 87.180 to 87.468
    * - ``scan_out[75,51,27,3]``
      - south
      - M5
-     - 93.132 to 93.420
+     - 87.564 to 87.852
    * - ``scan_in[76,52,28,4]``
      - south
      - M5
-     - 93.516 to 93.804
+     - 87.948 to 88.236
    * - ``scan_out[76,52,28,4]``
      - south
      - M5
-     - 93.900 to 94.188
+     - 88.332 to 88.620
    * - ``scan_in[77,53,29,5]``
      - south
      - M5
-     - 94.284 to 94.572
+     - 88.716 to 89.004
    * - ``scan_out[77,53,29,5]``
      - south
      - M5
-     - 94.668 to 94.956
+     - 89.100 to 89.388
    * - ``scan_in[78,54,30,6]``
      - south
      - M5
-     - 95.052 to 95.340
+     - 89.484 to 89.772
    * - ``scan_out[78,54,30,6]``
      - south
      - M5
-     - 95.436 to 95.724
+     - 89.868 to 90.156
    * - ``scan_in[79,55,31,7]``
      - south
      - M5
-     - 95.820 to 96.108
+     - 90.252 to 90.540
    * - ``scan_out[79,55,31,7]``
      - south
      - M5
-     - 96.204 to 96.492
+     - 90.636 to 90.924
    * - ``scan_in[80,56,32,8]``
      - south
      - M5
-     - 96.588 to 96.876
+     - 91.020 to 91.308
    * - ``scan_out[80,56,32,8]``
      - south
      - M5
-     - 96.972 to 97.260
+     - 91.404 to 91.692
    * - ``scan_in[81,57,33,9]``
      - south
      - M5
-     - 97.356 to 97.644
+     - 91.788 to 92.076
    * - ``scan_out[81,57,33,9]``
      - south
      - M5
-     - 97.740 to 98.028
+     - 92.172 to 92.460
    * - ``scan_in[82,58,34,10]``
      - south
      - M5
-     - 98.124 to 98.412
+     - 92.556 to 92.844
    * - ``scan_out[82,58,34,10]``
      - south
      - M5
-     - 98.508 to 98.796
+     - 92.940 to 93.228
    * - ``scan_in[83,59,35,11]``
      - south
      - M5
-     - 98.892 to 99.180
+     - 93.324 to 93.612
    * - ``scan_out[83,59,35,11]``
      - south
      - M5
-     - 99.276 to 99.564
+     - 93.708 to 93.996
    * - ``scan_in[84,60,36,12]``
      - south
      - M5
-     - 99.660 to 99.948
+     - 94.092 to 94.380
    * - ``scan_out[84,60,36,12]``
      - south
      - M5
-     - 100.044 to 100.332
+     - 94.476 to 94.764
    * - ``scan_in[85,61,37,13]``
      - south
      - M5
-     - 100.428 to 100.716
+     - 94.860 to 95.148
    * - ``scan_out[85,61,37,13]``
      - south
      - M5
-     - 100.812 to 101.100
+     - 95.244 to 95.532
    * - ``scan_in[86,62,38,14]``
      - south
      - M5
-     - 101.196 to 101.484
+     - 95.628 to 95.916
    * - ``scan_out[86,62,38,14]``
      - south
      - M5
-     - 101.580 to 101.868
+     - 96.012 to 96.300
    * - ``scan_in[87,63,39,15]``
      - south
      - M5
-     - 101.964 to 102.252
+     - 96.396 to 96.684
    * - ``scan_out[87,63,39,15]``
      - south
      - M5
-     - 102.348 to 102.636
+     - 96.780 to 97.068
    * - ``scan_in[88,64,40,16]``
      - south
      - M5
-     - 102.732 to 103.020
+     - 97.164 to 97.452
    * - ``scan_out[88,64,40,16]``
      - south
      - M5
-     - 103.116 to 103.404
+     - 97.548 to 97.836
    * - ``scan_in[89,65,41,17]``
      - south
      - M5
-     - 103.500 to 103.788
+     - 97.932 to 98.220
    * - ``scan_out[89,65,41,17]``
      - south
      - M5
-     - 103.884 to 104.172
+     - 98.316 to 98.604
    * - ``scan_in[90,66,42,18]``
      - south
      - M5
-     - 104.268 to 104.556
+     - 98.700 to 98.988
    * - ``scan_out[90,66,42,18]``
      - south
      - M5
-     - 104.652 to 104.940
+     - 99.084 to 99.372
    * - ``scan_in[91,67,43,19]``
      - south
      - M5
-     - 105.036 to 105.324
+     - 99.468 to 99.756
    * - ``scan_out[91,67,43,19]``
      - south
      - M5
-     - 105.420 to 105.708
+     - 99.852 to 100.140
    * - ``scan_in[92,68,44,20]``
      - south
      - M5
-     - 105.804 to 106.092
+     - 100.236 to 100.524
    * - ``scan_out[92,68,44,20]``
      - south
      - M5
-     - 106.188 to 106.476
+     - 100.620 to 100.908
    * - ``scan_in[93,69,45,21]``
      - south
      - M5
-     - 106.572 to 106.860
+     - 101.004 to 101.292
    * - ``scan_out[93,69,45,21]``
      - south
      - M5
-     - 106.956 to 107.244
+     - 101.388 to 101.676
+   * - ``scan_en``
+     - south
+     - M5
+     - 101.772
    * - ``scan_in[94,70,46,22]``
      - south
      - M5
-     - 107.340 to 107.628
+     - 101.868 to 102.156
    * - ``scan_out[94,70,46,22]``
      - south
      - M5
-     - 107.724 to 108.012
+     - 102.252 to 102.540
    * - ``scan_in[95,71,47,23]``
      - south
      - M5
-     - 108.108 to 108.396
+     - 102.636 to 102.924
    * - ``scan_out[95,71,47,23]``
      - south
      - M5
-     - 108.492 to 108.780
+     - 103.020 to 103.308
    * - ``rst_core_n``
      - south
      - M5
-     - 108.876
+     - 106.092
    * - ``scan_in[96]``
      - south
      - M5
-     - 192.588
+     - 182.316
    * - ``scan_out[96]``
      - south
      - M5
-     - 192.684
+     - 182.412
    * - ``scan_in[97]``
      - south
      - M5
-     - 192.780
+     - 182.508
    * - ``scan_out[97]``
      - south
      - M5
-     - 192.876
+     - 182.604
    * - ``scan_in[98]``
      - south
      - M5
-     - 192.972
+     - 182.700
    * - ``scan_out[98]``
      - south
      - M5
-     - 193.068
+     - 182.796
    * - ``scan_in[99]``
      - south
      - M5
-     - 193.164
+     - 182.892
    * - ``scan_out[99]``
      - south
      - M5
-     - 193.260
+     - 182.988
    * - ``scan_in[100]``
      - south
      - M5
-     - 193.356
+     - 183.084
    * - ``scan_out[100]``
      - south
      - M5
-     - 193.452
+     - 183.180
    * - ``scan_in[101]``
      - south
      - M5
-     - 193.548
+     - 183.276
    * - ``scan_out[101]``
      - south
      - M5
-     - 193.644
+     - 183.372
    * - ``scan_in[102]``
      - south
      - M5
-     - 193.740
+     - 183.468
    * - ``scan_out[102]``
      - south
      - M5
-     - 193.836
+     - 183.564
    * - ``scan_in[103]``
      - south
      - M5
-     - 193.932
+     - 183.660
    * - ``scan_out[103]``
      - south
      - M5
-     - 194.028
+     - 183.756
    * - ``scan_in[104]``
      - south
      - M5
-     - 194.124
+     - 183.852
    * - ``scan_out[104]``
      - south
      - M5
-     - 194.220
+     - 183.948
    * - ``scan_in[105]``
      - south
      - M5
-     - 194.316
+     - 184.044
    * - ``scan_out[105]``
      - south
      - M5
-     - 194.412
+     - 184.140
    * - ``scan_in[106]``
      - south
      - M5
-     - 194.508
+     - 184.236
    * - ``scan_out[106]``
      - south
      - M5
-     - 194.604
+     - 184.332
    * - ``scan_in[107]``
      - south
      - M5
-     - 194.700
+     - 184.428
    * - ``scan_out[107]``
      - south
      - M5
-     - 194.796
+     - 184.524
    * - ``scan_in[108]``
      - south
      - M5
-     - 194.892
+     - 184.620
    * - ``scan_out[108]``
      - south
      - M5
-     - 194.988
+     - 184.716
    * - ``scan_in[109]``
      - south
      - M5
-     - 195.084
+     - 184.812
    * - ``scan_out[109]``
      - south
      - M5
-     - 195.180
+     - 184.908
    * - ``scan_in[110]``
      - south
      - M5
-     - 195.276
+     - 185.004
    * - ``scan_out[110]``
      - south
      - M5
-     - 195.372
+     - 185.100
    * - ``scan_in[111]``
      - south
      - M5
-     - 195.468
+     - 185.196
    * - ``scan_out[111]``
      - south
      - M5
-     - 195.564
+     - 185.292
    * - ``scan_in[112]``
      - south
      - M5
-     - 195.660
+     - 185.388
    * - ``scan_out[112]``
      - south
      - M5
-     - 195.756
+     - 185.484
    * - ``scan_in[113]``
      - south
      - M5
-     - 195.852
+     - 185.580
    * - ``scan_out[113]``
      - south
      - M5
-     - 195.948
+     - 185.676
    * - ``scan_in[114]``
      - south
      - M5
-     - 196.044
+     - 185.772
    * - ``scan_out[114]``
      - south
      - M5
-     - 196.140
+     - 185.868
    * - ``scan_in[115]``
      - south
      - M5
-     - 196.236
+     - 185.964
    * - ``scan_out[115]``
      - south
      - M5
-     - 196.332
+     - 186.060
    * - ``scan_in[116]``
      - south
      - M5
-     - 196.428
+     - 186.156
    * - ``scan_out[116]``
      - south
      - M5
-     - 196.524
+     - 186.252
    * - ``scan_in[117]``
      - south
      - M5
-     - 196.620
+     - 186.348
    * - ``scan_out[117]``
      - south
      - M5
-     - 196.716
+     - 186.444
    * - ``scan_in[118]``
      - south
      - M5
-     - 196.812
+     - 186.540
    * - ``scan_out[118]``
      - south
      - M5
-     - 196.908
+     - 186.636
    * - ``scan_in[119]``
      - south
      - M5
-     - 197.004
+     - 186.732
    * - ``scan_out[119]``
      - south
      - M5
-     - 197.100
+     - 186.828
    * - ``scan_in[120]``
      - south
      - M5
-     - 197.196
+     - 186.924
    * - ``scan_out[120]``
      - south
      - M5
-     - 197.292
+     - 187.020
    * - ``scan_in[121]``
      - south
      - M5
-     - 197.388
+     - 187.116
    * - ``scan_out[121]``
      - south
      - M5
-     - 197.484
+     - 187.212
    * - ``scan_in[122]``
      - south
      - M5
-     - 197.580
+     - 187.308
    * - ``scan_out[122]``
      - south
      - M5
-     - 197.676
+     - 187.404
    * - ``scan_in[123]``
      - south
      - M5
-     - 197.772
+     - 187.500
    * - ``scan_out[123]``
      - south
      - M5
-     - 197.868
+     - 187.596
    * - ``scan_in[124]``
      - south
      - M5
-     - 197.964
+     - 187.692
    * - ``scan_out[124]``
      - south
      - M5
-     - 198.060
+     - 187.788
    * - ``scan_in[125]``
      - south
      - M5
-     - 198.156
+     - 187.884
    * - ``scan_out[125]``
      - south
      - M5
-     - 198.252
+     - 187.980
    * - ``scan_in[126]``
      - south
      - M5
-     - 198.348
+     - 188.076
    * - ``scan_out[126]``
      - south
      - M5
-     - 198.444
+     - 188.172
    * - ``scan_in[127]``
      - south
      - M5
-     - 198.540
+     - 188.268
    * - ``scan_out[127]``
      - south
      - M5
-     - 198.636
+     - 188.364
    * - ``scan_in[128]``
      - south
      - M5
-     - 198.732
+     - 188.460
    * - ``scan_out[128]``
      - south
      - M5
-     - 198.828
+     - 188.556
    * - ``scan_in[129]``
      - south
      - M5
-     - 198.924
+     - 188.652
    * - ``scan_out[129]``
      - south
      - M5
-     - 199.020
+     - 188.748
    * - ``scan_in[130]``
      - south
      - M5
-     - 199.116
+     - 188.844
    * - ``scan_out[130]``
      - south
      - M5
-     - 199.212
+     - 188.940
    * - ``scan_in[131]``
      - south
      - M5
-     - 199.308
+     - 189.036
    * - ``scan_out[131]``
      - south
      - M5
-     - 199.404
+     - 189.132
    * - ``scan_in[132]``
      - south
      - M5
-     - 199.500
+     - 189.228
    * - ``scan_out[132]``
      - south
      - M5
-     - 199.596
+     - 189.324
    * - ``scan_in[133]``
      - south
      - M5
-     - 199.692
+     - 189.420
    * - ``scan_out[133]``
      - south
      - M5
-     - 199.788
+     - 189.516
    * - ``scan_in[134]``
      - south
      - M5
-     - 199.884
+     - 189.612
    * - ``scan_out[134]``
      - south
      - M5
-     - 199.980
+     - 189.708
    * - ``scan_in[135]``
      - south
      - M5
-     - 200.076
+     - 189.804
    * - ``scan_out[135]``
      - south
      - M5
-     - 200.172
+     - 189.900
    * - ``scan_in[136]``
      - south
      - M5
-     - 200.268
+     - 189.996
    * - ``scan_out[136]``
      - south
      - M5
-     - 200.364
+     - 190.092
    * - ``scan_in[137]``
      - south
      - M5
-     - 200.460
+     - 190.188
    * - ``scan_out[137]``
      - south
      - M5
-     - 200.556
+     - 190.284
    * - ``scan_in[138]``
      - south
      - M5
-     - 200.652
+     - 190.380
    * - ``scan_out[138]``
      - south
      - M5
-     - 200.748
+     - 190.476
    * - ``scan_in[139]``
      - south
      - M5
-     - 200.844
+     - 190.572
    * - ``scan_out[139]``
      - south
      - M5
-     - 200.940
+     - 190.668
    * - ``scan_in[140]``
      - south
      - M5
-     - 201.036
+     - 190.764
    * - ``scan_out[140]``
      - south
      - M5
-     - 201.132
+     - 190.860
    * - ``scan_in[141]``
      - south
      - M5
-     - 201.228
+     - 190.956
    * - ``scan_out[141]``
      - south
      - M5
-     - 201.324
+     - 191.052
    * - ``scan_in[142]``
      - south
      - M5
-     - 201.420
+     - 191.148
    * - ``scan_out[142]``
      - south
      - M5
-     - 201.516
+     - 191.244
    * - ``scan_in[143]``
      - south
      - M5
-     - 201.612
+     - 191.340
    * - ``scan_out[143]``
      - south
      - M5
-     - 201.708
+     - 191.436
    * - ``rst_eth_n``
      - south
      - M5
-     - 241.644
+     - 267.372
 
 .. pin order of iqc_top ends
 
-.. pin order of iqc_lane begins (generated by scripts/pin_order.py from build/iqc_lane/final.def; do not edit)
+.. pin order of iqc_lane begins (generated by scripts/pin_order.py from /var/cache/iqc-build/ho24/build/iqc_lane/final.def; do not edit)
 
 ``iqc_lane`` has 366 signal pins on a die of 132.354 um by 67.500 um. The
-table below is generated by ``scripts/pin_order.py`` from
-``build/iqc_lane/final.def``. A position is the pin centre's distance from the
-die's lower-left corner, y on the west and east edges and x on the north and
-south edges, and rows run along each edge in rising position. Bits of one bus
-that lie next to each other on one edge and layer are grouped into one row,
-with the positions of the first and last of them. The order of the bits inside
-a group is in the DEF. Supply pins are left out.
+table below is generated by ``scripts/pin_order.py`` from ``/var/cache/iqc-
+build/ho24/build/iqc_lane/final.def``. A position is the pin centre's distance
+from the die's lower-left corner, y on the west and east edges and x on the
+north and south edges, and rows run along each edge in rising position. Bits
+of one bus that lie next to each other on one edge and layer are grouped into
+one row, with the positions of the first and last of them. The order of the
+bits inside a group is in the DEF. Supply pins are left out.
 
 .. list-table:: ``iqc_lane`` pin order (generated by ``scripts/pin_order.py``)
    :header-rows: 1
@@ -1434,805 +1446,853 @@ a group is in the DEF. Supply pins are left out.
      - edge
      - layer
      - position (um)
-   * - ``smp_tdata[31:0]``
-     - west
-     - M4
-     - 2.028 to 10.572
-   * - ``clk_smp``
-     - west
-     - M4
-     - 31.884
-   * - ``smp_tuser[2:0]``
-     - west
-     - M4
-     - 56.172 to 56.364
-   * - ``clk_sel_b``
-     - west
-     - M4
-     - 57.036
-   * - ``smp_tuser[3]``
-     - west
-     - M4
-     - 57.324
-   * - ``smp_tvalid``
-     - west
-     - M4
-     - 57.996
    * - ``smp_active``
      - west
      - M4
-     - 60.780
-   * - ``fifo_step[3:1]``
-     - east
-     - M4
-     - 2.892 to 3.084
-   * - ``fifo_coef_id[1]``
-     - east
-     - M4
-     - 3.180
-   * - ``fifo_word1[20]``
-     - east
-     - M4
-     - 3.276
-   * - ``fifo_word0[12]``
-     - east
-     - M4
-     - 3.372
-   * - ``fifo_step[0]``
-     - east
-     - M4
-     - 3.468
-   * - ``fifo_word0[50]``
-     - east
-     - M4
-     - 3.564
-   * - ``fifo_word1[60,34,18,0]``
-     - east
-     - M4
-     - 3.660 to 3.948
-   * - ``fifo_word0[52]``
-     - east
-     - M4
-     - 4.044
-   * - ``fifo_word1[2]``
-     - east
-     - M4
-     - 4.140
-   * - ``fifo_word0[60,44,20]``
-     - east
-     - M4
-     - 4.236 to 4.812
-   * - ``fifo_word1[52,1]``
-     - east
-     - M4
-     - 5.388 to 5.580
-   * - ``fifo_word0[34]``
-     - east
-     - M4
-     - 5.772
-   * - ``fifo_word1[53]``
-     - east
-     - M4
-     - 5.868
-   * - ``fifo_word0[63]``
-     - east
-     - M4
-     - 5.964
-   * - ``fifo_word1[44]``
-     - east
-     - M4
-     - 6.252
-   * - ``fifo_word0[36,28]``
-     - east
-     - M4
-     - 6.348 to 6.444
-   * - ``fifo_word1[47,28,23,4]``
-     - east
-     - M4
-     - 6.636 to 7.788
-   * - ``fifo_word0[15]``
-     - east
-     - M4
-     - 8.172
-   * - ``fifo_word1[63,55,21,12]``
-     - east
-     - M4
-     - 8.268 to 9.228
-   * - ``fifo_word0[47,31,23]``
-     - east
-     - M4
-     - 9.900 to 10.476
-   * - ``fifo_word1[15]``
-     - east
-     - M4
-     - 10.764
-   * - ``fifo_word0[55,53,7]``
-     - east
-     - M4
-     - 11.532 to 12.108
-   * - ``fifo_word1[36,31]``
-     - east
-     - M4
-     - 13.260 to 13.644
-   * - ``fifo_word0[39,21]``
-     - east
-     - M4
-     - 13.740 to 14.316
-   * - ``fifo_word1[5]``
-     - east
-     - M4
-     - 14.700
-   * - ``fifo_word0[4]``
-     - east
-     - M4
-     - 14.892
-   * - ``fifo_word1[39]``
-     - east
-     - M4
-     - 15.276
-   * - ``fifo_word0[37]``
-     - east
-     - M4
-     - 15.468
-   * - ``fifo_word1[37,7]``
-     - east
-     - M4
-     - 15.948 to 16.236
-   * - ``fifo_word0[61,45,29,5]``
-     - east
-     - M4
-     - 16.908 to 18.348
-   * - ``fifo_word1[45]``
-     - east
-     - M4
-     - 18.636
-   * - ``fifo_word0[13]``
-     - east
-     - M4
-     - 18.828
-   * - ``fifo_word1[29,13]``
-     - east
-     - M4
-     - 19.884 to 20.076
-   * - ``fifo_word0[18]``
-     - east
-     - M4
-     - 20.748
-   * - ``fifo_word1[50]``
-     - east
-     - M4
-     - 20.940
-   * - ``fifo_word0[2]``
-     - east
-     - M4
-     - 21.132
-   * - ``fifo_word1[61]``
-     - east
-     - M4
-     - 21.228
-   * - ``fifo_word0[56,32]``
-     - east
-     - M4
-     - 21.996 to 22.668
-   * - ``fifo_word1[56]``
-     - east
-     - M4
-     - 23.052
-   * - ``fifo_word0[24]``
-     - east
-     - M4
-     - 23.340
-   * - ``fifo_word1[42,26,24]``
-     - east
-     - M4
-     - 23.532 to 24.780
-   * - ``fifo_word0[42,26,10,0]``
-     - east
-     - M4
-     - 24.876 to 26.028
-   * - ``fifo_word1[58,48,32,10]``
-     - east
-     - M4
-     - 26.412 to 27.372
-   * - ``fifo_word0[58,48]``
-     - east
-     - M4
-     - 27.660 to 28.236
-   * - ``fifo_word1[9]``
-     - east
-     - M4
-     - 28.332
-   * - ``fifo_word0[19,9]``
-     - east
-     - M4
-     - 28.812 to 29.100
-   * - ``fifo_word1[41]``
-     - east
-     - M4
-     - 29.580
-   * - ``fifo_word0[41,16]``
-     - east
-     - M4
-     - 29.868 to 30.060
-   * - ``fifo_word1[19]``
-     - east
-     - M4
-     - 30.156
-   * - ``fifo_word0[51,35,3]``
-     - east
-     - M4
-     - 30.540 to 31.404
-   * - ``fifo_word1[57]``
-     - east
-     - M4
-     - 31.692
-   * - ``fifo_word0[57]``
-     - east
-     - M4
-     - 32.076
-   * - ``fifo_word1[35]``
-     - east
-     - M4
-     - 32.460
-   * - ``fifo_word0[8]``
-     - east
-     - M4
-     - 32.652
-   * - ``fifo_word1[51,43,16,8,3]``
-     - east
-     - M4
-     - 32.940 to 34.572
-   * - ``fifo_word0[43,25]``
-     - east
-     - M4
-     - 34.668 to 35.148
-   * - ``clk_core``
-     - east
-     - M4
-     - 35.244
-   * - ``fifo_word1[14]``
-     - east
-     - M4
-     - 35.340
-   * - ``fifo_word0[40,11]``
-     - east
-     - M4
-     - 35.628 to 35.724
-   * - ``fifo_word1[40,25,11,6]``
-     - east
-     - M4
-     - 35.820 to 36.684
-   * - ``fifo_word0[30]``
-     - east
-     - M4
-     - 36.972
-   * - ``fifo_word1[30]``
-     - east
-     - M4
-     - 37.260
-   * - ``fifo_word0[14,6]``
-     - east
-     - M4
-     - 37.932 to 38.412
-   * - ``fifo_word1[49,46]``
-     - east
-     - M4
-     - 38.604 to 38.700
-   * - ``fifo_word0[62,46,17]``
-     - east
-     - M4
-     - 39.468 to 40.524
-   * - ``fifo_word1[62,17]``
-     - east
-     - M4
-     - 40.620 to 41.484
-   * - ``fifo_word0[27]``
-     - east
-     - M4
-     - 42.060
-   * - ``fifo_word1[27]``
-     - east
-     - M4
-     - 42.156
-   * - ``fifo_word0[38]``
-     - east
-     - M4
-     - 42.252
-   * - ``fifo_word1[33]``
-     - east
-     - M4
-     - 43.116
-   * - ``fifo_word0[54,33,1]``
-     - east
-     - M4
-     - 43.788 to 44.556
-   * - ``fifo_word1[59]``
-     - east
-     - M4
-     - 44.844
-   * - ``fifo_index[4]``
-     - east
-     - M4
-     - 45.228
-   * - ``fifo_word0[22]``
-     - east
-     - M4
-     - 45.324
-   * - ``fifo_word1[54,38]``
-     - east
-     - M4
-     - 45.900 to 46.092
-   * - ``fifo_word0[59]``
-     - east
-     - M4
-     - 46.476
-   * - ``fifo_index[3,0]``
-     - east
-     - M4
-     - 46.668 to 46.764
-   * - ``fifo_word0[49]``
-     - east
-     - M4
-     - 46.860
+     - 15.564
+   * - ``smp_tvalid``
+     - west
+     - M4
+     - 16.236
+   * - ``smp_tuser[3:0]``
+     - west
+     - M4
+     - 16.812 to 18.156
+   * - ``smp_tdata[15:10,4:1]``
+     - west
+     - M4
+     - 19.788 to 22.860
+   * - ``clk_sel_b``
+     - west
+     - M4
+     - 22.956
+   * - ``smp_tdata[31:16,9:5,0]``
+     - west
+     - M4
+     - 23.436 to 29.004
+   * - ``clk_smp``
+     - west
+     - M4
+     - 30.924
    * - ``fifo_index[2]``
      - east
      - M4
-     - 47.628
-   * - ``fifo_word1[22]``
+     - 2.124
+   * - ``fifo_samples[2]``
      - east
      - M4
-     - 47.724
-   * - ``fifo_coef_id[2]``
+     - 2.220
+   * - ``fifo_step[3]``
      - east
      - M4
-     - 47.820
-   * - ``fifo_index[1]``
+     - 2.316
+   * - ``fifo_index[4,0]``
      - east
      - M4
-     - 48.492
-   * - ``fifo_words[1:0]``
+     - 2.412 to 2.508
+   * - ``fifo_samples[0]``
      - east
      - M4
-     - 48.684 to 48.780
-   * - ``fifo_table``
+     - 2.604
+   * - ``fifo_word1[2:1]``
      - east
      - M4
-     - 49.932
-   * - ``fifo_first[15:14,0]``
+     - 3.276 to 3.372
+   * - ``fifo_index[3]``
      - east
      - M4
-     - 50.028 to 51.660
-   * - ``fifo_samples[7,3,1:0]``
+     - 3.468
+   * - ``fifo_word1[0]``
      - east
      - M4
-     - 52.044 to 53.676
-   * - ``fifo_first[13:11,9:8,3:1]``
+     - 3.564
+   * - ``fifo_coef_id[1]``
      - east
      - M4
-     - 54.444 to 57.900
-   * - ``fifo_axc[3,1]``
+     - 3.660
+   * - ``fifo_samples[1]``
      - east
      - M4
-     - 57.996 to 58.476
-   * - ``fifo_first[10,6:4]``
-     - east
-     - M4
-     - 58.860 to 60.972
-   * - ``core_active``
-     - east
-     - M4
-     - 61.164
-   * - ``fifo_first[7]``
-     - east
-     - M4
-     - 61.548
-   * - ``fifo_close``
-     - east
-     - M4
-     - 61.740
-   * - ``fifo_coef_id[0]``
-     - east
-     - M4
-     - 61.836
-   * - ``fifo_seq[1]``
-     - east
-     - M4
-     - 61.932
-   * - ``fifo_samples[4]``
-     - east
-     - M4
-     - 62.028
-   * - ``fifo_axc[2,0]``
-     - east
-     - M4
-     - 62.124 to 62.220
-   * - ``fifo_samples[6,2]``
-     - east
-     - M4
-     - 62.316 to 62.412
-   * - ``fifo_seq[0]``
-     - east
-     - M4
-     - 62.508
-   * - ``fifo_samples[5]``
-     - east
-     - M4
-     - 62.604
+     - 3.756
    * - ``fifo_bad``
      - east
      - M4
-     - 62.700
+     - 4.236
    * - ``fifo_urgent``
      - east
      - M4
-     - 62.796
-   * - ``fifo_valid``
+     - 4.332
+   * - ``fifo_first[8]``
      - east
      - M4
-     - 62.892
-   * - ``fifo_restart``
+     - 5.004
+   * - ``fifo_close``
      - east
      - M4
-     - 63.180
+     - 5.100
+   * - ``fifo_index[1]``
+     - east
+     - M4
+     - 5.772
+   * - ``fifo_first[0]``
+     - east
+     - M4
+     - 6.060
+   * - ``fifo_step[0]``
+     - east
+     - M4
+     - 6.252
    * - ``fifo_pop``
      - east
      - M4
+     - 6.348
+   * - ``fifo_samples[6]``
+     - east
+     - M4
+     - 6.444
+   * - ``fifo_restart``
+     - east
+     - M4
+     - 6.540
+   * - ``fifo_valid``
+     - east
+     - M4
+     - 6.636
+   * - ``fifo_step[1]``
+     - east
+     - M4
+     - 6.828
+   * - ``fifo_samples[3]``
+     - east
+     - M4
+     - 7.020
+   * - ``fifo_first[9,3:2]``
+     - east
+     - M4
+     - 7.116 to 7.500
+   * - ``core_active``
+     - east
+     - M4
+     - 7.788
+   * - ``fifo_samples[4]``
+     - east
+     - M4
+     - 8.076
+   * - ``fifo_first[11,7]``
+     - east
+     - M4
+     - 8.268 to 8.556
+   * - ``fifo_table``
+     - east
+     - M4
+     - 8.748
+   * - ``fifo_seq[0]``
+     - east
+     - M4
+     - 9.228
+   * - ``fifo_first[6]``
+     - east
+     - M4
+     - 9.324
+   * - ``fifo_samples[5]``
+     - east
+     - M4
+     - 9.420
+   * - ``fifo_first[4,1]``
+     - east
+     - M4
+     - 9.516 to 9.996
+   * - ``fifo_samples[7]``
+     - east
+     - M4
+     - 10.572
+   * - ``fifo_seq[1]``
+     - east
+     - M4
+     - 11.244
+   * - ``fifo_first[15:12,10,5]``
+     - east
+     - M4
+     - 11.340 to 14.700
+   * - ``fifo_step[2]``
+     - east
+     - M4
+     - 15.180
+   * - ``fifo_axc[3,1:0]``
+     - east
+     - M4
+     - 16.524 to 17.100
+   * - ``fifo_word1[4]``
+     - east
+     - M4
+     - 18.060
+   * - ``fifo_words[1:0]``
+     - east
+     - M4
+     - 18.156 to 18.636
+   * - ``fifo_word1[20]``
+     - east
+     - M4
+     - 18.732
+   * - ``fifo_word0[20]``
+     - east
+     - M4
+     - 19.308
+   * - ``fifo_axc[2]``
+     - east
+     - M4
+     - 19.596
+   * - ``fifo_word0[52,4]``
+     - east
+     - M4
+     - 20.076 to 20.460
+   * - ``fifo_coef_id[0]``
+     - east
+     - M4
+     - 20.844
+   * - ``fifo_word1[52,32]``
+     - east
+     - M4
+     - 20.940 to 21.324
+   * - ``fifo_word0[36,32,0]``
+     - east
+     - M4
+     - 21.996 to 22.380
+   * - ``fifo_word1[63,36]``
+     - east
+     - M4
+     - 22.764 to 23.532
+   * - ``fifo_word0[63]``
+     - east
+     - M4
+     - 23.820
+   * - ``fifo_word1[8]``
+     - east
+     - M4
+     - 23.916
+   * - ``fifo_word0[50]``
+     - east
+     - M4
+     - 25.164
+   * - ``fifo_word1[42,40]``
+     - east
+     - M4
+     - 25.356 to 25.548
+   * - ``fifo_word0[42,40,18,8]``
+     - east
+     - M4
+     - 25.740 to 27.276
+   * - ``fifo_word1[10]``
+     - east
+     - M4
+     - 27.564
+   * - ``fifo_word0[10]``
+     - east
+     - M4
+     - 27.660
+   * - ``fifo_word1[18]``
+     - east
+     - M4
+     - 28.332
+   * - ``fifo_word0[48]``
+     - east
+     - M4
+     - 28.620
+   * - ``fifo_word1[48]``
+     - east
+     - M4
+     - 28.716
+   * - ``fifo_word0[31]``
+     - east
+     - M4
+     - 28.908
+   * - ``fifo_word1[50]``
+     - east
+     - M4
+     - 29.196
+   * - ``clk_core``
+     - east
+     - M4
+     - 29.388
+   * - ``fifo_word1[31,9]``
+     - east
+     - M4
+     - 29.676 to 30.252
+   * - ``fifo_word0[9]``
+     - east
+     - M4
+     - 30.828
+   * - ``fifo_word1[41,12]``
+     - east
+     - M4
+     - 30.924 to 31.020
+   * - ``fifo_word0[44,41,12]``
+     - east
+     - M4
+     - 31.308 to 32.556
+   * - ``fifo_word1[16]``
+     - east
+     - M4
+     - 32.844
+   * - ``fifo_word0[16]``
+     - east
+     - M4
+     - 32.940
+   * - ``fifo_word1[58,44]``
+     - east
+     - M4
+     - 33.516 to 34.092
+   * - ``fifo_word0[26]``
+     - east
+     - M4
+     - 34.956
+   * - ``fifo_word1[26:25]``
+     - east
+     - M4
+     - 35.052 to 35.820
+   * - ``fifo_word0[58,25]``
+     - east
+     - M4
+     - 35.916 to 36.012
+   * - ``fifo_word1[30]``
+     - east
+     - M4
+     - 37.068
+   * - ``fifo_word0[24]``
+     - east
+     - M4
+     - 37.260
+   * - ``fifo_word1[24]``
+     - east
+     - M4
+     - 37.932
+   * - ``fifo_word0[57]``
+     - east
+     - M4
+     - 38.220
+   * - ``fifo_word1[57:56,47]``
+     - east
+     - M4
+     - 38.316 to 39.180
+   * - ``fifo_word0[56,47,30,14]``
+     - east
+     - M4
+     - 39.372 to 40.716
+   * - ``fifo_word1[62,14]``
+     - east
+     - M4
+     - 40.812 to 41.292
+   * - ``fifo_word0[62,46,22]``
+     - east
+     - M4
+     - 41.676 to 41.868
+   * - ``fifo_word1[46]``
+     - east
+     - M4
+     - 42.636
+   * - ``fifo_word0[54]``
+     - east
+     - M4
+     - 43.404
+   * - ``fifo_word1[60,22,15]``
+     - east
+     - M4
+     - 43.596 to 44.076
+   * - ``fifo_word0[60]``
+     - east
+     - M4
+     - 44.748
+   * - ``fifo_word1[59,54]``
+     - east
+     - M4
+     - 44.844 to 45.324
+   * - ``fifo_word0[15]``
+     - east
+     - M4
+     - 45.708
+   * - ``fifo_word1[28]``
+     - east
+     - M4
+     - 45.804
+   * - ``fifo_word0[38,28]``
+     - east
+     - M4
+     - 46.284 to 46.668
+   * - ``fifo_word1[43,38,27,6,3]``
+     - east
+     - M4
+     - 47.244 to 48.684
+   * - ``fifo_word0[17,6]``
+     - east
+     - M4
+     - 49.356 to 49.452
+   * - ``fifo_word1[49,17]``
+     - east
+     - M4
+     - 50.124 to 50.412
+   * - ``fifo_word0[49]``
+     - east
+     - M4
+     - 50.988
+   * - ``fifo_word1[11]``
+     - east
+     - M4
+     - 51.084
+   * - ``fifo_word0[3]``
+     - east
+     - M4
+     - 51.180
+   * - ``fifo_word1[37]``
+     - east
+     - M4
+     - 51.372
+   * - ``fifo_word0[51,33,27]``
+     - east
+     - M4
+     - 52.140 to 52.524
+   * - ``fifo_word1[45]``
+     - east
+     - M4
+     - 53.004
+   * - ``fifo_word0[53,19,5]``
+     - east
+     - M4
+     - 53.868 to 54.828
+   * - ``fifo_word1[19]``
+     - east
+     - M4
+     - 54.924
+   * - ``fifo_word0[1]``
+     - east
+     - M4
+     - 55.596
+   * - ``fifo_word1[53,13,7]``
+     - east
+     - M4
+     - 55.788 to 56.844
+   * - ``fifo_word0[61,29,13]``
+     - east
+     - M4
+     - 56.940 to 57.420
+   * - ``fifo_word1[61]``
+     - east
+     - M4
+     - 58.284
+   * - ``fifo_word0[45]``
+     - east
+     - M4
+     - 58.380
+   * - ``fifo_word1[5]``
+     - east
+     - M4
+     - 58.476
+   * - ``fifo_word0[37]``
+     - east
+     - M4
+     - 58.572
+   * - ``fifo_word1[35]``
+     - east
+     - M4
+     - 58.668
+   * - ``fifo_word0[21]``
+     - east
+     - M4
+     - 58.764
+   * - ``fifo_word1[21]``
+     - east
+     - M4
+     - 60.972
+   * - ``fifo_word0[55,23]``
+     - east
+     - M4
+     - 61.260 to 61.356
+   * - ``fifo_coef_id[2]``
+     - east
+     - M4
+     - 61.452
+   * - ``fifo_word0[7]``
+     - east
+     - M4
+     - 61.548
+   * - ``fifo_word1[51]``
+     - east
+     - M4
+     - 62.028
+   * - ``fifo_word0[39]``
+     - east
+     - M4
+     - 62.316
+   * - ``fifo_word1[33]``
+     - east
+     - M4
+     - 62.412
+   * - ``fifo_word0[43,35]``
+     - east
+     - M4
+     - 62.508 to 62.604
+   * - ``fifo_word1[55,34]``
+     - east
+     - M4
+     - 62.700 to 62.796
+   * - ``fifo_word0[59,34,2]``
+     - east
+     - M4
+     - 62.892 to 63.084
+   * - ``fifo_word1[39]``
+     - east
+     - M4
+     - 63.180
+   * - ``fifo_word0[11]``
+     - east
+     - M4
      - 63.276
-   * - ``ring_in_data[31:25,23:20,18:17]``
+   * - ``fifo_word1[29,23]``
+     - east
+     - M4
+     - 63.372 to 63.468
+   * - ``ring_in_data[31:21,17,15,2]``
      - north
      - M5
-     - 35.340 to 40.524
-   * - ``ring_in_addr[3:2]``
+     - 22.476 to 36.012
+   * - ``ring_in_addr[3]``
      - north
      - M5
-     - 41.100 to 41.580
-   * - ``ring_in_data[24,19,16,2,0]``
+     - 36.876
+   * - ``ring_in_data[20,18,1]``
      - north
      - M5
-     - 41.676 to 43.980
-   * - ``ring_in_addr[0]``
+     - 36.972 to 38.124
+   * - ``ring_in_addr[2]``
      - north
      - M5
-     - 44.940
-   * - ``ring_in_data[15:14,3]``
+     - 38.220
+   * - ``ring_in_data[16,3,0]``
      - north
      - M5
-     - 45.132 to 45.900
+     - 38.316 to 39.372
    * - ``clk_ring``
      - north
      - M5
-     - 45.996
-   * - ``ring_in_addr[1]``
+     - 42.156
+   * - ``ring_in_data[19]``
      - north
      - M5
-     - 46.092
-   * - ``ring_in_data[1]``
+     - 42.444
+   * - ``ring_in_addr[5]``
      - north
      - M5
-     - 46.668
-   * - ``ring_in_addr[7:4]``
+     - 44.556
+   * - ``ring_in_data[7,5]``
      - north
      - M5
-     - 48.972 to 49.260
-   * - ``ring_in_data[13:11,9,4]``
+     - 45.324 to 45.516
+   * - ``ring_in_addr[7:6]``
      - north
      - M5
-     - 50.412 to 55.692
-   * - ``ring_in_hop[1:0]``
-     - north
-     - M5
-     - 55.884 to 55.980
-   * - ``ring_in_valid``
-     - north
-     - M5
-     - 56.172
+     - 45.612 to 45.708
    * - ``ring_in_data[6]``
      - north
      - M5
-     - 56.364
-   * - ``ring_in_hop[2]``
+     - 45.804
+   * - ``ring_in_addr[4,0]``
      - north
      - M5
-     - 56.460
-   * - ``ring_in_data[10,8:7]``
+     - 45.900 to 45.996
+   * - ``ring_in_data[4]``
      - north
      - M5
-     - 56.556 to 56.748
-   * - ``ring_in_done``
+     - 46.092
+   * - ``ring_in_addr[1]``
      - north
      - M5
-     - 56.844
+     - 46.284
+   * - ``ring_in_data[14:13,11:8]``
+     - north
+     - M5
+     - 48.012 to 52.620
    * - ``ring_in_write``
      - north
      - M5
-     - 56.940
-   * - ``ring_in_data[5]``
+     - 54.924
+   * - ``ring_in_data[12]``
      - north
      - M5
-     - 57.036
+     - 55.020
+   * - ``ring_in_done``
+     - north
+     - M5
+     - 55.308
+   * - ``ring_in_hop[2]``
+     - north
+     - M5
+     - 55.884
+   * - ``ring_in_valid``
+     - north
+     - M5
+     - 55.980
+   * - ``ring_in_hop[1:0]``
+     - north
+     - M5
+     - 56.556 to 56.652
    * - ``scan_en``
      - south
      - M5
      - 2.028
-   * - ``ring_out_data[31:29,27:26,23,21:20]``
+   * - ``ring_out_data[31:27,25:22]``
      - south
      - M5
-     - 36.396 to 39.372
-   * - ``ring_out_addr[3]``
+     - 19.788 to 32.172
+   * - ``ring_out_addr[2]``
      - south
      - M5
-     - 39.948
-   * - ``ring_out_data[28,25,22]``
+     - 33.996
+   * - ``ring_out_data[26,21:20,17,15]``
      - south
      - M5
-     - 40.332 to 40.716
-   * - ``ring_out_addr[2,0]``
-     - south
-     - M5
-     - 41.388 to 41.868
-   * - ``ring_out_data[24,18]``
-     - south
-     - M5
-     - 42.060 to 43.884
-   * - ``ring_out_addr[1]``
-     - south
-     - M5
-     - 45.228
-   * - ``ring_out_data[19,17,15]``
-     - south
-     - M5
-     - 46.284 to 49.260
-   * - ``ring_out_addr[7:4]``
-     - south
-     - M5
-     - 49.740 to 50.412
-   * - ``ring_out_data[16,14:12,5,3:0]``
-     - south
-     - M5
-     - 50.988 to 54.060
+     - 34.188 to 39.372
    * - ``rst_ring_n``
      - south
      - M5
-     - 54.540
-   * - ``ring_out_data[9,6,4]``
+     - 40.716
+   * - ``ring_out_data[18]``
      - south
      - M5
-     - 55.692 to 56.364
-   * - ``ring_out_hop[0]``
+     - 41.868
+   * - ``ring_out_addr[7:5,3,1:0]``
+     - south
+     - M5
+     - 44.940 to 47.052
+   * - ``ring_out_data[19,16]``
+     - south
+     - M5
+     - 47.244 to 47.628
+   * - ``ring_out_addr[4]``
+     - south
+     - M5
+     - 49.452
+   * - ``ring_out_data[14:6,4:0]``
+     - south
+     - M5
+     - 50.412 to 54.444
+   * - ``ring_out_write``
+     - south
+     - M5
+     - 55.788
+   * - ``ring_out_data[5]``
+     - south
+     - M5
+     - 55.980
+   * - ``ring_out_done``
      - south
      - M5
      - 56.460
    * - ``ring_out_valid``
      - south
      - M5
-     - 56.748
-   * - ``ring_out_hop[1]``
+     - 57.228
+   * - ``ring_out_hop[2:0]``
      - south
      - M5
-     - 56.844
-   * - ``ring_out_data[7]``
-     - south
-     - M5
-     - 56.940
-   * - ``ring_out_hop[2]``
-     - south
-     - M5
-     - 57.324
-   * - ``ring_out_data[11]``
-     - south
-     - M5
-     - 57.708
-   * - ``ring_out_write``
-     - south
-     - M5
-     - 57.996
-   * - ``ring_out_done``
-     - south
-     - M5
-     - 58.476
-   * - ``ring_out_data[10,8]``
-     - south
-     - M5
-     - 59.052 to 59.532
+     - 57.708 to 58.380
    * - ``rst_smp_n``
      - south
      - M5
-     - 79.308
+     - 70.956
    * - ``scan_in[0]``
      - south
      - M5
-     - 85.260
+     - 79.692
    * - ``scan_out[0]``
      - south
      - M5
-     - 85.356
+     - 79.788
    * - ``scan_in[1]``
      - south
      - M5
-     - 85.452
+     - 79.884
    * - ``scan_out[1]``
      - south
      - M5
-     - 85.548
+     - 79.980
    * - ``scan_in[2]``
      - south
      - M5
-     - 85.644
+     - 80.076
    * - ``scan_out[2]``
      - south
      - M5
-     - 85.740
+     - 80.172
    * - ``scan_in[3]``
      - south
      - M5
-     - 85.836
+     - 80.268
    * - ``scan_out[3]``
      - south
      - M5
-     - 85.932
+     - 80.364
    * - ``scan_in[4]``
      - south
      - M5
-     - 86.028
+     - 80.460
    * - ``scan_out[4]``
      - south
      - M5
-     - 86.124
+     - 80.556
    * - ``scan_in[5]``
      - south
      - M5
-     - 86.220
+     - 80.652
    * - ``scan_out[5]``
      - south
      - M5
-     - 86.316
+     - 80.748
    * - ``scan_in[6]``
      - south
      - M5
-     - 86.412
+     - 80.844
    * - ``scan_out[6]``
      - south
      - M5
-     - 86.508
+     - 80.940
    * - ``scan_in[7]``
      - south
      - M5
-     - 86.604
+     - 81.036
    * - ``scan_out[7]``
      - south
      - M5
-     - 86.700
+     - 81.132
    * - ``scan_in[8]``
      - south
      - M5
-     - 86.796
+     - 81.228
    * - ``scan_out[8]``
      - south
      - M5
-     - 86.892
+     - 81.324
    * - ``scan_in[9]``
      - south
      - M5
-     - 86.988
+     - 81.420
    * - ``scan_out[9]``
      - south
      - M5
-     - 87.084
+     - 81.516
    * - ``scan_in[10]``
      - south
      - M5
-     - 87.180
+     - 81.612
    * - ``scan_out[10]``
      - south
      - M5
-     - 87.276
+     - 81.708
    * - ``scan_in[11]``
      - south
      - M5
-     - 87.372
+     - 81.804
    * - ``scan_out[11]``
      - south
      - M5
-     - 87.468
+     - 81.900
    * - ``scan_in[12]``
      - south
      - M5
-     - 87.564
+     - 81.996
    * - ``scan_out[12]``
      - south
      - M5
-     - 87.660
+     - 82.092
    * - ``scan_in[13]``
      - south
      - M5
-     - 87.756
+     - 82.188
    * - ``scan_out[13]``
      - south
      - M5
-     - 87.852
+     - 82.284
    * - ``scan_in[14]``
      - south
      - M5
-     - 87.948
+     - 82.380
    * - ``scan_out[14]``
      - south
      - M5
-     - 88.044
+     - 82.476
    * - ``scan_in[15]``
      - south
      - M5
-     - 88.140
+     - 82.572
    * - ``scan_out[15]``
      - south
      - M5
-     - 88.236
+     - 82.668
    * - ``scan_in[16]``
      - south
      - M5
-     - 88.332
+     - 82.764
    * - ``scan_out[16]``
      - south
      - M5
-     - 88.428
+     - 82.860
    * - ``scan_in[17]``
      - south
      - M5
-     - 88.524
+     - 82.956
    * - ``scan_out[17]``
      - south
      - M5
-     - 88.620
+     - 83.052
    * - ``scan_in[18]``
      - south
      - M5
-     - 88.716
+     - 83.148
    * - ``scan_out[18]``
      - south
      - M5
-     - 88.812
+     - 83.244
    * - ``scan_in[19]``
      - south
      - M5
-     - 88.908
+     - 83.340
    * - ``scan_out[19]``
      - south
      - M5
-     - 89.004
+     - 83.436
    * - ``scan_in[20]``
      - south
      - M5
-     - 89.100
+     - 83.532
    * - ``scan_out[20]``
      - south
      - M5
-     - 89.196
+     - 83.628
    * - ``scan_in[21]``
      - south
      - M5
-     - 89.292
+     - 83.724
    * - ``scan_out[21]``
      - south
      - M5
-     - 89.388
+     - 83.820
    * - ``scan_in[22]``
      - south
      - M5
-     - 89.484
+     - 83.916
    * - ``scan_out[22]``
      - south
      - M5
-     - 89.580
+     - 84.012
    * - ``scan_in[23]``
      - south
      - M5
-     - 89.676
+     - 84.108
    * - ``scan_out[23]``
      - south
      - M5
-     - 89.772
+     - 84.204
    * - ``rst_core_n``
      - south
      - M5
-     - 91.788
+     - 93.516
 
 .. pin order of iqc_lane ends

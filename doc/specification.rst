@@ -806,7 +806,7 @@ Three cases are not derived above.
   28.4 the limit rests on the ``framer`` run.
 
 Each lane FIFO's highest occupancy from ``make fifo-depth`` with seed 1
-(lanes 0 to 3, run r23) is in the table below. The ``fifo_same`` runs send
+(lanes 0 to 3, run r24) is in the table below. The ``fifo_same`` runs send
 one random walk on all 48 AxCs (steps up to 256 a sample, c1 = 1.0) in 20
 rounds of 5 us with random lane starts. Scratch runs with the odd lanes 20
 to 160 lane cycles ahead, at up to 26 bits a sample at B and 19 at A, gave

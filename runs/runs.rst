@@ -439,11 +439,38 @@ not counted. Area is standard-cell area without macros.
      - 0 (router and kit deck)
      - 119,839 placed
      - 16,672
+   * - `r24 <r24_release.rst>`_
+     - ede5a37
+     - lane
+     - release 1.5: no configuration copy within the round of a middle
+       value, implemented again, whole sign-off from a clean checkout,
+       SIGNOFF PASS, release run SIGNOFF PASS (record 43 of 43); routed
+       utilization 0.2 points over the layout checks' tolerance
+     - +53.9 (mode A)
+     - 0
+     - +10.1 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 30,236 placed
+     - 5,125
+   * - `r24 <r24_release.rst>`_
+     - ede5a37
+     - top
+     - release 1.5: implemented again against the new lane views, whole
+       sign-off from a clean checkout, SIGNOFF PASS; release run not run to
+       its end; routed utilization just over the layout checks' tolerance
+     - +80.0 (mode A)
+     - 0
+     - +4.3 at FF (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 123,386 placed
+     - 16,904
 
 The layout pictures are made by the flow's picture step from each level's
 DEF and reduced in size for this folder. ``iqc_lane_placed.png`` and
 ``iqc_top_placed.png`` show the placed levels (runs r02 and r03, commit
 b067303). ``iqc_lane_routed.png`` and ``iqc_top_routed.png`` show the
-routed levels of run r23 (release 1.4, commit 7f7e992). The sign-off
-command's recorded figures of run r23 are in ``signoff.csv``, which it
+routed levels of run r24 (release 1.5, commit ede5a37). The sign-off
+command's recorded figures of run r24 are in ``signoff.csv``, which it
 writes itself.
