@@ -176,7 +176,8 @@ Hand-off and CI
 ede5a37 built 29 files in 28 minutes (beside run r24's builds), and the
 same target on run r24's build gave a manifest with equal checksums for
 all 29. Run r24's manifest names the commit with ``-dirty``, because
-``--record`` had rewritten ``runs/signoff.csv`` in that checkout.
+``--record`` had rewritten ``runs/signoff.csv`` in that checkout. CI from a
+fresh clone of commit c584ce0 with an empty HOME passed in 19 minutes.
 
 Checks on release 1.4
 ---------------------
